@@ -1,0 +1,156 @@
+# FP32 add vector generator
+
+import argparse
+import os
+import random
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import fp32  # noqa: E402
+
+VECTORS = 4096
+SEED = 20
+DEFAULT_OUTPUT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases", "fadd_vectors.hex")
+
+
+def word(sign, exponent, fraction):
+    return (sign << 31) | (exponent << 23) | fraction
+
+
+def normal(rng, low=1, high=254):
+    return word(rng.getrandbits(1), rng.randint(low, high), rng.getrandbits(23))
+
+
+def ties(rng):
+    a = normal(rng, 30, 220)
+    distance = rng.randint(1, 24)
+    exponent = ((a >> 23) & 0xFF) - distance
+    if distance == 24:
+        fraction = 0
+    else:
+        fraction = (rng.getrandbits(23) & ~((1 << distance) - 1) & 0x7FFFFF) | (1 << (distance - 1))
+    return a, word(rng.getrandbits(1), exponent, fraction)
+
+
+def cancellation(rng):
+    a = normal(rng, 2, 253)
+    exponent = ((a >> 23) & 0xFF) + rng.choice((-1, 0, 0, 1))
+    fraction = ((a & 0x7FFFFF) ^ rng.getrandbits(rng.randint(0, 8))) & 0x7FFFFF
+    return a, word(1 - (a >> 31), exponent, fraction)
+
+
+def subnormal_boundary(rng):
+    choice = rng.randrange(4)
+    if choice == 0:
+        # subnormal input beside a small normal
+        return word(rng.getrandbits(1), 0, rng.getrandbits(23) | 1), normal(rng, 1, 3)
+    if choice == 1:
+        # opposite signs near the smallest normal
+        a = normal(rng, 1, 2)
+        return a, word(1 - (a >> 31), rng.randint(1, 2), rng.getrandbits(23))
+    if choice == 2:
+        # same sign, just above the boundary
+        sign = rng.getrandbits(1)
+        return word(sign, 1, rng.getrandbits(23)), word(sign, 1, rng.getrandbits(23))
+    return word(rng.getrandbits(1), 0, rng.getrandbits(23) | 1), word(rng.getrandbits(1), 0, rng.getrandbits(23) | 1)
+
+
+def overflow(rng):
+    sign = rng.getrandbits(1)
+    a = word(sign, rng.randint(253, 254), rng.getrandbits(23))
+    b = word(sign if rng.random() < 0.8 else 1 - sign, rng.randint(220, 254), rng.getrandbits(23))
+    return a, b
+
+
+def nan_operands(rng):
+    nan = word(rng.getrandbits(1), 0xFF, rng.getrandbits(23) | 1)
+    other = rng.choice((normal(rng), 0x7F800000, 0xFF800000, nan ^ 0x80000000, 0, word(0, 0, 5)))
+    return (nan, other) if rng.random() < 0.5 else (other, nan)
+
+
+def infinities(rng):
+    inf = word(rng.getrandbits(1), 0xFF, 0)
+    other = rng.choice((normal(rng), inf, inf ^ 0x80000000, 0, 0x80000000, word(1, 0, 7)))
+    return (inf, other) if rng.random() < 0.5 else (other, inf)
+
+
+def zeros(rng):
+    zero = word(rng.getrandbits(1), 0, 0)
+    other = rng.choice((normal(rng), word(rng.getrandbits(1), 0, 0), word(rng.getrandbits(1), 0, rng.getrandbits(23) | 1)))
+    return (zero, other) if rng.random() < 0.5 else (other, zero)
+
+
+def close_exponents(rng):
+    a = normal(rng, 2, 253)
+    exponent = ((a >> 23) & 0xFF) + rng.randint(-26, 26)
+    return a, word(rng.getrandbits(1), min(254, max(1, exponent)), rng.getrandbits(23))
+
+
+def any_pattern(rng):
+    return rng.getrandbits(32), rng.getrandbits(32)
+
+
+KINDS = [
+    ("ties", ties, 400),
+    ("cancellation", cancellation, 400),
+    ("subnormal boundary", subnormal_boundary, 400),
+    ("overflow", overflow, 200),
+    ("NaN", nan_operands, 150),
+    ("infinities", infinities, 150),
+    ("zeros", zeros, 150),
+    ("close exponents", close_exponents, 1200),
+]
+
+DIRECTED = [
+    (0x3F800000, 0x33800000), (0x3F800001, 0x33800000), (0x4B800000, 0x3F800000),
+    (0x3F800000, 0xBF800000), (0xBF800000, 0x3F800000),
+    (0x00000000, 0x00000000), (0x80000000, 0x00000000), (0x00000000, 0x80000000), (0x80000000, 0x80000000),
+    (0x00000001, 0x00000000), (0x80000001, 0x80000000), (0x80000001, 0x00000001), (0x807FFFFF, 0x807FFFFF),
+    (0x00800001, 0x80800000), (0x80800001, 0x00800000), (0x00C00000, 0x80800001), (0x01000000, 0x80800000),
+    (0x00800000, 0x00800000), (0x7F7FFFFF, 0x7F7FFFFF), (0xFF7FFFFF, 0xFF7FFFFF), (0x7F7FFFFF, 0x73000000),
+    (0x7F7FFFFF, 0x72FFFFFF), (0x7F800000, 0x3F800000), (0xFF800000, 0x7F7FFFFF), (0x7F800000, 0x7F800000),
+    (0xFF800000, 0xFF800000), (0x7F800000, 0xFF800000), (0xFF800000, 0x7F800000), (0x7FC00001, 0x3F800000),
+    (0x3F800000, 0xFF800001), (0x7F800001, 0x7F800000), (0xFFFFFFFF, 0x00000000), (0x7FC00000, 0x7FC00000),
+]
+
+
+def build(seed):
+    rng = random.Random(seed)
+    pairs = [("directed", a, b) for a, b in DIRECTED]
+    for name, make, count in KINDS:
+        pairs += [(name, *make(rng)) for _ in range(count)]
+    while len(pairs) < VECTORS:
+        pairs.append(("any pattern", *any_pattern(rng)))
+    return pairs
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Write FP32 add vectors for $readmemh.")
+    parser.add_argument("--output", default=DEFAULT_OUTPUT)
+    parser.add_argument("--seed", type=int, default=SEED)
+    args = parser.parse_args()
+
+    print(f"gen_vectors: building {VECTORS} pairs, seed {args.seed}")
+    pairs = build(args.seed)
+
+    header = [
+        "// Generated by model/gen_vectors.py from model/fp32.py, do not edit.",
+        f"// Regenerate with: python3 model/gen_vectors.py (seed {args.seed}).",
+        f"// {VECTORS} FP32 add vectors, one 96-bit word a line for $readmemh into logic [95:0] v [0:{VECTORS - 1}].",
+        "// Bits 95:64 are operand a, bits 63:32 operand b, bits 31:0 the expected sum.",
+        "// The underscores only separate the fields, $readmemh ignores them.",
+    ]
+    counts = {}
+    for name, _, _ in pairs:
+        counts[name] = counts.get(name, 0) + 1
+    header.append("// Kinds: " + ", ".join(f"{name} {count}" for name, count in counts.items()) + ".")
+
+    with open(args.output, "w") as out:
+        out.write("\n".join(header) + "\n")
+        for _, a, b in pairs:
+            out.write(f"{a:08X}_{b:08X}_{fp32.fadd(a, b):08X}\n")
+    print(f"gen_vectors: wrote {len(pairs)} vectors to {os.path.relpath(args.output)}")
+
+
+if __name__ == "__main__":
+    main()
