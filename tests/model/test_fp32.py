@@ -109,6 +109,15 @@ def check_directed():
     return 2 * len(DIRECTED)
 
 
+def check_commutative(count, seed):
+    rng = random.Random(seed)
+    for _ in range(count):
+        a, b = rng.getrandbits(32), rng.getrandbits(32)
+        if fp32.fadd(a, b) != fp32.fadd(b, a):
+            raise AssertionError(f"fadd({a:08x}, {b:08x}) differs from fadd({b:08x}, {a:08x})")
+    return count
+
+
 def check_reduce(seed):
     rng = random.Random(seed)
 
@@ -147,6 +156,9 @@ def main():
     print("fp32: random cases against numpy")
     compared = check_against_numpy(200000, 1)
     print(f"fp32: {compared} random cases pass")
+    print("fp32: operand order")
+    swapped = check_commutative(100000, 3)
+    print(f"fp32: {swapped} swapped pairs give equal sums")
     print("fp32: reduction order")
     reduced = check_reduce(2)
     print(f"fp32: {reduced} reductions pass")

@@ -1,0 +1,241 @@
+Bitterroot ARE interface
+========================
+
+The ARE takes contribution beats from the crossbar on a valid/ready stream, sums the contributions of each
+(flow, beat) over the ranks of the flow, and sends one result beat per (flow, beat) toward the port-buffer
+row. Software sets up the flows and reads counters through an AHB-Lite slave on the fabric clock. This
+document gives everything that you can see at the ports and registers. The pipeline behind them, and the
+latency and throughput figures, are in *Bitterroot ARE specification*.
+
+Ports
+-----
+
+===============  ====  =====  ======  ==============================================================
+Port             Dir   Width  Clock   Meaning
+===============  ====  =====  ======  ==============================================================
+``clk``          in    1              core clock, 941 ps
+``rst_n``        in    1      async   core reset, active low
+``hclk``         in    1              fabric clock, 4.0 ns, asynchronous to ``clk``
+``hresetn``      in    1      hclk    fabric reset, active low, deasserted synchronously to ``hclk``
+``in_valid``     in    1      clk     a contribution beat is offered
+``in_ready``     out   1      clk     the block takes a beat, driven by a register
+``in_data``      in    256    clk     eight FP32 elements, element e in bits 32e+31 to 32e
+``in_flow``      in    4      clk     flow
+``in_rank``      in    3      clk     rank within the flow's group
+``in_beat``      in    3      clk     beat index within the message
+``out_valid``    out   1      clk     a result beat is offered, driven by a register
+``out_ready``    in    1      clk     the receiver takes the beat
+``out_data``     out   256    clk     eight FP32 sums, element e in bits 32e+31 to 32e
+``out_flow``     out   4      clk     flow of the result
+``out_beat``     out   3      clk     beat index of the result
+``out_mask``     out   8      clk     ranks that receive the beat, (1 << G) - 1
+``hsel``         in    1      hclk    AHB-Lite slave select
+``haddr``        in    8      hclk    byte address, bits 1:0 ignored
+``htrans``       in    2      hclk    transfer type
+``hwrite``       in    1      hclk    write
+``hsize``        in    3      hclk    ignored, every access is a word access
+``hburst``       in    3      hclk    ignored, every beat is a single transfer
+``hprot``        in    4      hclk    ignored
+``hwdata``       in    32     hclk    write data
+``hready``       in    1      hclk    bus ready
+``hreadyout``    out   1      hclk    slave ready
+``hrdata``       out   32     hclk    read data
+``hresp``        out   1      hclk    0 OKAY, 1 ERROR
+``scan_en``      in    1              scan enable, also the clock-gate test enable
+``scan_in``      in    17             chains 0 to 15 in the core domain, chain 16 in the fabric domain
+``scan_out``     out   17             chain outputs
+===============  ====  =====  ======  ==============================================================
+
+A transfer happens at a ``clk`` edge at which valid and ready are both high. ``out_data``, ``out_flow``,
+``out_beat`` and ``out_mask`` come from registers and hold while ``out_valid`` is high and ``out_ready`` is low.
+
+Allreduce operation
+-------------------
+
+Before a flow is used, you write its group size and then set its enable bit. A flow of group size G (2, 4 or
+8) uses ranks 0 to G-1. For every beat index b that a message uses, each rank sends one contribution beat
+tagged (flow, rank, b). There is no message-length field, and each beat index is reduced on its own.
+
+When all G contributions of (flow, b) have been accepted, the block sends one result beat tagged
+(flow, b) with ``out_mask`` = (1 << G) - 1. Element e of the result is the sum of element e over the ranks,
+added in this fixed order:
+
+=========  ===================================================
+G          Sum
+=========  ===================================================
+2          x0 + x1
+4          (x0 + x1) + (x3 + x2)
+8          ((x0 + x1) + (x3 + x2)) + ((x6 + x7) + (x5 + x4))
+=========  ===================================================
+
+Here xr is element e of rank r's contribution. Each add rounds to nearest even. Subnormal inputs and results
+are flushed to zero with their sign kept. Any NaN input, or infinities of opposite sign, give 0x7FC00000.
+Overflow gives infinity with the sign of the result. An exact zero from operands of opposite sign is +0, and
+-0 + -0 is -0. The add is commutative bit for bit under these rules, so the order of the two operands inside
+each bracket does not change the result.
+
+The order of result beats on ``out_*`` is free. Beats of one flow can leave in any beat order, and each
+carries its flow and beat.
+
+Rules for the sender
+~~~~~~~~~~~~~~~~~~~~
+
+A rank must not send its next contribution for a (flow, beat) until it has received that beat's result. The
+accepted bits of (flow, beat) are released by the ``out_*`` transfer of its result at edge T. A contribution
+for that (flow, beat) captured at T or earlier is checked against the old bits, and one captured at T+1 or
+later against cleared bits.
+
+Beat check and drops
+~~~~~~~~~~~~~~~~~~~~
+
+Each beat taken on ``in_*`` is checked in this order, and the first rule that applies decides.
+
+=====  ========================================================  =======================  ================
+Order  Condition                                                 Outcome                  Counter
+=====  ========================================================  =======================  ================
+1      flow disabled or clearing                                 dropped                  DROP_DISABLED
+2      rank >= G                                                 dropped                  DROP_RANK
+3      accepted bit of (flow, rank, beat) already set            dropped                  DROP_DUPLICATE
+4      none of the above                                         accepted, bit set        none
+=====  ========================================================  =======================  ================
+
+A duplicate never replaces the first copy, even when the first copy still waits to be written. The result
+uses the first accepted contribution of each rank.
+
+Registers
+---------
+
+The registers are 32-bit words at ``haddr[7:2]`` and live in the core domain. Every access crosses to the
+core and back, so a transfer has 4 wait states at the nominal clocks, and 5 when a synchronizer resolves
+late. Any ``hsize`` is taken as a word access.
+
+======  ===============  =======  ==========  ====================================================
+Offset  Name             Access   Reset       Bits
+======  ===============  =======  ==========  ====================================================
+0x00    FLOW_ENABLE      RW       0           [15:0] one bit a flow
+0x04    GROUP_SIZE       RW       0xAAAAAAAA  [2f+1:2f] flow f: 0 = 2 ranks, 1 = 4 ranks,
+                                              2 = 8 ranks, 3 = 8 ranks (reserved, reads back 3)
+0x08    FLOW_CLEARING    RO       0           [15:0] flow is being cleared after its enable fell
+0x0C    FLOW_BUSY        RO       0           [15:0] flow holds an accepted contribution whose
+                                              result has not left on ``out_*``
+0x10    DROP_DISABLED    RW1      0           [15:0] beats dropped at check 1, saturating
+0x14    DROP_RANK        RW1      0           [15:0] beats dropped at check 2, saturating
+0x18    DROP_DUPLICATE   RW1      0           [15:0] beats dropped at check 3, saturating
+0x1C    OCCUPANCY        RO       0           [10:0] contributions held, [19:16] ingress queue
+                                              entries of both sides, [26:24] result FIFO entries
+0x20    RESULTS          RW1      0           [31:0] result beats sent on ``out_*``, wraps
+======  ===============  =======  ==========  ====================================================
+
+RW1 means that any write clears the counter, whatever the data. The drop counters stop at 0xFFFF. RESULTS
+wraps from 0xFFFFFFFF to 0. Words 0x24 to 0xFC read 0 and ignore writes with OKAY, and so do writes to the
+read-only registers.
+
+Requests that meet
+------------------
+
+=====================================================  ===============================================
+Requests                                               Outcome
+=====================================================  ===============================================
+counter write and a count event in the same core       the write clears first, then the event counts,
+cycle                                                  so the counter reads 1
+read and a count event or write in the same core       the read returns the value before both
+cycle
+GROUP_SIZE write                                       only the fields of flows whose FLOW_ENABLE and
+                                                       FLOW_CLEARING bits are both 0 in the access
+                                                       cycle change, the others keep their value
+duplicate beat, also while the first copy waits        dropped and counted in DROP_DUPLICATE
+contribution captured at the edge of its beat's        duplicate if its rank's bit was set, because
+result transfer                                        the bits clear one edge later
+beat for a flow whose enable falls                     dropped and counted in DROP_DISABLED from the
+                                                       cycle after the enable write
+write of 1 to the enable of a clearing flow            remembered, FLOW_ENABLE reads 1, and the flow
+                                                       takes beats from the cycle after clearing ends
+result beats of different (flow, beat)                 leave in any order
+=====================================================  ===============================================
+
+Because a flow's group size can change only while the flow is disabled and not clearing, you write
+GROUP_SIZE first and FLOW_ENABLE after it.
+
+Disabling a flow
+~~~~~~~~~~~~~~~~
+
+Writing 0 to the enable bit of an enabled flow starts clearing, and FLOW_CLEARING shows it. While the flow is
+clearing its beats are dropped, no new node of it issues, and nodes already issued complete, so a final
+result already on its way still leaves on ``out_*``. Contributions of the flow that wait to be written are
+written but not used. When none of its nodes and none of its queued contributions remain, the flow's
+accepted and partial state is cleared and FLOW_CLEARING falls. This takes at most 32 core cycles after the
+enable falls, not counting a final result that waits at egress, which is not waited for.
+
+Resets
+------
+
+The two domains have their own resets, and a reset of one domain alone leaves the other running. No port
+accepts a transfer while the logic behind it is in reset.
+
+===========  ====================  ==========================
+Reset        Minimum length        Deassertion
+===========  ====================  ==========================
+``rst_n``    8 ``clk`` cycles      at any time
+``hresetn``  4 ``hclk`` cycles     synchronous to ``hclk``
+===========  ====================  ==========================
+
+The core reset needs 2 edges to pass its synchronizer and one edge at every register, and the 8 cycles make
+the reset longer than an ``hclk`` period, so the fabric always sees the core go out of service. The fabric
+reset must keep the request low until the core has seen it fall and the fabric has seen the acknowledge fall.
+That takes at most 3 ``clk`` and 2 ``hclk`` periods, 10.8 ns, which is less than 3 ``hclk`` cycles, and the
+fourth cycle is margin.
+
+Core reset alone
+~~~~~~~~~~~~~~~~
+
+A core reset clears every flow, contribution, partial sum, queued beat, result and counter, and the
+registers return to their reset values. ``in_ready`` and ``out_valid`` are 0 from the third ``clk`` edge after
+``rst_n`` falls. A beat taken on ``in_*`` at the first two edges is lost with the rest of the core state. After
+``rst_n`` rises, the synchronized reset ends at the second ``clk`` edge, and ``in_ready`` can rise at the next
+edge. A beat offered in the first cycle after ``rst_n`` rises waits for ``in_ready`` and is then taken
+normally.
+
+An AHB transfer whose address phase comes while the fabric sees the core in reset gets a two-cycle ERROR
+response and does not cross. After ``rst_n`` rises this goes on until the core's ready flag has crossed, at most
+4 ``hclk`` cycles. A transfer that is already crossing when the core reset comes ends as follows.
+
+=========================================================  ===========================  ===========================
+Point of the transfer when the core reset asserts          Read                         Write
+=========================================================  ===========================  ===========================
+address phase while the fabric sees the core in reset      ERROR, nothing crosses       ERROR, not performed
+request up, the core sees it during its reset              ERROR                        ERROR, not performed
+request up, the reset ends before the core sees it         OKAY, value after reset      OKAY, performed after reset
+access done before the reset asserted                      OKAY, value before reset     OKAY, then reset to the
+                                                                                        reset value
+request already low                                        complete                     complete
+=========================================================  ===========================  ===========================
+
+Every request is answered exactly once and never performed twice.
+
+Fabric reset alone
+~~~~~~~~~~~~~~~~~~
+
+A fabric reset clears the AHB-Lite slave. ``hreadyout`` is 1 and ``hresp`` OKAY while ``hresetn`` is low, and
+``hrdata`` resets to 0. The core and its traffic go on. The address phase in the first ``hclk`` cycle after
+``hresetn`` rises is taken.
+
+==============================================================  ============================================
+Point of the transfer at the first edge with ``hresetn`` low    Outcome
+==============================================================  ============================================
+address phase or first data-phase edge                          abandoned, not performed
+request up, waiting for the acknowledge                         performed once by the core, response dropped
+request already low                                             none
+==============================================================  ============================================
+
+Both resets
+~~~~~~~~~~~
+
+With both resets together, a write in flight is never seen afterwards, since the core registers return to
+their reset values, and the first transfers after the resets work. The outcome of a transfer is that of the
+two tables combined.
+
+Scan
+----
+
+In mode ``shift`` both clocks run at 10 ns and ``scan_en`` is 1. Chains 0 to 15 hold the core flops and
+chain 16 the fabric flops.

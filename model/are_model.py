@@ -1,0 +1,629 @@
+# ARE cycle model
+
+import argparse
+import itertools
+import os
+import random
+import sys
+from collections import deque
+from dataclasses import dataclass, field, replace
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import fp32  # noqa: E402
+
+FLOWS = 16
+RANKS = 8
+BEATS = 8
+WEST = 0
+EAST = 1
+
+
+@dataclass(frozen=True)
+class Node:
+    index: int
+    step: int
+    rank_a: int
+    rank_b: int
+    producers: tuple
+    result_rank: int
+
+
+# Operand a is the partial at the even-parity rank (west), b the odd-parity one (east)
+NODES = (
+    Node(0, 0, 0, 1, (), 0),
+    Node(1, 0, 3, 2, (), 2),
+    Node(2, 0, 5, 4, (), 4),
+    Node(3, 0, 6, 7, (), 6),
+    Node(4, 1, 0, 2, (0, 1), 0),
+    Node(5, 1, 6, 4, (3, 2), 4),
+    Node(6, 2, 0, 4, (4, 5), None),
+)
+NODES_OF_GROUP = {2: (0,), 4: (0, 1, 4), 8: (0, 1, 2, 3, 4, 5, 6)}
+CONSUMER = {0: 4, 1: 4, 2: 5, 3: 5, 4: 6, 5: 6}
+
+
+@dataclass
+class Rules:
+    lanes: int = 8
+    credits: int = 5
+    queue_depth: int = 6
+    history: int = 3
+    scan: str = "ends"
+
+    @property
+    def latency(self):
+        return 6 if self.lanes == 8 else 7
+
+    @property
+    def cancel_window(self):
+        return self.latency - 1
+
+
+@dataclass
+class BeatState:
+    accepted: int = 0
+    stored: dict = field(default_factory=dict)
+    issued: dict = field(default_factory=dict)
+    data: dict = field(default_factory=dict)
+    results: dict = field(default_factory=dict)
+
+
+@dataclass
+class Contribution:
+    flow: int
+    rank: int
+    beat: int
+    data: tuple = ()
+    round: int = 0
+    captured: int = -1
+
+
+@dataclass
+class Candidate:
+    flow: int
+    beat: int
+    node: Node
+    final: bool
+    reads: tuple
+
+
+def parity(rank):
+    return bin(rank).count("1") & 1
+
+
+def bank_of(flow, rank, beat):
+    return (parity(rank) << 1) | ((flow ^ beat) & 1)
+
+
+def final_node(group_size):
+    return NODES_OF_GROUP[group_size][-1]
+
+
+class Engine:
+    def __init__(self, rules, group_sizes, out_ready=None, check_data=False):
+        self.rules = rules
+        self.group_sizes = group_sizes
+        self.out_ready = out_ready or (lambda edge: True)
+        self.check_data = check_data
+        self.beats = {}
+        self.queues = [deque(), deque()]
+        self.ingress = None
+        self.in_ready = True
+        self.result_writes = {}
+        self.egress = deque()
+        self.egress_pending = deque()
+        self.credits = rules.credits
+        self.round_robin = 0
+        self.issue_register = None
+        self.last_issue_edge = -10
+        self.pending_release = []
+        self.oldest = {}
+        self.edge = 0
+
+        # Statistics
+        self.reads = [0, 0]
+        self.ingress_writes = [0, 0]
+        self.result_writes_done = [0, 0]
+        self.bypassed = 0
+        self.cancelled = 0
+        self.forwarded = 0
+        self.bank_use = [0, 0, 0, 0]
+        self.queue_peak = [0, 0]
+        self.in_ready_low = 0
+        self.captures = []
+        self.results = []
+        self.drops = {"disabled": 0, "rank": 0, "duplicate": 0}
+        self.ops_issued = 0
+
+    def beat_state(self, flow, beat):
+        key = (flow, beat)
+        if key not in self.beats:
+            self.beats[key] = BeatState()
+        return self.beats[key]
+
+    # Node ready from tracker bits set two edges before the issue edge
+    def ready(self, flow, beat, state, node, edge):
+        rules = self.rules
+        if node.index in state.issued and state.issued[node.index] <= edge - 2:
+            return None
+        if node.step == 0:
+            a = state.stored.get(node.rank_a)
+            b = state.stored.get(node.rank_b)
+            if a is None or b is None or a > edge - 2 or b > edge - 2:
+                return None
+            return (WEST, EAST)
+        reads = []
+        for producer, side in zip(node.producers, (WEST, EAST)):
+            issued = state.issued.get(producer)
+            if issued is None or issued + rules.latency - 4 > edge - 2:
+                return None
+            if issued + rules.latency <= edge - 2:
+                reads.append(side)
+        return tuple(reads)
+
+    # Two registered candidates of one flow, from both ends of the scan
+    def candidates(self, flow, edge):
+        group_size = self.group_sizes[flow]
+        nodes = [NODES[i] for i in NODES_OF_GROUP[group_size]]
+        final = final_node(group_size)
+        if self.rules.scan == "oldest":
+            return self.first_two(flow, nodes, final, edge)
+        found = []
+        for beats, node_order in ((range(BEATS), nodes[::-1]), (range(BEATS - 1, -1, -1), nodes)):
+            for beat in beats:
+                state = self.beats.get((flow, beat))
+                if state is None or not state.stored:
+                    continue
+                hit = None
+                for node in node_order:
+                    reads = self.ready(flow, beat, state, node, edge)
+                    if reads is not None:
+                        hit = Candidate(flow, beat, node, node.index == final, self.banks(flow, beat, node, reads))
+                        break
+                if hit is not None:
+                    found.append(hit)
+                    break
+        if len(found) == 2 and (found[0].beat, found[0].node) == (found[1].beat, found[1].node):
+            found.pop()
+        return found
+
+    def banks(self, flow, beat, node, reads):
+        return tuple((side, bank_of(flow, (node.rank_a, node.rank_b)[side], beat)) for side in reads)
+
+    # First two ready nodes, scanning from the beat after the last one released
+    def first_two(self, flow, nodes, final, edge):
+        found = []
+        start = self.oldest.get(flow, 0)
+        for beat in [(start + i) % BEATS for i in range(BEATS)]:
+            state = self.beats.get((flow, beat))
+            if state is None or not state.stored:
+                continue
+            for node in nodes[::-1]:
+                reads = self.ready(flow, beat, state, node, edge)
+                if reads is not None:
+                    found.append(Candidate(flow, beat, node, node.index == final,
+                                           self.banks(flow, beat, node, reads)))
+                    if len(found) == 2:
+                        return found
+        return found
+
+    def eligible(self, candidate, edge, credits_free, write_banks):
+        if self.issue_register == (candidate.flow, candidate.beat, candidate.node.index) and \
+                self.last_issue_edge == edge - 1:
+            return False
+        if candidate.final and credits_free <= 0:
+            return False
+        return not any(bank in write_banks for _, bank in candidate.reads)
+
+    def step(self, offer):
+        edge = self.edge
+        rules = self.rules
+
+        # in_ready register from the state before this edge
+        next_in_ready = all(len(queue) + (self.ingress is not None) + self.in_ready + 1 <= rules.queue_depth
+                            for queue in self.queues)
+
+        # Egress transfer and credit return
+        credits_free = self.credits
+        while self.egress_pending and self.egress_pending[0][0] <= edge:
+            self.egress.append(self.egress_pending.popleft()[1])
+        if self.egress and self.egress[0]["entered"] < edge and self.out_ready(edge):
+            result = self.egress.popleft()
+            result["sent"] = edge
+            self.results.append(result)
+            self.credits += 1
+            self.pending_release.append((result["flow"], result["beat"]))
+
+        # Reserved result write first
+        write_banks = set()
+        side_busy = [False, False]
+        reserved = self.result_writes.pop(edge, None)
+        if reserved is not None:
+            side, bank = reserved
+            side_busy[side] = True
+            write_banks.add(bank)
+            self.result_writes_done[side] += 1
+            self.bank_use[bank] += 1
+
+        # Queue heads next, ahead of node reads
+        for side in (WEST, EAST):
+            queue = self.queues[side]
+            if queue and not side_busy[side]:
+                entry = queue.popleft()
+                self.write(entry, edge)
+                side_busy[side] = True
+                write_banks.add(bank_of(entry.flow, entry.rank, entry.beat))
+
+        # Issue among eligible candidates, round robin over flows
+        spacing = 1 if rules.lanes == 8 else 2
+        eligible = []
+        if edge - self.last_issue_edge >= spacing:
+            for offset in range(FLOWS):
+                flow = (self.round_robin + offset) % FLOWS
+                if flow not in self.group_sizes:
+                    continue
+                for candidate in self.candidates(flow, edge):
+                    if self.eligible(candidate, edge, credits_free, write_banks):
+                        eligible.append(candidate)
+        issued = None
+        for candidate in eligible:
+            issued = candidate
+            break
+        if issued is not None:
+            self.round_robin = (issued.flow + 1) % FLOWS
+            self.issue(issued, edge)
+
+        # Bypass the queue unless a candidate reads the bank
+        if self.ingress is not None:
+            entry = self.ingress
+            side = parity(entry.rank)
+            bank = bank_of(entry.flow, entry.rank, entry.beat)
+            blocked = any(bank == b for c in eligible for _, b in c.reads)
+            if not side_busy[side] and not blocked:
+                self.write(entry, edge)
+                self.bypassed += 1
+            else:
+                self.queues[side].append(entry)
+                if len(self.queues[side]) > rules.queue_depth:
+                    raise RuntimeError(f"ingress queue {side} overflow at edge {edge}")
+            self.ingress = None
+
+        # Capture and tag check
+        captured = None
+        if self.in_ready:
+            captured = offer(edge)
+        if captured is not None:
+            captured.captured = edge
+            self.captures.append(edge)
+            self.check(captured)
+
+        # Release after the capture of this edge
+        for flow, beat in self.pending_release:
+            del self.beats[(flow, beat)]
+            self.oldest[flow] = (beat + 1) % BEATS
+        self.pending_release = []
+
+        for side in (WEST, EAST):
+            self.queue_peak[side] = max(self.queue_peak[side], len(self.queues[side]))
+        self.in_ready = next_in_ready
+        if not next_in_ready:
+            self.in_ready_low += 1
+        self.edge += 1
+        return captured
+
+    def write(self, entry, edge):
+        state = self.beat_state(entry.flow, entry.beat)
+        state.stored[entry.rank] = edge
+        state.data[entry.rank] = entry.data
+        self.ingress_writes[parity(entry.rank)] += 1
+        self.bank_use[bank_of(entry.flow, entry.rank, entry.beat)] += 1
+
+    def issue(self, candidate, edge):
+        rules = self.rules
+        node = candidate.node
+        state = self.beats[(candidate.flow, candidate.beat)]
+        state.issued[node.index] = edge
+        self.issue_register = (candidate.flow, candidate.beat, node.index)
+        self.last_issue_edge = edge
+        self.ops_issued += 1
+        for side, bank in candidate.reads:
+            self.reads[side] += 1
+            self.bank_use[bank] += 1
+        if node.step > 0:
+            self.forwarded += 2 - len(candidate.reads)
+
+        # Cancel a producer write whose consumer came early enough
+        for producer in node.producers:
+            if edge - state.issued[producer] <= rules.cancel_window:
+                write_edge = state.issued[producer] + rules.latency + 1
+                if self.result_writes.pop(write_edge, None) is not None:
+                    self.cancelled += 1
+
+        if self.check_data:
+            if node.step == 0:
+                a, b = state.data[node.rank_a], state.data[node.rank_b]
+            else:
+                a, b = state.results[node.producers[0]], state.results[node.producers[1]]
+            state.results[node.index] = [fp32.fadd(x, y) for x, y in zip(a, b)]
+
+        if candidate.final:
+            self.credits -= 1
+            entered = edge + rules.latency + 1
+            record = {"flow": candidate.flow, "beat": candidate.beat, "issued": edge, "entered": entered}
+            if self.check_data:
+                record["data"] = state.results[node.index]
+            self.egress_pending.append((entered, record))
+        else:
+            side = parity(node.result_rank)
+            self.result_writes[edge + rules.latency + 1] = (side, bank_of(candidate.flow, node.result_rank,
+                                                                           candidate.beat))
+
+    def check(self, beat):
+        group_size = self.group_sizes.get(beat.flow)
+        if group_size is None:
+            self.drops["disabled"] += 1
+            return
+        if beat.rank >= group_size:
+            self.drops["rank"] += 1
+            return
+        state = self.beat_state(beat.flow, beat.beat)
+        if state.accepted >> beat.rank & 1:
+            self.drops["duplicate"] += 1
+            return
+        state.accepted |= 1 << beat.rank
+        self.ingress = beat
+
+    def idle(self):
+        return (not self.beats and not self.egress and not self.egress_pending
+                and self.ingress is None and not any(self.queues))
+
+
+# Latency of one 8-rank, 1-beat flow
+def latency(order, rules, gaps=None, beat=0, flow=0):
+    engine = Engine(rules, {flow: 8})
+    schedule = deque()
+    edge = 1
+    for index, rank in enumerate(order):
+        if gaps:
+            edge += gaps[index]
+        schedule.append((edge, Contribution(flow, rank, beat)))
+        edge += 1
+
+    def offer(now):
+        if schedule and schedule[0][0] <= now:
+            return schedule.popleft()[1]
+        return None
+
+    last_capture = None
+    while not engine.results:
+        if engine.step(offer) is not None:
+            last_capture = engine.edge - 1
+        if engine.edge > 500:
+            raise RuntimeError(f"no result for order {order}")
+    return engine.results[0]["sent"] - last_capture
+
+
+def message_order(group_size, pattern):
+    if pattern == "rank-major":
+        return [(r, b) for r in range(group_size) for b in range(BEATS)]
+    return [(r, b) for b in range(BEATS) for r in range(group_size)]
+
+
+# Sustained allreduces, one beat offered a cycle
+def sustained(rules, flows, pattern, rounds, group_size=8, out_ready=None, check_data=False, seed=1):
+    rng = random.Random(seed)
+    engine = Engine(rules, {f: group_size for f in flows}, out_ready=out_ready, check_data=check_data)
+    contributions = {}
+    for f in flows:
+        for k in range(rounds):
+            for rank in range(group_size):
+                for beat in range(BEATS):
+                    data = tuple(rng.getrandbits(32) & 0xC7FFFFFF for _ in range(8)) if check_data else ()
+                    contributions[(f, k, rank, beat)] = Contribution(f, rank, beat, data=data, round=k)
+
+    # Flows take turns, or the ports (ranks) take turns sending their messages flow after flow
+    streams = {}
+    if pattern == "ports":
+        for rank in range(group_size):
+            streams[rank] = deque(contributions[(f, k, rank, beat)]
+                                  for k in range(rounds) for f in flows for beat in range(BEATS))
+    else:
+        for f in flows:
+            streams[f] = deque(contributions[(f, k, rank, beat)]
+                               for k in range(rounds) for rank, beat in message_order(group_size, pattern))
+    order = list(streams)
+    completed = {}
+    rounds_sent = {(f, b): 0 for f in flows for b in range(BEATS)}
+    pointer = [0]
+
+    # A rank sends its next contribution of a beat after that beat's result has left
+    def allowed(beat, now):
+        previous = completed.get((beat.flow, beat.beat, beat.round - 1), -1)
+        return beat.round == 0 or 0 <= previous < now
+
+    def offer(now):
+        for offset in range(len(order)):
+            f = order[(pointer[0] + offset) % len(order)]
+            stream = streams[f]
+            if stream and allowed(stream[0], now):
+                pointer[0] = (pointer[0] + offset + 1) % len(order)
+                return stream.popleft()
+        return None
+
+    seen = 0
+    while any(streams.values()) or not engine.idle():
+        engine.step(offer)
+        for result in engine.results[seen:]:
+            key = (result["flow"], result["beat"])
+            k = rounds_sent[key]
+            completed[key + (k,)] = result["sent"]
+            rounds_sent[key] += 1
+            if check_data:
+                want = fp32.reduce_beat([contributions[(key[0], k, r, key[1])].data for r in range(group_size)])
+                if result["data"] != want:
+                    raise RuntimeError(f"flow {key[0]} beat {key[1]} round {k}: wrong sum")
+        seen = len(engine.results)
+        if engine.edge > 500000:
+            raise RuntimeError("sustained run does not finish")
+
+    # Steady rate over the middle half of the captures
+    captures = engine.captures
+    first = captures[len(captures) // 4]
+    last = captures[3 * len(captures) // 4]
+    beats = 3 * len(captures) // 4 - len(captures) // 4
+    per_allreduce = (last - first) / beats * group_size * BEATS
+    return per_allreduce, engine
+
+
+def usage(engine):
+    edges = engine.edge
+    west = [engine.reads[0], engine.ingress_writes[0] + engine.result_writes_done[0]]
+    east = [engine.reads[1], engine.ingress_writes[1] + engine.result_writes_done[1]]
+    return (f"bus use: west read {west[0] / edges:.1%} write {west[1] / edges:.1%}, "
+            f"east read {east[0] / edges:.1%} write {east[1] / edges:.1%}; port use by bank "
+            + " ".join(f"{b}: {engine.bank_use[b] / edges:.1%}" for b in range(4)))
+
+
+def report_latency(rules, threads):
+    print("Latency, one 8-rank 1-beat flow alone, out_ready high", flush=True)
+    named = {
+        "0 1 2 3 4 5 6 7": [0, 1, 2, 3, 4, 5, 6, 7],
+        "0 2 4 6 1 3 5 7": [0, 2, 4, 6, 1, 3, 5, 7],
+        "0 1 2 3 4 5 7 6": [0, 1, 2, 3, 4, 5, 7, 6],
+        "7 6 5 4 3 2 1 0": [7, 6, 5, 4, 3, 2, 1, 0],
+    }
+    for name, order in named.items():
+        print(f"  order {name}: {latency(order, rules)} cycles")
+
+    # Every order, back to back
+    orders = list(itertools.permutations(range(RANKS)))
+    if threads > 1:
+        import multiprocessing
+        with multiprocessing.Pool(threads) as pool:
+            values = pool.starmap(latency, [(o, rules) for o in orders], chunksize=1000)
+    else:
+        values = [latency(o, rules) for o in orders]
+    histogram = {}
+    for value in values:
+        histogram[value] = histogram.get(value, 0) + 1
+    worst = max(values)
+    worst_orders = [o for o, v in zip(orders, values) if v == worst]
+    print(f"  all {len(orders)} orders back to back: "
+          + ", ".join(f"{v} cycles x{histogram[v]}" for v in sorted(histogram)))
+    print(f"  worst {worst} cycles in {len(worst_orders)} orders, first "
+          + " ".join(str(r) for r in worst_orders[0]))
+
+    # Random orders with gaps
+    rng = random.Random(7)
+    gap_worst = (0, None, None)
+    for _ in range(1000):
+        order = list(range(RANKS))
+        rng.shuffle(order)
+        gaps = [rng.choice((0, 0, 0, 1, 2, 3, 5, 9)) for _ in order]
+        value = latency(order, rules, gaps)
+        if value > gap_worst[0]:
+            gap_worst = (value, order, gaps)
+    print(f"  1000 random orders with gaps of 0 to 9 cycles: worst {gap_worst[0]} cycles "
+          f"(order {' '.join(map(str, gap_worst[1]))}, gaps {' '.join(map(str, gap_worst[2]))})")
+
+    # Step-0 partners stored long before
+    late = latency([0, 1, 2, 3, 4, 5, 6, 7], rules, [0, 0, 0, 0, 0, 0, 0, 30])
+    print(f"  ranks 0 to 6 stored 30 cycles before rank 7: {late} cycles")
+    other = max(latency(o, rules, beat=b, flow=f) for o in named.values() for f in (0, 1) for b in (0, 1, 7))
+    print(f"  named orders on beats 0, 1, 7 of flows 0, 1: worst {other} cycles")
+    return max(worst, gap_worst[0], late, other), worst_orders[0]
+
+
+WORKLOADS = (
+    ([0], "beat-major", 16, "1 flow, beat-major"),
+    ([0], "rank-major", 16, "1 flow, rank-major"),
+    (list(range(16)), "beat-major", 8, "16 flows in turn, beat-major"),
+    (list(range(16)), "rank-major", 8, "16 flows in turn, rank-major"),
+    (list(range(16)), "ports", 8, "16 flows, ports in turn"),
+)
+
+
+def report_throughput(rules):
+    print("Sustained 8-rank 8-beat allreduces, out_ready high, one beat offered a cycle", flush=True)
+    results = {}
+    for flows, pattern, rounds, label in WORKLOADS:
+        cycles, engine = sustained(rules, flows, pattern, rounds, check_data=True)
+        results[label] = cycles
+        allreduces = len(flows) * rounds
+        print(f"  {label}: {cycles:.1f} cycles per allreduce, "
+              f"{len(engine.results)} result beats equal to the FP32 reduction")
+        print(f"    {usage(engine)}")
+        print(f"    per allreduce: {engine.ops_issued / allreduces:.0f} ops, "
+              f"{sum(engine.reads) / allreduces:.1f} bank reads, "
+              f"{sum(engine.ingress_writes) / allreduces:.1f} ingress writes "
+              f"({engine.bypassed / allreduces:.1f} bypassing the queue), "
+              f"{sum(engine.result_writes_done) / allreduces:.1f} result writes, "
+              f"{engine.cancelled / allreduces:.1f} cancelled, {engine.forwarded / allreduces:.1f} operands forwarded")
+        print(f"    ingress queue peak west {engine.queue_peak[0]} east {engine.queue_peak[1]}, "
+              f"in_ready low {engine.in_ready_low} of {engine.edge} cycles", flush=True)
+    return results
+
+
+def report_queue(rules):
+    print("Ingress queue depth a side, 16 flows in turn", flush=True)
+    needed = None
+    for depth in (4, 6, 8, 12, 16, 20, 24):
+        limited = replace(rules, queue_depth=depth)
+        figures = [sustained(limited, list(range(16)), pattern, 8)[0] for pattern in ("beat-major", "rank-major")]
+        print(f"  depth {depth}: beat-major {figures[0]:.1f}, rank-major {figures[1]:.1f} cycles per allreduce",
+              flush=True)
+        if max(figures) <= 64.5:
+            needed = depth
+            break
+
+    # Even flows only load one bank of each side, with out_ready low for stretches
+    _, engine = sustained(rules, list(range(0, 16, 2)), "rank-major", 3,
+                          out_ready=lambda edge: (edge // 200) % 2 == 1, check_data=True)
+    print(f"  even flows, out_ready low 200 of every 400 cycles, depth {rules.queue_depth}: no overflow, "
+          f"queue peak {max(engine.queue_peak)}, sums equal")
+    return needed
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Cycle model of the ARE core.")
+    parser.add_argument("--report", action="store_true", help="print latency, throughput and queue figures")
+    parser.add_argument("--threads", type=int, default=2)
+    parser.add_argument("--lanes", type=int, default=8, choices=(4, 8))
+    parser.add_argument("--queue-depth", type=int, default=Rules.queue_depth)
+    parser.add_argument("--scan", default=Rules.scan, choices=("ends", "oldest"),
+                        help="candidates of a flow: first ready from each end of the beat scan, "
+                             "or first two ready from the beat after the last one released")
+    args = parser.parse_args()
+    if not args.report:
+        parser.print_help()
+        return 0
+
+    rules = Rules(lanes=args.lanes, queue_depth=args.queue_depth, scan=args.scan)
+    print(f"Rules: {rules.lanes} lanes, result register at I+{rules.latency}, {rules.credits} egress credits, "
+          f"{rules.queue_depth}-entry ingress queue a side, {rules.history}-deep history, writes cancelled when "
+          f"the consumer issues within {rules.cancel_window} cycles, candidate scan {rules.scan}")
+    worst, worst_order = report_latency(rules, args.threads)
+    results = report_throughput(rules)
+    needed = report_queue(rules)
+
+    # Verdict against the limits
+    limit = 64 if rules.lanes == 8 else 112
+    misses = []
+    if worst > 22:
+        misses.append(f"latency {worst} cycles against 22 (order {' '.join(map(str, worst_order))})")
+    for label, cycles in results.items():
+        if cycles > limit + 0.5 and label != "1 flow, rank-major":
+            misses.append(f"{label}: {cycles:.1f} cycles per allreduce against {limit}")
+    print(f"Summary: worst latency {worst} cycles, ingress queue for {limit} cycles needs "
+          f"{needed if needed else 'more than 24'} entries a side")
+    print("  1 flow, rank-major is bounded by the rank rule: beat 0 of the next round waits for the result of "
+          "beat 0, whose last contribution is the 57th beat of the round")
+    if misses:
+        print("Limits missed: " + "; ".join(misses))
+        return 1
+    print(f"Limits met: latency at most 22 cycles, {limit} cycles per allreduce")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,73 @@
+# Cycle model tests
+
+import os
+import sys
+
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "model"))
+import are_model  # noqa: E402
+from are_model import Contribution, Engine, Rules  # noqa: E402
+
+
+def expect(name, got, want):
+    if got != want:
+        raise AssertionError(f"{name}: got {got}, expected {want}")
+    print(f"are_model: {name} = {got}")
+
+
+def run_beats(engine, beats, limit=300):
+    pending = list(beats)
+
+    def offer(edge):
+        return pending.pop(0) if pending else None
+
+    while (pending or not engine.idle()) and engine.edge < limit:
+        engine.step(offer)
+    return engine
+
+
+def check_latency():
+    rules = Rules()
+    expect("latency of order 0 1 2 3 4 5 6 7", are_model.latency([0, 1, 2, 3, 4, 5, 6, 7], rules), 19)
+    expect("latency of order 0 2 4 6 1 3 5 7", are_model.latency([0, 2, 4, 6, 1, 3, 5, 7], rules), 20)
+    expect("latency of order 0 1 2 3 5 6 4 7", are_model.latency([0, 1, 2, 3, 5, 6, 4, 7], rules), 22)
+
+
+def check_drops():
+    engine = Engine(Rules(), {0: 4})
+    beats = [Contribution(0, 0, 0, data=(0x3F800000,) * 8), Contribution(0, 0, 0, data=(0x40000000,) * 8),
+             Contribution(0, 5, 0, data=(0,) * 8), Contribution(3, 0, 0, data=(0,) * 8)]
+    beats += [Contribution(0, r, 0, data=(0x3F800000,) * 8) for r in (1, 2, 3)]
+    run_beats(engine, beats)
+    expect("drops", engine.drops, {"disabled": 1, "rank": 1, "duplicate": 1})
+    expect("results of a 4-rank flow", len(engine.results), 1)
+
+
+def check_sums():
+    for group_size in (2, 4, 8):
+        for pattern in ("beat-major", "rank-major"):
+            _, engine = are_model.sustained(Rules(), [0, 1, 5], pattern, 3, group_size=group_size,
+                                            out_ready=lambda edge: edge % 7 < 3, check_data=True)
+            expect(f"result beats of 3 flows of {group_size} ranks, {pattern}, out_ready toggling",
+                   len(engine.results), 3 * 3 * 8)
+
+
+def check_credits():
+    _, engine = are_model.sustained(Rules(), list(range(16)), "beat-major", 2, group_size=4,
+                                    out_ready=lambda edge: (edge // 150) % 2 == 1, check_data=True)
+    expect("result beats with out_ready low for 150-cycle stretches", len(engine.results), 16 * 2 * 8)
+
+
+def main():
+    check_latency()
+    check_drops()
+    check_sums()
+    check_credits()
+    print("are_model: PASS")
+
+
+if __name__ == "__main__":
+    try:
+        main()
+    except (AssertionError, RuntimeError) as error:
+        print(f"are_model: FAIL {error}")
+        sys.exit(1)
