@@ -1,0 +1,197 @@
+#!/usr/bin/env python3
+# Vt mix and leakage report
+
+import argparse
+import os
+import re
+import shlex
+import subprocess
+import sys
+from concurrent.futures import ThreadPoolExecutor
+from pathlib import Path
+
+LEAKAGE_SCRIPT = Path(__file__).with_name("vt_leakage.tcl")
+CELL = re.compile(r"^(\w+?)_ASAP7_75t_(R|L|SL|SRAM)$")
+FLAVOURS = {"R": "RVT", "L": "LVT", "SL": "SLVT", "SRAM": "SRAM"}
+PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
+SLVT_MAX_PCT = 32.0
+RVT_MIN_PCT = 30.0
+POWER_GROUPS = ("Sequential", "Combinational", "Clock", "Macro", "Pad", "Total")
+
+
+def fail(message):
+    print(f"vt_mix: FAIL {message}")
+    sys.exit(1)
+
+
+def statements(path):
+    """Yield each statement of a flat netlist with the line it starts on."""
+    text = Path(path).read_text()
+    text = re.sub(r"/\*.*?\*/", lambda match: "\n" * match.group(0).count("\n"), text, flags=re.S)
+    text = re.sub(r"//[^\n]*", "", text)
+    line = 1
+    start = 1
+    current = []
+    for token in re.finditer(r"\\\S+|[^\s;\\]+|;|\n", text):
+        word = token.group(0)
+        if word == "\n":
+            line += 1
+        elif word == ";":
+            yield start, current
+            current = []
+        elif word == "endmodule" and not current:
+            yield line, [word]
+        else:
+            if not current:
+                start = line
+            current.append(word)
+    if current:
+        fail(f"{path} ends inside the statement on line {start}")
+
+
+def count_masters(path, macros):
+    """Count instances by master, refusing any statement that is not a declaration, assign or instance."""
+    counts = {}
+    modules = 0
+    for line, words in statements(path):
+        head = words[0]
+        if head == "module":
+            modules += 1
+            continue
+        if head in ("input", "output", "inout", "wire", "assign", "endmodule"):
+            continue
+        name = words[1] if len(words) > 1 else ""
+        joined = " ".join(words[2:])
+        if not re.fullmatch(r"\w+", head) or not name or not joined.startswith("(") or not joined.endswith(")"):
+            fail(f"{path} line {line}: cannot read '{' '.join(words)[:60]}'")
+        if not CELL.match(head) and head not in macros:
+            fail(f"{path} line {line}: {head} is neither a kit cell nor a named macro")
+        counts[head] = counts.get(head, 0) + 1
+    if modules != 1:
+        fail(f"{path} holds {modules} modules, not one flat module")
+    return counts
+
+
+def vt_mix(path, macros):
+    """Print the cell shares by Vt and return (passed, shares)."""
+    counts = count_masters(path, macros)
+    flavours = dict.fromkeys(FLAVOURS.values(), 0)
+    physical = {}
+    macro_count = 0
+    for master, count in counts.items():
+        if master in macros:
+            macro_count += count
+            continue
+        kind, flavour = CELL.match(master).groups()
+        if PHYSICAL.match(kind):
+            group = PHYSICAL.match(kind).group(1).lower()
+            physical[group] = physical.get(group, 0) + count
+        else:
+            flavours[FLAVOURS[flavour]] += count
+    total = sum(flavours.values())
+    if total == 0:
+        fail(f"{path} holds no standard cell")
+    shares = {flavour: 100.0 * count / total for flavour, count in flavours.items()}
+
+    print(f"vt_mix: {path}")
+    print(f"vt_mix:   {'flavour':<8} {'cells':>8} {'share':>8}")
+    for flavour, count in flavours.items():
+        print(f"vt_mix:   {flavour:<8} {count:>8} {shares[flavour]:>7.2f}%")
+    print(f"vt_mix:   {'total':<8} {total:>8}")
+    for group in ("tapcell", "filler", "decap"):
+        print(f"vt_mix:   {group} cells, not counted: {physical.get(group, 0)}")
+    print(f"vt_mix:   macros, not counted: {macro_count}")
+
+    slvt_ok = shares["SLVT"] <= SLVT_MAX_PCT
+    rvt_ok = shares["RVT"] >= RVT_MIN_PCT
+    print(f"vt_mix:   SLVT {shares['SLVT']:.2f}% against at most {SLVT_MAX_PCT:.0f}%: {'PASS' if slvt_ok else 'FAIL'}")
+    print(f"vt_mix:   RVT {shares['RVT']:.2f}% against at least {RVT_MIN_PCT:.0f}%: {'PASS' if rvt_ok else 'FAIL'}")
+    return slvt_ok and rvt_ok
+
+
+def leakage(path, timer, liberty, top, work, physical_ok):
+    """Run the timer's power report on one netlist and return leakage in mW by group."""
+    log = work / f"leakage_{Path(path).stem}.log"
+    environment = dict(os.environ, LEAKAGE_LIBERTY=" ".join(liberty), LEAKAGE_NETLIST=str(path),
+                       LEAKAGE_TOP=top)
+    command = shlex.split(timer) + [str(LEAKAGE_SCRIPT)]
+    with open(log, "w") as output:
+        status = subprocess.run(command, stdout=output, stderr=subprocess.STDOUT, env=environment,
+                                timeout=1800).returncode
+    text = log.read_text()
+    if status != 0 or "leakage: done" not in text:
+        fail(f"leakage run on {path} exited with {status} before its end, see {log}")
+    for master in re.findall(r"^leakage: no liberty for (\S+)", text, flags=re.M):
+        if not physical_ok(master):
+            fail(f"leakage: {master} in {path} has no Liberty cell, see {log}")
+    header = re.search(r"^Group\s+Internal\s+Switching\s+Leakage\s+Total", text, flags=re.M)
+    if not header:
+        fail(f"no power table in {log}")
+    groups = {}
+    for group in POWER_GROUPS:
+        match = re.search(rf"^{group}\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)", text, flags=re.M)
+        if not match:
+            fail(f"no {group} line in the power table of {log}")
+        try:
+            groups[group] = float(match.group(3)) * 1e3
+        except ValueError:
+            fail(f"cannot read the {group} leakage '{match.group(3)}' in {log}")
+    return groups
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Vt mix by cell count and leakage at the typical corner.")
+    parser.add_argument("netlist", help="final netlist, after the Vt recovery")
+    parser.add_argument("--before", help="netlist before the Vt recovery, for leakage only")
+    parser.add_argument("--macro", action="append", default=[], help="master name of a macro")
+    parser.add_argument("--liberty", nargs="*", default=[], help="typical-corner Liberty files, macros included")
+    parser.add_argument("--timer", default=os.environ.get("LEAKAGE_TIMER"),
+                        help="command that runs a Tcl script in the timer; default $LEAKAGE_TIMER")
+    parser.add_argument("--top", default="are")
+    parser.add_argument("--work", default="build/checks/vt")
+    parser.add_argument("--no-leakage", action="store_true", help="count cells only")
+    options = parser.parse_args()
+    for path in [options.netlist] + ([options.before] if options.before else []):
+        if not Path(path).is_file():
+            fail(f"missing netlist {path}")
+
+    # Count cells
+    print(f"vt_mix: counting cells, targets SLVT at most {SLVT_MAX_PCT:.0f}% and RVT at least {RVT_MIN_PCT:.0f}%")
+    passed = vt_mix(options.netlist, set(options.macro))
+
+    # Report leakage before and after the recovery
+    if options.no_leakage:
+        print("vt_mix: leakage not run")
+    else:
+        if not options.timer:
+            fail("no timer command: give --timer or set LEAKAGE_TIMER")
+        if not options.liberty:
+            fail("no Liberty files given for leakage")
+        for liberty in options.liberty:
+            if not Path(liberty).is_file():
+                fail(f"missing Liberty file {liberty}")
+        work = Path(options.work)
+        work.mkdir(parents=True, exist_ok=True)
+        runs = [("before", options.before), ("after", options.netlist)] if options.before else \
+               [("final", options.netlist)]
+
+        def physical_ok(master):
+            match = CELL.match(master)
+            return bool(match and PHYSICAL.match(match.group(1)))
+
+        print(f"vt_mix: leakage at the typical corner for {len(runs)} netlists")
+        with ThreadPoolExecutor(max_workers=2) as pool:
+            futures = [pool.submit(leakage, path, options.timer, options.liberty, options.top, work, physical_ok)
+                       for _, path in runs]
+            results = [future.result() for future in futures]
+        print(f"vt_mix:   {'netlist':<8} {'cells mW':>10} {'macros mW':>10} {'total mW':>10}")
+        for (label, _), groups in zip(runs, results):
+            cells = groups["Total"] - groups["Macro"]
+            print(f"vt_mix:   {label:<8} {cells:>10.4f} {groups['Macro']:>10.4f} {groups['Total']:>10.4f}")
+
+    print(f"vt_mix: {'PASS' if passed else 'FAIL'}")
+    sys.exit(0 if passed else 1)
+
+
+if __name__ == "__main__":
+    main()
