@@ -1,0 +1,115 @@
+# Own sign-off checks
+
+CHECKS_DIR ?= build/checks
+CHECKS_PLATFORM ?= $(FLOW_HOME)/platforms/asap7
+CHECKS_CELL_MODELS := $(CHECKS_PLATFORM)/verilog/stdcell
+CHECKS_RTL ?= rtl/are_pkg.sv $(filter-out rtl/are_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+CHECKS_SRAM_MODEL ?= tb/fakeram_256x128.sv
+
+# Choose the layout: routed DEF, its stage, chain order, and the DEF before the Vt recovery (optional)
+CHECKS_DEF ?= build/flow/final/are.def
+CHECKS_STAGE ?= routed
+CHECKS_CHAINS ?= build/flow/scan_chains.tsv
+VT_BEFORE_DEF ?=
+
+# Name the simulator, timer and layout tool
+FOUR_STATE_SIM = poppy sim --timescale 1ns/1ps -nospecify --top are_four_state_tb
+SCAN_SIMULATOR = poppy sim --timescale 1ns/1ps -nospecify --threads 4 -f $(CHECKS_DIR)/cells.f {files} --top {top} {args}
+LEAKAGE_TIMER = sta -no_splash -exit
+CHECKS_LAYOUT_TOOL = openroad -no_splash -exit
+
+CHECKS_LEFS = $(CHECKS_PLATFORM)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,R L SL,$(CHECKS_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(CHECKS_PLATFORM)/lef/fakeram_256x128.lef
+checks_liberty = $(foreach vt,RVT LVT SLVT,$(sort $(wildcard \
+  $(CHECKS_PLATFORM)/lib/NLDM/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(CHECKS_PLATFORM)/lib/NLDM/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+  $(CHECKS_PLATFORM)/lib/NLDM/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(CHECKS_PLATFORM)/lib/NLDM/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(CHECKS_PLATFORM)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib))) \
+  $(CHECKS_PLATFORM)/lib/NLDM/fakeram_256x128.lib
+
+.PHONY: checks four-state four-state-netlist scan-shift vt-mix clock-report checks-force
+
+checks: four-state four-state-netlist scan-shift vt-mix clock-report
+	@echo "checks: four-state, scan shift, Vt mix and clock report passed"
+
+$(CHECKS_DIR) $(CHECKS_DIR)/cells $(CHECKS_DIR)/four_state:
+	@mkdir -p $@
+
+# Copy the cell models for netlist runs
+# The kit ships RVT models only, so the LVT and SLVT models are renamed copies. Each flop gets 10 ps of clock to
+# output, because with zero delays a flop clocked a few deltas late by the clock tree or a clock gate would take its
+# neighbour's new value.
+$(CHECKS_DIR)/cells.f: | $(CHECKS_DIR)/cells
+	@echo "checks: cell models with flop delay in $(CHECKS_DIR)/cells"
+	@test -d $(CHECKS_CELL_MODELS) || { echo "checks: FAIL no cell models in $(CHECKS_CELL_MODELS)"; exit 1; }
+	@rm -f $@.new
+	@for model in $(CHECKS_CELL_MODELS)/asap7sc7p5t_*_RVT_*.v; do \
+	  for vt in R:RVT L:LVT SL:SLVT; do \
+	    copy=$(CHECKS_DIR)/cells/$$(basename $${model/RVT/$${vt#*:}}); \
+	    sed -e "s/_ASAP7_75t_R\b/_ASAP7_75t_$${vt%%:*}/g" \
+	        -e 's/^\tbuf (\(QN\?\), \(int_fwire_IQN\?\));/\tbuf #0.01 (\1, \2);/' $$model > $$copy || exit 1; \
+	    echo "-v $$(realpath $$copy)" >> $@.new; \
+	  done; \
+	done
+	@test $$(grep -c . $@.new) -eq 15 || { echo "checks: FAIL expected 15 cell model files"; exit 1; }
+	@echo "-v $(CHECKS_CELL_MODELS)/empty.v" >> $@.new
+	@mv $@.new $@
+
+# Write netlists from the layouts
+# They are rewritten on every call, because the DEF under test is chosen by variable and an older file would not
+# trigger a rebuild.
+checks-force:
+
+$(CHECKS_DIR)/layout.v: $(CHECKS_DEF) checks-force | $(CHECKS_DIR)
+	@echo "checks: netlist of $(CHECKS_DEF)"
+	@printf '%s\n' $(foreach lef,$(CHECKS_LEFS),"read_lef $(lef)") "read_def $<" "write_verilog $@" \
+	  | $(CHECKS_LAYOUT_TOOL) > $(CHECKS_DIR)/layout_netlist.log 2>&1 || { tail -5 $(CHECKS_DIR)/layout_netlist.log; exit 1; }
+	@test -s $@ || { echo "checks: FAIL no netlist written from $<"; exit 1; }
+
+$(CHECKS_DIR)/before_vt.v: $(VT_BEFORE_DEF) checks-force | $(CHECKS_DIR)
+	@echo "checks: netlist of $(VT_BEFORE_DEF)"
+	@printf '%s\n' $(foreach lef,$(CHECKS_LEFS),"read_lef $(lef)") "read_def $<" "write_verilog $@" \
+	  | $(CHECKS_LAYOUT_TOOL) > $(CHECKS_DIR)/before_vt_netlist.log 2>&1 || { tail -5 $(CHECKS_DIR)/before_vt_netlist.log; exit 1; }
+	@test -s $@ || { echo "checks: FAIL no netlist written from $<"; exit 1; }
+
+# Run the four-state reset bench on the RTL and on the routed netlist
+define four_state_run
+	@echo "four-state: $(1)"
+	@$(FOUR_STATE_SIM) $(2) $(CHECKS_SRAM_MODEL) tests/four_state/are_four_state_tb.sv \
+	  > $(CHECKS_DIR)/four_state/$(1).log 2>&1; status=$$?; \
+	  grep '^four_state:' $(CHECKS_DIR)/four_state/$(1).log | head -40; \
+	  last=$$(grep -v '^\s*$$' $(CHECKS_DIR)/four_state/$(1).log | tail -n 1); \
+	  if [ $$status -ne 0 ] || [ "$$last" != "four_state: PASS" ]; then \
+	    echo "four-state: $(1) FAILED (exit $$status), log in $(CHECKS_DIR)/four_state/$(1).log"; exit 1; fi
+endef
+
+four-state: | $(CHECKS_DIR)/four_state
+	$(call four_state_run,rtl,--threads 2 $(CHECKS_RTL) -v $(CHECKS_CELL_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v)
+
+four-state-netlist: $(CHECKS_DIR)/layout.v $(CHECKS_DIR)/cells.f | $(CHECKS_DIR)/four_state
+	$(call four_state_run,netlist,--threads 4 $(CHECKS_DIR)/layout.v -f $(CHECKS_DIR)/cells.f)
+
+# Shift through every chain of the routed netlist
+scan-shift: $(CHECKS_DIR)/layout.v $(CHECKS_DIR)/cells.f
+	$(PYTHON) tests/scan_shift/run_scan.py --netlist $(CHECKS_DIR)/layout.v --chains $(CHECKS_CHAINS) \
+	  --sram-model $(CHECKS_SRAM_MODEL) --work $(CHECKS_DIR)/scan_shift --simulator '$(SCAN_SIMULATOR)'
+
+# Count the Vt mix of the routed netlist, and leakage at TT before and after the Vt recovery
+vt-mix: $(CHECKS_DIR)/layout.v $(if $(VT_BEFORE_DEF),$(CHECKS_DIR)/before_vt.v)
+	@test $(words $(call checks_liberty,TT)) -eq 16 || { echo "vt-mix: FAIL missing typical Liberty files"; exit 1; }
+	$(PYTHON) tests/vt_mix.py $(CHECKS_DIR)/layout.v $(if $(VT_BEFORE_DEF),--before $(CHECKS_DIR)/before_vt.v) \
+	  --macro fakeram_256x128 --liberty $(call checks_liberty,TT) --timer '$(LEAKAGE_TIMER)' --work $(CHECKS_DIR)/vt
+
+# Report utilization, insertion delay and skew at SS
+clock-report: | $(CHECKS_DIR)
+	@echo "clock-report: $(CHECKS_STAGE) layout $(CHECKS_DEF)"
+	@test $(words $(call checks_liberty,SS)) -eq 16 || { echo "clock-report: FAIL missing slow Liberty files"; exit 1; }
+	@CLOCK_REPORT_STAGE=$(CHECKS_STAGE) CLOCK_REPORT_DEF=$(CHECKS_DEF) CLOCK_REPORT_SDC=constraints/are_func.sdc \
+	  CLOCK_REPORT_LEF="$(CHECKS_LEFS)" CLOCK_REPORT_LIBERTY="$(call checks_liberty,SS)" \
+	  CLOCK_REPORT_RC=$(CHECKS_PLATFORM)/setRC.tcl CLOCK_REPORT_RCX=$(CHECKS_PLATFORM)/rcx_patterns.rules \
+	  $(CHECKS_LAYOUT_TOOL) tests/clock_report.tcl > $(CHECKS_DIR)/clock_report.log 2>&1; status=$$?; \
+	  grep '^clock_report:' $(CHECKS_DIR)/clock_report.log; \
+	  if [ $$status -ne 0 ]; then grep -m 5 -E '^Error|ERROR' $(CHECKS_DIR)/clock_report.log; \
+	    echo "clock-report: FAILED (exit $$status), log in $(CHECKS_DIR)/clock_report.log"; exit 1; fi
