@@ -1,0 +1,48 @@
+# ARE constraints shared by the modes
+
+# Drive and load the ports
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# Limit slew and fanout
+set_max_transition 250 [current_design]
+set_max_fanout 32 [current_design]
+
+# Derate for on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The SRAM has a typical view only, so it is derated by 10% instead of 5%
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x128]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x128]
+
+# Find the budgets' reference
+source /opt/signoff/sdc.tcl
+set core_clock [at_mean_arrival clk]
+set fabric_clock [at_mean_arrival hclk]
+
+# Asynchronous core reset
+# rst_n reaches only the reset synchronizer and has no clock. Its delay keeps it a timed input, but the bound of
+# one core period on its wire replaces the setup check, and its hold check is dropped.
+set_input_delay {*}$core_clock 0 [get_ports rst_n]
+set_max_delay 941 -ignore_clock_latency -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]
+
+# Crossings between clk and hclk
+# The register handshake's request and acknowledge enter two-flop synchronizers, and its payload holds still while the
+# request is up. Bound each crossing path to one core period, so that the payload settles before the synchronized
+# request can sample it, and drop its hold check, since the two clocks have no fixed phase.
+set core_synchronizers [get_pins {u_cdc.u_request_sync.first_stage*/D}]
+set fabric_synchronizers [get_pins {u_cdc.u_acknowledge_sync.first_stage*/D u_cdc.u_ready_sync.first_stage*/D}]
+set fabric_payload [get_cells {u_cdc.access_word* u_cdc.access_write* u_cdc.access_wdata*}]
+set core_payload [get_cells {u_regs.access_rdata* u_cdc.error*}]
+set_max_delay 941 -ignore_clock_latency -from [get_clocks hclk] -to $core_synchronizers
+set_false_path -hold -from [get_clocks hclk] -to $core_synchronizers
+set_max_delay 941 -ignore_clock_latency -from [get_clocks clk] -to $fabric_synchronizers
+set_false_path -hold -from [get_clocks clk] -to $fabric_synchronizers
+set_max_delay 941 -ignore_clock_latency -from $fabric_payload -to [get_clocks clk]
+set_false_path -hold -from $fabric_payload -to [get_clocks clk]
+set_max_delay 941 -ignore_clock_latency -from $core_payload -to [get_clocks hclk]
+set_false_path -hold -from $core_payload -to [get_clocks hclk]

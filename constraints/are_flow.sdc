@@ -1,0 +1,11 @@
+# ARE layout flow constraints
+
+source [file join [file dirname [info script]] are_func.sdc]
+
+# Free scan enable, so that the shift paths get hold repair in the functional clocks. Sign-off holds it by case analysis in both modes.
+unset_case_analysis [get_ports scan_en]
+
+# Scan enable switches only between bursts of the 10 ns shift clock. Hold its tree to half that period, not to the core cycle,
+# and drop its hold check into hclk, whose phase to clk is not fixed.
+set_max_delay 5000 -from [get_ports scan_en]
+set_false_path -hold -from [get_ports scan_en] -to [get_clocks hclk]

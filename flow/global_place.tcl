@@ -1,0 +1,13 @@
+# ARE global placement
+
+source $::env(FLOW_DIR)/load.tcl
+read_db $::env(RESULTS_DIR)/2_scan.odb
+read_sdc $::env(FLOW_SDC)
+source $platform/setRC.tcl
+set_dont_use $::env(DONT_USE_CELLS)
+
+# Spread the cells, weighting nets by timing
+global_placement -timing_driven -density $::env(PLACE_DENSITY)
+
+# Save the stage
+write_db $::env(RESULTS_DIR)/3_1_global_place.odb

@@ -1,0 +1,36 @@
+# ARE placement repair and legalization
+
+source $::env(FLOW_DIR)/load.tcl
+read_db $::env(RESULTS_DIR)/3_2_scan_stitch.odb
+read_sdc $::env(FLOW_SDC)
+source $platform/setRC.tcl
+set_dont_use $::env(DONT_USE_CELLS)
+
+# Repair slew, load and fanout, which builds the scan enable and reset trees
+estimate_parasitics -placement
+repair_design
+
+# Repair setup under ideal clocks, then legalize
+repair_timing -setup
+detailed_placement
+check_placement -verbose
+
+# Save the stage
+write_db $::env(RESULTS_DIR)/3_place.odb
+write_def $::env(RESULTS_DIR)/3_place.def
+
+# Report placed timing under ideal clocks: worst paths, the ingress, the SRAM read and each adder stage
+estimate_parasitics -placement
+set report $::env(REPORTS_DIR)/3_place_paths.rpt
+report_checks -path_delay max -group_path_count 20 -format end > $::env(REPORTS_DIR)/3_place_endpoints.rpt
+report_checks -path_delay max -fields {cap fanout} -digits 1 > $report
+report_checks -path_delay max -from [get_ports in_*] -fields {cap fanout} -digits 1 >> $report
+report_checks -path_delay max -from [get_cells -filter "ref_name == $::env(MACRO_MASTER)" *] -digits 1 >> $report
+report_checks -path_delay max -to [get_pins u_adder.g_lane*.u_fadd.align_*/D] -digits 1 >> $report
+report_checks -path_delay max -to [get_pins u_adder.g_lane*.u_fadd.add_*/D] -digits 1 >> $report
+report_checks -path_delay max -to [get_pins u_adder.result*/D] -digits 1 >> $report
+report_checks -path_delay max -to [get_ports out_*] -digits 1 >> $report
+report_checks -path_delay min -digits 1 > $::env(REPORTS_DIR)/3_place_hold.rpt
+report_worst_slack -max
+report_worst_slack -min
+report_tns
