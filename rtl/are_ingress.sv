@@ -1,0 +1,101 @@
+// Ingress register and tag check
+
+module are_ingress
+  import are_pkg::*;
+(
+  input  logic            clk,
+  input  logic            reset,
+
+  input  logic            in_valid,
+  output logic            in_ready,
+  input  logic [255:0]    in_data,
+  input  logic [3:0]      in_flow,
+  input  logic [2:0]      in_rank,
+  input  logic [2:0]      in_beat,
+
+  input  logic [15:0]     flow_active,
+  input  logic [31:0]     group_size,
+  input  logic            accepted,
+  input  logic [1:0][2:0] queue_count,
+  input  logic [2:0][1:0] result_ahead,
+
+  output logic            beat_valid,
+  output logic            beat_accept,
+  output logic [3:0]      beat_flow,
+  output logic [2:0]      beat_rank,
+  output logic [2:0]      beat_beat,
+  output logic [255:0]    beat_data,
+
+  output logic            drop_disabled,
+  output logic            drop_rank,
+  output logic            drop_duplicate
+);
+
+  logic       enabled;
+  logic [1:0] group;
+  logic       outside;
+  logic       room;
+
+  // Capture at the pins
+  always_ff @(posedge clk) begin
+    beat_data <= in_data;
+    beat_flow <= in_flow;
+    beat_rank <= in_rank;
+    beat_beat <= in_beat;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      beat_valid <= 1'b0;
+    end else begin
+      beat_valid <= in_valid && in_ready;
+    end
+  end
+
+  // Tag check
+  assign enabled = flow_active[beat_flow];
+  assign group = group_size[2*beat_flow +: 2];
+  assign outside = group == 2'd0 ? beat_rank[2:1] != 2'd0 : group == 2'd1 ? beat_rank[2] : 1'b0;
+  assign beat_accept = beat_valid && enabled && !outside && !accepted;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      drop_disabled <= 1'b0;
+      drop_rank <= 1'b0;
+      drop_duplicate <= 1'b0;
+    end else begin
+      drop_disabled <= beat_valid && !enabled;
+      drop_rank <= beat_valid && enabled && outside;
+      drop_duplicate <= beat_valid && enabled && !outside && accepted;
+    end
+  end
+
+  // Ready while both queues can take every beat still in flight
+  // A queue head writes at every edge that no result write takes, so the worst case over the next three edges
+  // is known from the result writes already issued. An entry written at the edge
+  // that frees it would lose the data being written out, so arrivals count before departures.
+  always_comb begin
+    room = 1'b1;
+    for (int s = 0; s < 2; s++) begin
+      logic [3:0] level;
+      level = 4'(queue_count[s]);
+      for (int k = 0; k < 3; k++) begin
+        logic arrive;
+        logic leave;
+        arrive = k == 0 ? beat_valid && ^beat_rank == 1'(s) : k == 1 ? in_ready : 1'b1;
+        leave = level != 4'd0 && !result_ahead[k][s];
+        if (level + 4'(arrive) > 4'(QUEUE_DEPTH)) room = 1'b0;
+        level = level + 4'(arrive) - 4'(leave);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      in_ready <= 1'b0;
+    end else begin
+      in_ready <= room;
+    end
+  end
+
+endmodule
