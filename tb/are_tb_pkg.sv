@@ -1,0 +1,2360 @@
+// ARE testbench reference and scoreboard
+
+package are_tb_pkg;
+
+  localparam logic [31:0] QUIET_NAN = 32'h7FC0_0000;
+  localparam int LANES = are_pkg::LANES;
+
+  localparam logic [7:0] REG_FLOW_ENABLE = 8'h00;
+  localparam logic [7:0] REG_GROUP_SIZE = 8'h04;
+  localparam logic [7:0] REG_FLOW_CLEARING = 8'h08;
+  localparam logic [7:0] REG_FLOW_BUSY = 8'h0C;
+  localparam logic [7:0] REG_DROP_DISABLED = 8'h10;
+  localparam logic [7:0] REG_DROP_RANK = 8'h14;
+  localparam logic [7:0] REG_DROP_DUPLICATE = 8'h18;
+  localparam logic [7:0] REG_OCCUPANCY = 8'h1C;
+  localparam logic [7:0] REG_RESULTS = 8'h20;
+
+  localparam int CORE_RESET_CYCLES = 8;
+  localparam int FABRIC_RESET_CYCLES = 4;
+  localparam int ALLREDUCE_LIMIT = 64;
+  localparam int LATENCY_LIMIT = 24;
+  localparam logic [31:0] GROUP_SIZE_RESET = 32'hAAAA_AAAA;
+
+  localparam int OUT_HIGH = 0;
+  localparam int OUT_RANDOM = 1;
+  localparam int OUT_STRETCH = 2;
+  localparam int OUT_MANUAL = 3;
+
+  localparam int GEN_NONE = 0;
+  localparam int GEN_JOBS = 1;
+  localparam int GEN_RANDOM = 2;
+
+  localparam int DATA_NORMAL = 0;
+  localparam int DATA_SPECIAL = 1;
+
+  typedef logic [7:0][255:0] beat_set_t;
+
+  typedef struct {
+    logic [3:0]   flow;
+    logic [2:0]   rank;
+    logic [2:0]   beat;
+    logic [255:0] data;
+    int           gap;
+  } beat_t;
+
+  typedef struct {
+    logic [3:0] flow;
+    logic [2:0] rank;
+    logic [2:0] beat;
+  } tag_t;
+
+  typedef struct {
+    logic [3:0] flow;
+    logic [2:0] beat;
+    logic [7:0] remaining;
+    logic [7:0] sent;
+  } round_t;
+
+  typedef struct {
+    bit          write;
+    logic [7:0]  address;
+    logic [31:0] wdata;
+    logic [2:0]  size;
+    logic [31:0] rdata;
+    bit          error;
+  } access_t;
+
+  // FP32 reference
+  class fp32_reference;
+
+    // Sum two binary32 values: RNE, flush to zero with sign, one quiet NaN
+    static function logic [31:0] add(input logic [31:0] a, input logic [31:0] b);
+      logic        sign_a;
+      logic        sign_b;
+      logic [7:0]  exp_a;
+      logic [7:0]  exp_b;
+      logic [22:0] frac_a;
+      logic [22:0] frac_b;
+      logic        sign_big;
+      logic        sign_small;
+      int          exp_big;
+      int          exp_small;
+      logic [63:0] wide_big;
+      logic [63:0] wide_small;
+      logic [63:0] shifted;
+      logic [63:0] total;
+      logic [63:0] rest;
+      logic [63:0] half;
+      logic [24:0] mantissa;
+      int          distance;
+      int          lead;
+      int          shift;
+      int          exponent;
+
+      sign_a = a[31];
+      sign_b = b[31];
+      exp_a = a[30:23];
+      exp_b = b[30:23];
+      frac_a = a[22:0];
+      frac_b = b[22:0];
+
+      // Take NaN and infinity first
+      if ((exp_a == 8'hFF && frac_a != 0) || (exp_b == 8'hFF && frac_b != 0))
+        return QUIET_NAN;
+      if (exp_a == 8'hFF && exp_b == 8'hFF)
+        return (a == b) ? a : QUIET_NAN;
+      if (exp_a == 8'hFF)
+        return a;
+      if (exp_b == 8'hFF)
+        return b;
+
+      // Treat subnormal inputs as zeros of their sign
+      if (exp_a == 0 && exp_b == 0)
+        return (sign_a && sign_b) ? 32'h8000_0000 : 32'h0000_0000;
+      if (exp_a == 0)
+        return b;
+      if (exp_b == 0)
+        return a;
+
+      // Order the operands by magnitude
+      if (a[30:0] >= b[30:0]) begin
+        sign_big = sign_a;
+        sign_small = sign_b;
+        exp_big = int'(exp_a);
+        exp_small = int'(exp_b);
+        wide_big = {40'd0, 1'b1, frac_a} << 36;
+        shifted = {40'd0, 1'b1, frac_b} << 36;
+      end else begin
+        sign_big = sign_b;
+        sign_small = sign_a;
+        exp_big = int'(exp_b);
+        exp_small = int'(exp_a);
+        wide_big = {40'd0, 1'b1, frac_b} << 36;
+        shifted = {40'd0, 1'b1, frac_a} << 36;
+      end
+
+      // Align the smaller operand, folding lost bits into a sticky bit
+      distance = exp_big - exp_small;
+      if (distance >= 62) begin
+        wide_small = 64'd1;
+      end else begin
+        wide_small = shifted >> distance;
+        if ((shifted & ((64'd1 << distance) - 64'd1)) != 0)
+          wide_small[0] = 1'b1;
+      end
+
+      // Add or subtract the magnitudes
+      if (sign_big == sign_small)
+        total = wide_big + wide_small;
+      else
+        total = wide_big - wide_small;
+      if (total == 0)
+        return 32'h0000_0000;
+
+      // Normalize and round to nearest even
+      lead = 63;
+      while (!total[lead])
+        lead--;
+      exponent = exp_big + lead - 59;
+      if (lead > 23) begin
+        shift = lead - 23;
+        mantissa = 25'(total >> shift);
+        rest = total & ((64'd1 << shift) - 64'd1);
+        half = 64'd1 << (shift - 1);
+        if (rest > half || (rest == half && mantissa[0]))
+          mantissa = mantissa + 25'd1;
+        if (mantissa[24]) begin
+          mantissa = mantissa >> 1;
+          exponent++;
+        end
+      end else begin
+        mantissa = 25'(total << (23 - lead));
+      end
+
+      // Flush tiny results and saturate large ones to infinity
+      if (exponent <= 0)
+        return {sign_big, 31'd0};
+      if (exponent >= 255)
+        return {sign_big, 8'hFF, 23'd0};
+      return {sign_big, exponent[7:0], mantissa[22:0]};
+    endfunction
+
+    // Add two beats element by element
+    static function logic [255:0] add_beats(input logic [255:0] a, input logic [255:0] b);
+      logic [255:0] sum;
+      for (int e = 0; e < 8; e++)
+        sum[32*e +: 32] = add(a[32*e +: 32], b[32*e +: 32]);
+      return sum;
+    endfunction
+
+    // Reduce one beat in the fixed pairing order
+    static function logic [255:0] reduce_beat(input beat_set_t contributions, input int group_size);
+      beat_set_t partial;
+      partial = contributions;
+      for (int distance = 1; distance < group_size; distance = distance * 2)
+        for (int low = 0; low < group_size; low = low + 2 * distance)
+          partial[low] = add_beats(partial[low], partial[low + distance]);
+      return partial[0];
+    endfunction
+
+    // Decode a GROUP_SIZE field
+    static function int group_of_code(input logic [1:0] code);
+      case (code)
+        2'd0: return 2;
+        2'd1: return 4;
+        default: return 8;
+      endcase
+    endfunction
+
+  endclass
+
+  // One allreduce that a generator still has to send
+  class allreduce_job;
+    logic [3:0] flow;
+    tag_t       order[$];
+  endclass
+
+  // Scoreboard, ingress queue and traffic generators
+  class are_tb_model;
+
+    // Ingress beats
+    beat_t  ingress_queue[$];
+    int     gap_left;
+    longint ingress_transfers;
+    longint ingress_stall_cycles;
+    longint last_ingress_edge;
+
+    // Egress control
+    int     out_policy;
+    bit     out_ready_manual;
+    int     out_stretch_left;
+    bit     out_stretch_high;
+    longint result_transfers;
+    longint last_result_edge;
+
+    // Expected state of the engine
+    logic [7:0]   sb_accepted [16][8];
+    logic [255:0] sb_data [16][8][8];
+    bit           sb_pending [16][8];
+    logic [255:0] sb_expected [16][8];
+    logic [7:0]   sb_expected_mask [16][8];
+    longint       sb_complete_edge [16][8];
+    bit           sb_queued [16][8][8];
+    int           flow_result_count [16];
+    longint       allreduce_edges[$];
+    longint       ingress_mark_edges[$];
+    longint       ingress_mark_waits[$];
+    bit           model_enable [16];
+    int           model_group [16];
+    logic [31:0]  model_codes;
+    logic [15:0]  model_enables;
+    longint       count_disabled;
+    longint       count_rank;
+    longint       count_duplicate;
+    longint       count_results;
+    int           latency_worst;
+    int           latency_last;
+    bit           latency_seen;
+    longint       first_result_edge;
+
+    // Generator state
+    int           generator;
+    int           data_kind;
+    allreduce_job jobs[$];
+    int           job_limit;
+    int           jobs_started;
+    int           job_parallel;
+    int           job_flows[$];
+    int           job_flow_index;
+    int           job_order_kind;
+    bit           generator_waiting;
+    longint       generator_wait_cycles;
+    round_t       open_rounds[$];
+    int           random_flows[$];
+    int           random_rounds_limit;
+    int           random_rounds_started;
+    int           random_open_limit;
+    int           random_beat_limit;
+    int           random_gap_percent;
+    int           random_gap_max;
+    int           random_error_percent;
+
+    // Failures
+    int     errors;
+    longint edge_now;
+
+    // Print the verdict ahead of $error, which ends the run in some simulators.
+    function void fail(input string message);
+      errors++;
+      $display("BENCH FAIL: %0.1f ns, edge %0d: %s", $realtime, edge_now, message);
+      $error("%s", message);
+    endfunction
+
+    function void check(input bit condition, input string message);
+      if (!condition)
+        fail(message);
+    endfunction
+
+    // Start from an idle bench
+    function new();
+      ingress_queue.delete();
+      gap_left = 0;
+      ingress_transfers = 0;
+      ingress_stall_cycles = 0;
+      last_ingress_edge = -1;
+      out_policy = OUT_HIGH;
+      out_ready_manual = 1'b0;
+      out_stretch_left = 0;
+      out_stretch_high = 1'b0;
+      result_transfers = 0;
+      last_result_edge = -2;
+      allreduce_edges.delete();
+      latency_worst = 0;
+      latency_last = 0;
+      latency_seen = 1'b0;
+      first_result_edge = -1;
+      generator = GEN_NONE;
+      data_kind = DATA_NORMAL;
+      jobs.delete();
+      job_limit = 0;
+      jobs_started = 0;
+      job_parallel = 1;
+      job_flows.delete();
+      job_flow_index = 0;
+      job_order_kind = 0;
+      generator_waiting = 1'b0;
+      generator_wait_cycles = 0;
+      open_rounds.delete();
+      random_flows.delete();
+      random_rounds_limit = 0;
+      random_rounds_started = 0;
+      random_open_limit = 1;
+      random_beat_limit = 1;
+      random_gap_percent = 0;
+      random_gap_max = 1;
+      random_error_percent = 0;
+      errors = 0;
+      edge_now = 0;
+      model_reset();
+    endfunction
+
+    // Random FP32 values
+    function logic [31:0] random_normal();
+      return {1'($urandom), 8'($urandom_range(150, 100)), 23'($urandom)};
+    endfunction
+
+    function logic [31:0] random_special();
+      logic [31:0] value;
+      case ($urandom_range(13, 0))
+        0: value = 32'h7FC0_0000;
+        1: value = {1'($urandom), 8'hFF, 23'($urandom_range(32'h7F_FFFF, 1))};
+        2: value = 32'h7F80_0000;
+        3: value = 32'hFF80_0000;
+        4: value = {1'($urandom), 8'h00, 23'($urandom)};
+        5: value = 32'h0000_0000;
+        6: value = 32'h8000_0000;
+        7: value = {1'($urandom), 8'($urandom_range(254, 250)), 23'($urandom)};
+        8: value = {1'($urandom), 8'($urandom_range(2, 1)), 23'($urandom)};
+        9: value = {1'b0, 8'd127, 23'd0};
+        10: value = {1'b1, 8'd127, 23'd0};
+        11: value = {1'($urandom), 8'd103, 23'($urandom_range(1, 0))};
+        default: value = random_normal();
+      endcase
+      return value;
+    endfunction
+
+    function logic [255:0] random_beat_data();
+      logic [255:0] data;
+      for (int e = 0; e < 8; e++)
+        data[32*e +: 32] = (data_kind == DATA_SPECIAL) ? random_special() : random_normal();
+      return data;
+    endfunction
+
+    // Scoreboard: clear everything that the core holds
+    function void scoreboard_clear();
+      for (int f = 0; f < 16; f++) begin
+        for (int b = 0; b < 8; b++) begin
+          sb_accepted[f][b] = '0;
+          sb_pending[f][b] = 1'b0;
+          sb_expected[f][b] = '0;
+          sb_expected_mask[f][b] = '0;
+          sb_complete_edge[f][b] = 0;
+          for (int r = 0; r < 8; r++) begin
+            sb_data[f][b][r] = '0;
+            sb_queued[f][b][r] = 1'b0;
+          end
+        end
+        flow_result_count[f] = 0;
+        model_enable[f] = 1'b0;
+        model_group[f] = 8;
+      end
+      count_disabled = 0;
+      count_rank = 0;
+      count_duplicate = 0;
+      count_results = 0;
+    endfunction
+
+    function int pending_count();
+      int total;
+      total = 0;
+      for (int f = 0; f < 16; f++)
+        for (int b = 0; b < 8; b++)
+          total += sb_pending[f][b];
+      return total;
+    endfunction
+
+    function int held_slots();
+      int total;
+      total = 0;
+      for (int f = 0; f < 16; f++)
+        for (int b = 0; b < 8; b++)
+          total += $countones(sb_accepted[f][b]);
+      return total;
+    endfunction
+
+    function logic [15:0] busy_flows();
+      logic [15:0] busy;
+      for (int f = 0; f < 16; f++)
+        busy[f] = (sb_accepted[f][0] | sb_accepted[f][1] | sb_accepted[f][2] | sb_accepted[f][3] |
+                   sb_accepted[f][4] | sb_accepted[f][5] | sb_accepted[f][6] | sb_accepted[f][7]) != 0;
+      return busy;
+    endfunction
+
+    // Scoreboard: one beat taken by the ingress at edge
+    function void scoreboard_ingress(input beat_t item, input longint at_edge);
+      int f;
+      int b;
+      int r;
+      beat_set_t contributions;
+      f = item.flow;
+      b = item.beat;
+      r = item.rank;
+      sb_queued[f][b][r] = 1'b0;
+      ingress_transfers++;
+      last_ingress_edge = at_edge;
+      if (ingress_transfers % 64 == 0) begin
+        ingress_mark_edges.push_back(at_edge);
+        ingress_mark_waits.push_back(generator_wait_cycles);
+      end
+      if (!model_enable[f]) begin
+        count_disabled++;
+      end else if (r >= model_group[f]) begin
+        count_rank++;
+      end else if (sb_accepted[f][b][r]) begin
+        count_duplicate++;
+      end else begin
+        sb_accepted[f][b][r] = 1'b1;
+        sb_data[f][b][r] = item.data;
+        if ($countones(sb_accepted[f][b]) == model_group[f]) begin
+          for (int k = 0; k < 8; k++)
+            contributions[k] = sb_data[f][b][k];
+          sb_pending[f][b] = 1'b1;
+          sb_expected[f][b] = fp32_reference::reduce_beat(contributions, model_group[f]);
+          sb_expected_mask[f][b] = 8'((1 << model_group[f]) - 1);
+          sb_complete_edge[f][b] = at_edge;
+        end
+      end
+    endfunction
+
+    // Scoreboard: one result beat leaving at edge
+    function void scoreboard_result(input logic [3:0] out_flow, input logic [2:0] out_beat, input logic [7:0] out_mask,
+                                    input logic [255:0] out_data, input longint at_edge);
+      int f;
+      int b;
+      int latency;
+      f = out_flow;
+      b = out_beat;
+      result_transfers++;
+      last_result_edge = at_edge;
+      if ($isunknown({out_flow, out_beat})) begin
+        fail($sformatf("result beat with unknown tags %h %h", out_flow, out_beat));
+        return;
+      end
+      if (!sb_pending[f][b]) begin
+        fail($sformatf("result flow %0d beat %0d was not expected (data %h)", f, b, out_data));
+        return;
+      end
+      for (int e = 0; e < 8; e++)
+        if (out_data[32*e +: 32] !== sb_expected[f][b][32*e +: 32])
+          fail($sformatf("result flow %0d beat %0d element %0d: expected %h, got %h", f, b, e,
+                         sb_expected[f][b][32*e +: 32], out_data[32*e +: 32]));
+      if (out_mask !== sb_expected_mask[f][b])
+        fail($sformatf("result flow %0d beat %0d: mask expected %h, got %h", f, b, sb_expected_mask[f][b], out_mask));
+      latency = int'(at_edge - sb_complete_edge[f][b]);
+      latency_last = latency;
+      latency_seen = 1'b1;
+      if (first_result_edge < 0)
+        first_result_edge = at_edge;
+      if (latency > latency_worst)
+        latency_worst = latency;
+      sb_pending[f][b] = 1'b0;
+      sb_accepted[f][b] = '0;
+      count_results++;
+      flow_result_count[f]++;
+      if (flow_result_count[f] % 8 == 0)
+        allreduce_edges.push_back(at_edge);
+    endfunction
+
+    // Ingress queue
+    function void push_beat(input int flow, input int rank, input int beat, input logic [255:0] data,
+                                      input int gap);
+      beat_t item;
+      item.flow = 4'(flow);
+      item.rank = 3'(rank);
+      item.beat = 3'(beat);
+      item.data = data;
+      item.gap = gap;
+      ingress_queue.push_back(item);
+      sb_queued[flow][beat][rank] = 1'b1;
+    endfunction
+
+    function void push_random(input int flow, input int rank, input int beat, input int gap);
+      push_beat(flow, rank, beat, random_beat_data(), gap);
+    endfunction
+
+    function bit eligible(input int flow, input int rank, input int beat);
+      return !sb_accepted[flow][beat][rank] && !sb_queued[flow][beat][rank];
+    endfunction
+
+    function void flush_ingress();
+      ingress_queue.delete();
+      gap_left = 0;
+      for (int f = 0; f < 16; f++)
+        for (int b = 0; b < 8; b++)
+          for (int r = 0; r < 8; r++)
+            sb_queued[f][b][r] = 1'b0;
+    endfunction
+
+    // Generator: allreduce jobs in a fixed or interleaved order
+    function void start_job(input int flow);
+      allreduce_job job;
+      int next_beat [8];
+      int rank;
+      job = new();
+      job.flow = 4'(flow);
+      case (job_order_kind)
+        0: begin
+          for (int b = 0; b < 8; b++)
+            for (int r = 0; r < 8; r++)
+              job.order.push_back('{flow: 4'(flow), rank: 3'(r), beat: 3'(b)});
+        end
+        1: begin
+          for (int r = 0; r < 8; r++)
+            for (int b = 0; b < 8; b++)
+              job.order.push_back('{flow: 4'(flow), rank: 3'(r), beat: 3'(b)});
+        end
+        default: begin
+          for (int r = 0; r < 8; r++)
+            next_beat[r] = 0;
+          for (int n = 0; n < 64; n++) begin
+            do
+              rank = $urandom_range(7, 0);
+            while (next_beat[rank] == 8);
+            job.order.push_back('{flow: 4'(flow), rank: 3'(rank), beat: 3'(next_beat[rank])});
+            next_beat[rank]++;
+          end
+        end
+      endcase
+      jobs.push_back(job);
+      jobs_started++;
+    endfunction
+
+    function bit flow_has_job(input int flow);
+      foreach (jobs[j])
+        if (jobs[j].flow == flow)
+          return 1'b1;
+      return 1'b0;
+    endfunction
+
+    function void generate_from_jobs();
+      int start;
+      int flow;
+      tag_t next;
+      generator_waiting = 1'b0;
+
+      // Start jobs up to the parallel limit
+      for (int tries = 0; tries < job_flows.size() && jobs.size() < job_parallel && jobs_started < job_limit; tries++) begin
+        flow = job_flows[job_flow_index % job_flows.size()];
+        job_flow_index++;
+        if (!flow_has_job(flow))
+          start_job(flow);
+      end
+      if (jobs.size() == 0)
+        return;
+
+      // Take the next eligible beat, the oldest job first
+      start = 0;
+      for (int j = start; j < jobs.size(); j++) begin
+        next = jobs[j].order[0];
+        if (eligible(next.flow, next.rank, next.beat)) begin
+          push_random(next.flow, next.rank, next.beat, 0);
+          void'(jobs[j].order.pop_front());
+          if (jobs[j].order.size() == 0)
+            jobs.delete(j);
+          return;
+        end
+      end
+      generator_waiting = 1'b1;
+    endfunction
+
+    // Generator: random rounds over several flows
+    function bit round_open(input int flow, input int beat);
+      foreach (open_rounds[k])
+        if (open_rounds[k].flow == flow && open_rounds[k].beat == beat)
+          return 1'b1;
+      return 1'b0;
+    endfunction
+
+    function int pick_rank(input logic [7:0] ranks);
+      int choice;
+      choice = $urandom_range($countones(ranks) - 1, 0);
+      for (int r = 0; r < 8; r++)
+        if (ranks[r]) begin
+          if (choice == 0)
+            return r;
+          choice--;
+        end
+      return 0;
+    endfunction
+
+    function void inject_error_beat();
+      int kind;
+      int flow;
+      int k;
+      int gap;
+      gap = 0;
+      kind = $urandom_range(3, 0);
+
+      // Send to a disabled flow
+      if (kind == 0) begin
+        for (int tries = 0; tries < 16; tries++) begin
+          flow = $urandom_range(15, 0);
+          if (!model_enable[flow]) begin
+            push_random(flow, $urandom_range(7, 0), $urandom_range(7, 0), gap);
+            return;
+          end
+        end
+      end
+
+      // Send a rank outside the group
+      if (kind == 1) begin
+        foreach (random_flows[j]) begin
+          flow = random_flows[$urandom_range(random_flows.size() - 1, 0)];
+          if (model_enable[flow] && model_group[flow] < 8) begin
+            push_random(flow, $urandom_range(7, model_group[flow]), $urandom_range(7, 0), gap);
+            return;
+          end
+        end
+      end
+
+      // Repeat a contribution that was already taken
+      if (open_rounds.size() > 0) begin
+        k = $urandom_range(open_rounds.size() - 1, 0);
+        if (open_rounds[k].sent != 0) begin
+          push_random(open_rounds[k].flow, pick_rank(open_rounds[k].sent), open_rounds[k].beat, gap);
+          return;
+        end
+      end
+
+      // Send the next round early, while the result is still due
+      for (int f = 0; f < 16; f++)
+        for (int b = 0; b < 8; b++)
+          if (sb_pending[f][b] && !round_open(f, b)) begin
+            push_random(f, $urandom_range(model_group[f] - 1, 0), b, gap);
+            return;
+          end
+    endfunction
+
+    function void generate_random();
+      int k;
+      int rank;
+      int flow;
+      int beat;
+      int gap;
+      generator_waiting = 1'b0;
+
+      // Open a new round now and then
+      if (random_rounds_started < random_rounds_limit && open_rounds.size() < random_open_limit) begin
+        flow = random_flows[$urandom_range(random_flows.size() - 1, 0)];
+        beat = $urandom_range(random_beat_limit - 1, 0);
+        if (model_enable[flow] && sb_accepted[flow][beat] == 0 && !sb_pending[flow][beat] && !round_open(flow, beat)) begin
+          open_rounds.push_back('{flow: 4'(flow), beat: 3'(beat), remaining: 8'((1 << model_group[flow]) - 1), sent: 8'd0});
+          random_rounds_started++;
+        end
+      end
+      if (open_rounds.size() == 0) begin
+        generator_waiting = random_rounds_started < random_rounds_limit;
+        return;
+      end
+
+      // Choose the gap before the next beat
+      gap = 0;
+      if ($urandom_range(99, 0) < random_gap_percent)
+        gap = $urandom_range(random_gap_max, 1);
+
+      // Insert a beat that must be dropped
+      if ($urandom_range(99, 0) < random_error_percent) begin
+        inject_error_beat();
+        if (ingress_queue.size() != 0) begin
+          ingress_queue[ingress_queue.size() - 1].gap = gap;
+          return;
+        end
+      end
+
+      // Send one missing contribution of an open round
+      k = $urandom_range(open_rounds.size() - 1, 0);
+      rank = pick_rank(open_rounds[k].remaining);
+      push_random(open_rounds[k].flow, rank, open_rounds[k].beat, gap);
+      open_rounds[k].remaining[rank] = 1'b0;
+      open_rounds[k].sent[rank] = 1'b1;
+      if (open_rounds[k].remaining == 0)
+        open_rounds.delete(k);
+    endfunction
+
+    function bit generator_busy();
+      if (generator == GEN_JOBS)
+        return jobs.size() != 0 || jobs_started < job_limit;
+      if (generator == GEN_RANDOM)
+        return open_rounds.size() != 0 || random_rounds_started < random_rounds_limit;
+      return 1'b0;
+    endfunction
+
+    // Egress ready
+    function bit next_out_ready();
+      case (out_policy)
+        OUT_HIGH: return 1'b1;
+        OUT_RANDOM: return $urandom_range(99, 0) < 60;
+        OUT_STRETCH: begin
+          if (out_stretch_left == 0) begin
+            out_stretch_high = !out_stretch_high;
+            out_stretch_left = out_stretch_high ? $urandom_range(300, 20) : $urandom_range(500, 100);
+          end
+          out_stretch_left--;
+          return out_stretch_high && ($urandom_range(99, 0) < 90);
+        end
+        default: return out_ready_manual;
+      endcase
+    endfunction
+
+    function void apply_codes(input logic [31:0] codes);
+      for (int f = 0; f < 16; f++)
+        if (!model_enables[f]) begin
+          model_codes[2*f +: 2] = codes[2*f +: 2];
+          model_group[f] = fp32_reference::group_of_code(codes[2*f +: 2]);
+        end
+    endfunction
+
+    function logic [31:0] codes_from_groups(input int groups [16]);
+      logic [31:0] codes;
+      for (int f = 0; f < 16; f++)
+        codes[2*f +: 2] = (groups[f] == 2) ? 2'd0 : (groups[f] == 4) ? 2'd1 : 2'd2;
+      return codes;
+    endfunction
+
+    function void model_reset();
+      scoreboard_clear();
+      model_codes = GROUP_SIZE_RESET;
+      model_enables = '0;
+    endfunction
+
+    // Register checks against the model
+    function logic [31:0] saturated(input longint count);
+      return (count > 65535) ? 32'd65535 : 32'(count);
+    endfunction
+
+    // Generator control
+    function void stop_generator();
+      generator = GEN_NONE;
+      jobs.delete();
+      open_rounds.delete();
+      generator_waiting = 1'b0;
+    endfunction
+
+    function void start_random(input int flows[$], input int rounds, input int open_limit, input int beat_limit,
+                                         input int gap_percent, input int gap_max, input int error_percent);
+      random_flows = flows;
+      random_rounds_limit = rounds;
+      random_rounds_started = 0;
+      random_open_limit = open_limit;
+      random_beat_limit = beat_limit;
+      random_gap_percent = gap_percent;
+      random_gap_max = gap_max;
+      random_error_percent = error_percent;
+      open_rounds.delete();
+      generator = GEN_RANDOM;
+    endfunction
+
+    function void start_jobs(input int flows[$], input int count, input int parallel, input int order_kind);
+      job_flows = flows;
+      job_flow_index = 0;
+      job_limit = count;
+      jobs_started = 0;
+      job_parallel = parallel;
+      job_order_kind = order_kind;
+      jobs.delete();
+      generator = GEN_JOBS;
+    endfunction
+
+    // Send any missing contributions so that no round is left open
+    function void complete_open_rounds();
+      for (int f = 0; f < 16; f++)
+        for (int b = 0; b < 8; b++)
+          if (model_enable[f] && sb_accepted[f][b] != 0 && !sb_pending[f][b])
+            for (int r = 0; r < model_group[f]; r++)
+              if (eligible(f, r, b))
+                push_random(f, r, b, 0);
+    endfunction
+
+  endclass
+
+  // Bench environment: drivers, checks and the runs
+  class are_tb_env;
+
+    // Run bookkeeping
+    string  test_name;
+    longint edge_count;
+    longint watchdog_limit;
+    real    clk_period_ns;
+
+    // Result beat waiting for out_ready
+    bit           out_held;
+    logic [255:0] held_data;
+    logic [3:0]   held_flow;
+    logic [2:0]   held_beat;
+    logic [7:0]   held_mask;
+
+    // Reset state seen by the checks
+    bit core_checked;
+    int core_reset_edges;
+
+    are_tb_model model;
+    virtual are_tb_if vif;
+
+    // Check failures
+    function void fail(input string message);
+      model.fail(message);
+    endfunction
+
+    function void check(input bit condition, input string message);
+      model.check(condition, message);
+    endfunction
+
+    // Reference self-check against the model's vectors
+    logic [95:0] fadd_vectors [0:4095];
+
+    task check_reference();
+      int mismatches;
+      logic [31:0] sum;
+      mismatches = 0;
+      for (int i = 0; i < 4096; i++) begin
+        sum = fp32_reference::add(fadd_vectors[i][95:64], fadd_vectors[i][63:32]);
+        if ($isunknown(fadd_vectors[i]) || sum !== fadd_vectors[i][31:0]) begin
+          mismatches++;
+          if (mismatches <= 4)
+            fail($sformatf("reference add, vector %0d: %h + %h gives %h, file says %h",
+                           i, fadd_vectors[i][95:64], fadd_vectors[i][63:32], sum, fadd_vectors[i][31:0]));
+        end
+      end
+      if (mismatches != 0)
+        fail($sformatf("reference add differs from the vector file on %0d of 4096 lines", mismatches));
+      else
+        $display("reference add agrees with all 4096 vectors");
+    endtask
+
+    // Core cycle: sample at the falling edge, decide what the next rising edge transfers
+    task core_cycles();
+      longint next_edge;
+      bit     taking_in;
+      bit     taking_out;
+      forever begin
+        @(negedge vif.clk);
+        next_edge = edge_count + 1;
+
+        // Track the core reset
+        if (!vif.rst_n) begin
+          if (core_reset_edges >= 3) begin
+            check(vif.in_ready === 1'b0, "in_ready is not low during the core reset");
+            check(vif.out_valid === 1'b0, "out_valid is not low during the core reset");
+            core_checked = 1'b1;
+          end
+        end
+
+        // Check the egress handshake rules
+        if (core_checked && vif.rst_n) begin
+          check(!$isunknown({vif.in_ready, vif.out_valid}), "in_ready or out_valid is unknown after reset");
+          if (out_held) begin
+            check(vif.out_valid === 1'b1, "out_valid fell before the result beat was taken");
+            check(vif.out_data === held_data && vif.out_flow === held_flow && vif.out_beat === held_beat && vif.out_mask === held_mask,
+                  "result beat changed while out_valid waited for out_ready");
+          end
+          if (vif.out_valid === 1'b1 && !$isunknown({vif.out_flow, vif.out_beat}) && !model.sb_pending[vif.out_flow][vif.out_beat])
+            fail($sformatf("out_valid for flow %0d beat %0d with no result due", vif.out_flow, vif.out_beat));
+        end
+
+        // Drive out_ready
+        vif.out_ready = model.next_out_ready();
+        taking_out = core_checked && vif.out_valid === 1'b1 && vif.out_ready === 1'b1;
+
+        // Feed the generator
+        if (vif.rst_n && model.ingress_queue.size() == 0) begin
+          if (model.generator == GEN_JOBS)
+            model.generate_from_jobs();
+          else if (model.generator == GEN_RANDOM)
+            model.generate_random();
+        end
+        if (model.generator_waiting && model.ingress_queue.size() == 0)
+          model.generator_wait_cycles++;
+
+        // Present the next ingress beat
+        taking_in = 1'b0;
+        vif.in_valid = 1'b0;
+        if (vif.rst_n && model.ingress_queue.size() != 0) begin
+          if (model.gap_left < model.ingress_queue[0].gap) begin
+            model.gap_left++;
+          end else begin
+            vif.in_valid = 1'b1;
+            vif.in_flow = model.ingress_queue[0].flow;
+            vif.in_rank = model.ingress_queue[0].rank;
+            vif.in_beat = model.ingress_queue[0].beat;
+            vif.in_data = model.ingress_queue[0].data;
+            taking_in = core_checked && vif.in_ready === 1'b1;
+            if (!taking_in)
+              model.ingress_stall_cycles++;
+          end
+        end
+
+        // Take ingress before egress, so that a beat in the release edge is checked against the old bits
+        if (taking_in) begin
+          model.scoreboard_ingress(model.ingress_queue[0], next_edge);
+          void'(model.ingress_queue.pop_front());
+          model.gap_left = 0;
+        end
+        if (taking_out)
+          model.scoreboard_result(vif.out_flow, vif.out_beat, vif.out_mask, vif.out_data, next_edge);
+
+        // Remember a result beat that must wait
+        out_held = core_checked && vif.rst_n && vif.out_valid === 1'b1 && !taking_out;
+        held_data = vif.out_data;
+        held_flow = vif.out_flow;
+        held_beat = vif.out_beat;
+        held_mask = vif.out_mask;
+        vif.cycle_mark = !vif.cycle_mark;
+      end
+    endtask
+
+    // Count clk edges, edges in reset, and stop a run that hangs
+    task core_edges();
+      forever begin
+        @(posedge vif.clk);
+        edge_count++;
+        model.edge_now = edge_count;
+        if (!vif.rst_n)
+          core_reset_edges++;
+        else
+          core_reset_edges = 0;
+        if (edge_count > watchdog_limit) begin
+          fail($sformatf("watchdog: run %s passed %0d clk cycles", test_name, watchdog_limit));
+          finish_run();
+        end
+      end
+    endtask
+
+    // AHB-Lite master
+    bit     ahb_checked;
+    bit     ahb_aborted;
+    longint ahb_wait_states;
+    logic   last_hresp;
+    logic   last_hreadyout;
+
+    // Check the two-cycle ERROR response
+    task ahb_monitor();
+      bit fabric_in_reset;
+      fabric_in_reset = 1'b0;
+      forever begin
+        @(negedge vif.hclk);
+
+        // Check the slave's outputs from the first edge of a fabric reset
+        if (!vif.hresetn && fabric_in_reset)
+          check(vif.hreadyout === 1'b1 && vif.hresp === 1'b0 && vif.hrdata === 32'h0,
+                $sformatf("during the fabric reset hreadyout %b, hresp %b, hrdata %h", vif.hreadyout, vif.hresp,
+                          vif.hrdata));
+        fabric_in_reset = !vif.hresetn;
+        if (ahb_checked && vif.hresetn) begin
+          check(!$isunknown({vif.hreadyout, vif.hresp}), "hreadyout or hresp is unknown");
+          if (vif.hresp === 1'b1 && vif.hreadyout === 1'b1)
+            check(last_hresp === 1'b1 && last_hreadyout === 1'b0, "ERROR response without its first cycle");
+          if (last_hresp === 1'b1 && last_hreadyout === 1'b0)
+            check(vif.hresp === 1'b1 && vif.hreadyout === 1'b1, "ERROR response without its second cycle");
+        end
+        last_hresp = vif.hresp;
+        last_hreadyout = vif.hreadyout;
+      end
+    endtask
+
+    function void ahb_idle();
+      vif.hsel = 1'b0;
+      vif.htrans = 2'b00;
+      vif.hwrite = 1'b0;
+      vif.haddr = '0;
+      vif.hsize = 3'b010;
+      vif.hburst = 3'b000;
+      vif.hprot = 4'b0011;
+    endfunction
+
+    access_t ahb_batch[$];
+    bit      ahb_busy;
+
+    // Run the posted accesses back to back, one address phase behind the other
+    task ahb_master();
+      int next;
+      int current;
+      int completed;
+      int waited;
+      int access_waits;
+      bit reset_seen;
+      bit nominal;
+      nominal = clk_period_ns > 0.93 && clk_period_ns < 0.95;
+      ahb_busy = 1'b0;
+      forever begin
+        @(negedge vif.hclk);
+        if (ahb_busy) begin
+          next = 0;
+          current = -1;
+          completed = 0;
+          waited = 0;
+          access_waits = 0;
+          reset_seen = !vif.rst_n;
+          ahb_aborted = 1'b0;
+          while (completed < ahb_batch.size() && !ahb_aborted) begin
+
+            // Drive the data phase and the next address phase
+            if (current >= 0 && ahb_batch[current].write)
+              vif.hwdata = ahb_batch[current].wdata;
+            if (next < ahb_batch.size()) begin
+              vif.hsel = 1'b1;
+              vif.htrans = 2'b10;
+              vif.haddr = ahb_batch[next].address;
+              vif.hwrite = ahb_batch[next].write;
+              vif.hsize = ahb_batch[next].size;
+              vif.hburst = 3'b000;
+              vif.hprot = 4'b0011;
+            end else begin
+              ahb_idle();
+            end
+
+            // Complete phases at the coming edge
+            if (vif.hreadyout === 1'b1) begin
+              if (current >= 0) begin
+                ahb_batch[current].rdata = vif.hrdata;
+                ahb_batch[current].error = vif.hresp;
+                completed++;
+
+                // Hold an OKAY transfer to the stated 4 or 5 wait states
+                if (nominal && !reset_seen && !vif.hresp)
+                  check(access_waits == 4 || access_waits == 5,
+                        $sformatf("transfer at %h took %0d wait states", ahb_batch[current].address, access_waits));
+              end
+              if (next < ahb_batch.size()) begin
+                current = next;
+                next++;
+              end else begin
+                current = -1;
+              end
+              access_waits = 0;
+            end else if (current >= 0) begin
+              ahb_wait_states++;
+              access_waits++;
+            end
+
+            // Give up on a fabric reset or a hung slave
+            if (completed < ahb_batch.size()) begin
+              @(negedge vif.hclk);
+              waited++;
+              reset_seen |= !vif.rst_n;
+              if (!vif.hresetn) begin
+                ahb_aborted = 1'b1;
+              end else if (waited > 400) begin
+                fail("AHB access took over 400 hclk cycles");
+                ahb_aborted = 1'b1;
+              end
+            end
+          end
+          ahb_idle();
+          ahb_busy = 1'b0;
+        end
+      end
+    endtask
+
+    // Post accesses to the master and wait for them
+    task ahb_run(inout access_t accesses[$]);
+      ahb_batch = accesses;
+      ahb_busy = 1'b1;
+      wait (ahb_busy == 1'b0);
+      accesses = ahb_batch;
+    endtask
+
+    task ahb_access(input bit write, input logic [7:0] address, input logic [31:0] wdata,
+                              output logic [31:0] rdata, output bit error);
+      access_t accesses[$];
+      accesses.push_back('{write: write, address: address, wdata: wdata, size: 3'b010, rdata: '0, error: 1'b0});
+      ahb_run(accesses);
+      rdata = accesses[0].rdata;
+      error = accesses[0].error;
+    endtask
+
+    task reg_write(input logic [7:0] address, input logic [31:0] value);
+      logic [31:0] unused;
+      bit error;
+      ahb_access(1'b1, address, value, unused, error);
+      check(!error && !ahb_aborted, $sformatf("write of %h to register %h did not complete with OKAY", value, address));
+    endtask
+
+    task reg_read(input logic [7:0] address, output logic [31:0] value);
+      bit error;
+      ahb_access(1'b0, address, '0, value, error);
+      check(!error && !ahb_aborted, $sformatf("read of register %h did not complete with OKAY", address));
+    endtask
+
+    task expect_read(input logic [7:0] address, input logic [31:0] expected, input string what);
+      logic [31:0] value;
+      reg_read(address, value);
+      check(value === expected, $sformatf("%s: register %h reads %h, expected %h", what, address, value, expected));
+    endtask
+
+    // Flow configuration
+    task wait_cleared(input logic [15:0] flows);
+      logic [31:0] value;
+      int reads;
+      reads = 0;
+      do begin
+        reg_read(REG_FLOW_CLEARING, value);
+        reads++;
+      end while ((value[15:0] & flows) != 0 && reads < 8);
+      check((value[15:0] & flows) == 0, $sformatf("FLOW_CLEARING still %h after %0d reads", value, reads));
+      for (int f = 0; f < 16; f++)
+        if (flows[f])
+          for (int b = 0; b < 8; b++)
+            model.sb_accepted[f][b] = '0;
+    endtask
+
+    task set_codes(input logic [31:0] codes);
+      reg_write(REG_GROUP_SIZE, codes);
+      model.apply_codes(codes);
+    endtask
+
+    task set_enables(input logic [15:0] enables);
+      logic [15:0] falling;
+      falling = model.model_enables & ~enables;
+      for (int f = 0; f < 16; f++)
+        if (falling[f])
+          model.model_enable[f] = 1'b0;
+      reg_write(REG_FLOW_ENABLE, {16'd0, enables});
+      model.model_enables = enables;
+      for (int f = 0; f < 16; f++)
+        model.model_enable[f] = enables[f];
+      if (falling != 0)
+        wait_cleared(falling);
+    endtask
+
+    task configure(input logic [31:0] codes, input logic [15:0] enables);
+      if (model.model_enables != 0)
+        set_enables(16'd0);
+      set_codes(codes);
+      set_enables(enables);
+    endtask
+
+    // Waiting
+    task wait_cycles(input int cycles);
+      repeat (cycles) @(vif.cycle_mark);
+    endtask
+
+    task wait_quiet(input int limit);
+      int waited;
+      waited = 0;
+      while ((model.ingress_queue.size() != 0 || model.generator_busy() || model.pending_count() != 0) && waited < limit) begin
+        @(vif.cycle_mark);
+        waited++;
+      end
+      if (waited >= limit) begin
+        fail($sformatf("traffic did not drain in %0d cycles: %0d beats queued, %0d results due",
+                       limit, model.ingress_queue.size(), model.pending_count()));
+        for (int f = 0; f < 16; f++)
+          for (int b = 0; b < 8; b++)
+            if (model.sb_pending[f][b])
+              $display("  result due: flow %0d beat %0d since edge %0d", f, b, model.sb_complete_edge[f][b]);
+      end
+      wait_cycles(40);
+    endtask
+
+    task wait_core_ready();
+      int waited;
+      waited = 0;
+      while (vif.in_ready !== 1'b1 && waited < 200) begin
+        @(vif.cycle_mark);
+        waited++;
+      end
+      check(vif.in_ready === 1'b1, "in_ready did not rise within 200 cycles of the core reset");
+      repeat (4) @(negedge vif.hclk);
+    endtask
+
+    task check_counters(input string where);
+      expect_read(REG_DROP_DISABLED, model.saturated(model.count_disabled), {where, ", DROP_DISABLED"});
+      expect_read(REG_DROP_RANK, model.saturated(model.count_rank), {where, ", DROP_RANK"});
+      expect_read(REG_DROP_DUPLICATE, model.saturated(model.count_duplicate), {where, ", DROP_DUPLICATE"});
+      expect_read(REG_RESULTS, 32'(model.count_results), {where, ", RESULTS"});
+      $display("%s: drops disabled %0d, rank %0d, duplicate %0d, results %0d", where, model.count_disabled, model.count_rank,
+               model.count_duplicate, model.count_results);
+    endtask
+
+    task check_occupancy(input string where);
+      logic [31:0] value;
+      expect_read(REG_FLOW_BUSY, {16'd0, model.busy_flows()}, {where, ", FLOW_BUSY"});
+      reg_read(REG_OCCUPANCY, value);
+      check(value[10:0] == 11'(model.held_slots()),
+            $sformatf("%s: OCCUPANCY holds %0d contributions, expected %0d", where, value[10:0], model.held_slots()));
+      check(value[19:16] == 0, $sformatf("%s: OCCUPANCY shows %0d queued writes when idle", where, value[19:16]));
+      check(value[26:24] <= model.pending_count(),
+            $sformatf("%s: OCCUPANCY shows %0d results with %0d due", where, value[26:24], model.pending_count()));
+      check(value[15:11] == 0 && value[23:20] == 0 && value[31:27] == 0,
+            $sformatf("%s: OCCUPANCY unused bits set: %h", where, value));
+    endtask
+
+    task clear_counters();
+      reg_write(REG_DROP_DISABLED, 32'hFFFF_FFFF);
+      reg_write(REG_DROP_RANK, 32'h0000_0001);
+      reg_write(REG_DROP_DUPLICATE, 32'h8000_0000);
+      reg_write(REG_RESULTS, 32'h0000_0000);
+      model.count_disabled = 0;
+      model.count_rank = 0;
+      model.count_duplicate = 0;
+      model.count_results = 0;
+    endtask
+
+    task drain(input int limit);
+      model.out_policy = OUT_HIGH;
+      wait_quiet(limit);
+      model.complete_open_rounds();
+      wait_quiet(limit);
+    endtask
+
+    // Resets
+    task core_reset_pulse(input int cycles);
+      model.stop_generator();
+      model.flush_ingress();
+      vif.rst_n = 1'b0;
+      repeat (cycles) @(posedge vif.clk);
+      @(vif.cycle_mark);
+      vif.rst_n = 1'b1;
+      model.model_reset();
+    endtask
+
+    // Drive hresetn half a nanosecond after the rising edge, so that it never meets the master's falling-edge step.
+    task fabric_reset_pulse();
+      @(posedge vif.hclk);
+      #0.5;
+      vif.hresetn = 1'b0;
+      repeat (FABRIC_RESET_CYCLES) @(posedge vif.hclk);
+      #0.5;
+      vif.hresetn = 1'b1;
+    endtask
+
+    task align_hclk();
+      @(vif.cycle_mark);
+      vif.hclk_align = 1'b1;
+      wait (vif.hclk_align == 1'b0);
+    endtask
+
+
+    // Least-squares slope of completion edges over their index
+    function real completion_slope(input int first, input int last);
+      real count;
+      real mean_index;
+      real mean_edge;
+      real covariance;
+      real variance;
+      count = real'(last - first + 1);
+      mean_index = 0.0;
+      mean_edge = 0.0;
+      for (int k = first; k <= last; k++) begin
+        mean_index += real'(k) / count;
+        mean_edge += real'(model.allreduce_edges[k]) / count;
+      end
+      covariance = 0.0;
+      variance = 0.0;
+      for (int k = first; k <= last; k++) begin
+        covariance += (real'(k) - mean_index) * (real'(model.allreduce_edges[k]) - mean_edge);
+        variance += (real'(k) - mean_index) * (real'(k) - mean_index);
+      end
+      return covariance / variance;
+    endfunction
+
+    // Cycles per 64 ingress beats over a window of marks, all cycles and those in which the bench had a beat
+    function void ingress_rate(input int first, input int last, output real rate, output real busy_rate,
+                               output longint waits);
+      longint cycles;
+      cycles = model.ingress_mark_edges[last] - model.ingress_mark_edges[first];
+      waits = model.ingress_mark_waits[last] - model.ingress_mark_waits[first];
+      rate = real'(cycles) / real'(last - first);
+      busy_rate = real'(cycles - waits) / real'(last - first);
+    endfunction
+
+    // Run: sustained workload over 16 flows
+    task test_workload();
+      int flows[$];
+      int first;
+      int last;
+      real rate;
+      real busy_rate;
+      longint waits;
+      for (int f = 0; f < 16; f++)
+        flows.push_back(f);
+      configure(GROUP_SIZE_RESET, 16'hFFFF);
+      model.out_policy = OUT_HIGH;
+      model.allreduce_edges.delete();
+      model.ingress_mark_edges.delete();
+      model.ingress_mark_waits.delete();
+      model.latency_worst = 0;
+      model.ingress_stall_cycles = 0;
+      $display("workload: 176 allreduces of 8 ranks and 8 beats over 16 flows");
+      model.start_jobs(flows, 176, 2, 2);
+      wait_quiet(30000);
+
+      // Measure at the ingress, which sets the rate, leaving out the first 32 and last 8 allreduces
+      first = 32;
+      last = model.ingress_mark_edges.size() - 9;
+      if (last - first < 64 || model.allreduce_edges.size() != 176) begin
+        fail($sformatf("workload took %0d allreduces and completed %0d", model.ingress_mark_edges.size(),
+                       model.allreduce_edges.size()));
+      end else begin
+        ingress_rate(first, last, rate, busy_rate, waits);
+        $display("workload: %0d allreduces measured, %0d cycles without a beat to offer, %0d cycles with in_ready low",
+                 last - first, waits, model.ingress_stall_cycles);
+        $display("workload: completions follow at %0.2f cycles per allreduce, worst latency of a beat %0d cycles",
+                 completion_slope(first, last), model.latency_worst);
+        $display("FIGURE cycles_per_allreduce %0.2f", rate);
+        if (LANES == 8)
+          check(rate <= 64.0, $sformatf("workload takes %0.2f cycles per allreduce, limit 64", rate));
+      end
+      check_counters("workload");
+      check_occupancy("workload");
+    endtask
+
+    // Run: one flow back to back
+    task single_phase(input int order_kind, input string name);
+      int flows[$];
+      int first;
+      int last;
+      longint waits;
+      real rate;
+      real busy_rate;
+      flows.push_back(5);
+      model.ingress_mark_edges.delete();
+      model.ingress_mark_waits.delete();
+      model.latency_worst = 0;
+      model.ingress_stall_cycles = 0;
+      $display("single: 24 allreduces on flow 5, %s order", name);
+      model.start_jobs(flows, 24, 1, order_kind);
+      wait_quiet(6000);
+      first = 4;
+      last = model.ingress_mark_edges.size() - 1;
+      if (last - first < 16) begin
+        fail($sformatf("single %s took only %0d allreduces", name, model.ingress_mark_edges.size()));
+        return;
+      end
+      ingress_rate(first, last, rate, busy_rate, waits);
+      $display("single %s: %0.2f cycles per allreduce, %0.2f without the %0d cycles in which no beat was allowed yet",
+               name, rate, busy_rate, waits);
+      $display("single %s: worst latency of a beat %0d cycles, %0d cycles with in_ready low", name,
+               model.latency_worst, model.ingress_stall_cycles);
+
+      // Rank-major order must wait for results by the sender's rule, so only its busy cycles are held to the limit.
+      if (LANES != 8)
+        $display("single %s: no limit at %0d lanes", name, LANES);
+      else if (order_kind == 0)
+        check(rate <= real'(ALLREDUCE_LIMIT),
+              $sformatf("single %s takes %0.2f cycles per allreduce, limit %0d; it waited %0d cycles for late results",
+                        name, rate, ALLREDUCE_LIMIT, waits));
+      else
+        check(busy_rate <= real'(ALLREDUCE_LIMIT),
+              $sformatf("single %s takes %0.2f cycles per allreduce, limit %0d", name, busy_rate, ALLREDUCE_LIMIT));
+    endtask
+
+    task test_single();
+      configure(GROUP_SIZE_RESET, 16'h0020);
+      model.out_policy = OUT_HIGH;
+      single_phase(0, "beat-major");
+      single_phase(1, "rank-major");
+      check_counters("single");
+      check_occupancy("single");
+    endtask
+
+    // Run: latency of one 8-rank, 1-beat flow
+    task latency_trial(input int flow, input int beat, input int order[$], input int early, input bit gapped,
+                                 input string name);
+      int gap;
+      model.latency_seen = 1'b0;
+      for (int i = 0; i < 8; i++) begin
+        gap = 0;
+        if (i == early && early != 0)
+          gap = 60;
+        else if (gapped && i != 0)
+          gap = $urandom_range(4, 1);
+        model.push_random(flow, order[i], beat, gap);
+      end
+      wait_quiet(400);
+      check(model.latency_seen, $sformatf("latency %s: no result", name));
+      $display("latency %s%s, flow %0d beat %0d: %0d cycles", name, gapped ? " gapped" : "", flow, beat, model.latency_last);
+      if (LANES == 8)
+        check(model.latency_last <= LATENCY_LIMIT,
+              $sformatf("latency %s: %0d cycles, limit %0d", name, model.latency_last, LATENCY_LIMIT));
+    endtask
+
+    task latency_message(input int flow, input int order_kind, input string name, output int latency);
+      longint first_result;
+      for (int outer = 0; outer < 8; outer++)
+        for (int inner = 0; inner < 8; inner++)
+          if (order_kind == 0)
+            model.push_random(flow, inner, outer, 0);
+          else
+            model.push_random(flow, outer, inner, 0);
+      model.latency_worst = 0;
+      model.first_result_edge = -1;
+      wait_quiet(600);
+
+      // Time the message from its last contribution to its first result, as the limit is stated
+      first_result = model.first_result_edge;
+      latency = int'(first_result - model.last_ingress_edge);
+      $display("latency %s 8-beat message, flow %0d: %0d cycles from its last contribution to its first result",
+               name, flow, latency);
+      $display("latency %s 8-beat message, flow %0d: worst beat %0d cycles from its own last contribution",
+               name, flow, model.latency_worst);
+      if (LANES == 8)
+        check(latency <= LATENCY_LIMIT,
+              $sformatf("latency %s message: %0d cycles, limit %0d", name, latency, LATENCY_LIMIT));
+    endtask
+
+    // Arrival orders of the latency run, with the beats sent long before the rest
+    function void listed_order(input int k, output int order[$], output int early, output string name);
+      case (k)
+        0: begin order = '{0, 1, 2, 3, 4, 5, 6, 7}; early = 0; name = "ranks 0..7"; end
+        1: begin order = '{0, 2, 4, 6, 1, 3, 5, 7}; early = 0; name = "ranks 0 2 4 6 1 3 5 7"; end
+        2: begin order = '{1, 3, 5, 7, 0, 2, 4, 6}; early = 4; name = "partners 1 3 5 7 long before"; end
+        3: begin order = '{0, 1, 2, 3, 4, 5, 6, 7}; early = 7; name = "ranks 0..6 long before 7"; end
+        4: begin order = '{0, 1, 2, 3, 4, 5, 7, 6}; early = 0; name = "ranks 0 1 2 3 4 5 7 6"; end
+        default: begin order = '{7, 6, 5, 4, 3, 2, 1, 0}; early = 0; name = "ranks 7..0"; end
+      endcase
+    endfunction
+
+    task test_latency();
+      int latency;
+      int order[$];
+      int early;
+      string name;
+      int worst;
+      int flows [2];
+      int beats [2];
+      int trial;
+      flows = '{9, 6};
+      beats = '{0, 5};
+      configure(GROUP_SIZE_RESET, 16'h0240);
+      model.out_policy = OUT_HIGH;
+      worst = 0;
+      trial = 0;
+
+      // Listed orders, back to back and gapped
+      for (int k = 0; k < 6; k++)
+        for (int gapped = 0; gapped < 2; gapped++) begin
+          listed_order(k, order, early, name);
+          latency_trial(flows[trial % 2], beats[(trial / 2) % 2], order, early, gapped[0], name);
+          if (model.latency_last > worst)
+            worst = model.latency_last;
+          trial++;
+        end
+
+      // Random orders
+      for (int k = 0; k < 6; k++) begin
+        order = '{0, 1, 2, 3, 4, 5, 6, 7};
+        order.shuffle();
+        latency_trial(flows[trial % 2], beats[(trial / 2) % 2], order, 0, k[0],
+                      $sformatf("ranks %0d %0d %0d %0d %0d %0d %0d %0d", order[0], order[1], order[2], order[3],
+                                order[4], order[5], order[6], order[7]));
+        if (model.latency_last > worst)
+          worst = model.latency_last;
+        trial++;
+      end
+
+      // Whole messages in beat-major and rank-major order
+      latency_message(9, 0, "beat-major", latency);
+      if (latency > worst)
+        worst = latency;
+      latency_message(6, 1, "rank-major", latency);
+      if (latency > worst)
+        worst = latency;
+      $display("FIGURE latency_cycles %0d", worst);
+      check_counters("latency");
+    endtask
+
+    // Run: group sizes 2, 4 and 8 with long egress stalls
+    task test_mixed();
+      int groups [16];
+      int flows[$];
+      int even_flows[$];
+      for (int f = 0; f < 16; f++) begin
+        groups[f] = (f % 3 == 0) ? 2 : (f % 3 == 1) ? 4 : 8;
+        flows.push_back(f);
+        if (f % 2 == 0)
+          even_flows.push_back(f);
+      end
+      configure(model.codes_from_groups(groups), 16'hFFFF);
+
+      // Random rounds with long out_ready stretches
+      $display("mixed: 360 random rounds over 16 flows, out_ready low for long stretches");
+      model.out_policy = OUT_STRETCH;
+      model.out_stretch_left = 0;
+      model.out_stretch_high = 1'b1;
+      model.start_random(flows, 360, 12, 8, 30, 6, 0);
+      while (model.generator_busy())
+        wait_cycles(100);
+      drain(6000);
+      check_counters("mixed, random rounds");
+      check_occupancy("mixed, random rounds");
+
+      // Load one side of the banks with out_ready low
+      $display("mixed: even flows, beat 0 only, out_ready low for 400 cycles");
+      model.out_policy = OUT_MANUAL;
+      model.out_ready_manual = 1'b0;
+      model.start_random(even_flows, 64, 8, 1, 0, 1, 0);
+      wait_cycles(400);
+      model.out_policy = OUT_RANDOM;
+      while (model.generator_busy())
+        wait_cycles(50);
+      drain(4000);
+      check_counters("mixed, one side");
+      check_occupancy("mixed, one side");
+    endtask
+
+    // Run: dropped beats
+    task test_errors();
+      int groups [16];
+      int flows[$];
+      longint duplicates_before;
+      for (int f = 0; f < 16; f++)
+        groups[f] = (f % 3 == 0) ? 2 : (f % 3 == 1) ? 4 : 8;
+      for (int f = 0; f < 8; f++)
+        flows.push_back(f);
+      configure(model.codes_from_groups(groups), 16'h00FF);
+
+      // Random traffic with dropped beats mixed in
+      $display("errors: 200 random rounds on flows 0..7 with 15%% bad beats");
+      model.out_policy = OUT_RANDOM;
+      model.start_random(flows, 200, 8, 8, 10, 3, 15);
+      while (model.generator_busy())
+        wait_cycles(100);
+      drain(4000);
+      check_counters("errors, random");
+
+      // Back-to-back duplicates under bank contention
+      $display("errors: back-to-back duplicates while flows 2 and 4 share banks");
+      duplicates_before = model.count_duplicate;
+      for (int r = 0; r < 8; r++) begin
+        model.push_random(2, r, 0, 0);
+        model.push_random(4, r, 0, 0);
+        model.push_random(4, r, 0, 0);
+      end
+      for (int r = 0; r < 8; r++) begin
+        model.push_random(2, r, 2, 0);
+        model.push_random(2, r, 2, 0);
+        model.push_random(4, r, 2, 0);
+      end
+      wait_quiet(1000);
+      check(model.count_duplicate - duplicates_before == 12, "errors: the back-to-back duplicates were not all dropped");
+
+      // Early next-round beats while the result is still due
+      $display("errors: next-round beats before the result has left");
+      model.out_policy = OUT_MANUAL;
+      model.out_ready_manual = 1'b0;
+      for (int r = 0; r < 8; r++)
+        model.push_random(5, r, 3, 0);
+      for (int r = 0; r < 8; r++)
+        model.push_random(7, r, 1, 0);
+      for (int r = 0; r < 8; r++) begin
+        model.push_random(5, r, 3, 0);
+        model.push_random(7, r, 1, 0);
+      end
+      wait_cycles(120);
+      model.out_policy = OUT_HIGH;
+      wait_quiet(1000);
+
+      // Disabled flow with a rank outside its group
+      model.push_random(12, 7, 0, 0);
+      model.push_random(9, 3, 4, 0);
+      model.push_random(0, 2, 0, 0);
+      model.push_random(1, 6, 5, 0);
+      wait_quiet(200);
+      check_counters("errors, directed");
+      check_occupancy("errors, directed");
+      check(model.count_disabled > 0 && model.count_rank > 0 && model.count_duplicate > 0, "errors: a drop cause was never exercised");
+    endtask
+
+    // Run: registers and the AHB-Lite slave
+    task ahb_raw_cycle(input logic select, input logic [1:0] transfer, input logic write,
+                                 input logic [7:0] address, input logic [31:0] data);
+      @(posedge vif.hclk);
+      #0.5;
+      vif.hsel = select;
+      vif.htrans = transfer;
+      vif.hwrite = write;
+      vif.haddr = address;
+      vif.hsize = 3'b010;
+      @(posedge vif.hclk);
+      #0.5;
+      ahb_idle();
+      vif.hwdata = data;
+      repeat (12) @(posedge vif.hclk);
+    endtask
+
+    task counter_rule_trial(input bit write, input int offset, output logic [31:0] value, output bit error);
+      access_t accesses[$];
+      accesses.push_back('{write: write, address: REG_DROP_DISABLED, wdata: 32'h0, size: 3'b010, rdata: '0, error: 1'b0});
+      align_hclk();
+      fork
+        ahb_run(accesses);
+        begin
+          repeat (offset) @(vif.cycle_mark);
+          model.push_random(15, 0, 0, 0);
+        end
+      join
+      wait_quiet(100);
+      error = accesses[0].error;
+      value = accesses[0].rdata;
+      if (write)
+        reg_read(REG_DROP_DISABLED, value);
+    endtask
+
+    task test_counter_rule();
+      logic [31:0] value;
+      bit error;
+      int read_switch;
+      int write_switch;
+      longint baseline;
+      read_switch = -1;
+      write_switch = -1;
+
+      // Sweep a dropped beat across a read of DROP_DISABLED
+      for (int offset = 0; offset < 64 && read_switch < 0; offset++) begin
+        baseline = model.count_disabled;
+        counter_rule_trial(1'b0, offset, value, error);
+        check(!error, "counter read: ERROR response");
+        check(value == baseline || value == baseline + 1,
+              $sformatf("counter read at offset %0d: %0d, expected %0d or %0d", offset, value, baseline, baseline + 1));
+        if (value == baseline && read_switch < 0)
+          read_switch = offset;
+      end
+
+      // Sweep it across a write that clears the counter
+      for (int offset = 0; offset < 64 && write_switch < 0; offset++) begin
+        counter_rule_trial(1'b1, offset, value, error);
+        check(!error, "counter write: ERROR response");
+        check(value <= 1, $sformatf("counter write at offset %0d leaves %0d, expected 0 or 1", offset, value));
+        if (value == 1 && write_switch < 0)
+          write_switch = offset;
+        model.count_disabled = value;
+      end
+      $display("ahb: a dropped beat misses the read from offset %0d and survives the clearing write from offset %0d",
+               read_switch, write_switch);
+      check(read_switch > 0 && write_switch > 0, "counter sweep found no switch point");
+      check(write_switch == read_switch,
+            "a count event in the cycle of a counter write was lost (write and read switch at different offsets)");
+    endtask
+
+    task test_ahb();
+      logic [31:0] value;
+      logic [31:0] rdata;
+      bit error;
+      access_t accesses[$];
+      logic [7:0] unmapped [6];
+      unmapped = '{8'h24, 8'h28, 8'h3C, 8'h40, 8'h80, 8'hFC};
+
+      // Reset values
+      $display("ahb: reset values");
+      expect_read(REG_FLOW_ENABLE, 32'h0, "reset value");
+      expect_read(REG_GROUP_SIZE, GROUP_SIZE_RESET, "reset value");
+      expect_read(REG_FLOW_CLEARING, 32'h0, "reset value");
+      expect_read(REG_FLOW_BUSY, 32'h0, "reset value");
+      expect_read(REG_DROP_DISABLED, 32'h0, "reset value");
+      expect_read(REG_DROP_RANK, 32'h0, "reset value");
+      expect_read(REG_DROP_DUPLICATE, 32'h0, "reset value");
+      expect_read(REG_OCCUPANCY, 32'h0, "reset value");
+      expect_read(REG_RESULTS, 32'h0, "reset value");
+      foreach (unmapped[k])
+        expect_read(unmapped[k], 32'h0, "unmapped address");
+      check(ahb_wait_states > 0, "no AHB access had a wait state");
+
+      // Read and write
+      $display("ahb: read and write");
+      set_codes(32'h1B1B_E4E4);
+      expect_read(REG_GROUP_SIZE, 32'h1B1B_E4E4, "GROUP_SIZE read back");
+      set_codes(32'hE4E4_1B1B);
+      expect_read(REG_GROUP_SIZE, 32'hE4E4_1B1B, "GROUP_SIZE read back");
+      set_enables(16'h5A5A);
+      reg_write(REG_FLOW_ENABLE, 32'hFFFF_5A5A);
+      expect_read(REG_FLOW_ENABLE, 32'h0000_5A5A, "FLOW_ENABLE read back");
+      set_enables(16'h0000);
+      expect_read(REG_FLOW_ENABLE, 32'h0, "FLOW_ENABLE read back");
+      set_codes(GROUP_SIZE_RESET);
+
+      // Read-only registers and unmapped addresses
+      $display("ahb: read-only registers and unmapped addresses");
+      reg_write(REG_FLOW_CLEARING, 32'hFFFF_FFFF);
+      reg_write(REG_FLOW_BUSY, 32'hFFFF_FFFF);
+      reg_write(REG_OCCUPANCY, 32'hFFFF_FFFF);
+      expect_read(REG_FLOW_CLEARING, 32'h0, "read-only FLOW_CLEARING");
+      expect_read(REG_FLOW_BUSY, 32'h0, "read-only FLOW_BUSY");
+      expect_read(REG_OCCUPANCY, 32'h0, "read-only OCCUPANCY");
+      foreach (unmapped[k]) begin
+        reg_write(unmapped[k], 32'hFFFF_FFFF);
+        expect_read(unmapped[k], 32'h0, "unmapped address after a write");
+      end
+      expect_read(REG_FLOW_ENABLE, 32'h0, "FLOW_ENABLE after unmapped writes");
+      expect_read(REG_GROUP_SIZE, GROUP_SIZE_RESET, "GROUP_SIZE after unmapped writes");
+
+      // Write-clear counters
+      $display("ahb: counters and their clearing writes");
+      configure(32'hAAAA_AAA4, 16'h0003);
+      for (int k = 0; k < 5; k++)
+        model.push_random(9, k, 0, 0);
+      for (int k = 0; k < 3; k++)
+        model.push_random(0, 5 + k, 1, 0);
+      model.push_random(0, 0, 2, 0);
+      model.push_random(0, 1, 2, 0);
+      model.push_random(0, 1, 2, 0);
+      model.push_random(0, 0, 2, 0);
+      wait_quiet(300);
+      check_counters("ahb, before clearing");
+      clear_counters();
+      check_counters("ahb, after clearing");
+
+      // Pipelined accesses with wait states
+      $display("ahb: back-to-back accesses");
+      accesses.push_back('{write: 1'b1, address: REG_DROP_RANK, wdata: 32'h0, size: 3'b010, rdata: '0, error: 1'b0});
+      accesses.push_back('{write: 1'b0, address: REG_FLOW_ENABLE, wdata: 32'h0, size: 3'b010, rdata: '0, error: 1'b0});
+      accesses.push_back('{write: 1'b1, address: REG_FLOW_ENABLE, wdata: 32'h7, size: 3'b010, rdata: '0, error: 1'b0});
+      accesses.push_back('{write: 1'b0, address: REG_FLOW_ENABLE, wdata: 32'h0, size: 3'b010, rdata: '0, error: 1'b0});
+      accesses.push_back('{write: 1'b0, address: REG_GROUP_SIZE, wdata: 32'h0, size: 3'b000, rdata: '0, error: 1'b0});
+      accesses.push_back('{write: 1'b0, address: 8'h07, wdata: 32'h0, size: 3'b001, rdata: '0, error: 1'b0});
+      ahb_run(accesses);
+      foreach (accesses[k])
+        check(!accesses[k].error, $sformatf("back-to-back access %0d: ERROR response", k));
+      check(accesses[1].rdata === 32'h3, $sformatf("back-to-back read of FLOW_ENABLE gave %h, expected 3", accesses[1].rdata));
+      check(accesses[3].rdata === 32'h7, $sformatf("read after write of FLOW_ENABLE gave %h, expected 7", accesses[3].rdata));
+      check(accesses[4].rdata === 32'hAAAA_AAA4, $sformatf("byte-size read of GROUP_SIZE gave %h", accesses[4].rdata));
+      check(accesses[5].rdata === 32'hAAAA_AAA4, $sformatf("read of GROUP_SIZE at 0x07 gave %h", accesses[5].rdata));
+      model.model_enables = 16'h0007;
+      model.model_enable[2] = 1'b1;
+
+      // Transfers that must not act
+      $display("ahb: idle transfers and unselected writes");
+      ahb_raw_cycle(1'b1, 2'b00, 1'b1, REG_FLOW_ENABLE, 32'h0000_FFFF);
+      ahb_raw_cycle(1'b0, 2'b10, 1'b1, REG_FLOW_ENABLE, 32'h0000_FFFF);
+      ahb_raw_cycle(1'b1, 2'b01, 1'b1, REG_FLOW_ENABLE, 32'h0000_FFFF);
+      expect_read(REG_FLOW_ENABLE, 32'h7, "FLOW_ENABLE after IDLE, BUSY and unselected transfers");
+
+      // Sizes other than word act as word accesses
+      accesses.delete();
+      accesses.push_back('{write: 1'b1, address: REG_DROP_DUPLICATE, wdata: 32'h0, size: 3'b000, rdata: '0, error: 1'b0});
+      ahb_run(accesses);
+      check(!accesses[0].error, "byte write: ERROR response");
+
+      // Group size of an enabled flow stays
+      $display("ahb: group size writes to enabled flows");
+      set_enables(16'h000F);
+      reg_write(REG_GROUP_SIZE, 32'hAAAA_AA00 | 32'h0000_0055);
+      expect_read(REG_GROUP_SIZE, 32'hAAAA_AAA4, "GROUP_SIZE write to enabled flows");
+      for (int r = 0; r < 8; r++)
+        model.push_random(3, r, 6, 0);
+      for (int r = 0; r < 2; r++)
+        model.push_random(0, r, 6, 0);
+      wait_quiet(300);
+      set_enables(16'h0000);
+      set_codes(32'hAAAA_AA55);
+      expect_read(REG_GROUP_SIZE, 32'hAAAA_AA55, "GROUP_SIZE write to disabled flows");
+      set_enables(16'h000F);
+      for (int r = 0; r < 4; r++)
+        model.push_random(3, r, 6, 0);
+      wait_quiet(300);
+      check_counters("ahb, group sizes");
+
+      // Count event in the cycle of a counter write
+      $display("ahb: counter write against a count event");
+      set_enables(16'h000F);
+      test_counter_rule();
+
+      // ERROR while the core is in reset
+      $display("ahb: accesses while the core is in reset");
+      model.stop_generator();
+      vif.rst_n = 1'b0;
+      repeat (CORE_RESET_CYCLES) @(posedge vif.clk);
+      repeat (4) @(negedge vif.hclk);
+      ahb_access(1'b0, REG_GROUP_SIZE, 32'h0, rdata, error);
+      check(error, "read while the core is in reset did not get ERROR");
+      ahb_access(1'b1, REG_GROUP_SIZE, 32'h5555_5555, rdata, error);
+      check(error, "write while the core is in reset did not get ERROR");
+      @(vif.cycle_mark);
+      vif.rst_n = 1'b1;
+      model.model_reset();
+      wait_core_ready();
+      expect_read(REG_GROUP_SIZE, GROUP_SIZE_RESET, "GROUP_SIZE after a write during the core reset");
+
+      // Access in the first cycle after hresetn rises
+      $display("ahb: access in the first cycle after hresetn rises");
+      fabric_reset_pulse();
+      accesses.delete();
+      accesses.push_back('{write: 1'b1, address: REG_GROUP_SIZE, wdata: 32'h5555_5555, size: 3'b010, rdata: '0, error: 1'b0});
+      ahb_run(accesses);
+      check(!accesses[0].error, "write in the first cycle after hresetn: ERROR response");
+      model.apply_codes(32'h5555_5555);
+      fabric_reset_pulse();
+      accesses.delete();
+      accesses.push_back('{write: 1'b0, address: REG_GROUP_SIZE, wdata: 32'h0, size: 3'b010, rdata: '0, error: 1'b0});
+      ahb_run(accesses);
+      check(!accesses[0].error && accesses[0].rdata === 32'h5555_5555,
+            $sformatf("read in the first cycle after hresetn gave %h, error %0d", accesses[0].rdata, accesses[0].error));
+      check_counters("ahb, end");
+    endtask
+
+    // Run: resets
+    task traffic_check(input string where, input int rounds);
+      int groups [16];
+      int flows[$];
+      for (int f = 0; f < 16; f++) begin
+        groups[f] = (f % 3 == 0) ? 8 : (f % 3 == 1) ? 2 : 4;
+        flows.push_back(f);
+      end
+      configure(model.codes_from_groups(groups), 16'hFFFF);
+      model.out_policy = OUT_RANDOM;
+      model.start_random(flows, rounds, 10, 8, 20, 3, 5);
+      while (model.generator_busy())
+        wait_cycles(50);
+      drain(3000);
+      check_counters(where);
+      check_occupancy(where);
+    endtask
+
+    task start_background(input int error_percent);
+      int groups [16];
+      int flows[$];
+      for (int f = 0; f < 16; f++) begin
+        groups[f] = (f % 3 == 0) ? 8 : (f % 3 == 1) ? 2 : 4;
+        flows.push_back(f);
+      end
+      configure(model.codes_from_groups(groups), 16'hFFFF);
+      model.out_policy = OUT_RANDOM;
+      model.start_random(flows, 100000, 12, 8, 5, 2, error_percent);
+    endtask
+
+    task reset_trial(input bit write, input bit fabric, input int offset);
+      access_t accesses[$];
+      logic [31:0] baseline;
+      logic [31:0] after;
+      logic [31:0] written;
+      string where;
+      written = 32'h1B1B_1B1B;
+      where = $sformatf("%s reset at %0d %s into a %s", fabric ? "fabric" : "core", offset, fabric ? "hclk" : "clk",
+                        write ? "write" : "read");
+
+      // Give GROUP_SIZE a value that the reset does not give
+      if (!write)
+        set_codes(32'h5A5A_5A5A);
+      baseline = model.model_codes;
+      accesses.push_back('{write: write, address: REG_GROUP_SIZE, wdata: written, size: 3'b010, rdata: '0, error: 1'b0});
+      align_hclk();
+      fork
+        ahb_run(accesses);
+        begin
+          if (fabric) begin
+            repeat (offset) @(posedge vif.hclk);
+            fabric_reset_pulse();
+          end else begin
+            repeat (offset) @(vif.cycle_mark);
+            core_reset_pulse(CORE_RESET_CYCLES);
+          end
+        end
+      join
+
+      // Judge the interrupted access
+      if (fabric) begin
+        accesses.delete();
+        accesses.push_back('{write: 1'b0, address: REG_GROUP_SIZE, wdata: 32'h0, size: 3'b010, rdata: '0, error: 1'b0});
+        ahb_run(accesses);
+        after = accesses[0].rdata;
+        check(!accesses[0].error, {where, ": the read in the first cycle after hresetn got ERROR"});
+        check(after === baseline || (write && after === written),
+              $sformatf("%s: GROUP_SIZE reads %h after the reset, expected %h%s", where, after, baseline,
+                        write ? " or the written value" : ""));
+      end else begin
+        if (!write && !accesses[0].error)
+          check(accesses[0].rdata === baseline || accesses[0].rdata === GROUP_SIZE_RESET,
+                $sformatf("%s: read returned %h with OKAY, expected %h or the reset value", where, accesses[0].rdata, baseline));
+        wait_core_ready();
+        reg_read(REG_GROUP_SIZE, after);
+        check(after === GROUP_SIZE_RESET || (write && !accesses[0].error && after === written),
+              $sformatf("%s: GROUP_SIZE reads %h after the reset, the access ended with %s", where, after,
+                        accesses[0].error ? "ERROR" : "OKAY"));
+      end
+      model.model_codes = after;
+      for (int f = 0; f < 16; f++)
+        model.model_group[f] = fp32_reference::group_of_code(after[2*f +: 2]);
+      set_codes(GROUP_SIZE_RESET);
+    endtask
+
+    task reset_sweeps();
+      access_t accesses[$];
+      int length;
+      int hclk_length;
+
+      // Measure one aligned access in clk cycles
+      configure(GROUP_SIZE_RESET, 16'h0000);
+      accesses.push_back('{write: 1'b0, address: REG_GROUP_SIZE, wdata: 32'h0, size: 3'b010, rdata: '0, error: 1'b0});
+      align_hclk();
+      length = 0;
+      fork
+        ahb_run(accesses);
+        while (vif.hclk_align == 1'b0 && length < 1000) begin
+          @(vif.cycle_mark);
+          length++;
+        end
+      join_any
+      hclk_length = (length * 941) / 4000 + 2;
+      wait_cycles(20);
+      $display("resets: an aligned read takes %0d clk cycles; sweeping resets over %0d clk and %0d hclk cycles",
+               length, length + 3, hclk_length + 1);
+
+      // Sweep each reset over a read and a write
+      for (int write = 0; write < 2; write++) begin
+        for (int offset = 0; offset <= length + 3; offset++)
+          reset_trial(write[0], 1'b0, offset);
+        for (int offset = 0; offset <= hclk_length; offset++)
+          reset_trial(write[0], 1'b1, offset);
+      end
+    endtask
+
+    task test_resets();
+      logic [31:0] value;
+      bit error;
+      int queued;
+
+      // Core reset alone in mid-traffic, then a beat in the first cycle after it
+      $display("resets: core reset alone in mid-traffic");
+      start_background(5);
+      wait_cycles(400);
+      core_reset_pulse(CORE_RESET_CYCLES);
+      model.push_random(0, 0, 0, 0);
+      wait_core_ready();
+      wait_cycles(20);
+      check(model.count_disabled == 1, "the beat offered in the first cycle after rst_n rose was not taken");
+      check_counters("resets, beat after the core reset");
+      traffic_check("resets, after the core reset", 120);
+
+      // Fabric reset alone during traffic and a read
+      $display("resets: fabric reset alone during traffic and a read");
+      start_background(5);
+      wait_cycles(200);
+      fork
+        ahb_access(1'b0, REG_FLOW_ENABLE, 32'h0, value, error);
+        begin
+          repeat (2) @(posedge vif.hclk);
+          fabric_reset_pulse();
+        end
+      join
+      check(ahb_aborted, "the read did not meet the fabric reset");
+      wait_cycles(200);
+      expect_read(REG_FLOW_ENABLE, 32'h0000_FFFF, "FLOW_ENABLE after the fabric reset");
+      model.stop_generator();
+      drain(4000);
+      check_counters("resets, after the fabric reset");
+      check_occupancy("resets, after the fabric reset");
+
+      // Both resets together at their minimum lengths
+      $display("resets: both resets together");
+      start_background(5);
+      wait_cycles(300);
+      fork
+        core_reset_pulse(CORE_RESET_CYCLES);
+        begin
+          fabric_reset_pulse();
+        end
+      join
+      wait_core_ready();
+      check_counters("resets, after both resets");
+      traffic_check("resets, after both resets", 120);
+
+      // Core reset with the egress full and writes queued
+      for (int k = 0; k < 3; k++) begin
+        $display("resets: core reset with out_ready low, attempt %0d", k);
+        start_background(0);
+        model.out_policy = OUT_MANUAL;
+        model.out_ready_manual = 1'b0;
+        wait_cycles(150 + 37 * k);
+        queued = 0;
+        while (model.pending_count() < 5 && queued < 2000) begin
+          @(vif.cycle_mark);
+          queued++;
+        end
+        core_reset_pulse(CORE_RESET_CYCLES);
+        model.out_policy = OUT_HIGH;
+        wait_core_ready();
+        wait_cycles(100);
+        check_occupancy("resets, after a reset with the egress full");
+        check_counters("resets, after a reset with the egress full");
+      end
+
+      // Resets in each cycle of a register access
+      reset_sweeps();
+
+      // Normal operation after all of them
+      traffic_check("resets, at the end", 150);
+    endtask
+
+    // Run: special FP32 values through the engine
+    task test_fpspecial();
+      logic [255:0] first;
+      logic [255:0] second;
+      logic [31:0] table_values [8][8];
+      logic [255:0] data;
+      int flow;
+      int beat;
+      int flows[$];
+      configure(32'hAAAA_5500, 16'h0FFF);
+      model.out_policy = OUT_HIGH;
+
+      // Pairs from the vector file through 2-rank flows
+      $display("fpspecial: 512 beats of vector pairs through 2-rank flows");
+      for (int i = 0; i < 512; i++) begin
+        flow = (i % 32) / 8;
+        beat = i % 8;
+        while (!model.eligible(flow, 0, beat) || !model.eligible(flow, 1, beat) || model.sb_pending[flow][beat])
+          @(vif.cycle_mark);
+        for (int e = 0; e < 8; e++) begin
+          first[32*e +: 32] = fadd_vectors[8*i + e][95:64];
+          second[32*e +: 32] = fadd_vectors[8*i + e][63:32];
+        end
+        model.push_beat(flow, 0, beat, first, 0);
+        model.push_beat(flow, 1, beat, second, 0);
+      end
+      wait_quiet(3000);
+
+      // Special values through 4- and 8-rank flows
+      $display("fpspecial: 240 rounds of special values through 4- and 8-rank flows");
+      for (int f = 4; f < 12; f++)
+        flows.push_back(f);
+      model.data_kind = DATA_SPECIAL;
+      model.start_random(flows, 240, 8, 8, 10, 2, 0);
+      while (model.generator_busy())
+        wait_cycles(50);
+      drain(3000);
+      model.data_kind = DATA_NORMAL;
+
+      // Directed cases, one an element
+      $display("fpspecial: cancellation, signed zeros, overflow, opposite infinities, ties, tiny values, NaN");
+      for (int r = 0; r < 8; r++) begin
+        table_values[r][0] = (r % 2 == 0) ? model.random_normal() : {~table_values[r - 1][0][31], table_values[r - 1][0][30:0]};
+        table_values[r][1] = 32'h8000_0000;
+        table_values[r][2] = 32'h7F7F_FFFF;
+        table_values[r][3] = (r == 0) ? 32'h7F80_0000 : (r == 4) ? 32'hFF80_0000 : 32'h3F80_0000;
+        table_values[r][4] = (r == 0) ? 32'h3F80_0000 : (r == 1) ? 32'h3380_0000 : (r == 2) ? 32'h4000_0000 :
+                             (r == 3) ? 32'h3480_0000 : 32'h0000_0000;
+        table_values[r][5] = (r % 2 == 0) ? 32'h0040_0001 : 32'h8000_0003;
+        table_values[r][6] = (r == 0) ? 32'h0080_0000 : (r == 1) ? 32'h8080_0001 : (r % 2 == 0) ? 32'h8000_0000 : 32'h0000_0000;
+        table_values[r][7] = (r == 7) ? 32'h7FA0_0000 : 32'hC2C8_0000;
+      end
+      for (int r = 0; r < 8; r++) begin
+        for (int e = 0; e < 8; e++)
+          data[32*e +: 32] = table_values[r][e];
+        model.push_beat(8, r, 0, data, 0);
+        if (r < 4)
+          model.push_beat(4, r, 1, data, 0);
+        if (r < 2)
+          model.push_beat(0, r, 2, data, 0);
+      end
+      wait_quiet(500);
+
+      // Largest values in every rank overflow to infinity
+      for (int r = 0; r < 8; r++)
+        model.push_beat(9, r, 3, {8{(r < 4) ? 32'h7F7F_FFFF : 32'h7F00_0000}}, 0);
+      for (int r = 0; r < 8; r++)
+        model.push_beat(10, r, 4, {8{(r % 2 == 0) ? 32'hFF7F_FFFF : 32'h0000_0001}}, 0);
+      wait_quiet(500);
+      check_counters("fpspecial");
+    endtask
+
+    // Run: disabling a flow in mid-round
+    task disable_flow_three();
+      set_enables(model.model_enables & ~16'h0008);
+    endtask
+
+    task test_disable();
+      int background[$];
+      logic [31:0] value;
+      int groups [16];
+      for (int f = 0; f < 16; f++)
+        groups[f] = (f % 3 == 0) ? 8 : (f % 3 == 1) ? 2 : 4;
+      groups[3] = 8;
+      background = '{0, 1, 2, 8, 9, 10};
+      configure(model.codes_from_groups(groups), 16'h070F);
+      model.out_policy = OUT_HIGH;
+      model.start_random(background, 100000, 6, 8, 30, 3, 0);
+
+      // Partial round, then disable and change G from 8 to 4
+      $display("disable: flow 3 with G=8, ranks 0..3 of beat 0, then disabled and set to G=4");
+      for (int r = 0; r < 4; r++)
+        model.push_random(3, r, 0, 0);
+      wait_cycles(60);
+      disable_flow_three();
+      expect_read(REG_FLOW_ENABLE, 32'h0000_0707, "FLOW_ENABLE after disabling flow 3");
+      reg_read(REG_FLOW_BUSY, value);
+      check(value[3] == 1'b0, "flow 3 is still busy after clearing");
+      groups[3] = 4;
+      set_codes(model.codes_from_groups(groups));
+      set_enables(16'h070F);
+      for (int r = 0; r < 4; r++)
+        model.push_random(3, r, 0, 0);
+      wait_cycles(100);
+      check(!model.sb_pending[3][0] && model.sb_accepted[3][0] == 0, "flow 3 beat 0 did not complete with G=4");
+
+      // Partial rounds with G unchanged
+      $display("disable: flow 3 with G=4, partial beats 2 and 5, disabled and enabled again");
+      model.push_random(3, 0, 2, 0);
+      model.push_random(3, 1, 2, 0);
+      model.push_random(3, 0, 5, 0);
+      model.push_random(3, 2, 5, 0);
+      model.push_random(3, 1, 5, 0);
+      wait_cycles(40);
+      disable_flow_three();
+      set_enables(16'h070F);
+      for (int r = 0; r < 4; r++) begin
+        model.push_random(3, r, 2, 0);
+        model.push_random(3, r, 5, 0);
+      end
+      wait_cycles(120);
+      check(!model.sb_pending[3][2] && !model.sb_pending[3][5], "flow 3 beats 2 and 5 did not complete after enabling again");
+
+      // Disable right behind a burst of contributions
+      $display("disable: flow 3 disabled right behind a burst of its beats");
+      for (int r = 0; r < 3; r++)
+        for (int b = 0; b < 8; b++)
+          if (b != 0)
+            model.push_random(3, r, b, 0);
+      while (model.ingress_queue.size() != 0)
+        @(vif.cycle_mark);
+      model.stop_generator();
+      disable_flow_three();
+      set_enables(16'h070F);
+      for (int b = 0; b < 8; b++)
+        for (int r = 0; r < 4; r++)
+          model.push_random(3, r, b, 0);
+      wait_quiet(1000);
+      drain(3000);
+      check_counters("disable");
+      check_occupancy("disable");
+    endtask
+
+    // Run: duplicate while the result waits at egress
+    task test_dupwindow();
+      int waited;
+      configure(32'hAAAA_8AAA, 16'h0040);
+      model.out_policy = OUT_MANUAL;
+      model.out_ready_manual = 1'b0;
+
+      // Result held at egress, then a repeat of rank 0
+      $display("dupwindow: flow 6 with G=2, result held at egress, rank 0 repeats beat 0");
+      model.push_random(6, 0, 0, 0);
+      model.push_random(6, 1, 0, 0);
+      waited = 0;
+      while (vif.out_valid !== 1'b1 && waited < 200) begin
+        @(vif.cycle_mark);
+        waited++;
+      end
+      check(vif.out_valid === 1'b1, "dupwindow: no result appeared");
+      model.push_random(6, 0, 0, 3);
+      wait_cycles(30);
+      check_counters("dupwindow, result held");
+
+      // Repeat in the edge that takes the result
+      $display("dupwindow: rank 1 repeats beat 0 in the edge that takes the result");
+      check(vif.in_ready === 1'b1, "dupwindow: in_ready is low while the engine is idle");
+      model.push_random(6, 1, 0, 0);
+      model.out_ready_manual = 1'b1;
+      @(vif.cycle_mark);
+      check(model.last_ingress_edge == model.last_result_edge, "dupwindow: the repeat and the result did not meet in one edge");
+
+      // Next round right after
+      model.push_random(6, 0, 0, 0);
+      model.push_random(6, 1, 0, 0);
+      model.out_policy = OUT_HIGH;
+      wait_quiet(200);
+      check(model.count_duplicate == 2, "dupwindow: expected exactly two duplicates");
+
+      // Same window on an 8-rank flow
+      $display("dupwindow: flow 7 with G=8");
+      set_enables(16'h00C0);
+      model.out_policy = OUT_MANUAL;
+      model.out_ready_manual = 1'b0;
+      for (int r = 0; r < 8; r++)
+        model.push_random(7, r, 3, 0);
+      wait_cycles(60);
+      model.push_random(7, 5, 3, 0);
+      wait_cycles(20);
+      model.push_random(7, 2, 3, 0);
+      model.out_ready_manual = 1'b1;
+      wait_cycles(10);
+      for (int r = 0; r < 8; r++)
+        model.push_random(7, r, 3, 0);
+      model.out_policy = OUT_HIGH;
+      wait_quiet(300);
+      check_counters("dupwindow");
+      check_occupancy("dupwindow");
+    endtask
+
+    // Run: random mix of everything above
+    task test_random();
+      int groups [16];
+      int flows[$];
+      logic [15:0] enables;
+      for (int phase = 0; phase < 6; phase++) begin
+        flows.delete();
+        for (int f = 0; f < 16; f++) begin
+          groups[f] = 2 << $urandom_range(2, 0);
+          if ($urandom_range(3, 0) != 0)
+            flows.push_back(f);
+        end
+        if (flows.size() == 0)
+          flows.push_back(0);
+        enables = '0;
+        foreach (flows[k])
+          enables[flows[k]] = 1'b1;
+        $display("random: phase %0d, flows %h", phase, enables);
+        configure(model.codes_from_groups(groups), enables);
+        model.out_policy = $urandom_range(2, 0);
+        model.out_stretch_left = 0;
+        model.data_kind = $urandom_range(3, 0) == 0 ? DATA_SPECIAL : DATA_NORMAL;
+        model.start_random(flows, $urandom_range(120, 60), $urandom_range(12, 2), $urandom_range(8, 1), $urandom_range(40, 0),
+                     $urandom_range(8, 1), $urandom_range(10, 0));
+        while (model.generator_busy())
+          wait_cycles(50);
+        if ($urandom_range(3, 0) == 0) begin
+          $display("random: core reset");
+          core_reset_pulse(CORE_RESET_CYCLES);
+          wait_core_ready();
+        end else begin
+          drain(4000);
+        end
+        check_counters("random");
+        check_occupancy("random");
+      end
+    endtask
+
+    // Bench start and end
+    function void init_bench();
+      model = new();
+      edge_count = 0;
+      watchdog_limit = 200000;
+      out_held = 1'b0;
+      held_data = '0;
+      held_flow = '0;
+      held_beat = '0;
+      held_mask = '0;
+      core_checked = 1'b0;
+      core_reset_edges = 0;
+      ahb_checked = 1'b0;
+      ahb_aborted = 1'b0;
+      ahb_wait_states = 0;
+      last_hresp = 1'b0;
+      last_hreadyout = 1'b1;
+
+      // Inputs idle, both resets asserted
+      vif.rst_n = 1'b0;
+      vif.hresetn = 1'b0;
+      vif.in_valid = 1'b0;
+      vif.in_data = '0;
+      vif.in_flow = '0;
+      vif.in_rank = '0;
+      vif.in_beat = '0;
+      vif.out_ready = 1'b0;
+      vif.hwdata = '0;
+      vif.scan_en = 1'b0;
+      vif.scan_in = '0;
+      ahb_idle();
+    endfunction
+
+    task finish_run();
+      if (model.errors == 0) begin
+        $display("run %s ends at edge %0d, %0d beats in, %0d results out", test_name, edge_count, model.ingress_transfers,
+                 model.result_transfers);
+        $display("BENCH PASS");
+      end else begin
+        $display("BENCH FAIL: run %s, %0d errors", test_name, model.errors);
+      end
+      $finish;
+    endtask
+
+    // Run the selected test
+    task run();
+      int seed;
+      init_bench();
+      if (!$value$plusargs("test=%s", test_name))
+        test_name = "workload";
+      if ($value$plusargs("seed=%d", seed))
+        void'($urandom(seed));
+      clk_period_ns = 0.941;
+      void'($value$plusargs("period_ns=%f", clk_period_ns));
+      $display("run %s, LANES %0d, clk period %0.3f ns", test_name, LANES, clk_period_ns);
+      check_reference();
+      fork
+        core_cycles();
+        core_edges();
+        ahb_monitor();
+        ahb_master();
+      join_none
+
+      // Hold both resets for their minimum lengths
+      fork
+        begin
+          repeat (CORE_RESET_CYCLES) @(posedge vif.clk);
+          @(vif.cycle_mark);
+          vif.rst_n = 1'b1;
+        end
+        begin
+          repeat (FABRIC_RESET_CYCLES) @(posedge vif.hclk);
+          @(negedge vif.hclk);
+          vif.hresetn = 1'b1;
+        end
+      join
+      ahb_checked = 1'b1;
+      model.model_reset();
+      wait_core_ready();
+
+      case (test_name)
+        "workload": test_workload();
+        "single": test_single();
+        "latency": test_latency();
+        "mixed": test_mixed();
+        "errors": test_errors();
+        "ahb": test_ahb();
+        "resets": test_resets();
+        "fpspecial": test_fpspecial();
+        "disable": test_disable();
+        "dupwindow": test_dupwindow();
+        "random": test_random();
+        default: fail($sformatf("unknown run %s", test_name));
+      endcase
+      finish_run();
+    endtask
+
+    function new(virtual are_tb_if bus);
+      vif = bus;
+    endfunction
+
+  endclass
+
+endpackage
