@@ -71,7 +71,7 @@ module are
   logic        drop_duplicate;
   logic        release_valid;
   logic [10:0] occupancy_slots;
-  logic [1:0][2:0] queue_count;
+  logic [1:0][QUEUE_COUNT-1:0] queue_count;
   logic [2:0][1:0] result_ahead;
   logic [2:0]  fifo_count;
 
@@ -144,7 +144,7 @@ module are
     .drop_duplicate  (drop_duplicate),
     .result_sent     (release_valid),
     .occupancy_slots (occupancy_slots),
-    .occupancy_queue (4'(queue_count[0]) + 4'(queue_count[1])),
+    .occupancy_queue (5'(queue_count[0]) + 5'(queue_count[1])),
     .occupancy_fifo  (fifo_count)
   );
 
@@ -154,6 +154,8 @@ module are
   logic [3:0]   beat_flow;
   logic [2:0]   beat_rank;
   logic [2:0]   beat_beat;
+  logic         beat_side;
+  logic         beat_half;
   logic [255:0] beat_data;
   logic         check_accepted;
   logic [15:0]  flow_active;
@@ -177,6 +179,8 @@ module are
     .beat_flow      (beat_flow),
     .beat_rank      (beat_rank),
     .beat_beat      (beat_beat),
+    .beat_side      (beat_side),
+    .beat_half      (beat_half),
     .beat_data      (beat_data),
     .drop_disabled  (drop_disabled),
     .drop_rank      (drop_rank),
@@ -195,8 +199,7 @@ module are
   logic [1:0][3:0]  store_flow;
   logic [1:0][2:0]  store_rank;
   logic [1:0][2:0]  store_beat;
-  logic             issue_valid;
-  logic [3:0]       issue_flow;
+  logic [15:0]      issue_grant;
   logic [2:0]       issue_beat;
   logic [2:0]       issue_node;
   logic             done_valid;
@@ -228,8 +231,7 @@ module are
     .store_flow      (store_flow),
     .store_rank      (store_rank),
     .store_beat      (store_beat),
-    .issue_valid     (issue_valid),
-    .issue_flow      (issue_flow),
+    .issue_grant     (issue_grant),
     .issue_beat      (issue_beat),
     .issue_node      (issue_node),
     .done_valid      (done_valid),
@@ -296,13 +298,14 @@ module are
     .beat_flow     (beat_flow),
     .beat_rank     (beat_rank),
     .beat_beat     (beat_beat),
+    .beat_side     (beat_side),
+    .beat_half     (beat_half),
     .beat_data     (beat_data),
     .store_valid   (store_valid),
     .store_flow    (store_flow),
     .store_rank    (store_rank),
     .store_beat    (store_beat),
-    .issue_valid   (issue_valid),
-    .issue_flow    (issue_flow),
+    .issue_grant   (issue_grant),
     .issue_beat    (issue_beat),
     .issue_node    (issue_node),
     .done_valid    (done_valid),

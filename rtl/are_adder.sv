@@ -117,6 +117,8 @@ module are_adder
 
   // Result history
   for (genvar k = 0; k < 3; k++) begin : g_history
+    logic [255:0] value;
+
     are_clock_gate u_history_gate (
       .clk         (clk),
       .enable      (stage_valid[LAT+k] || reset),
@@ -126,13 +128,15 @@ module are_adder
 
     if (k == 0) begin : g_first
       always_ff @(posedge history_clock[k]) begin
-        history[k] <= result;
+        value <= result;
       end
     end else begin : g_later
       always_ff @(posedge history_clock[k]) begin
-        history[k] <= history[k-1];
+        value <= history[k-1];
       end
     end
+
+    assign history[k] = value;
   end
 
 endmodule

@@ -75,7 +75,12 @@ module are_egress
   end
 
   for (genvar e = 0; e < FIFO_DEPTH; e++) begin : g_entry
-    logic entry_clock;
+    logic         entry_clock;
+    logic [255:0] data;
+    logic [3:0]   flow;
+    logic [2:0]   beat;
+    logic [1:0]   group;
+    logic         epoch;
 
     are_clock_gate u_entry_gate (
       .clk         (clk),
@@ -85,12 +90,18 @@ module are_egress
     );
 
     always_ff @(posedge entry_clock) begin
-      entry_data[e] <= final_data;
-      entry_flow[e] <= final_flow;
-      entry_beat[e] <= final_beat;
-      entry_group[e] <= final_group;
-      entry_epoch[e] <= final_epoch;
+      data <= final_data;
+      flow <= final_flow;
+      beat <= final_beat;
+      group <= final_group;
+      epoch <= final_epoch;
     end
+
+    assign entry_data[e] = data;
+    assign entry_flow[e] = flow;
+    assign entry_beat[e] = beat;
+    assign entry_group[e] = group;
+    assign entry_epoch[e] = epoch;
   end
 
   // Output registers

@@ -16,7 +16,7 @@ module are_ingress
   input  logic [15:0]     flow_active,
   input  logic [31:0]     group_size,
   input  logic            accepted,
-  input  logic [1:0][2:0] queue_count,
+  input  logic [1:0][QUEUE_COUNT-1:0] queue_count,
   input  logic [2:0][1:0] result_ahead,
 
   output logic            beat_valid,
@@ -24,6 +24,8 @@ module are_ingress
   output logic [3:0]      beat_flow,
   output logic [2:0]      beat_rank,
   output logic [2:0]      beat_beat,
+  output logic            beat_side,
+  output logic            beat_half,
   output logic [255:0]    beat_data,
 
   output logic            drop_disabled,
@@ -35,6 +37,7 @@ module are_ingress
   logic [1:0] group;
   logic       outside;
   logic       room;
+  logic       ready_held;
 
   // Capture at the pins
   always_ff @(posedge clk) begin
@@ -42,13 +45,15 @@ module are_ingress
     beat_flow <= in_flow;
     beat_rank <= in_rank;
     beat_beat <= in_beat;
+    beat_side <= ^in_rank;
+    beat_half <= in_flow[0] ^ in_beat[0];
   end
 
   always_ff @(posedge clk) begin
     if (reset) begin
       beat_valid <= 1'b0;
     end else begin
-      beat_valid <= in_valid && in_ready;
+      beat_valid <= in_valid && ready_held;
     end
   end
 
@@ -71,9 +76,9 @@ module are_ingress
   end
 
   // Ready while both queues can take every beat still in flight
-  // A queue head writes at every edge that no result write takes, so the worst case over the next three edges
-  // is known from the result writes already issued. An entry written at the edge
-  // that frees it would lose the data being written out, so arrivals count before departures.
+  // A side's queue head, else a beat arriving at an empty queue, writes at every edge that no result write takes,
+  // so the worst case over the next three edges is known from the result writes already issued. An entry written
+  // at the edge that frees it would lose the data being written out, so arrivals count before departures.
   always_comb begin
     room = 1'b1;
     for (int s = 0; s < 2; s++) begin
@@ -82,19 +87,23 @@ module are_ingress
       for (int k = 0; k < 3; k++) begin
         logic arrive;
         logic leave;
-        arrive = k == 0 ? beat_valid && ^beat_rank == 1'(s) : k == 1 ? in_ready : 1'b1;
-        leave = level != 4'd0 && !result_ahead[k][s];
+        arrive = k == 0 ? beat_valid && beat_side == 1'(s) : k == 1 ? ready_held : 1'b1;
+        leave = (level != 4'd0 || arrive) && !result_ahead[k][s];
         if (level + 4'(arrive) > 4'(QUEUE_DEPTH)) room = 1'b0;
         level = level + 4'(arrive) - 4'(leave);
       end
     end
   end
 
+  // Drive the pin from a register of its own
+  // The core reads a copy, so that the pin register carries no other load.
   always_ff @(posedge clk) begin
     if (reset) begin
       in_ready <= 1'b0;
+      ready_held <= 1'b0;
     end else begin
       in_ready <= room;
+      ready_held <= room;
     end
   end
 

@@ -21,6 +21,8 @@ module are_issue
   input  logic [3:0]            beat_flow,
   input  logic [2:0]            beat_rank,
   input  logic [2:0]            beat_beat,
+  input  logic                  beat_side,
+  input  logic                  beat_half,
   input  logic [255:0]          beat_data,
 
   output logic [1:0]            store_valid,
@@ -28,8 +30,7 @@ module are_issue
   output logic [1:0][2:0]       store_rank,
   output logic [1:0][2:0]       store_beat,
 
-  output logic                  issue_valid,
-  output logic [3:0]            issue_flow,
+  output logic [15:0]           issue_grant,
   output logic [2:0]            issue_beat,
   output logic [2:0]            issue_node,
   output logic                  done_valid,
@@ -42,7 +43,7 @@ module are_issue
   output logic [2:0]            landed_node,
   output logic [15:0]           pipe_busy,
   output logic [15:0]           queue_busy,
-  output logic [1:0][2:0]       queue_count,
+  output logic [1:0][QUEUE_COUNT-1:0] queue_count,
   output logic [2:0][1:0]       result_ahead,
 
   output logic [1:0]            read_valid,
@@ -135,8 +136,6 @@ module are_issue
   logic [1:0]                 issue_read;
 
   assign stage_valid = pipe_valid;
-  assign issue_valid = pipe_valid[0];
-  assign issue_flow = pipe_flow[0];
   assign issue_beat = pipe_beat[0];
   assign issue_node = pipe_node[0];
   assign done_valid = pipe_valid[LAT-5];
@@ -161,17 +160,31 @@ module are_issue
   end
 
   // Result write at the next edge
+  // The write is decided one edge ahead, with the cancellation that the op in the issue register makes, so that
+  // the bank checks of the issue cycle start from registers.
   logic       result_write;
   logic       result_side;
   logic       result_half;
   logic [7:0] result_word;
-  logic [2:0] result_slot;
+  logic [2:0] next_slot;
+  logic [3:0] forward_west;
+  logic [3:0] forward_east;
 
-  assign result_write = pipe_valid[LAT] && !pipe_final[LAT] && !pipe_cancel[LAT];
-  assign result_slot = result_rank(pipe_node[LAT]);
-  assign result_side = ^result_slot;
-  assign result_half = pipe_flow[LAT][0] ^ pipe_beat[LAT][0];
-  assign result_word = {pipe_flow[LAT], result_slot[2:1], pipe_beat[LAT][2:1]};
+  assign next_slot = result_rank(pipe_node[LAT-1]);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      result_write <= 1'b0;
+    end else begin
+      result_write <= pipe_valid[LAT-1] && !pipe_final[LAT-1] && !pipe_cancel[LAT-1] && !forward_west[1] && !forward_east[1];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    result_side <= ^next_slot;
+    result_half <= pipe_flow[LAT-1][0] ^ pipe_beat[LAT-1][0];
+    result_word <= {pipe_flow[LAT-1], next_slot[2:1], pipe_beat[LAT-1][2:1]};
+  end
 
   // Result writes at the next three edges, cancellations ignored
   always_comb begin
@@ -192,27 +205,51 @@ module are_issue
   logic [1:0][DEPTH-1:0]        entry_valid;
   logic [1:0][INDEX-1:0]        head;
   logic [1:0][INDEX-1:0]        tail;
+  logic [1:0][INDEX-1:0]        head_next;
+  logic [1:0][INDEX-1:0]        head_kept;
+  logic [1:0]                   head_half;
+  logic [1:0][3:0]              head_flow;
+  logic [1:0][2:0]              head_rank;
+  logic [1:0][2:0]              head_beat;
   logic [1:0]                   result_on_side;
   logic [1:0]                   queue_go;
-  logic [1:0]                   head_half;
+  logic [1:0]                   beat_write;
   logic [1:0][1:0]              blocked;
   logic [1:0]                   bypass;
   logic [1:0]                   push;
-  logic                         beat_side;
-  logic                         beat_half;
-  logic                         beat_conflict;
 
-  assign beat_side = ^beat_rank;
-  assign beat_half = beat_flow[0] ^ beat_beat[0];
+  function automatic logic [INDEX-1:0] next_index(input logic [INDEX-1:0] index);
+    next_index = index == INDEX'(DEPTH-1) ? '0 : index + 1'b1;
+  endfunction
 
-  // A queue head writes before any op read of its bank.
+  // Queue head fields
+  always_comb begin
+    for (int s = 0; s < 2; s++) begin
+      head_flow[s] = '0;
+      head_rank[s] = '0;
+      head_beat[s] = '0;
+      for (int e = 0; e < DEPTH; e++) begin
+        if (head[s] == INDEX'(e)) begin
+          head_flow[s] = entry_flow[s][e];
+          head_rank[s] = entry_rank[s][e];
+          head_beat[s] = entry_beat[s][e];
+        end
+      end
+    end
+  end
+
+  // Bank writes of this edge
+  // A queue head, else the beat in the ingress register, writes before any op read of its bank. A beat that the
+  // tag check drops still holds its bank for the cycle, so that the check stays off the issue path.
   always_comb begin
     for (int s = 0; s < 2; s++) begin
       result_on_side[s] = result_write && result_side == 1'(s);
-      queue_go[s] = queue_count[s] != 3'd0 && !result_on_side[s];
-      head_half[s] = entry_flow[s][head[s]][0] ^ entry_beat[s][head[s]][0];
+      queue_go[s] = queue_count[s] != '0 && !result_on_side[s];
+      beat_write[s] = beat_valid && beat_side == 1'(s) && queue_count[s] == '0 && !result_on_side[s];
       for (int h = 0; h < 2; h++) begin
-        blocked[s][h] = result_on_side[s] ? result_half == 1'(h) : queue_go[s] && head_half[s] == 1'(h);
+        blocked[s][h] = result_on_side[s] ? result_half == 1'(h)
+                      : queue_go[s] ? head_half[s] == 1'(h)
+                      : beat_write[s] && beat_half == 1'(h);
       end
     end
   end
@@ -237,7 +274,15 @@ module are_issue
   logic             credit_free;
   logic             issue_hold;
 
-  assign credit_free = credits != 3'd0;
+  // The credit of a final op is taken from the count one edge after its issue, so the op in the issue register
+  // holds one.
+  assign credit_free = pipe_valid[0] && pipe_final[0] ? credits > 3'd1 : credits != 3'd0;
+
+  // Issue register copies for the candidate compare
+  // Each group of four flows compares its candidates with its own copy of the beat and node in the issue register,
+  // to keep the fan-out of those registers off the issue path.
+  logic [3:0][2:0] same_beat;
+  logic [3:0][2:0] same_node;
   assign issue_hold = LANES == 4 && pipe_valid[0];
 
   always_comb begin
@@ -247,7 +292,7 @@ module are_issue
         logic same;
         logic clash;
         half = 1'(f) ^ cand_beat[f][k][0];
-        same = pipe_valid[0] && pipe_flow[0] == 4'(f) && pipe_beat[0] == cand_beat[f][k] && pipe_node[0] == cand_node[f][k];
+        same = issue_grant[f] && same_beat[f/4] == cand_beat[f][k] && same_node[f/4] == cand_node[f][k];
         clash = (cand_read[f][k][0] && blocked[0][half]) || (cand_read[f][k][1] && blocked[1][half]);
         eligible[f][k] = cand_valid[f][k] && flow_allowed[f] && !same && !clash && (credit_free || !cand_final[f][k]) && !issue_hold;
       end
@@ -292,50 +337,58 @@ module are_issue
     end
   end
 
-  // Conflict of the new beat with any eligible op
-  always_comb begin
-    beat_conflict = 1'b0;
-    for (int f = 0; f < 16; f++) begin
-      if (pick_valid[f] && (1'(f) ^ pick_beat[f][0]) == beat_half && pick_read[f][beat_side]) beat_conflict = 1'b1;
-    end
-  end
-
   // Issue register and op pipeline
   logic       next_final;
+  logic [2:0] next_beat;
+  logic [2:0] next_node;
+  logic [1:0] next_read;
   logic [1:0] next_group;
+  logic       next_epoch;
 
   always_comb begin
     next_final = 1'b0;
+    next_beat = '0;
+    next_node = '0;
+    next_read = '0;
+    next_group = '0;
+    next_epoch = 1'b0;
     for (int f = 0; f < 16; f++) begin
-      if (grant[f]) next_final = pick_final[f];
+      next_final = next_final | (grant[f] & pick_final[f]);
+      next_beat = next_beat | ({3{grant[f]}} & pick_beat[f]);
+      next_node = next_node | ({3{grant[f]}} & pick_node[f]);
+      next_read = next_read | ({2{grant[f]}} & pick_read[f]);
+      next_group = next_group | ({2{grant[f]}} & group_size[2*f +: 2]);
+      next_epoch = next_epoch | (grant[f] & flow_epoch[f]);
     end
-    next_group = group_size[2*grant_flow +: 2];
   end
 
   always_ff @(posedge clk) begin
     if (reset) begin
       pipe_valid <= '0;
+      issue_grant <= '0;
       last_flow <= 4'd15;
       credits <= 3'(EGRESS_CREDITS);
     end else begin
       pipe_valid <= {pipe_valid[AGES-2:0], grant_valid};
+      issue_grant <= grant;
       if (grant_valid) last_flow <= grant_flow;
-      credits <= credits - 3'(grant_valid && next_final) + 3'(credit_return);
+      credits <= credits - 3'(pipe_valid[0] && pipe_final[0]) + 3'(credit_return);
     end
   end
 
-  logic [3:0] forward_west;
-  logic [3:0] forward_east;
-
   always_ff @(posedge clk) begin
     pipe_flow[0] <= grant_flow;
-    pipe_beat[0] <= pick_beat[grant_flow];
-    pipe_node[0] <= pick_node[grant_flow];
+    pipe_beat[0] <= next_beat;
+    pipe_node[0] <= next_node;
     pipe_final[0] <= next_final;
     pipe_group[0] <= next_group;
-    pipe_epoch[0] <= flow_epoch[grant_flow];
+    pipe_epoch[0] <= next_epoch;
+    for (int q = 0; q < 4; q++) begin
+      same_beat[q] <= next_beat;
+      same_node[q] <= next_node;
+    end
     pipe_cancel[0] <= 1'b0;
-    issue_read <= pick_read[grant_flow];
+    issue_read <= next_read;
     for (int a = 1; a < AGES; a++) begin
       pipe_flow[a] <= pipe_flow[a-1];
       pipe_beat[a] <= pipe_beat[a-1];
@@ -388,29 +441,39 @@ module are_issue
   // Ingress write choice
   always_comb begin
     for (int s = 0; s < 2; s++) begin
-      bypass[s] = beat_accept && beat_side == 1'(s) && queue_count[s] == 3'd0 && !result_on_side[s] && !beat_conflict;
+      bypass[s] = beat_accept && beat_side == 1'(s) && queue_count[s] == '0 && !result_on_side[s];
       push[s] = beat_accept && beat_side == 1'(s) && !bypass[s];
       store_valid[s] = queue_go[s] || bypass[s];
-      store_flow[s] = queue_go[s] ? entry_flow[s][head[s]] : beat_flow;
-      store_rank[s] = queue_go[s] ? entry_rank[s][head[s]] : beat_rank;
-      store_beat[s] = queue_go[s] ? entry_beat[s][head[s]] : beat_beat;
+      store_flow[s] = queue_go[s] ? head_flow[s] : beat_flow;
+      store_rank[s] = queue_go[s] ? head_rank[s] : beat_rank;
+      store_beat[s] = queue_go[s] ? head_beat[s] : beat_beat;
+      head_next[s] = queue_go[s] || bypass[s] ? next_index(head[s]) : head[s];
+      head_kept[s] = queue_go[s] ? next_index(head[s]) : head[s];
     end
   end
 
-  // Queue pointers
+  // Queue pointers and the half of the next head
   always_ff @(posedge clk) begin
     if (reset) begin
       head <= '0;
       tail <= '0;
       queue_count <= '0;
       entry_valid <= '0;
+      head_half <= '0;
     end else begin
       for (int s = 0; s < 2; s++) begin
-        if (push[s] || bypass[s]) tail[s] <= tail[s] == INDEX'(DEPTH-1) ? '0 : tail[s] + 1'b1;
-        if (queue_go[s] || bypass[s]) head[s] <= head[s] == INDEX'(DEPTH-1) ? '0 : head[s] + 1'b1;
-        queue_count[s] <= queue_count[s] + 3'(push[s]) - 3'(queue_go[s]);
+        if (push[s] || bypass[s]) tail[s] <= next_index(tail[s]);
+        head[s] <= head_next[s];
+        queue_count[s] <= queue_count[s] + QUEUE_COUNT'(push[s]) - QUEUE_COUNT'(queue_go[s]);
         if (queue_go[s]) entry_valid[s][head[s]] <= 1'b0;
         if (push[s]) entry_valid[s][tail[s]] <= 1'b1;
+        if (queue_count[s] == QUEUE_COUNT'(queue_go[s])) begin
+          head_half[s] <= beat_half;
+        end else begin
+          for (int e = 0; e < DEPTH; e++) begin
+            if (head_kept[s] == INDEX'(e)) head_half[s] <= entry_flow[s][e][0] ^ entry_beat[s][e][0];
+          end
+        end
       end
     end
   end
@@ -418,7 +481,11 @@ module are_issue
   // Queue entries
   for (genvar s = 0; s < 2; s++) begin : g_side
     for (genvar e = 0; e < DEPTH; e++) begin : g_entry
-      logic entry_clock;
+      logic         entry_clock;
+      logic [255:0] data;
+      logic [3:0]   flow;
+      logic [2:0]   rank;
+      logic [2:0]   beat;
 
       are_clock_gate u_entry_gate (
         .clk         (clk),
@@ -428,11 +495,16 @@ module are_issue
       );
 
       always_ff @(posedge entry_clock) begin
-        entry_data[s][e] <= beat_data;
-        entry_flow[s][e] <= beat_flow;
-        entry_rank[s][e] <= beat_rank;
-        entry_beat[s][e] <= beat_beat;
+        data <= beat_data;
+        flow <= beat_flow;
+        rank <= beat_rank;
+        beat <= beat_beat;
       end
+
+      assign entry_data[s][e] = data;
+      assign entry_flow[s][e] = flow;
+      assign entry_rank[s][e] = rank;
+      assign entry_beat[s][e] = beat;
     end
   end
 
@@ -459,7 +531,7 @@ module are_issue
         write_word[s] <= result_word;
       end else if (queue_go[s]) begin
         write_half[s] <= head_half[s];
-        write_word[s] <= {entry_flow[s][head[s]], entry_rank[s][head[s]][2:1], entry_beat[s][head[s]][2:1]};
+        write_word[s] <= {head_flow[s], head_rank[s][2:1], head_beat[s][2:1]};
       end else begin
         write_half[s] <= beat_half;
         write_word[s] <= {beat_flow, beat_rank[2:1], beat_beat[2:1]};
@@ -469,7 +541,10 @@ module are_issue
 
   always_comb begin
     for (int s = 0; s < 2; s++) begin
-      write_data[s] = write_result[s] ? history_first : entry_data[s][write_index[s]];
+      write_data[s] = write_result[s] ? history_first : '0;
+      for (int e = 0; e < DEPTH; e++) begin
+        if (!write_result[s] && write_index[s] == INDEX'(e)) write_data[s] = entry_data[s][e];
+      end
     end
   end
 
@@ -481,9 +556,10 @@ module are_issue
     end
     if (!reset) begin
       for (int s = 0; s < 2; s++) begin
-        assert (!(push[s] && queue_count[s] == 3'(DEPTH))) else $error("write queue overflow");
+        assert (!(push[s] && queue_count[s] == QUEUE_COUNT'(DEPTH))) else $error("write queue overflow");
       end
       assert (!(grant_valid && next_final && !credit_free)) else $error("final op issued without credit");
+      assert (credits != 3'd0 || !(pipe_valid[0] && pipe_final[0])) else $error("egress credit count below zero");
     end
   end
 

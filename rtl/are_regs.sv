@@ -17,7 +17,7 @@ module are_regs (
   input  logic        drop_duplicate,
   input  logic        result_sent,
   input  logic [10:0] occupancy_slots,
-  input  logic [3:0]  occupancy_queue,
+  input  logic [4:0]  occupancy_queue,
   input  logic [2:0]  occupancy_fifo
 );
 
@@ -132,7 +132,7 @@ module are_regs (
         DROP_DISABLED:  access_rdata <= {16'd0, count_disabled};
         DROP_RANK:      access_rdata <= {16'd0, count_rank};
         DROP_DUPLICATE: access_rdata <= {16'd0, count_duplicate};
-        OCCUPANCY:      access_rdata <= {5'd0, occupancy_fifo, 4'd0, occupancy_queue, 5'd0, occupancy_slots};
+        OCCUPANCY:      access_rdata <= {5'd0, occupancy_fifo, 3'd0, occupancy_queue, 5'd0, occupancy_slots};
         RESULTS:        access_rdata <= count_results;
         default:        access_rdata <= 32'd0;
       endcase

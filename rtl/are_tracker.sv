@@ -19,8 +19,7 @@ module are_tracker
   input  logic [1:0][2:0]       store_rank,
   input  logic [1:0][2:0]       store_beat,
 
-  input  logic                  issue_valid,
-  input  logic [3:0]            issue_flow,
+  input  logic [15:0]           issue_grant,
   input  logic [2:0]            issue_beat,
   input  logic [2:0]            issue_node,
   input  logic                  done_valid,
@@ -67,6 +66,7 @@ module are_tracker
   logic [15:0][6:0]           slot_count;
   logic [15:0]                clear_flow;
   logic [15:0]                release_hit;
+  logic [15:0][1:0][3:0]      scan_after;
 
   // Group size per flow
   function automatic logic [6:0] group_nodes(input logic [1:0] code);
@@ -125,6 +125,19 @@ module are_tracker
   end
 
   // Contribution counts
+  // The count takes an accepted beat one edge later, to keep the tag check off the adders.
+  logic [15:0] counted;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      counted <= '0;
+    end else begin
+      for (int f = 0; f < 16; f++) begin
+        counted[f] <= accept && check_flow == 4'(f);
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (reset) begin
       slot_count <= '0;
@@ -134,7 +147,7 @@ module are_tracker
           slot_count[f] <= '0;
         end else begin
           slot_count[f] <= slot_count[f]
-                           + 7'(accept && check_flow == 4'(f))
+                           + 7'(counted[f])
                            - (release_hit[f] ? 7'(group_ranks(release_group)) : 7'd0);
         end
       end
@@ -186,6 +199,18 @@ module are_tracker
   end
 
   // Node states
+  logic [7:0]                 issue_beat_hit;
+  logic [6:0]                 issue_node_hit;
+
+  always_comb begin
+    for (int i = 0; i < 8; i++) begin
+      issue_beat_hit[i] = issue_beat == 3'(i);
+    end
+    for (int n = 0; n < 7; n++) begin
+      issue_node_hit[n] = issue_node == 3'(n);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (reset) begin
       node_state <= '0;
@@ -199,7 +224,7 @@ module are_tracker
               node_state[f][b][n] <= IN_BANK;
             end else if (done_valid && done_flow == 4'(f) && done_beat == 3'(b) && done_node == 3'(n)) begin
               node_state[f][b][n] <= DONE;
-            end else if (issue_valid && issue_flow == 4'(f) && issue_beat == 3'(b) && issue_node == 3'(n)) begin
+            end else if (issue_grant[f] && issue_beat_hit[b] && issue_node_hit[n]) begin
               node_state[f][b][n] <= ISSUED;
             end
           end
@@ -208,10 +233,33 @@ module are_tracker
     end
   end
 
+  // Scan start after the last beat released
+  // Each parity keeps a mask of its beats at or after the start, so that the scan needs no rotation.
+  function automatic logic [1:0][3:0] after_mask(input logic [2:0] start);
+    for (int p = 0; p < 2; p++) begin
+      for (int i = 0; i < 4; i++) begin
+        after_mask[p][i] = 3'(2 * i + p) >= start;
+      end
+    end
+  endfunction
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      scan_after <= {16{after_mask(3'd0)}};
+    end else begin
+      for (int f = 0; f < 16; f++) begin
+        if (clear_flow[f]) begin
+          scan_after[f] <= after_mask(3'd0);
+        end else if (release_hit[f]) begin
+          scan_after[f] <= after_mask(release_beat + 3'd1);
+        end
+      end
+    end
+  end
+
   // Ready nodes and operand reads
   logic [15:0][7:0][6:0]      ready;
-  logic [15:0][7:0][6:0][1:0] node_read;
-
+  logic [15:0][7:0][7:0][1:0] node_read;
   always_comb begin
     for (int f = 0; f < 16; f++) begin
       for (int b = 0; b < 8; b++) begin
@@ -224,7 +272,7 @@ module are_tracker
         st = stored[f][b];
         ns = node_state[f][b];
         for (int n = 0; n < 7; n++) begin
-          idle[n] = ns[n] == IDLE && !(issue_valid && issue_flow == 4'(f) && issue_beat == 3'(b) && issue_node == 3'(n));
+          idle[n] = ns[n] == IDLE && !(issue_grant[f] && issue_beat_hit[b] && issue_node_hit[n]);
           done[n] = ns[n][1];
           landed[n] = ns[n] == IN_BANK;
         end
@@ -242,58 +290,91 @@ module are_tracker
         node_read[f][b][4] = {landed[1], landed[0]};
         node_read[f][b][5] = {landed[2], landed[3]};
         node_read[f][b][6] = {landed[5], landed[4]};
+        node_read[f][b][7] = 2'b00;
       end
     end
   end
 
   // Candidate selection
-  // Per flow and beat parity, the first ready node (lowest beat, highest node) and the last one (highest beat,
-  // lowest node). Candidate k: parity k[0], k[1] = 0 first, 1 last.
+  // Per flow and beat parity, the first ready node (earliest beat from the scan start, highest node) and the last
+  // one (latest beat, lowest node). Candidate k: parity k[0], k[1] = 0 first, 1 last. Each beat finds its highest
+  // and lowest node, their read flags and whether they are final before the beat is chosen.
   logic [15:0][3:0]      next_valid;
   logic [15:0][3:0][2:0] next_beat;
   logic [15:0][3:0][2:0] next_node;
+  logic [15:0][3:0]      next_final;
+  logic [15:0][3:0][1:0] next_read;
 
   always_comb begin
     for (int f = 0; f < 16; f++) begin
+      logic [6:0] final_hit;
+      final_hit = 7'b1 << final_node(group_size[2*f +: 2]);
       for (int p = 0; p < 2; p++) begin
-        logic [3:0] beat_any;
-        logic [1:0] first_index;
-        logic [1:0] last_index;
-        logic [2:0] first_beat;
-        logic [2:0] last_beat;
-        logic [2:0] first_node;
-        logic [2:0] last_node;
-        logic [6:0] first_ready;
-        logic [6:0] last_ready;
+        logic [3:0]      beat_any;
+        logic [3:0]      beat_late;
+        logic [3:0]      beat_early;
+        logic [3:0][2:0] high_node;
+        logic [3:0][2:0] low_node;
+        logic [3:0][1:0] high_read;
+        logic [3:0][1:0] low_read;
+        logic [3:0]      high_final;
+        logic [3:0]      low_final;
+        logic [3:0]      several;
+        logic [1:0]      first_index;
+        logic [1:0]      last_index;
+
+        // Highest and lowest ready node of each beat
         for (int i = 0; i < 4; i++) begin
-          beat_any[i] = |ready[f][2*i+p];
+          logic [6:0] beat_ready;
+          beat_ready = ready[f][2*i+p];
+          beat_any[i] = |beat_ready;
+          high_node[i] = 3'd0;
+          for (int n = 0; n < 7; n++) begin
+            if (beat_ready[n]) high_node[i] = 3'(n);
+          end
+          low_node[i] = 3'd6;
+          for (int n = 6; n >= 0; n--) begin
+            if (beat_ready[n]) low_node[i] = 3'(n);
+          end
+          high_read[i] = node_read[f][2*i+p][high_node[i]];
+          low_read[i] = node_read[f][2*i+p][low_node[i]];
+          high_final[i] = |(beat_ready & final_hit);
+          low_final[i] = beat_ready == final_hit;
+          several[i] = |(beat_ready & (beat_ready - 7'd1));
         end
+        beat_late = beat_any & scan_after[f][p];
+        beat_early = beat_any & ~scan_after[f][p];
+
+        // Find the first beat at or after the start, else from beat 0
         first_index = 2'd0;
         for (int i = 3; i >= 0; i--) begin
           if (beat_any[i]) first_index = 2'(i);
         end
+        for (int i = 3; i >= 0; i--) begin
+          if (beat_late[i]) first_index = 2'(i);
+        end
+
+        // Find the last beat before the start, else the last one after it
         last_index = 2'd0;
         for (int i = 0; i < 4; i++) begin
           if (beat_any[i]) last_index = 2'(i);
         end
-        first_beat = {first_index, 1'(p)};
-        last_beat = {last_index, 1'(p)};
-        first_ready = ready[f][first_beat];
-        last_ready = ready[f][last_beat];
-        first_node = 3'd0;
-        for (int n = 0; n < 7; n++) begin
-          if (first_ready[n]) first_node = 3'(n);
+        if (beat_early != 4'd0) begin
+          for (int i = 0; i < 4; i++) begin
+            if (beat_early[i]) last_index = 2'(i);
+          end
         end
-        last_node = 3'd6;
-        for (int n = 6; n >= 0; n--) begin
-          if (last_ready[n]) last_node = 3'(n);
-        end
+
         next_valid[f][p] = |beat_any;
-        next_beat[f][p] = first_beat;
-        next_node[f][p] = first_node;
-        next_valid[f][2+p] = |beat_any && (first_index != last_index || first_node != last_node);
-        next_beat[f][2+p] = last_beat;
-        next_node[f][2+p] = last_node;
+        next_beat[f][p] = {first_index, 1'(p)};
+        next_node[f][p] = high_node[first_index];
+        next_read[f][p] = high_read[first_index];
+        next_final[f][p] = high_final[first_index];
+        next_valid[f][2+p] = |beat_any && (first_index != last_index || several[first_index]);
+        next_beat[f][2+p] = {last_index, 1'(p)};
+        next_node[f][2+p] = low_node[last_index];
+        next_read[f][2+p] = low_read[last_index];
+        next_final[f][2+p] = low_final[last_index];
       end
     end
   end
@@ -311,8 +392,8 @@ module are_tracker
       for (int k = 0; k < 4; k++) begin
         cand_beat[f][k] <= next_beat[f][k];
         cand_node[f][k] <= next_node[f][k];
-        cand_final[f][k] <= next_node[f][k] == final_node(group_size[2*f +: 2]);
-        cand_read[f][k] <= node_read[f][next_beat[f][k]][next_node[f][k]];
+        cand_final[f][k] <= next_final[f][k];
+        cand_read[f][k] <= next_read[f][k];
       end
     end
   end
