@@ -46,9 +46,12 @@ CONSUMER = {0: 4, 1: 4, 2: 5, 3: 5, 4: 6, 5: 6}
 class Rules:
     lanes: int = 8
     credits: int = 5
-    queue_depth: int = 6
+    queue_depth: int = 14
     history: int = 3
-    scan: str = "ends"
+    scan: str = "parity-oldest"
+    direct_check: str = "beat-first"
+    issued_mask: int = 1
+    same_check: str = "node"
 
     @property
     def latency(self):
@@ -113,6 +116,10 @@ class Engine:
         self.egress = deque()
         self.egress_pending = deque()
         self.credits = rules.credits
+        self.credit_returns = deque()
+        self.planned_writes = {}
+        self.ingress_side = None
+        self.dropped = None
         self.round_robin = 0
         self.issue_register = None
         self.last_issue_edge = -10
@@ -129,6 +136,7 @@ class Engine:
         self.forwarded = 0
         self.bank_use = [0, 0, 0, 0]
         self.queue_peak = [0, 0]
+        self.queue_levels = {}
         self.in_ready_low = 0
         self.captures = []
         self.results = []
@@ -144,7 +152,7 @@ class Engine:
     # Node ready from tracker bits set two edges before the issue edge
     def ready(self, flow, beat, state, node, edge):
         rules = self.rules
-        if node.index in state.issued and state.issued[node.index] <= edge - 2:
+        if node.index in state.issued and state.issued[node.index] <= edge - 1 - self.rules.issued_mask:
             return None
         if node.step == 0:
             a = state.stored.get(node.rank_a)
@@ -168,6 +176,8 @@ class Engine:
         final = final_node(group_size)
         if self.rules.scan == "oldest":
             return self.first_two(flow, nodes, final, edge)
+        if self.rules.scan in ("parity", "parity-oldest"):
+            return self.parity_ends(flow, nodes, final, edge)
         found = []
         for beats, node_order in ((range(BEATS), nodes[::-1]), (range(BEATS - 1, -1, -1), nodes)):
             for beat in beats:
@@ -186,6 +196,32 @@ class Engine:
         if len(found) == 2 and (found[0].beat, found[0].node) == (found[1].beat, found[1].node):
             found.pop()
         return found
+
+    # Per beat parity, the first ready node (earliest beat, highest node) and the last (latest beat, lowest node),
+    # the beats taken in order from beat 0, or from the beat after the last one released
+    def parity_ends(self, flow, nodes, final, edge):
+        start = self.oldest.get(flow, 0) if self.rules.scan == "parity-oldest" else 0
+        firsts = []
+        lasts = []
+        for p in (0, 1):
+            ready = []
+            for beat in sorted(range(p, BEATS, 2), key=lambda b: (b - start) % BEATS):
+                state = self.beats.get((flow, beat))
+                if state is None or not state.stored:
+                    continue
+                for node in nodes:
+                    reads = self.ready(flow, beat, state, node, edge)
+                    if reads is not None:
+                        ready.append(Candidate(flow, beat, node, node.index == final,
+                                               self.banks(flow, beat, node, reads)))
+            if not ready:
+                continue
+            first = max((c for c in ready if c.beat == ready[0].beat), key=lambda c: c.node.index)
+            last = min((c for c in ready if c.beat == ready[-1].beat), key=lambda c: c.node.index)
+            firsts.append(first)
+            if (last.beat, last.node.index) != (first.beat, first.node.index):
+                lasts.append(last)
+        return firsts + lasts
 
     def banks(self, flow, beat, node, reads):
         return tuple((side, bank_of(flow, (node.rank_a, node.rank_b)[side], beat)) for side in reads)
@@ -208,22 +244,42 @@ class Engine:
         return found
 
     def eligible(self, candidate, edge, credits_free, write_banks):
-        if self.issue_register == (candidate.flow, candidate.beat, candidate.node.index) and \
-                self.last_issue_edge == edge - 1:
+        state = self.beats[(candidate.flow, candidate.beat)]
+        if candidate.node.index in state.issued:
+            return False
+        if self.rules.same_check == "parity" and self.last_issue_edge == edge - 1 and \
+                self.issue_register[0] == candidate.flow and self.issue_register[1] % 2 == candidate.beat % 2:
             return False
         if candidate.final and credits_free <= 0:
             return False
         return not any(bank in write_banks for _, bank in candidate.reads)
 
+    # in_ready for the next cycle: a worst-case walk over the next three edges on each side
+    def room(self, edge):
+        for side in (WEST, EAST):
+            level = len(self.queues[side])
+            for k in range(3):
+                if k == 0:
+                    arrive = self.ingress_side == side
+                elif k == 1:
+                    arrive = self.in_ready
+                else:
+                    arrive = True
+                leave = (level > 0 or arrive) and self.planned_writes.get(edge + k) != side
+                if level + arrive > self.rules.queue_depth:
+                    return False
+                level += arrive - leave
+        return True
+
     def step(self, offer):
         edge = self.edge
         rules = self.rules
+        next_in_ready = self.room(edge)
 
-        # in_ready register from the state before this edge
-        next_in_ready = all(len(queue) + (self.ingress is not None) + self.in_ready + 1 <= rules.queue_depth
-                            for queue in self.queues)
-
-        # Egress transfer and credit return
+        # Egress transfer, credit usable two edges later
+        while self.credit_returns and self.credit_returns[0] <= edge:
+            self.credit_returns.popleft()
+            self.credits += 1
         credits_free = self.credits
         while self.egress_pending and self.egress_pending[0][0] <= edge:
             self.egress.append(self.egress_pending.popleft()[1])
@@ -231,12 +287,13 @@ class Engine:
             result = self.egress.popleft()
             result["sent"] = edge
             self.results.append(result)
-            self.credits += 1
+            self.credit_returns.append(edge + 2)
             self.pending_release.append((result["flow"], result["beat"]))
 
         # Reserved result write first
         write_banks = set()
         side_busy = [False, False]
+        self.planned_writes.pop(edge, None)
         reserved = self.result_writes.pop(edge, None)
         if reserved is not None:
             side, bank = reserved
@@ -254,31 +311,44 @@ class Engine:
                 side_busy[side] = True
                 write_banks.add(bank_of(entry.flow, entry.rank, entry.beat))
 
-        # Issue among eligible candidates, round robin over flows
-        spacing = 1 if rules.lanes == 8 else 2
-        eligible = []
-        if edge - self.last_issue_edge >= spacing:
-            for offset in range(FLOWS):
-                flow = (self.round_robin + offset) % FLOWS
-                if flow not in self.group_sizes:
-                    continue
-                for candidate in self.candidates(flow, edge):
-                    if self.eligible(candidate, edge, credits_free, write_banks):
-                        eligible.append(candidate)
-        issued = None
-        for candidate in eligible:
-            issued = candidate
-            break
-        if issued is not None:
-            self.round_robin = (issued.flow + 1) % FLOWS
-            self.issue(issued, edge)
+        # A beat in the ingress register with its side free writes ahead of node reads; a dropped one still
+        # holds its bank
+        if rules.direct_check == "beat-first":
+            entry = self.ingress or self.dropped
+            if entry is not None and not side_busy[parity(entry.rank)]:
+                write_banks.add(bank_of(entry.flow, entry.rank, entry.beat))
+                if self.ingress is not None:
+                    self.write(entry, edge)
+                    self.bypassed += 1
+                    side_busy[parity(entry.rank)] = True
+                    self.ingress = None
+        self.dropped = None
 
-        # Bypass the queue unless a candidate reads the bank
+        # Each flow picks its first eligible candidate, round robin over flows
+        spacing = 1 if rules.lanes == 8 else 2
+        picks = []
+        listed = []
+        for offset in range(FLOWS):
+            flow = (self.round_robin + offset) % FLOWS
+            if flow not in self.group_sizes:
+                continue
+            for candidate in self.candidates(flow, edge):
+                listed.append(candidate)
+                if edge - self.last_issue_edge >= spacing and \
+                        self.eligible(candidate, edge, credits_free, write_banks):
+                    picks.append(candidate)
+                    break
+        if picks:
+            self.round_robin = (picks[0].flow + 1) % FLOWS
+            self.issue(picks[0], edge)
+
+        # Write the beat directly unless a candidate reads its bank
         if self.ingress is not None:
             entry = self.ingress
             side = parity(entry.rank)
             bank = bank_of(entry.flow, entry.rank, entry.beat)
-            blocked = any(bank == b for c in eligible for _, b in c.reads)
+            readers = picks if rules.direct_check == "picks" else listed
+            blocked = any(bank == b for c in readers for _, b in c.reads)
             if not side_busy[side] and not blocked:
                 self.write(entry, edge)
                 self.bypassed += 1
@@ -290,11 +360,13 @@ class Engine:
 
         # Capture and tag check
         captured = None
+        self.ingress_side = None
         if self.in_ready:
             captured = offer(edge)
         if captured is not None:
             captured.captured = edge
             self.captures.append(edge)
+            self.ingress_side = parity(captured.rank)
             self.check(captured)
 
         # Release after the capture of this edge
@@ -304,7 +376,9 @@ class Engine:
         self.pending_release = []
 
         for side in (WEST, EAST):
-            self.queue_peak[side] = max(self.queue_peak[side], len(self.queues[side]))
+            level = len(self.queues[side])
+            self.queue_peak[side] = max(self.queue_peak[side], level)
+            self.queue_levels[level] = self.queue_levels.get(level, 0) + 1
         self.in_ready = next_in_ready
         if not next_in_ready:
             self.in_ready_low += 1
@@ -355,11 +429,13 @@ class Engine:
             self.egress_pending.append((entered, record))
         else:
             side = parity(node.result_rank)
+            self.planned_writes[edge + rules.latency + 1] = side
             self.result_writes[edge + rules.latency + 1] = (side, bank_of(candidate.flow, node.result_rank,
                                                                            candidate.beat))
 
     def check(self, beat):
         group_size = self.group_sizes.get(beat.flow)
+        self.dropped = beat
         if group_size is None:
             self.drops["disabled"] += 1
             return
@@ -370,6 +446,7 @@ class Engine:
         if state.accepted >> beat.rank & 1:
             self.drops["duplicate"] += 1
             return
+        self.dropped = None
         state.accepted |= 1 << beat.rank
         self.ingress = beat
 
@@ -431,6 +508,19 @@ def sustained(rules, flows, pattern, rounds, group_size=8, out_ready=None, check
         for f in flows:
             streams[f] = deque(contributions[(f, k, rank, beat)]
                                for k in range(rounds) for rank, beat in message_order(group_size, pattern))
+    if pattern == "jobs":
+        # Two messages open at a time, flows in turn; ranks at random, each rank's beats in order
+        streams = {}
+        jobs = deque()
+        for k in range(rounds):
+            for f in flows:
+                next_beat = [0] * group_size
+                job = deque()
+                for _ in range(group_size * BEATS):
+                    rank = rng.choice([r for r in range(group_size) if next_beat[r] < BEATS])
+                    job.append(contributions[(f, k, rank, next_beat[rank])])
+                    next_beat[rank] += 1
+                jobs.append(job)
     order = list(streams)
     completed = {}
     rounds_sent = {(f, b): 0 for f in flows for b in range(BEATS)}
@@ -441,7 +531,19 @@ def sustained(rules, flows, pattern, rounds, group_size=8, out_ready=None, check
         previous = completed.get((beat.flow, beat.beat, beat.round - 1), -1)
         return beat.round == 0 or 0 <= previous < now
 
+    def offer_jobs(now):
+        open_jobs = [jobs[i] for i in range(min(2, len(jobs)))]
+        for job in open_jobs:
+            if allowed(job[0], now):
+                beat = job.popleft()
+                if not job:
+                    jobs.remove(job)
+                return beat
+        return None
+
     def offer(now):
+        if pattern == "jobs":
+            return offer_jobs(now)
         for offset in range(len(order)):
             f = order[(pointer[0] + offset) % len(order)]
             stream = streams[f]
@@ -451,7 +553,7 @@ def sustained(rules, flows, pattern, rounds, group_size=8, out_ready=None, check
         return None
 
     seen = 0
-    while any(streams.values()) or not engine.idle():
+    while any(streams.values()) or (pattern == "jobs" and jobs) or not engine.idle():
         engine.step(offer)
         for result in engine.results[seen:]:
             key = (result["flow"], result["beat"])
@@ -534,47 +636,54 @@ def report_latency(rules, threads):
     return max(worst, gap_worst[0], late, other), worst_orders[0]
 
 
+# The held workloads are the crossbar's order: each cycle the next port (rank) sends its next beat, and each
+# rank sends its messages flow after flow. With one flow that is beat-major. The others are reported only.
 WORKLOADS = (
-    ([0], "beat-major", 16, "1 flow, beat-major"),
-    ([0], "rank-major", 16, "1 flow, rank-major"),
-    (list(range(16)), "beat-major", 8, "16 flows in turn, beat-major"),
-    (list(range(16)), "rank-major", 8, "16 flows in turn, rank-major"),
-    (list(range(16)), "ports", 8, "16 flows, ports in turn"),
+    ([0], "beat-major", 16, "1 flow, beat-major", True),
+    (list(range(16)), "ports", 8, "16 flows, ports in turn", True),
+    ([0], "rank-major", 16, "1 flow, rank-major", False),
+    (list(range(16)), "beat-major", 8, "16 flows in turn, beat-major", False),
+    (list(range(16)), "rank-major", 8, "16 flows in turn, rank-major", False),
+    (list(range(16)), "jobs", 11, "16 flows, two messages open, ranks at random", False),
 )
 
 
 def report_throughput(rules):
     print("Sustained 8-rank 8-beat allreduces, out_ready high, one beat offered a cycle", flush=True)
     results = {}
-    for flows, pattern, rounds, label in WORKLOADS:
+    for flows, pattern, rounds, label, held in WORKLOADS:
         cycles, engine = sustained(rules, flows, pattern, rounds, check_data=True)
-        results[label] = cycles
+        if held:
+            results[label] = cycles
         allreduces = len(flows) * rounds
-        print(f"  {label}: {cycles:.1f} cycles per allreduce, "
+        print(f"  {label}{'' if held else ' (not held to the limit)'}: {cycles:.1f} cycles per allreduce, "
               f"{len(engine.results)} result beats equal to the FP32 reduction")
         print(f"    {usage(engine)}")
         print(f"    per allreduce: {engine.ops_issued / allreduces:.0f} ops, "
               f"{sum(engine.reads) / allreduces:.1f} bank reads, "
               f"{sum(engine.ingress_writes) / allreduces:.1f} ingress writes "
-              f"({engine.bypassed / allreduces:.1f} bypassing the queue), "
+              f"({engine.bypassed / allreduces:.1f} written directly), "
               f"{sum(engine.result_writes_done) / allreduces:.1f} result writes, "
               f"{engine.cancelled / allreduces:.1f} cancelled, {engine.forwarded / allreduces:.1f} operands forwarded")
+        total = sum(engine.queue_levels.values())
+        levels = " ".join(f"{level}: {count / total:.1%}" for level, count in sorted(engine.queue_levels.items()))
         print(f"    ingress queue peak west {engine.queue_peak[0]} east {engine.queue_peak[1]}, "
+              f"entries by share of side-cycles {levels}, "
               f"in_ready low {engine.in_ready_low} of {engine.edge} cycles", flush=True)
     return results
 
 
 def report_queue(rules):
-    print("Ingress queue depth a side, 16 flows in turn", flush=True)
+    print("Ingress queue depth a side", flush=True)
     needed = None
-    for depth in (4, 6, 8, 12, 16, 20, 24):
+    for depth in (4, 8, 12, 14):
         limited = replace(rules, queue_depth=depth)
-        figures = [sustained(limited, list(range(16)), pattern, 8)[0] for pattern in ("beat-major", "rank-major")]
-        print(f"  depth {depth}: beat-major {figures[0]:.1f}, rank-major {figures[1]:.1f} cycles per allreduce",
-              flush=True)
-        if max(figures) <= 64.5:
+        figures = [sustained(limited, flows, pattern, rounds)[0]
+                   for flows, pattern, rounds, _, held in WORKLOADS if held]
+        print(f"  depth {depth}: " + ", ".join(f"{cycles:.1f}" for cycles in figures)
+              + " cycles per allreduce in the held workloads", flush=True)
+        if needed is None and max(figures) <= 64.5:
             needed = depth
-            break
 
     # Even flows only load one bank of each side, with out_ready low for stretches
     _, engine = sustained(rules, list(range(0, 16, 2)), "rank-major", 3,
@@ -587,12 +696,14 @@ def report_queue(rules):
 def main():
     parser = argparse.ArgumentParser(description="Cycle model of the ARE core.")
     parser.add_argument("--report", action="store_true", help="print latency, throughput and queue figures")
-    parser.add_argument("--threads", type=int, default=2)
+    parser.add_argument("--threads", type=int, default=3)
     parser.add_argument("--lanes", type=int, default=8, choices=(4, 8))
     parser.add_argument("--queue-depth", type=int, default=Rules.queue_depth)
-    parser.add_argument("--scan", default=Rules.scan, choices=("ends", "oldest"),
-                        help="candidates of a flow: first ready from each end of the beat scan, "
-                             "or first two ready from the beat after the last one released")
+    parser.add_argument("--scan", default=Rules.scan, choices=("parity-oldest", "parity", "ends", "oldest"),
+                        help="candidates of a flow: per beat parity the first and last ready node, the beats "
+                             "taken from the beat after the last one released (parity-oldest) or from beat 0 "
+                             "(parity); or the first ready from each end of the beat scan (ends), or the first "
+                             "two ready from the beat after the last one released (oldest)")
     args = parser.parse_args()
     if not args.report:
         parser.print_help()
@@ -601,7 +712,8 @@ def main():
     rules = Rules(lanes=args.lanes, queue_depth=args.queue_depth, scan=args.scan)
     print(f"Rules: {rules.lanes} lanes, result register at I+{rules.latency}, {rules.credits} egress credits, "
           f"{rules.queue_depth}-entry ingress queue a side, {rules.history}-deep history, writes cancelled when "
-          f"the consumer issues within {rules.cancel_window} cycles, candidate scan {rules.scan}")
+          f"the consumer issues within {rules.cancel_window} cycles, candidate scan {rules.scan}, "
+          f"ingress beat {'ahead of' if rules.direct_check == 'beat-first' else 'after'} node reads")
     worst, worst_order = report_latency(rules, args.threads)
     results = report_throughput(rules)
     needed = report_queue(rules)
@@ -612,10 +724,10 @@ def main():
     if worst > 22:
         misses.append(f"latency {worst} cycles against 22 (order {' '.join(map(str, worst_order))})")
     for label, cycles in results.items():
-        if cycles > limit + 0.5 and label != "1 flow, rank-major":
+        if cycles > limit + 0.5:
             misses.append(f"{label}: {cycles:.1f} cycles per allreduce against {limit}")
     print(f"Summary: worst latency {worst} cycles, ingress queue for {limit} cycles needs "
-          f"{needed if needed else 'more than 24'} entries a side")
+          f"{needed if needed else 'more than 7'} entries a side")
     print("  1 flow, rank-major is bounded by the rank rule: beat 0 of the next round waits for the result of "
           "beat 0, whose last contribution is the 57th beat of the round")
     if misses:

@@ -1213,10 +1213,10 @@ package are_tb_pkg;
       reg_read(REG_OCCUPANCY, value);
       check(value[10:0] == 11'(model.held_slots()),
             $sformatf("%s: OCCUPANCY holds %0d contributions, expected %0d", where, value[10:0], model.held_slots()));
-      check(value[19:16] == 0, $sformatf("%s: OCCUPANCY shows %0d queued writes when idle", where, value[19:16]));
+      check(value[20:16] == 0, $sformatf("%s: OCCUPANCY shows %0d queued writes when idle", where, value[20:16]));
       check(value[26:24] <= model.pending_count(),
             $sformatf("%s: OCCUPANCY shows %0d results with %0d due", where, value[26:24], model.pending_count()));
-      check(value[15:11] == 0 && value[23:20] == 0 && value[31:27] == 0,
+      check(value[15:11] == 0 && value[23:21] == 0 && value[31:27] == 0,
             $sformatf("%s: OCCUPANCY unused bits set: %h", where, value));
     endtask
 

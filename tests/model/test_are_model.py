@@ -27,9 +27,9 @@ def run_beats(engine, beats, limit=300):
 
 def check_latency():
     rules = Rules()
-    expect("latency of order 0 1 2 3 4 5 6 7", are_model.latency([0, 1, 2, 3, 4, 5, 6, 7], rules), 19)
-    expect("latency of order 0 2 4 6 1 3 5 7", are_model.latency([0, 2, 4, 6, 1, 3, 5, 7], rules), 20)
-    expect("latency of order 0 1 2 3 5 6 4 7", are_model.latency([0, 1, 2, 3, 5, 6, 4, 7], rules), 22)
+    expect("latency of order 0 1 2 3 4 5 6 7", are_model.latency([0, 1, 2, 3, 4, 5, 6, 7], rules), 21)
+    expect("latency of order 0 2 4 6 1 3 5 7", are_model.latency([0, 2, 4, 6, 1, 3, 5, 7], rules), 21)
+    expect("latency of order 0 1 2 3 5 6 4 7", are_model.latency([0, 1, 2, 3, 5, 6, 4, 7], rules), 21)
 
 
 def check_drops():
