@@ -1,0 +1,45 @@
+# ARE build
+
+SHELL := /bin/bash
+.DEFAULT_GOAL := help
+
+export FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+PYTHON ?= python3
+
+include tools/tools.mk
+include tools/sim.mk
+include tools/unit.mk
+include flow/flow.mk
+include tools/checks.mk
+
+.PHONY: help test model-check fadd-check signoff-ci signoff signoff-early
+
+help:
+	@echo "make test         what CI runs on every landing"
+	@echo "make sim          every bench run in the simulator at 8 lanes"
+	@echo "make sim-lanes4   every bench run at 4 lanes"
+	@echo "make signoff      the whole level from a clean checkout to GDS, then the sign-off and own checks"
+
+# Reference model self-test
+model-check:
+	@echo "model: FP32 add self-test"
+	$(PYTHON) tests/model/test_fp32.py
+	$(PYTHON) tests/model/test_are_model.py
+
+# FP32 lane against the model
+fadd-check:
+	@echo "fadd: lane against the reference model"
+	$(RUN_FADD_CHECK)
+
+# Sign-off of the sources and the bench
+SIGNOFF_CI_CHECKS ?= lock,design,bench,coverage,mutants
+signoff-ci:
+	signoff run signoff/are.toml --only $(SIGNOFF_CI_CHECKS) --out build/signoff/ci
+
+# Early sign-off of the placed design
+signoff-early: ci-flow
+	signoff run signoff/are.toml --early build/flow/ci/are.def --out build/signoff/early
+
+test: tools-check model-check fadd-check signoff-ci ci-flow ci-floorplan-check ci-equiv signoff-early
+	@echo "test: all CI steps passed"
