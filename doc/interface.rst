@@ -105,9 +105,8 @@ uses the first accepted contribution of each rank.
 Registers
 ---------
 
-The registers are 32-bit words at ``haddr[7:2]`` and live in the core domain. Every access crosses to the
-core and back, so a transfer has 4 wait states at the nominal clocks, and 5 when a synchronizer resolves
-late. Any ``hsize`` is taken as a word access.
+The registers are 32-bit words at ``haddr[7:2]`` and live in the core domain. Any ``hsize`` is taken as a word
+access. Bits not listed read 0.
 
 ======  ===============  =======  ==========  ====================================================
 Offset  Name             Access   Reset       Bits
@@ -118,17 +117,44 @@ Offset  Name             Access   Reset       Bits
 0x08    FLOW_CLEARING    RO       0           [15:0] flow is being cleared after its enable fell
 0x0C    FLOW_BUSY        RO       0           [15:0] flow holds an accepted contribution whose
                                               result has not left on ``out_*``
-0x10    DROP_DISABLED    RW1      0           [15:0] beats dropped at check 1, saturating
-0x14    DROP_RANK        RW1      0           [15:0] beats dropped at check 2, saturating
-0x18    DROP_DUPLICATE   RW1      0           [15:0] beats dropped at check 3, saturating
-0x1C    OCCUPANCY        RO       0           [10:0] contributions held, [19:16] ingress queue
-                                              entries of both sides, [26:24] result FIFO entries
-0x20    RESULTS          RW1      0           [31:0] result beats sent on ``out_*``, wraps
+0x10    DROP_DISABLED    WC       0           [15:0] beats dropped at check 1, saturating
+0x14    DROP_RANK        WC       0           [15:0] beats dropped at check 2, saturating
+0x18    DROP_DUPLICATE   WC       0           [15:0] beats dropped at check 3, saturating
+0x1C    OCCUPANCY        RO       0           [10:0] contributions held (0 to 1024),
+                                              [20:16] ingress queue entries of both sides
+                                              (0 to 28), [26:24] result FIFO entries (0 to 4)
+0x20    RESULTS          WC       0           [31:0] result beats sent on ``out_*``, wraps
 ======  ===============  =======  ==========  ====================================================
 
-RW1 means that any write clears the counter, whatever the data. The drop counters stop at 0xFFFF. RESULTS
-wraps from 0xFFFFFFFF to 0. Words 0x24 to 0xFC read 0 and ignore writes with OKAY, and so do writes to the
-read-only registers.
+WC (write clears) means that a write sets the register to 0, whatever the data, and a read returns its value.
+The drop counters stop at 0xFFFF. RESULTS wraps from 0xFFFFFFFF to 0. Words 0x24 to 0xFC read 0 and ignore
+writes with OKAY, and so do writes to the read-only registers.
+
+FLOW_BUSY and OCCUPANCY[10:0] follow the contribution count of each flow, which takes an accepted beat one
+cycle after its tag check. A beat taken on ``in_*`` at ``clk`` edge c is counted in FLOW_BUSY from edge c+2
+and in OCCUPANCY[10:0] from edge c+3. A result taken on ``out_*`` at edge T removes the G contributions of its
+(flow, beat) from FLOW_BUSY at T+1 and from OCCUPANCY[10:0] at T+2. OCCUPANCY[20:16] and [26:24] show the
+queue and FIFO levels in the cycle of the access.
+
+Transfers
+~~~~~~~~~
+
+Every register access crosses to the core and back. The address phase is taken when ``hsel``, ``htrans[1]``
+and ``hready`` are high in a cycle in which ``hreadyout`` is high. SEQ is taken as a single transfer, and IDLE
+and BUSY are ignored. At the first ``hclk`` edge of the data phase the write data is registered and the
+request rises, once the acknowledge of the previous request has fallen. The core performs the access in one
+``clk`` cycle and acknowledges it, and the synchronized acknowledge ends the data phase with OKAY.
+
+================================================  ==============================
+Clocks                                            Wait states of one transfer
+================================================  ==============================
+``clk`` 941 ps, ``hclk`` 4.0 ns                   4, or 5 when the acknowledge
+                                                  synchronizer resolves late
+================================================  ==============================
+
+A transfer right behind another has its address phase taken in the last data-phase cycle of the first, and
+its request waits until the old acknowledge has fallen, which at these clocks has already happened. An ERROR
+response takes the two cycles of AHB-Lite.
 
 Requests that meet
 ------------------
@@ -163,8 +189,10 @@ Writing 0 to the enable bit of an enabled flow starts clearing, and FLOW_CLEARIN
 clearing its beats are dropped, no new node of it issues, and nodes already issued complete, so a final
 result already on its way still leaves on ``out_*``. Contributions of the flow that wait to be written are
 written but not used. When none of its nodes and none of its queued contributions remain, the flow's
-accepted and partial state is cleared and FLOW_CLEARING falls. This takes at most 32 core cycles after the
-enable falls, not counting a final result that waits at egress, which is not waited for.
+accepted and partial state is cleared and FLOW_CLEARING falls. A final result that waits at egress is not
+waited for. The time to clear depends on the queued contributions of the flow and on the result writes of other
+flows, which take the write buses first, so no fixed bound is given: you must poll FLOW_CLEARING until it reads 0
+before you change the group size or enable the flow again.
 
 Resets
 ------
@@ -179,33 +207,52 @@ Reset        Minimum length        Deassertion
 ``hresetn``  4 ``hclk`` cycles     synchronous to ``hclk``
 ===========  ====================  ==========================
 
-The core reset needs 2 edges to pass its synchronizer and one edge at every register, and the 8 cycles make
-the reset longer than an ``hclk`` period, so the fabric always sees the core go out of service. The fabric
-reset must keep the request low until the core has seen it fall and the fabric has seen the acknowledge fall.
-That takes at most 3 ``clk`` and 2 ``hclk`` periods, 10.8 ns, which is less than 3 ``hclk`` cycles, and the
-fourth cycle is margin.
+The synchronized core reset is high from the second ``clk`` edge after ``rst_n`` falls to the second edge after
+it rises, or one edge later when its first stage resolves late. The synchronizer therefore needs up to 3
+cycles to pass ``rst_n`` low, and every core register, including those behind clock gates, then needs one edge
+of the synchronized reset. That is 4 cycles, and the specified 8 leave the rest as margin. The crossing needs no more, because
+the core answers every request that its reset meets.
+
+The fabric reset must keep the request low until the core has seen it fall and the fabric has seen the
+acknowledge fall, or a late acknowledge of an old request could be taken for a new one. That takes at most
+3 ``clk`` and 2 ``hclk`` periods, 10.8 ns, which is less than 3 ``hclk`` cycles, and the fourth cycle is
+margin. This holds for any ``clk`` period up to 2.6 ns.
 
 Core reset alone
 ~~~~~~~~~~~~~~~~
 
 A core reset clears every flow, contribution, partial sum, queued beat, result and counter, and the
-registers return to their reset values. ``in_ready`` and ``out_valid`` are 0 from the third ``clk`` edge after
-``rst_n`` falls. A beat taken on ``in_*`` at the first two edges is lost with the rest of the core state. After
-``rst_n`` rises, the synchronized reset ends at the second ``clk`` edge, and ``in_ready`` can rise at the next
-edge. A beat offered in the first cycle after ``rst_n`` rises waits for ``in_ready`` and is then taken
-normally.
+registers return to their reset values.
 
-An AHB transfer whose address phase comes while the fabric sees the core in reset gets a two-cycle ERROR
-response and does not cross. After ``rst_n`` rises this goes on until the core's ready flag has crossed, at most
-4 ``hclk`` cycles. A transfer that is already crossing when the core reset comes ends as follows.
+===================================================  ==============================================
+Edge, counted from the change of ``rst_n``           Core ports
+===================================================  ==============================================
+1st and 2nd ``clk`` edge after ``rst_n`` falls       ``in_ready`` and ``out_valid`` as before. A
+                                                     beat taken on ``in_*`` is lost. A result taken
+                                                     on ``out_*`` is a complete, correct result.
+3rd edge after ``rst_n`` falls, until the reset      ``in_ready`` and ``out_valid`` are 0, and
+ends                                                 ``out_flow``, ``out_beat`` and ``out_mask`` are 0
+3rd edge after ``rst_n`` rises                       ``in_ready`` rises
+===================================================  ==============================================
+
+Because ``rst_n`` is asynchronous, each of these edges can be one later when the synchronizer resolves late. A
+beat offered in the first cycle after ``rst_n`` rises waits for ``in_ready`` and is then taken normally.
+Results that had not left by the reset are lost.
+
+An AHB-Lite transfer whose address phase comes while the fabric sees the core in reset gets an ERROR
+response at once and does not cross. The fabric sees the core through a ready flag (a register of the
+synchronized reset, then a two-flop synchronizer to ``hclk``). After ``rst_n`` rises, address phases get ERROR
+until the flag has crossed, at most 4 ``hclk`` cycles. A transfer that is already crossing when the core reset
+comes ends as follows.
 
 =========================================================  ===========================  ===========================
-Point of the transfer when the core reset asserts          Read                         Write
+Step of the transfer while the synchronized reset is high  Read                         Write
 =========================================================  ===========================  ===========================
 address phase while the fabric sees the core in reset      ERROR, nothing crosses       ERROR, not performed
 request up, the core sees it during its reset              ERROR                        ERROR, not performed
-request up, the reset ends before the core sees it         OKAY, value after reset      OKAY, performed after reset
-access done before the reset asserted                      OKAY, value before reset     OKAY, then reset to the
+request up, the reset ends before the core sees it         OKAY, value after reset      OKAY, performed after the
+                                                                                        reset, value kept
+access done before the reset rose                          OKAY, value before reset     OKAY, then reset to the
                                                                                         reset value
 request already low                                        complete                     complete
 =========================================================  ===========================  ===========================
@@ -215,12 +262,12 @@ Every request is answered exactly once and never performed twice.
 Fabric reset alone
 ~~~~~~~~~~~~~~~~~~
 
-A fabric reset clears the AHB-Lite slave. ``hreadyout`` is 1 and ``hresp`` OKAY while ``hresetn`` is low, and
-``hrdata`` resets to 0. The core and its traffic go on. The address phase in the first ``hclk`` cycle after
-``hresetn`` rises is taken.
+A fabric reset clears the AHB-Lite slave. While ``hresetn`` is low ``hreadyout`` is 1, ``hresp`` is OKAY and
+``hrdata`` is 0. The core and its traffic go on. The address phase in the first ``hclk`` cycle after
+``hresetn`` rises is taken, and its request waits until any old acknowledge has fallen.
 
 ==============================================================  ============================================
-Point of the transfer at the first edge with ``hresetn`` low    Outcome
+Step of the transfer at the first edge with ``hresetn`` low     Outcome
 ==============================================================  ============================================
 address phase or first data-phase edge                          abandoned, not performed
 request up, waiting for the acknowledge                         performed once by the core, response dropped
@@ -238,4 +285,5 @@ Scan
 ----
 
 In mode ``shift`` both clocks run at 10 ns and ``scan_en`` is 1. Chains 0 to 15 hold the core flops and
-chain 16 the fabric flops.
+chain 16 the fabric flops. Each scan flop drives the next from its inverted output, so every stage of a chain
+inverts.

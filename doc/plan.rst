@@ -8,9 +8,7 @@ sum beat leaves once toward the port-buffer row, with a rank mask that the cross
 
 The block is one flat hard macro in the ASAP7 kit with eight ``fakeram_256x128`` SRAMs. It is closed at
 1.0625 GHz at the SS corner (0.63 V, 100 C). Because there is one level only, the block's own timing is its
-flat timing, and no budget is shared out between levels. What you see at the ports and registers is
-specified in *Bitterroot ARE interface*. This document gives the pipeline, the slot memory, the floorplan
-and the clocking, and derives the sizes and margins that follow from them.
+flat timing. What you see at the ports and registers is specified in *Bitterroot ARE interface*.
 
 Units
 -----
@@ -19,9 +17,11 @@ Units
 Module                        Domain     Function
 ============================  =========  ===========================================================
 ``are``                       both       top level, clock gates, reset synchronizer
-``are_ingress``               core       ingress register at the pins, tag check, one write queue a side
-``are_tracker``               core       accepted and stored bits, node state, two candidates a flow
-``are_issue``                 core       round robin over 16 flows, bank port schedule, egress credits
+``are_ingress``               core       ingress register at the pins, tag check, ``in_ready``
+``are_tracker``               core       accepted and stored bits, node state, four candidates a flow,
+                                         contribution counts, flow clearing
+``are_issue``                 core       round robin over 16 flows, bank port schedule, one ingress
+                                         write queue a side, egress credits
 ``are_bank`` (4)              core       bank-side address, control and write-data registers
 ``are_side`` (2)              core       read and write multiplexers of one side
 ``are_sram``                  core       wrapper of one ``fakeram_256x128``
@@ -57,7 +57,7 @@ n6    2     slot of rank 0 (n4)          slot of rank 4 (n5)          egress
 
 A flow of 2 ranks uses n0 only, a flow of 4 ranks uses n0, n1 and n4, and a flow of 8 ranks uses all seven.
 The last node of a flow is final, and its result goes to egress and is never stored. Operand a is always the
-value read on the west side. This swaps a and b against the lower-rank-first order for n1, n2 and n3, which
+value held on the west side. This swaps a and b against the lower-rank-first order for n1, n2 and n3, which
 changes nothing because the add below is commutative bit for bit.
 
 Each lane adds with round to nearest even. Subnormal inputs and results are flushed to zero with their sign
@@ -82,59 +82,126 @@ Bank   Side    p      h
 
 The two operands of a node differ in exactly one rank bit, so they lie on opposite sides in banks of the same
 h. Each side has one 256-bit read bus and one 256-bit write bus to the center. In one cycle a side can
-therefore do one read and one write, on different banks. A node's result is written to the slot of its
-operand a or b as the table shows, whose old content was read by the same node several cycles earlier.
+therefore do one read and one write, on different banks. A node's result is written to the slot that the
+table gives, whose old content was read by the same node several cycles earlier.
 
 Pipeline
 --------
 
-Edges are counted from the issue register at edge I. A bank access commanded at edge X uses its SRAM at
-edge X+2.
+Edges are counted from the issue register at edge I. A bank access commanded at edge X passes the bank-side
+registers at X+1 and uses its SRAM at X+2.
 
 ==============  ====================================================================
 Edge            Event
 ==============  ====================================================================
 I               issue register, read commands
-I+1             bank-side address and control registers
+I+1             bank-side address and control registers, node issued in the tracker
 I+2             SRAM read, node done in the tracker
 I+3             operand registers at the adder
 I+4, I+5        adder stages
-I+6             result register
+I+6             result register, node marked in bank in the tracker
 I+7 to I+9      result history, ages 1 to 3
-I+7             write command of a non-final result (lands at I+9), or final result to egress
+I+7             write command of a non-final result, which lands at I+9
+I+7             final result into the ``out_*`` register or the result FIFO
 ==============  ====================================================================
 
 At ``LANES = 4`` the adder takes each node in two halves, the result register is at I+7, every later edge moves
 by one, and no node issues in the cycle after an issue.
 
-A contribution captured at edge c is checked in the next cycle. It is written at c+1, either straight from the
-ingress register or through its side's queue, and its stored bit is set by the write command. The tracker
-registers two candidates a flow, so a node whose inputs were set at edge t can issue at t+2. A contribution
-therefore issues at c+3 at the earliest, and a dependent node at I+4 after the later of its producers.
+Forwarding and cancellation
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A consumer issued d cycles after its producer takes that operand from the result register (d = 4) or the
-history (d = 5 to 7), and from d = 8 on it reads the bank, where the write landed at I+9. A producer's write
-is cancelled when its consumer issues with d of 5 or less. For d = 6 and 7 the write still happens, although
-the consumer does not need it.
+A consumer issued d cycles after its producer takes that operand from the result register (d = 4) or from the
+history (d = 5 to 7). From d = 8 on it reads the bank, because its read uses the SRAM at I+10, after the write
+landed at I+9. The history is therefore 3 deep. A producer's write is cancelled when its consumer issues with
+d of 5 or less. For d = 6 and 7 the write still happens, although the consumer does not need it, because the
+write command is decided and registered one edge ahead. Result writes take their data from history age 1.
+
+Tracker and candidates
+----------------------
+
+For each (flow, beat) the tracker keeps 8 accepted bits, 8 stored bits and the state of each node (idle,
+issued, done, in bank). The accepted bit is set at the edge that ends a passing tag check, and the duplicate
+check uses it. The stored bit is set at the edge that commands the contribution's write, and readiness uses
+it. A step-0 node is ready when both its ranks are stored and it is idle. n4 is ready when n0 and n1 are done,
+n5 when n2 and n3 are done, and n6 when n4 and n5 are done. Nodes outside the flow's group are never ready,
+and neither is the node in the issue register.
+
+Each flow has a scan start, the beat after the last beat released (beat 0 after reset and after clearing).
+From it the tracker scans the beats of each parity (p, p+2, p+4, p+6, wrapping) and registers four
+candidates a flow:
+
+=========  ====================================================================================
+Candidate  Node
+=========  ====================================================================================
+0          even beats, first ready node (earliest beat from the scan start, highest node in it)
+1          odd beats, first ready node
+2          even beats, last ready node (latest beat, lowest node), if it differs from candidate 0
+3          odd beats, last ready node, if it differs from candidate 1
+=========  ====================================================================================
+
+Because h = f[0] ^ b[0], the two parities of one flow use different banks, so a conflict on one bank leaves a
+candidate on the other. Taking the candidates from the oldest unreleased beat keeps a round's late beats ahead
+of the next round's early ones, and a rank that waits for its result is released sooner. A node whose inputs
+were set at edge t can issue at t+2. A contribution captured at edge c is written at c+1 at the earliest, and
+its node can issue at c+3, and a dependent node can issue 4 cycles after the later of its producers.
+
+Each candidate carries its beat, node, final flag and read flags. A step-0 node reads both sides, and a step-1
+or step-2 operand is read from the bank only when its producer is in the bank, else it is forwarded.
 
 Issue and the bank port schedule
 --------------------------------
 
-Each flow registers two candidate nodes. The first is the first ready node when the beats are scanned from 0
-to 7 and the nodes of a beat from n6 down to n0. The second is the first ready node of the reverse scan. A
-candidate is eligible when its flow is not clearing, it is not the node in the issue register, a final node
-has an egress credit, and no bank that it reads is written at the same edge. The issue unit takes the first
-candidate of a flow if it is eligible, else the second, and picks among flows by round robin, starting after
-the flow that issued last. At most one node issues a cycle.
+At most one node issues a cycle, chosen in one cycle from the registered candidates. A candidate is eligible
+when its flow is enabled (registered) and not clearing, it is not the node in the issue register, a final node
+has an egress credit, and no bank that it reads is written at the same command edge. Within a flow the first
+eligible candidate in the order 0, 1, 2, 3 is taken. Among flows the choice is round robin, starting after
+the flow that issued last (flow 0 first after reset).
 
-Each side serves, at every command edge, in this order:
+Each side serves one write at every command edge, in this order:
 
-#. the result write reserved when its node issued (7 edges earlier), unless it was cancelled,
-#. else the head of the side's ingress write queue, which goes ahead of node reads,
-#. else the beat in the ingress register, unless an eligible candidate reads its bank in this cycle, in which
-   case the beat joins the queue.
+#. the result write of the node issued 7 edges earlier, unless it was final or cancelled,
+#. else the head of the side's ingress write queue,
+#. else, while the queue is empty, the accepted beat in the ingress register, which writes directly. A beat
+   that cannot write directly joins the queue.
 
-A node reads one bank on each side, and only for operands that are not forwarded.
+Every one of these writes goes ahead of a node read of the same bank, so the node waits. A beat in the ingress
+register that would write directly holds its bank in the same way, even when the tag check then drops it. A
+node reads one bank on each side, and only for operands that are not forwarded.
+
+Ingress queues and ``in_ready``
+-------------------------------
+
+Each side has an ingress write queue of 14 entries. ``in_ready`` comes from a register of its own, and the
+core reads an identical copy. It is 1 in the next cycle when, for both sides, a walk over the next three edges
+never finds the queue level plus an arrival above 14. The arrivals are the beat in the ingress register (if
+it belongs to that side), then one for the present ``in_ready``, then one. At each edge with no result write
+on the side, from the nodes already issued, the level drops by one if it or the arrival is non-zero.
+Cancellations are ignored. The walk covers every beat that can still be captured before the source sees
+``in_ready`` low, so no queue overflows. The RTL asserts this.
+
+Egress credits
+--------------
+
+A final node takes an egress credit at issue, and the count drops one edge later. Its result enters the
+``out_*`` register at I+7 when the FIFO is empty and the register is free, and otherwise the FIFO. It can leave
+at I+8, and the credit returns one edge after the transfer, at I+9. One credit therefore carries one result
+every 9 cycles. A 2-rank flow at full ingress makes a final node every 2 cycles, which needs 9 / 2, rounded up
+to 5 credits. The egress holds 4 FIFO entries and the ``out_*`` register, so there are 5 credits.
+
+Release and clearing
+--------------------
+
+The edge T at which a result transfers on ``out_*`` is latched. At T+1 the tracker clears the accepted bits,
+stored bits and node state of that (flow, beat), subtracts G from the flow's contribution count, and moves the
+flow's scan start to the next beat. A beat captured at T or earlier is checked against the old bits. A
+release is ignored when its flow has been cleared since the node issued, which an epoch bit carried with the
+node shows.
+
+When a flow's enable falls, the tracker sees it one edge later and the flow enters clearing. Its beats are
+dropped, no new node of it issues, nodes already issued complete, and queued beats of the flow are written but
+not marked stored. Once no node of the flow is between ages 0 and 9 and no entry of the flow is in a queue,
+all its state clears in one edge, its epoch changes, and clearing ends.
 
 Latency
 -------
@@ -143,94 +210,110 @@ The latency limit is the requirements' 24 cycles, from the edge that captures th
 8-rank, 1-beat flow to the first edge at which ``out_valid`` and ``out_ready`` are both high, with no other
 traffic. The specification keeps 2 cycles of margin, so every arrival order must finish within 22.
 
-With ranks 0 to 7 on consecutive cycles and rank 7 captured at e0, the step-0 nodes n0, n1, n2 and n3 issue
-at e0-3, e0, e0+2 and e0+3. Ranks 3 and 6 each wait a cycle in their queue behind a node read, which delays
-n1 and n2 by one cycle but not n3. n4 issues at e0+4, n5 at e0+7 and n6 at e0+11. The final sum is in the result register at e0+17, in the ``out_*`` register at e0+18, and it is taken
-at e0+19, so the latency is 19 cycles.
+In a 1-beat flow every slot has the same h, so each arriving beat writes the bank that every node reads on
+its side. Because writes go ahead of node reads, no node issues while beats arrive back to back, and the
+schedule after the last beat is the same in every order. With the last contribution captured at e0:
 
-Bank-port conflicts add up to 3 cycles. In a 1-beat flow every slot has the same h, so a node that reads both
-sides in the cycle that a beat arrives pushes that beat into its queue for one cycle. A reserved result write
-can also hold a bank that a ready node needs. The worst order found is 0 1 2 3 5 6 4 7. There rank 7 waits a
-cycle in its queue behind the read of n1, n3 then meets the result write of n0 on bank 0, and n4 takes the
-next cycle. n3 issues 3 cycles late, and the latency is 22 cycles.
+============  ====================================================================
+Edge          Event
+============  ====================================================================
+e0            last contribution captured in the ingress register
+e0+1          its write commanded, the burst of writes ends
+e0+2 to e0+5  step-0 nodes n2, n3, n0 and n1 issue, one a cycle
+e0+7          n5 issues (4 cycles after n3), both operands forwarded
+e0+9          n4 issues (4 cycles after n1), both operands forwarded
+e0+13         n6 issues
+e0+19         final sum in the result register
+e0+20         ``out_*`` register, ``out_valid`` high
+e0+21         result taken
+============  ====================================================================
 
-Table: latency figures of the cycle model, from ``python3 model/are_model.py --report``
+Gaps between the beats let step-0 nodes issue during the arrival, and their result writes can then hold a
+bank that a later node needs. That costs one cycle at most in the model.
+
+Table: latency, from ``python3 model/are_model.py --report`` and ``make sim-latency``
 
 ================================================================  ==============================
 Case                                                              Cycles
 ================================================================  ==============================
-0 1 2 3 4 5 6 7                                                   19
-0 2 4 6 1 3 5 7                                                   20
-0 1 2 3 4 5 7 6                                                   19
-7 6 5 4 3 2 1 0                                                   19
-all 40,320 orders back to back                                    19 (1,440), 20 (25,312),
-                                                                  21 (12,352), 22 (1,216)
-1,000 random orders with gaps of 0 to 9 cycles                    at most 22
-ranks 0 to 6 stored 30 cycles before rank 7                       19
+all 40,320 orders back to back (model)                            21 in every order
+1,000 random orders with gaps of 0 to 9 cycles (model)            22 at most (2 3 5 0 6 4 1 7,
+                                                                  gaps 5 3 0 0 1 1 0 0)
+ranks 0 to 6 stored 30 cycles before rank 7 (model)               19
+testbench run ``latency``, back to back and with gaps             21 at most
+testbench run ``latency`` at ``LANES = 4``                        27 at most
 ================================================================  ==============================
 
-The limit of 22 is met with no cycle to spare. An added adder stage or read stage costs 3 cycles, one for
-each of the three dependent nodes, and would break the requirements' 24 in the worst order.
+The limit of 22 is met. An added adder stage or read stage costs 3 cycles, one for each of the three dependent
+nodes, and would break the requirements' 24 in the worst order.
 
 Throughput
 ----------
 
 An 8-rank, 8-beat allreduce takes 64 ingress beats and 56 nodes (32 + 16 + 8). At one beat a cycle ingress
 needs 64 cycles, which is the requirements' limit, and the nodes need 56 of them. Each side takes 32 ingress
-writes and 24 result writes per allreduce, and serves up to 56 reads. With no write cancelled and no operand
-forwarded both buses of a side are 56 / 64 = 87.5% busy, so the bank schedule has 8 free cycles a side per
-allreduce.
+writes and up to 24 result writes per allreduce, and serves up to 56 reads. With no write cancelled and no
+operand forwarded both buses of a side would be 56 / 64 = 87.5% busy. Forwarding and cancelled writes bring
+this down to between 64% and 74% in the sustained order.
 
-Table: sustained figures of the cycle model, from ``python3 model/are_model.py --report``, with
-``out_ready`` high and one beat offered a cycle. Every result beat was compared with the FP32 reduction.
+The sustained order is that of the crossbar, which serves the eight ports in turn: cycle t carries the next
+beat of rank t mod 8, and each rank sends its messages flow after flow, beats 0 to 7 within a message. With
+one flow this is beat-major order.
 
-======================================  ===========  ===========  ==============  ==========
-Workload                                Cycles per   Bank reads   Result writes   Queue peak
-                                        allreduce    per          per allreduce   a side
-                                                     allreduce
-======================================  ===========  ===========  ==============  ==========
-1 flow, beat-major                      84.0         80.4         27.4            2
-1 flow, rank-major                      104.0        89.9         29.9            5
-16 flows in turn, beat-major            75.5         109.5        48.0            6
-16 flows in turn, rank-major            66.3         96.4         40.6            6
-16 flows, ports in turn                 64.1         93.2         36.2            4
-======================================  ===========  ===========  ==============  ==========
+Table: sustained figures of the cycle model, ``python3 model/are_model.py --report``, with ``out_ready`` high
+and one beat offered a cycle. Every result beat was compared with the FP32 reduction.
 
-In "flows in turn" each of the 16 flows offers its next beat in turn, so all flows send the same rank at the
-same time. In "ports in turn" each cycle the next rank offers a beat, and each rank sends its messages flow
-after flow. Bus use with 16 flows in turn (beat-major) is about 74% on every bus and every bank.
+=======================================  =========  ======  =======  =========  =========  =========
+Workload                                 Cycles     Bank    Result   Writes     Operands   Queue
+                                         per        reads   writes   cancelled  forwarded  peak
+                                         allreduce                                         a side
+=======================================  =========  ======  =======  =========  =========  =========
+1 flow, beat-major                       64.0       79.4    26.7     21.3       32.6       1
+16 flows, ports in turn                  64.0       84.0    29.0     19.0       28.0       2
+16 flows, two messages open, ranks at    64.0       93.3    37.8     10.2       18.7       10
+random
+16 flows in turn, beat-major             64.1       97.2    41.4     6.6        14.8       14
+16 flows in turn, rank-major             64.1       98.2    42.3     5.7        13.8       14
+1 flow, rank-major                       88.0       88.0    24.0     24.0       24.0       8
+=======================================  =========  ======  =======  =========  =========  =========
 
-The rules as written miss the limit of 64 cycles in three workloads:
+Reads, writes and operands are counted per allreduce. The first two rows are the sustained order and are held
+to 64 cycles. The third is the order of the testbench's ``workload`` run. In "flows in turn" every flow offers
+its next beat in turn, so 16 to 128 beats in a row go to one side, and ``in_ready`` falls in 10 and 161 of
+about 8,500 cycles. One flow in rank-major order cannot reach 64 cycles in any design. A rank may not send the
+next round of a beat until it has received that beat's result, and rank 7's beat 0 is the 57th beat of a
+round, so the sender waits. Without those waiting cycles the testbench measures 64.0.
 
-* One flow alone, beat-major, takes 84 cycles. The fixed scan keeps choosing the new round's low beats while
-  the previous round's last beat waits, and its result holds back the senders. Scanning from the beat after
-  the last one released, and taking the first two ready nodes of that scan as the candidates, gives 64.0
-  cycles with the same latency figures (``python3 model/are_model.py --report --scan oldest``).
-* 16 flows in turn take 75.5 cycles (beat-major) and 66.3 cycles (rank-major). Rank r lives on side p, so
-  this traffic sends 16 to 32 beats in a row to one side, and that side's write bus also carries result
-  writes. The 6-entry queues fill and ``in_ready`` falls. The model needs 16 entries a side for 64 cycles
-  (depth 8 gives 72.5 and 64.5 cycles, depth 12 gives 69.5 and 64.0).
-* One flow alone, rank-major, cannot reach 64 cycles in any design. A rank may not send the next round of a
-  beat until it has received that beat's result, and rank 7's beat 0 is the 57th beat of a round, so the
-  next round can start at about 56 + 20 = 76 cycles at the earliest. A single-flow run must use beat-major
-  order to measure throughput.
+The testbench measures 64.00 cycles per allreduce in its ``workload`` run and in the beat-major part of its
+``single`` run, with no cycle of ``in_ready`` low (``make sim``). At ``LANES = 4`` a flow needs 2 x 56 = 112
+cycles, and the ``workload`` run measures 114.36.
 
-With ports in turn the 6-entry queues are enough (64.1 cycles, queue peak 4). The choice between deeper
-queues and this workload is open, and the sustained run decides which figure stands.
+Bank and bus use
+~~~~~~~~~~~~~~~~
 
-Queue depths and credits
-------------------------
+Table: bus and bank use in the sustained order, 16 flows, ``python3 model/are_model.py --report``
 
-Each side has an ingress write queue of 6 entries. ``in_ready`` is a register and is high when, for both
-sides, the queue count plus the beat in the ingress register plus the current ``in_ready`` plus one is at
-most 6. This covers the beat in the ingress register and the beat that can still be captured before the
-source sees ``in_ready`` low, without knowing their sides. The model shows no overflow, including even flows
-only, which load one bank of each side, with ``out_ready`` low for 200 of every 400 cycles.
+=============  ==========  ===========
+Side           Read bus    Write bus
+=============  ==========  ===========
+west           66.5%       73.8%
+east           64.3%       71.0%
+=============  ==========  ===========
 
-A final node takes an egress credit at issue. Its result enters the ``out_*`` register at I+7 and can leave
-at I+8, and the credit can be used again at I+9. One credit therefore carries one result every 9 cycles. A
-2-rank flow at full ingress makes a final node every 2 cycles, which needs 9 / 2, rounded up to 5 credits.
-The egress holds 4 FIFO entries and the ``out_*`` register, so there are 5 credits.
+The banks are 72.0%, 68.4%, 69.6% and 65.7% busy (banks 0 to 3). The write bus of a side carries 32 ingress
+writes and about 14.5 result writes per allreduce, (32 + 14.5) / 64 = 73%, which leaves about 17 free cycles
+per allreduce for a queue to drain.
+
+Queue depths
+~~~~~~~~~~~~
+
+In the sustained order a queue holds at most 2 entries, and the model reaches 64 cycles with 4 entries a side.
+The random rank order of the testbench's ``workload`` run sends runs of beats to one side, and with 7 entries a
+side ``in_ready`` fell in 16 cycles of that run, which cost 0.12 to 0.19 cycles per allreduce. The model puts
+the peak of that order at 10 entries, and flows in turn fill all 14. The queues are therefore 14 entries a
+side. The 7 added entries a side cost 2 x 7 x 266 = 3,724 flops (data, flow, rank and beat), and synthesis
+counted 3,746 more registers. The even-flow run of the model, which loads one bank of each side with
+``out_ready`` low for 200 of every 400 cycles, fills a queue to 14 without overflow.
 
 Timing budget at SS
 -------------------
@@ -249,84 +332,136 @@ unshared clock branch derate             -15
 logic and wire per stage                 736
 =======================================  ==========
 
-============================================================================  =======================
-Path                                                                          Estimate (5% derate in)
-============================================================================  =======================
-SRAM read (218 ps clock-to-Q x 1.1), 200 um of wire, side and operand select  550 to 650 ps
-issue register to bank-side registers, 200 um, fan-out to four banks          350 ps
-result register to bank-side write-data registers                             350 ps
-``in_*`` pins to ingress register (425 ps outside the block)                  at most 380 ps
-egress register to ``out_*`` pins (375 ps outside the block)                  short
-issue choice over 16 flows, candidate select, bank check                      10 to 12 logic levels
-each adder stage                                                              a third of an FP32 add
-============================================================================  =======================
+The table below compares the estimate of each path with its slack in placed timing at SS, with ideal clocks,
+from the run record *First placed timing* (``make place``). The SRAM figures rest on its typical-only view and
+are estimates.
+
+============================================================================  ===================  ============
+Path                                                                          Estimate             Placed slack
+============================================================================  ===================  ============
+SRAM read (218 ps clock-to-Q x 1.1), 200 um of wire, side and operand select  550 to 650 ps        +370 ps
+``in_*`` pins to ingress register (425 ps outside the block)                  at most 380 ps       +372 ps
+egress register to ``out_*`` pins (375 ps outside the block)                  short                +245 ps
+operand registers to adder stage 1                                            a third of an add    +37.5 ps
+adder stage 1 to stage 2                                                      a third of an add    +60.8 ps
+adder stage 2 to the result register                                          a third of an add    +55.5 ps
+============================================================================  ===================  ============
 
 An ``in_*`` path leaves 941 - 425 - 28 - 38 = 450 ps before clock latency, where 38 ps is the setup time with
-OCV. It is held to 380 ps, so the ingress register is placed at the pins. An ``out_*`` path leaves
-941 - 375 - 28 - 124 = 414 ps after the clock-to-Q time with OCV, and the egress register drives the pins
-directly. The SRAM inputs need about 55 ps of hold (50 ps in the typical-only
-view plus its 10% derate), fixed either by hold buffers at the 1,104 macro inputs or by a macro clock set
-earlier than the bank-side registers. The choice is made from placed timing.
+OCV, so the ingress register is placed at the pins. An ``out_*`` path leaves 941 - 375 - 28 - 124 = 414 ps
+after the clock-to-Q time with OCV, and the egress register drives the pins directly.
+
+The issue choice over 16 flows and the tracker's candidate logic are the longest core paths after the adder.
+The direct write, the result write and the queue head's bank are decided one edge ahead, which shortens the
+eligibility paths. Synthesis of the frozen RTL (``make synth``) meets 941 ps by its
+layout estimate with 15 ps to spare, and its latest path runs from an operand register into the FP32 lane.
+
+The SRAM inputs need about 55 ps of hold (50 ps in the typical-only view plus its 10% derate). The macro clock
+of each bank is taken one buffer level above the leaf of the bank's address registers, so the SRAMs are
+clocked about one buffer delay earlier. This halved the worst SRAM input hold before repair at FF, from
+-40.6 ps to -19.8 ps, and only 16 SRAM inputs needed hold buffers (run record *Clock tree with a trunk to
+the center*). These are estimates.
 
 Floorplan
 ---------
 
-Along the long axis, from west to east, lie the control strip (AHB, CDC, register file), bank 0, bank 1, the
-center, bank 3 and bank 2. The center holds the ingress register under the ``in_*`` pins, the tracker and
-issue unit, the adder array, and the egress FIFO over the ``out_*`` pins. Each bank is two macros standing
-upright (R0 or MY) with their pin edges facing a channel of about 12 um that holds the bank-side registers.
-The inner bank's channel also holds its side's multiplexers. The bank positions are found by a script that
-queries the macros by master name.
+Along the long axis, from west to east, lie the control strip (AHB-Lite slave, crossing, register file),
+bank 0, bank 1, the center, bank 3 and bank 2. The center holds the ingress register under the ``in_*`` pins,
+the tracker and issue unit, the adder array, and the egress over the ``out_*`` pins. Each bank is two macros
+standing upright, the west one mirrored (MY) and the east one unrotated (R0), so that both pin edges face the
+bank's channel. The floorplan script finds the macros by master name and bank instance.
 
-Outline and utilization (estimate)
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Outline and utilization
+~~~~~~~~~~~~~~~~~~~~~~~
 
-These figures rest on the standard-cell area estimated before synthesis. They will be replaced by the
-synthesized cell area.
+The outline is derived from the synthesized netlist, with every flop counted as its scan twin and the eight
+SRAMs included, at the requirements' 54% starting utilization. Each ``fakeram_256x128`` is 16.72 um wide and
+84 um tall, so the eight macros cover 8 x 16.72 x 84 = 11,236 um2. The core is the macro height plus eight
+rows above and below it, 312 + 16 = 328 rows of 0.27 um, or 88.56 um. For a standard-cell area A, the core is
+(A + 11,236) / (0.54 x 88.56) um wide. The die adds 2.16 um on each side.
 
-Each ``fakeram_256x128`` is 16.72 um wide and 84 um tall, so the eight macros cover 8 x 16.72 x 84 =
-11,236 um2. The core height is set by the macro height and is about 88.6 um. With 7,500 to 9,500 um2 of
-standard cells and 54% starting utilization, macros included, the core area is (7,500 + 11,236) / 0.54 =
-34,700 um2 to (9,500 + 11,236) / 0.54 = 38,400 um2. The core is then 392 to 433 um wide, an aspect ratio of
-4.4:1 to 4.9:1, against the requirements' 5:1. Four banks of 2 x 16.72 + 12 um take 182 um of that width.
+Table: outline of the run record *First floorplan* (``make floorplan``, RTL before freeze)
+
+===============================  ======================
+Figure                           Value
+===============================  ======================
+core                             421.0 x 88.56 um
+die                              425.3 x 92.88 um
+utilization, macros included     54.0%
+aspect ratio of the core         4.75
+===============================  ======================
+
+The outline is fixed at RTL freeze from the frozen netlist by the same rule, so these figures are those of
+the named run and will move with it. Along the core, the control strip takes 20.0 um (the register file,
+AHB-Lite slave and crossing at 54%, but at least 20 um). Each bank takes 2 x 16.74 + 16.2 = 49.7 um, and the
+two banks of a side are 2.16 um apart. The center takes the rest, 421.0 - 20.0 - 4 x 49.7 - 2 x 2.16 =
+197.9 um in the named run.
+
+Bank channels and placement regions
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A bank channel is 16.2 um wide, not the 12 um first planned. With 1.08 um halos a 12 um channel leaves rows of
+11.9 um, and the tap pass places no tap in a row piece under 14 um beside a macro. The 16.2 um channel leaves
+rows of 14.04 um, and every one gets its taps.
+
+Regions hold each bank's registers in its channel, each side's read and write multiplexers in the channel of
+its inner bank (banks 1 and 3), and the register file, AHB-Lite slave and crossing in the control strip.
+Synthesis keeps ``are_bank`` and ``are_side`` apart for this, because a flat netlist merged each side's 2:1
+read multiplexer into the adder's operand select, and 512 read nets a side then crossed the inner bank instead
+of 256. The regions are dropped after global placement, because repair buffers join no region and
+legalizing pushed them out of the channels.
 
 Routing over the macros
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 Signals route on M1 to M7, and M8 and M9 carry power. Over a macro M1 to M4 are blocked and M5 and M7 are
-vertical, so M6 is the only horizontal signal layer. At its 64 nm pitch M6 has 88.6 / 0.064 = 1,384 tracks
-over the core height, and about 1,030 remain after the straps and the router's margin.
+vertical, so M6 is the only horizontal signal layer. At its 64 nm pitch M6 has 84 / 0.064 = 1,312 tracks
+over a macro, and global routing keeps a quarter of them back, which leaves 984.
 
-Over the outer macro of an inner bank cross the outer bank's read and write data (512 nets) and its address
-and control. Over the inner macro cross the side's read and write buses (512 nets) and the commands of both
-banks. The estimate is about 630 nets on each, 61% of the usable tracks. Keep M6 power straps off the macros
-where the grid allows.
+Over the outer macro of an inner bank cross the outer bank's read and write data and its commands. Over the
+inner macro cross the side's read and write buses and the commands of both banks. The plan estimated about
+630 nets on each. In the run record *First global route* 323 to 524 nets (25% to 40% of 1,312 tracks)
+crossed the inner macros, fewer than estimated because the bank registers sat in the center. With them kept
+in their channels, the run record *Global route overflow at the center's ends* counts about 690 nets over
+bank 1's east macro (53% of its tracks, 70% of those that global routing uses). Detailed routing ended with no
+violation in every run of that record.
 
 Pins
 ~~~~
 
-===========  =====  ===================================================================
-Edge         Pins   Ports
-===========  =====  ===================================================================
-north        268    ``in_valid``, ``in_ready``, ``in_data`` (256), ``in_flow`` (4),
-                    ``in_rank`` (3), ``in_beat`` (3), centered over the center section
-south        273    ``out_valid``, ``out_ready``, ``out_data`` (256), ``out_flow`` (4),
-                    ``out_beat`` (3), ``out_mask`` (8), centered over the center section
-west         128    ``clk``, ``rst_n``, ``hclk``, ``hresetn`` (4), AHB-Lite (89),
-                    ``scan_en``, ``scan_in`` (17), ``scan_out`` (17)
+===========  =====  =====  ===================================================================
+Edge         Pins   Layer  Ports
+===========  =====  =====  ===================================================================
+north        268    M5     ``in_valid``, ``in_ready``, ``in_data`` (256), ``in_flow`` (4),
+                           ``in_rank`` (3), ``in_beat`` (3)
+south        273    M5     ``out_valid``, ``out_ready``, ``out_data`` (256), ``out_flow`` (4),
+                           ``out_beat`` (3), ``out_mask`` (8)
+west         128    M4     AHB-Lite (89) on the north half, ``clk``, ``rst_n``, ``hclk``,
+                           ``hresetn`` and ``scan_en`` in the middle, ``scan_in`` (17) and
+                           ``scan_out`` (17) on the south half
 east         0
-===========  =====  ===================================================================
+===========  =====  =====  ===================================================================
 
-The center section is about 190 um wide at the outline estimate, so the north and south pins sit about
-0.7 um apart, which is more than ten M5 tracks (48 nm pitch). The 128 west pins sit about 0.69 um apart over
-the 88.6 um edge.
+The north and south pins are spread over the middle 80% of the center section, 158 um in the named run, so
+they sit about 0.59 um apart, more than twelve M5 tracks (48 nm pitch). The 128 west pins sit about 0.69 um
+apart over the edge.
 
-Power
-~~~~~
+Power grid
+~~~~~~~~~~
 
-The grid uses M1 and M2 rails, M5 and M6 straps, and M8 and M9 straps whose M9 shapes are the supply pins. A
-macro grid on M5 crosses the SRAMs' M4 supply stripes. The IR-drop limit is the requirements' 3% per rail,
-with 5 mW per SRAM at one access a cycle. The whole limit belongs to this block, as it has no lower level.
+The grid has M1 and M2 rails, M5 straps 0.12 um wide at a 5.4 um pitch, and a mesh of M8 and M9 straps 1.6 um
+wide at a 21.6 um pitch. The M9 straps run the full height of the die and are the block's supply pins. The
+SRAMs' M4 supply stripes are joined to the M5 straps where they cross.
+
+M6 carries no straps, although the first plan had them. The grid generator makes no via stack from M5 to M8
+through a layer that has straps of its own, and M6 and M8 run the same way, so they never cross and the cells
+were cut off from the M9 pins. Without M6 straps the stacks are made at every crossing, and all of M6 is left
+to the bank buses over the macros. Each M5 to M8 stack has at most two rows of cuts, because a stack as tall
+as the 1.6 um M8 strap blocked 25 M6 tracks at every M5 strap.
+
+The IR-drop limit is the requirements' 3% per rail, with 5 mW per SRAM at one access a cycle. This is the
+block's own share of the drop. When the block is integrated, the drop in the switch's grid up to the M9 pins
+adds to it. The static IR drop has not been run yet.
 
 Clocks, resets and modes
 ------------------------
@@ -336,11 +471,18 @@ the four-phase handshake between ``are_ahb`` and ``are_regs``, through two-flop 
 write data and read data held stable while the request is up. These payload registers have no reset, so a
 reset of one side cannot change a value that the other side is about to sample.
 
-The ``clk`` tree enters at the west edge and runs a trunk to the center, and ``hclk`` stays in the control
-strip. ``rst_n`` is asynchronous. It passes a two-flop synchronizer and becomes the synchronous reset of every
-core register. The synchronized reset is ORed into every clock-gate enable, so gated registers are reset too.
-``hresetn`` is deasserted synchronously to ``hclk`` by the system, is timed as an AHB-Lite input, and resets the
-fabric domain directly, so the first transfer after reset is captured.
+The ``clk`` tree starts with a trunk of five ``BUFx16f`` buffers on the core's middle row, placed by script at
+the ``clk`` pin, in the channels of banks 0 and 1, and in the center. The trunk is kept as placed, and the tree
+is built below its end in the center. Each clock gate with more than 64 registers is copied once for each
+slice of 64 registers along the block, so that a gate sits near its registers. In the run record *Clock tree
+with a trunk to the center* the latency is 499 to 515 ps, of which about 240 ps lies in the shared trunk, and
+the skew is 15.6 ps. ``hclk`` has a tree of two levels in the control strip.
+
+``rst_n`` is asynchronous. It passes a two-flop synchronizer and becomes the synchronous reset of every core
+register, because no ASAP7 scan flop has an asynchronous reset. The synchronized reset is ORed into every
+clock-gate enable, so gated registers are reset too. ``hresetn`` is deasserted synchronously to ``hclk`` by
+the system, is timed as an AHB-Lite input, and resets the fabric domain directly, so the first transfer after
+reset is captured.
 
 In mode ``shift`` both clocks run at 10 ns and ``scan_en`` is 1. The core flops form 16 chains and the fabric
 flops one, so no chain crosses a clock domain and no lockup latch is needed. ``scan_en`` is also the test
@@ -350,19 +492,36 @@ Scan, clock gating and Vt
 -------------------------
 
 Every flop is a scan flop, and the chains are stitched by location after global placement and start and end
-at the west edge. Register groups that load on a valid (bank-side registers, operand registers, adder stages,
-result history, egress FIFO, ingress queues) are behind clock gates. Flops, clock buffers, scan and hold
-buffers are RVT. Synthesis uses RVT and LVT, and timing repair may add SLVT. A recovery stage on the routed
-database swaps cells back to RVT where slack allows, until SLVT is at most 32% and RVT at least 30% of the
-cells, and leakage at TT is reported before and after.
+at the west edge. Each scan flop has only an inverted output, so every stage inverts. Register groups that
+load on a valid (bank-side registers, operand registers, adder stages, result history, egress FIFO, ingress
+queues) are behind clock gates. Flops, clock buffers, scan and hold buffers are RVT. Synthesis uses RVT and
+LVT, and timing repair may add SLVT. A recovery stage on the routed database swaps cells back to RVT where
+slack allows, until SLVT is at most 32% and RVT at least 30% of the cells, and leakage at TT is reported
+before and after.
 
 Size
 ----
 
-The planned size is about 50,000 placed cells, an estimate until the trial synthesis counts the cells at
-``LANES = 8`` and ``LANES = 4``. At 4 lanes an allreduce takes 2 x 56 = 112 cycles, so only 8 lanes meet the
-throughput limit and ``LANES = 8`` is signed off. Both values must simulate correctly. Queues of 16 entries a
-side, if they are chosen, add about 2 x 10 x 266 = 5,300 flops to this estimate.
+The planned size was about 50,000 placed cells. Synthesis of the frozen RTL at ``LANES = 8`` (``make synth``)
+gives 66,642 cells, 17,892 of them registers, and 20,958 um2 with the SRAMs, so this is the planned size now.
+The first synthesis counted 54,584 cells at 8 lanes and 49,999 at 4 lanes (run record *First synthesis*).
+The deeper ingress queues and the four candidates a flow make most of the difference. At 4 lanes an
+allreduce takes 112 cycles, so only 8 lanes meet the throughput limit and ``LANES = 8`` is signed off. The
+testbench passes at both values (``make sim`` and ``make sim-lanes4``).
+
+Changes from the architecture plan
+----------------------------------
+
+The build departs from *Bitterroot ARE architecture plan* in these points:
+
+* The history is 3 deep, not 4, because a consumer issued 8 or more cycles after its producer reads the bank.
+* Each flow has four candidates taken from its oldest unreleased beat, not its first two ready pairs. With a
+  fixed scan from beat 0 one flow alone took 84 cycles per allreduce in the model.
+* There is one ingress write queue a side, of 14 entries, and ingress writes go ahead of node reads. The
+  latency is 21 cycles in place of 19 to 20, inside the limit of 22.
+* The second write bus a side, kept as a fallback for throughput, is not needed and is not built.
+* The bank channels are 16.2 um wide, M6 has no power straps, and the SRAMs are clocked one buffer level
+  early. The reasons are given in the sections above.
 
 Reference model
 ---------------
@@ -377,5 +536,5 @@ regenerate the adder vectors with these commands:
    python3 model/gen_vectors.py
    python3 model/are_model.py --report
 
-The last command prints the latency, throughput and queue figures of this document and exits with 1 while a
-limit is missed.
+The last command takes under a minute, prints the latency, throughput and queue figures of this document, and
+exits with 1 while a limit is missed.
