@@ -45,3 +45,33 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan chains are stitched by location after global placement"
+
+# AHB-Lite inputs that no register reads
+[[allow]]
+what = "unread_input"
+names = ["haddr[0]", "haddr[1]", "hsize", "hburst", "hprot", "htrans[0]"]
+reason = "every access is a single word transfer, so the size, burst, protection and byte address bits are not needed, and htrans[1] alone tells a transfer (NONSEQ, SEQ) from none (IDLE, BUSY)"
+
+# Core reset
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset_sync.u_sync.first_stage"]
+modes = ["func"]
+reason = "the asynchronous core reset enters only the reset synchronizer, whose output is the core's synchronous reset"
+
+# Handshake between the fabric and the core
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cdc.req", "u_cdc.ack", "u_cdc.ready"]
+reason = "the request, the acknowledge and the core's ready flag each pass a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cdc.access_word", "u_cdc.access_write", "u_cdc.access_wdata"]
+reason = "address, write flag and write data are held while the request is up, and the core takes them only after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.access_rdata", "u_cdc.error"]
+reason = "read data and the error flag are held while the acknowledge is up, and the fabric takes them only after the synchronized acknowledge"
