@@ -1,7 +1,10 @@
 # ARE constraints shared by the modes
 
 # Drive and load the ports
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# The block's timing views are written without the driving cell, which would otherwise be counted into every arc.
+if {![info exists ::block_views]} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 5 [all_outputs]
 
 # Limit slew and fanout

@@ -31,11 +31,18 @@ foreach slot $macro_slots {
     puts "floorplan: bank $bank $side macro $name at $x $y $orient"
 }
 
-# Keep each bank's registers in its channel, between the pin edges of its two macros
+# Keep each bank's cells in its channel, between the pin edges of its two macros, and each side's read multiplexer
+# in the channel of its inner bank
 set core [$block getCoreArea]
 set halo [ord::microns_to_dbu $::env(MACRO_HALO)]
 for {set bank 0} {$bank < 4} {incr bank} {
     set pattern [string map [list BANK $bank] $::env(BANK_INSTANCE)]
+    foreach side $::env(SIDE_CHANNELS) {
+        lassign [split $side :] prefix inner
+        if {$inner == $bank} {
+            append pattern "|^$prefix\\."
+        }
+    }
     set edges {}
     set members {}
     foreach inst [$block getInsts] {
@@ -49,6 +56,24 @@ for {set bank 0} {$bank < 4} {incr bank} {
         }
     }
     set edges [lsort -integer $edges]
+
+    # Add the cells that drive the bank's SRAM inputs, such as the inverters behind the QN-only flops
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock] || ![regexp $pattern [string map {\\ {}} [$inst getName]]]} {
+            continue
+        }
+        foreach pin [$inst getITerms] {
+            set net [$pin getNet]
+            if {$net eq "NULL" || ![$pin isInputSignal] || [$net getSigType] ne "SIGNAL"} {
+                continue
+            }
+            set driver [$net getFirstOutput]
+            if {$driver ne "NULL" && [lsearch -exact $members [$driver getInst]] < 0} {
+                lappend members [$driver getInst]
+            }
+        }
+    }
+
     set region [odb::dbRegion_create $block "bank${bank}_channel"]
     odb::dbBox_create $region [expr {[lindex $edges 1] + $halo}] [$core yMin] [expr {[lindex $edges 2] - $halo}] [$core yMax]
     set group [odb::dbGroup_create $region "bank${bank}_registers"]

@@ -13,6 +13,8 @@ export FLOW_DIR = flow
 export RESULTS_DIR = $(FLOW_BUILD)/results
 export REPORTS_DIR = $(FLOW_BUILD)/reports
 export LOGS_DIR = $(FLOW_BUILD)/logs
+export FINAL_DIR = $(FLOW_BUILD)/final
+export HANDOFF_DIR = build/handoff
 export FLOW_SDC = constraints/are_flow.sdc
 export SYNTH_NETLIST = $(FLOW_BUILD)/synth/are.v
 export FLOORPLAN_GEOMETRY = $(FLOW_BUILD)/floorplan/geometry.tcl
@@ -21,15 +23,61 @@ export SCAN_CHAIN_FILE = $(FLOW_BUILD)/scan_chains.tsv
 export FLOW_CORNERS = slow
 
 FLOW_SDCS = constraints/are_flow.sdc constraints/are_func.sdc constraints/are_common.sdc constraints/are_shift.sdc
+FLOW_STAMPS := $(FLOW_BUILD)/stamps
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
-.PHONY: synth synth-lanes4 floorplan scan place ci-flow ci-equiv ci-floorplan-check cts global-route flow-picture
+.PHONY: synth synth-lanes4 floorplan scan place ci-flow ci-equiv ci-floorplan-check cts global-route route eco \
+        vt-recovery final layout timing handoff flow-picture flow-force
 
-$(FLOW_BUILD)/results $(FLOW_BUILD)/reports $(FLOW_BUILD)/logs $(FLOW_BUILD)/floorplan:
+$(FLOW_BUILD)/results $(FLOW_BUILD)/reports $(FLOW_BUILD)/logs $(FLOW_BUILD)/floorplan $(FLOW_STAMPS):
 	@mkdir -p $@
+
+# Stamp each stage's inputs by content
+# A stamp is rewritten only when the content of a file or the value of a setting that its stage reads has changed, so
+# a stage that depends on its stamp is redone after a real change and not after a touch or a fresh checkout.
+flow-force:
+
+define content_stamp
+$(FLOW_STAMPS)/$(1).sha: $(2) flow-force | $(FLOW_STAMPS)
+	@{ sha256sum $(2); printf '%s\n' $(foreach name,$(3),'$(name)=$($(name))'); } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "stamp: $(1) inputs changed"; fi
+endef
+
+stamp = $(FLOW_STAMPS)/$(1).sha
+LAYOUT_COMMON = flow/load.tcl tools/layout_hooks.tcl
+
+$(eval $(call content_stamp,synth,$(FLOW_RTL) $(FLOW_SDCS) tools/synth.tcl,FLOW_LANES))
+$(eval $(call content_stamp,synth_lanes4,$(FLOW_RTL) $(FLOW_SDCS) tools/synth.tcl,))
+$(eval $(call content_stamp,geometry,$(SYNTH_NETLIST) flow/floorplan.py flow/pins.py,\
+  CORE_UTILIZATION CORE_MARGIN BANK_CHANNEL BANK_GAP MACRO_MASTER SCAN_TWINS CONTROL_INSTANCES))
+$(eval $(call content_stamp,floorplan,$(FLOORPLAN_GEOMETRY) $(FLOORPLAN_PINS) flow/floorplan.tcl flow/pdn.tcl \
+  $(LAYOUT_COMMON) $(FLOW_SDCS),MACRO_MASTER MACRO_HALO BANK_INSTANCE SIDE_CHANNELS CONTROL_INSTANCES))
+$(eval $(call content_stamp,scan,$(RESULTS_DIR)/1_floorplan.odb flow/scan_swap.tcl $(LAYOUT_COMMON),SCAN_TWINS))
+$(eval $(call content_stamp,global_place,$(RESULTS_DIR)/2_scan.odb flow/global_place.tcl $(LAYOUT_COMMON) $(FLOW_SDCS),\
+  PLACE_DENSITY DONT_USE_CELLS))
+$(eval $(call content_stamp,scan_stitch,$(RESULTS_DIR)/3_1_global_place.odb flow/scan_stitch.tcl $(LAYOUT_COMMON),\
+  SCAN_CORE_CHAINS))
+$(eval $(call content_stamp,place,$(RESULTS_DIR)/3_2_scan_stitch.odb flow/place.tcl $(LAYOUT_COMMON),\
+  DONT_USE_CELLS PORT_BUFFER))
+$(eval $(call content_stamp,cts,$(RESULTS_DIR)/3_place.odb flow/cts.tcl $(LAYOUT_COMMON),\
+  DONT_USE_CELLS CTS_TRUNK_BUFFER CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_MAX_SKEW CTS_GATE_SINKS \
+  SRAM_CLOCK_BUFFER SRAM_CLOCK_LEVELS HOLD_MARGIN))
+$(eval $(call content_stamp,global_route,$(RESULTS_DIR)/4_cts.odb flow/global_route.tcl $(LAYOUT_COMMON),\
+  MIN_ROUTING_LAYER MAX_ROUTING_LAYER ROUTE_ADJUSTMENTS))
+$(eval $(call content_stamp,route,$(RESULTS_DIR)/5_1_global_route.odb flow/route.tcl $(LAYOUT_COMMON),\
+  MIN_ROUTING_LAYER MAX_ROUTING_LAYER FILL_CELLS))
+$(eval $(call content_stamp,eco,$(RESULTS_DIR)/5_2_route.odb flow/eco.tcl $(LAYOUT_COMMON),\
+  DONT_USE_CELLS ECO_SETUP_MARGIN ECO_HOLD_MARGIN MIN_ROUTING_LAYER MAX_ROUTING_LAYER FILL_CELLS))
+$(eval $(call content_stamp,vt_recovery,$(RESULTS_DIR)/6_eco.odb flow/vt_recovery.tcl $(LAYOUT_COMMON),\
+  VT_SLVT_MAX VT_RVT_MIN VT_SWAP_SLACK VT_SETUP_MARGIN VT_BATCH FILL_CELLS))
+$(eval $(call content_stamp,final,$(RESULTS_DIR)/7_vt.odb flow/final.tcl flow/gds.py flow/picture.tcl $(LAYOUT_COMMON),))
+$(eval $(call content_stamp,timing,$(FINAL_DIR)/are.odb flow/timing.tcl $(LAYOUT_COMMON) $(FLOW_SDCS),))
+$(eval $(call content_stamp,handoff,$(FINAL_DIR)/are.odb $(FINAL_DIR)/are.gds flow/handoff.tcl $(LAYOUT_COMMON) \
+  $(FLOW_SDCS),))
 
 # Synthesis at SS, 8 lanes for the layout and 4 lanes for the count
 synth: $(SYNTH_NETLIST)
-$(SYNTH_NETLIST): $(FLOW_RTL) $(FLOW_SDCS) tools/synth.tcl | $(FLOW_BUILD)/logs
+$(SYNTH_NETLIST): $(call stamp,synth) | $(FLOW_BUILD)/logs
 	@echo "synth: $(FLOW_LANES) lanes"
 	@rm -rf $(FLOW_BUILD)/synth/stages
 	$(SYNTHESIZE) $(FLOW_BUILD)/synth $(FLOW_LANES) $(FLOW_SDC) $(FLOW_RTL) > $(LOGS_DIR)/synth.log 2>&1 \
@@ -37,44 +85,41 @@ $(SYNTH_NETLIST): $(FLOW_RTL) $(FLOW_SDCS) tools/synth.tcl | $(FLOW_BUILD)/logs
 	@grep -h '^cells\|^registers\|^area\|^worst' $(FLOW_BUILD)/synth/results.txt
 
 synth-lanes4: $(FLOW_BUILD)/synth_lanes4/are.v
-$(FLOW_BUILD)/synth_lanes4/are.v: $(FLOW_RTL) $(FLOW_SDCS) tools/synth.tcl | $(FLOW_BUILD)/logs
+$(FLOW_BUILD)/synth_lanes4/are.v: $(call stamp,synth_lanes4) | $(FLOW_BUILD)/logs
 	@echo "synth: 4 lanes, for the cell count only"
 	$(SYNTHESIZE) $(FLOW_BUILD)/synth_lanes4 4 $(FLOW_SDC) $(FLOW_RTL) > $(LOGS_DIR)/synth_lanes4.log 2>&1 \
 	  || { tail -20 $(LOGS_DIR)/synth_lanes4.log; exit 1; }
 	@grep -h '^cells\|^registers\|^area' $(FLOW_BUILD)/synth_lanes4/results.txt
 
 # Floorplan: outline, macros and pins from the netlist, then rows, taps and grid
-$(FLOORPLAN_GEOMETRY): $(SYNTH_NETLIST) flow/floorplan.py flow/settings.mk | $(FLOW_BUILD)/floorplan
+$(FLOORPLAN_GEOMETRY) $(FLOORPLAN_PINS) &: $(call stamp,geometry) | $(FLOW_BUILD)/floorplan
 	python3 flow/floorplan.py --netlist $(SYNTH_NETLIST) $(addprefix --lef ,$(FLOW_LEFS)) \
-	  --json $(FLOW_BUILD)/floorplan/floorplan.json --tcl $@
-
-$(FLOORPLAN_PINS): $(FLOORPLAN_GEOMETRY) flow/pins.py
-	python3 flow/pins.py --netlist $(SYNTH_NETLIST) --floorplan $(FLOW_BUILD)/floorplan/floorplan.json --tcl $@
+	  --json $(FLOW_BUILD)/floorplan/floorplan.json --tcl $(FLOORPLAN_GEOMETRY)
+	python3 flow/pins.py --netlist $(SYNTH_NETLIST) --floorplan $(FLOW_BUILD)/floorplan/floorplan.json --tcl $(FLOORPLAN_PINS)
 
 floorplan: $(RESULTS_DIR)/1_floorplan.odb
-$(RESULTS_DIR)/1_floorplan.odb: $(FLOORPLAN_GEOMETRY) $(FLOORPLAN_PINS) flow/floorplan.tcl flow/pdn.tcl flow/load.tcl \
-                                | $(FLOW_BUILD)/results $(FLOW_BUILD)/reports
+$(RESULTS_DIR)/1_floorplan.odb: $(call stamp,floorplan) | $(FLOW_BUILD)/results $(FLOW_BUILD)/reports
 	@echo "floorplan: die, macros, pins, taps and power grid"
 	$(call run_layout,flow/floorplan.tcl,$(LOGS_DIR)/1_floorplan.log)
 
 # Scan swap after the floorplan, stitching after global placement
 scan: $(RESULTS_DIR)/2_scan.odb
-$(RESULTS_DIR)/2_scan.odb: $(RESULTS_DIR)/1_floorplan.odb flow/scan_swap.tcl
+$(RESULTS_DIR)/2_scan.odb: $(call stamp,scan)
 	@echo "scan: flops to scan twins"
 	$(call run_layout,flow/scan_swap.tcl,$(LOGS_DIR)/2_scan.log)
 	@grep '^scan:' $(LOGS_DIR)/2_scan.log
 
-$(RESULTS_DIR)/3_1_global_place.odb: $(RESULTS_DIR)/2_scan.odb flow/global_place.tcl $(FLOW_SDCS)
+$(RESULTS_DIR)/3_1_global_place.odb: $(call stamp,global_place)
 	@echo "place: global placement"
 	$(call run_layout,flow/global_place.tcl,$(LOGS_DIR)/3_1_global_place.log)
 
-$(RESULTS_DIR)/3_2_scan_stitch.odb: $(RESULTS_DIR)/3_1_global_place.odb flow/scan_stitch.tcl
+$(RESULTS_DIR)/3_2_scan_stitch.odb: $(call stamp,scan_stitch)
 	@echo "scan: stitching by location"
 	$(call run_layout,flow/scan_stitch.tcl,$(LOGS_DIR)/3_2_scan_stitch.log)
 	@grep '^scan:' $(LOGS_DIR)/3_2_scan_stitch.log
 
 place: $(RESULTS_DIR)/3_place.odb
-$(RESULTS_DIR)/3_place.odb: $(RESULTS_DIR)/3_2_scan_stitch.odb flow/place.tcl
+$(RESULTS_DIR)/3_place.odb: $(call stamp,place)
 	@echo "place: repair and legalization"
 	$(call run_layout,flow/place.tcl,$(LOGS_DIR)/3_place.log)
 	@grep '^worst slack\|^tns' $(LOGS_DIR)/3_place.log
@@ -102,20 +147,88 @@ ci-floorplan-check: $(FLOW_BUILD)/ci/are.def
 	python3 tests/check_floorplan.py --def $(FLOW_BUILD)/ci/are.def --floorplan $(FLOW_BUILD)/floorplan/floorplan.json \
 	  --settings flow/settings.mk --chains $(SCAN_CHAIN_FILE)
 
-# Clock tree with repair at both corners, then global routing; outside CI
+# Clock trees and repair at both corners, then routing; outside CI
 cts: $(RESULTS_DIR)/4_cts.odb
 $(RESULTS_DIR)/4_cts.odb: export FLOW_CORNERS = slow fast
-$(RESULTS_DIR)/4_cts.odb: $(RESULTS_DIR)/3_place.odb flow/cts.tcl
-	@echo "cts: clock trees, setup and hold repair"
+$(RESULTS_DIR)/4_cts.odb: $(call stamp,cts)
+	@echo "cts: trunk, clock trees, setup and hold repair"
 	$(call run_layout,flow/cts.tcl,$(LOGS_DIR)/4_cts.log)
 	@grep '^cts:' $(LOGS_DIR)/4_cts.log
 
 global-route: $(RESULTS_DIR)/5_1_global_route.odb
 $(RESULTS_DIR)/5_1_global_route.odb: export FLOW_CORNERS = slow fast
-$(RESULTS_DIR)/5_1_global_route.odb: $(RESULTS_DIR)/4_cts.odb flow/global_route.tcl
+$(RESULTS_DIR)/5_1_global_route.odb: $(call stamp,global_route)
 	@echo "route: global routing"
 	$(call run_layout,flow/global_route.tcl,$(LOGS_DIR)/5_1_global_route.log)
 	@grep '^route:' $(LOGS_DIR)/5_1_global_route.log
+
+route: $(RESULTS_DIR)/5_2_route.odb
+$(RESULTS_DIR)/5_2_route.odb: export FLOW_CORNERS = slow fast
+$(RESULTS_DIR)/5_2_route.odb: $(call stamp,route)
+	@echo "route: antennas, detailed routing and fill"
+	$(call run_layout,flow/route.tcl,$(LOGS_DIR)/5_2_route.log)
+	@grep '^route:' $(LOGS_DIR)/5_2_route.log
+
+# Timing ECO on the routed database, then the Vt recovery by swapping flavours in place
+eco: $(RESULTS_DIR)/6_eco.odb
+$(RESULTS_DIR)/6_eco.odb: export FLOW_CORNERS = slow fast
+$(RESULTS_DIR)/6_eco.odb: $(call stamp,eco)
+	@echo "eco: timing repair on the routed database"
+	$(call run_layout,flow/eco.tcl,$(LOGS_DIR)/6_eco.log)
+	@grep '^eco:' $(LOGS_DIR)/6_eco.log
+
+vt-recovery: $(RESULTS_DIR)/7_vt.odb
+$(RESULTS_DIR)/7_vt.odb: export FLOW_CORNERS = slow fast
+$(RESULTS_DIR)/7_vt.odb: $(call stamp,vt_recovery)
+	@echo "vt: flavours back to RVT where slack allows"
+	$(call run_layout,flow/vt_recovery.tcl,$(LOGS_DIR)/7_vt.log)
+	@grep '^vt:' $(LOGS_DIR)/7_vt.log
+
+# Final database, DEF, netlist, GDS and picture
+FINAL_FILES = $(addprefix $(FINAL_DIR)/are.,gds odb def v png)
+final: $(FINAL_DIR)/are.gds
+layout: $(FINAL_DIR)/are.gds $(REPORTS_DIR)/9_timing.done
+$(FINAL_FILES): export FLOW_CORNERS = slow fast
+$(FINAL_FILES) &: $(call stamp,final)
+	@mkdir -p $(FINAL_DIR)
+	@echo "final: database, DEF, netlist and timing"
+	$(call run_layout,flow/final.tcl,$(LOGS_DIR)/8_final.log)
+	@grep '^final:' $(LOGS_DIR)/8_final.log
+	@echo "final: GDS merged from the DEF and the cell layouts"
+	$(KLAYOUT_PYTHON) flow/gds.py --def $(FINAL_DIR)/are.def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(addprefix --lef ,$(FLOW_LEFS) \
+	  $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef) \
+	  $(foreach vt,R L SL,--gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
+	  --black-box $(MACRO_MASTER) --out $(FINAL_DIR)/are.gds > $(LOGS_DIR)/8_gds.log 2>&1 || { tail -20 $(LOGS_DIR)/8_gds.log; exit 1; }
+	@grep '^gds:' $(LOGS_DIR)/8_gds.log
+	PICTURE_DEF=$(FINAL_DIR)/are.def PICTURE_PNG=$(FINAL_DIR)/are.png PICTURE_WIDTH=1600 \
+	  QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/picture.tcl > $(LOGS_DIR)/8_picture.log 2>&1 \
+	  || { tail -5 $(LOGS_DIR)/8_picture.log; exit 1; }
+	@echo "final: picture $(FINAL_DIR)/are.png"
+
+# Routed timing of each mode at both corners
+timing: $(REPORTS_DIR)/9_timing.done
+$(REPORTS_DIR)/9_timing.done: export FLOW_CORNERS = slow fast
+$(REPORTS_DIR)/9_timing.done: $(call stamp,timing)
+	@for mode in func shift; do \
+	  export TIMING_MODE=$$mode; $(call run_layout,flow/timing.tcl,$(LOGS_DIR)/9_timing_$$mode.log); \
+	  grep '^timing:' $(LOGS_DIR)/9_timing_$$mode.log; \
+	done
+	@touch $@
+
+# Hand-off views, one session a corner for the Liberty and SPEF
+handoff: $(HANDOFF_DIR)/views.done
+$(HANDOFF_DIR)/views.done: $(call stamp,handoff)
+	@rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)
+	@for corner in slow typical fast; do \
+	  echo "handoff: views at the $$corner corner"; \
+	  export FLOW_CORNERS=$$corner HANDOFF_CORNER=$$corner; \
+	  $(call run_layout,flow/handoff.tcl,$(LOGS_DIR)/9_handoff_$$corner.log); \
+	done
+	cp $(FINAL_DIR)/are.gds $(FINAL_DIR)/are.v $(HANDOFF_DIR)/
+	cp constraints/are_func.sdc constraints/are_shift.sdc constraints/are_common.sdc $(HANDOFF_DIR)/
+	@ls $(HANDOFF_DIR)
+	@touch $@
 
 # Picture of the placed layout, drawn by OpenROAD from the DEF, without the supply nets
 flow-picture: $(RESULTS_DIR)/3_place.odb

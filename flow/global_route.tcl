@@ -7,9 +7,13 @@ read_sdc $::env(FLOW_SDC)
 source $platform/setRC.tcl
 set_propagated_clock [all_clocks]
 
-# Route signals on M2 to M7, clocks on M4 to M7, with a quarter of each layer's tracks kept back
+# Route signals on M2 to M7 and clocks on M4 to M7
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock M4-$::env(MAX_ROUTING_LAYER)
-set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.25
+
+# Keep back a quarter of each layer's tracks for pin access and detailed routing
+foreach {layers adjustment} $::env(ROUTE_ADJUSTMENTS) {
+    set_global_routing_layer_adjustment $layers $adjustment
+}
 global_route -congestion_report_file $::env(REPORTS_DIR)/5_1_congestion.rpt -verbose
 
 # Count the nets that cross each macro on M6, the only horizontal signal layer over it

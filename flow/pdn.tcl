@@ -18,7 +18,9 @@ add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 # Space the V5 to V7 cuts at 78 nm and the V8 cuts at 114 nm, which the kit's spacing rules need
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078
+# Keep each M5 to M8 stack to two rows of cuts. A stack as tall as the 1.6 um M8 strap blocks 25 M6 tracks at every
+# M5 strap, and M6 is the only horizontal layer over the macros, so full stacks left bands of overflow there.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078 -max_rows 2
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # Join the core's M5 straps to the macros' M4 supply stripes where they cross

@@ -6,6 +6,19 @@ read_sdc $::env(FLOW_SDC)
 source $platform/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 
+# Drop the placement regions, which have drawn the bank and control cells into their channels
+# Buffers that repair adds join no region, and legalizing pushed them out of the channels, by up to 190 um.
+set block [ord::get_db_block]
+foreach region [$block getRegions] {
+    foreach group [$region getGroups] {
+        odb::dbGroup_destroy $group
+    }
+    odb::dbRegion_destroy $region
+}
+
+# Put a buffer on each port, so that no port drives or loads logic directly
+buffer_ports -buffer_cell $::env(PORT_BUFFER)
+
 # Repair slew, load and fanout, which builds the scan enable and reset trees
 estimate_parasitics -placement
 repair_design

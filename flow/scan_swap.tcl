@@ -16,12 +16,17 @@ foreach pair $::env(SCAN_TWINS) {
             continue
         }
         set name [$inst getName]
+        set group [$inst getGroup]
         set nets {}
         foreach term {CLK D QN} {
             dict set nets $term [[$inst findITerm $term] getNet]
         }
         odb::dbInst_destroy $inst
         set inst [odb::dbInst_create $block $twin $name]
+        # Put the twin back into the flop's placement group, which the new instance does not inherit
+        if {$group ne "NULL"} {
+            $group addInst $inst
+        }
         dict for {term net} $nets {
             if {$net ne "NULL"} {
                 [$inst findITerm $term] connect $net

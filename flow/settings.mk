@@ -11,6 +11,7 @@ export BANK_GAP = 2.16
 export MACRO_MASTER = fakeram_256x128
 export MACRO_HALO = 1.08
 export BANK_INSTANCE = ^u_bankBANK\.
+export SIDE_CHANNELS = u_side_west:1 u_side_east:3
 export CONTROL_INSTANCES = u_ahb u_cdc u_regs
 
 # Scan
@@ -19,15 +20,37 @@ export SCAN_CORE_CHAINS = 16
 
 # Placement
 export PLACE_DENSITY = 0.62
+export PORT_BUFFER = BUFx2_ASAP7_75t_R
 export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFF* DHL* DLL* SDFL* SDFH*_L ICG* *_ASAP7_75t_SL
 
-# Routing
-export MIN_ROUTING_LAYER = M2
-export MAX_ROUTING_LAYER = M7
-
 # Clock tree
+export CTS_TRUNK_BUFFER = BUFx16f_ASAP7_75t_R
 export CTS_ROOT_BUFFER = BUFx12f_ASAP7_75t_R
 export CTS_BUFFERS = BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R
 export CTS_CLUSTER_SIZE = 24
 export CTS_CLUSTER_DIAMETER = 40
+export CTS_MAX_SKEW = 30
+export CTS_GATE_SINKS = 64
+export SRAM_CLOCK_BUFFER = BUFx12f_ASAP7_75t_R
+export SRAM_CLOCK_LEVELS = 2
 export HOLD_MARGIN = 10
+
+# Routing
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export ROUTE_ADJUSTMENTS = M2-M7 0.25
+# Fill each flavour's rows with its own spacers, decap cells of up to 22 sites first, to keep the count of fill
+# instances down. Plain fillers of one and two sites alone took 496,000 instances.
+export FILL_CELLS = $(foreach vt,R L SL,$(foreach size,x10 x6 x4 x2 x1,DECAP$(size)_ASAP7_75t_$(vt)) \
+    FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
+
+# Timing ECO
+export ECO_SETUP_MARGIN = 5
+export ECO_HOLD_MARGIN = 5
+
+# Vt recovery
+export VT_SLVT_MAX = 32
+export VT_RVT_MIN = 30
+export VT_SWAP_SLACK = 40
+export VT_SETUP_MARGIN = 15
+export VT_BATCH = 2000

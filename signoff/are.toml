@@ -3,10 +3,14 @@
 include = "signoff/are.limits.toml"
 design = "design.json"
 
+# The layout's build folder, or a saved copy of it
+[vars]
+layout = "build/flow"
+
 [files]
-synth = "build/flow/synth/are.v"
-def = "build/flow/final/are.def"
-gds = "build/flow/final/are.gds"
+synth = "$layout/synth/are.v"
+def = "$layout/final/are.def"
+gds = "$layout/final/are.gds"
 
 [[mode]]
 name = "func"
