@@ -34,6 +34,11 @@ set_design_rules -same_polarity
 set_register_policy keep
 set_keep_registers
 
+# Keep the side module apart, so that each side's read multiplexer carries its instance's name and can be placed in
+# the channel of the inner bank. Flat, it merges into the adder's operand select in the center, and twice the read
+# bus then crosses the inner bank.
+set_keep_hierarchy -in_place are_side
+
 # Read the design
 read_rtl -top are -define ARE_LANES=$lanes $sources
 read_sdc -read_dir /opt/signoff $sdc
@@ -43,4 +48,4 @@ synthesize -stages $out_dir/stages
 report_results > $out_dir/results.txt
 report_cell_usage > $out_dir/cells.txt
 report_estimate -path_count 4 > $out_dir/estimate.txt
-write_netlist $out_dir/are.v
+write_netlist -flat -paths $out_dir/are.v

@@ -8,7 +8,8 @@ FLOW_THREADS ?= 8
 # Synthesis: script, output folder, lanes, constraints, sources
 SYNTHESIZE = gatesyn tools/synth.tcl
 
-# Layout: one Tcl stage a call, logged
+# Layout: one Tcl stage a call, logged, with the tool's hooks
+export LAYOUT_HOOKS := tools/layout_hooks.tcl
 LAYOUT = laypnr -exit -no_splash -threads $(FLOW_THREADS)
 run_layout = mkdir -p $(dir $(2)); $(LAYOUT) -log $(2) $(1) > /dev/null 2>&1 || { tail -20 $(2); exit 1; }
 
