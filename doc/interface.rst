@@ -189,10 +189,9 @@ Writing 0 to the enable bit of an enabled flow starts clearing, and FLOW_CLEARIN
 clearing its beats are dropped, no new node of it issues, and nodes already issued complete, so a final
 result already on its way still leaves on ``out_*``. Contributions of the flow that wait to be written are
 written but not used. When none of its nodes and none of its queued contributions remain, the flow's
-accepted and partial state is cleared and FLOW_CLEARING falls. A final result that waits at egress is not
-waited for. The time to clear depends on the queued contributions of the flow and on the result writes of other
-flows, which take the write buses first, so no fixed bound is given: you must poll FLOW_CLEARING until it reads 0
-before you change the group size or enable the flow again.
+accepted and partial state is cleared and FLOW_CLEARING falls. This takes at most 32 core cycles after the
+enable falls, not counting a final result that waits at egress, which is not waited for. Poll FLOW_CLEARING until it
+reads 0 before you change the group size or enable the flow again.
 
 Resets
 ------

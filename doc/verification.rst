@@ -37,7 +37,14 @@ cause, and it releases a (flow, beat) at the edge that takes its result, after i
 at the same edge. Each result beat must be due, and its data, flow, beat and mask must match. A result that
 waits keeps ``out_valid`` and its data until it is taken, and ``out_valid`` never rises without a result due.
 At quiet points the runs read the counters, FLOW_BUSY and OCCUPANCY and compare them with the scoreboard.
-Every register transfer that ends with OKAY, with no reset during it, must have 4 or 5 wait states.
+Every register transfer that ends with OKAY, with no reset during it, must have 4 or 5 wait states. From the
+third ``clk`` edge of a core reset until it ends, ``in_ready``, ``out_valid``, ``out_flow``, ``out_beat`` and
+``out_mask`` must all be 0.
+
+Every write that disables a flow is followed right behind by two reads of FLOW_CLEARING. Each transfer takes
+at least 5 ``hclk`` cycles, so the core performs the second read more than 41 ``clk`` cycles after the write,
+and the flow must read as cleared there, as the limit of 32 cycles requires. At other clock periods the bench
+polls FLOW_CLEARING instead.
 
 A run ends with ``BENCH PASS`` as its last line. A failing check prints ``BENCH FAIL`` with the time, the
 edge and the expected and received values, and then calls ``$error``. Every run has a watchdog of 200,000
@@ -55,7 +62,7 @@ Target                     Runs
 ``make sim``               every run at 8 lanes
 ``make sim-NAME``          one run at 8 lanes
 ``make sim-lanes4``        every run with ``ARE_LANES`` defined as 4
-``make sim-poppy``         every run in the four-state simulator (``POPPY_RUNS`` selects some)
+``make sim-four-state``         every run in the four-state simulator (``FOUR_STATE_RUNS`` selects some)
 =========================  ==============================================================================
 
 Each target prints the run's progress lines and figures, and fails unless the run's last line is
@@ -80,7 +87,9 @@ Run             What it covers                                                  
                 order. It prints ``FIGURE latency_cycles``, the worst case, held to 24.
 ``mixed``       group sizes 2, 4 and 8 over 16 flows in random order with gaps, ``out_ready``   DR-3, DR-5
                 low for 100 to 500 cycles at a time, then even flows on beat 0 only, which
-                loads banks 0 and 2, with ``out_ready`` low for 400 cycles.
+                loads banks 0 and 2, with ``out_ready`` low for 400 cycles, then 16 2-rank
+                flows with all 8 beats complete before ``out_ready`` rises one cycle in 8,
+                which holds the round robin among flows to its bound.
 ``errors``      beats to disabled flows, ranks outside the group, back-to-back duplicates       DR-4
                 while two flows share banks, and next-round beats before the result has left,
                 each counted in its counter, with every result still right.
@@ -94,11 +103,15 @@ Run             What it covers                                                  
                 first cycle after ``rst_n`` rises, and each reset started in every cycle of a
                 register read and of a register write.
 ``fpspecial``   the 4096 vector pairs through 2-rank flows, random special values through 4-
-                and 8-rank flows, and directed cancellation, signed zeros, overflow, opposite
-                infinities, ties, tiny values and NaN.
+                and 8-rank flows, directed cancellation, signed zeros, overflow, opposite
+                infinities, ties, tiny values and NaN, and cancellation that leaves every
+                normalizing shift from 2 to 25 in every element.
 ``disable``     a flow disabled after half a round, cleared, given a new group size and
                 enabled again, then the same with the group size unchanged, and once right
-                behind a burst of its own beats, all beside traffic on six other flows.
+                behind a burst of its own beats, all beside traffic on six other flows. Then
+                every flow disabled with half a round while the flow beside it runs at full
+                rate, and again as that flow's nodes issue back to back, and repeats of
+                accepted beats streamed across the disabling write.
 ``dupwindow``   a repeat of a contribution while its result waits at egress, and a repeat
                 taken at the same edge as the result, both dropped, then the next round.
 ``random``      six phases of random flows, group sizes, ``out_ready`` patterns, drops and
@@ -110,6 +123,17 @@ meets ends with ERROR, or with OKAY and the value from before or after the reset
 must not be performed. After a fabric reset the first transfer, in the first cycle after ``hresetn`` rises,
 must read the old value or, after a write, the written one. The sweep over the cycles of an access is exact,
 because the bench restarts ``hclk`` at a fixed phase to ``clk`` before each access.
+
+The round robin bound follows from the specification's issue rule. When every beat of 16 2-rank flows is
+complete before the egress opens, every node is final, one issues as each egress credit returns, and results
+leave in issue order. A flow with a result due then sees at most 15 results of other flows between two of its
+own, and at most 20 at the start, while the 5 results issued during the fill leave first. The run fails at
+21 and prints the largest count, 15 on the RTL at 8 and at 4 lanes.
+
+A beat of a disabled or clearing flow is counted in DROP_DISABLED even while its accepted bit is still set,
+because the check order puts the disable first. Repeats of accepted beats of one flow, one a cycle, are sent
+across the write that disables it. Each must be counted once, in DROP_DUPLICATE before the write and in
+DROP_DISABLED after it, so the two counters together must rise by the number of repeats.
 
 The counter sweep relies on the interface's rules for requests that meet. A read in the cycle of a count
 event returns the value before it, and a clearing write in that cycle leaves the counter at 1. A beat swept
@@ -130,12 +154,13 @@ Latency is counted from the edge that takes the last contribution of a (flow, be
 its result. For a whole message it is counted from the message's last contribution to its first result beat,
 as the limit is stated, and the worst latency of a single beat inside the message is printed beside it.
 
-Known misses
-------------
+Results and known misses
+------------------------
 
-On the RTL as last run, ``workload`` measures 64.04 cycles per allreduce, over the limit of 64, because
-``in_ready`` fell in 5 cycles of the measured window, and one result beat waited 106 cycles. ``single`` in
-rank-major order measures 67.00 cycles per allreduce without its waiting cycles, because ``in_ready`` was low
-in 72 cycles while eight beats in a row went to one side of the banks. Both runs stay in the list of runs
-until the design meets them. All eleven runs pass at 4 lanes, where the workload measures 112.06 cycles per
-allreduce and the latency run 26 cycles.
+Every run passes on the RTL as last run. ``workload`` measures 64.00 cycles per allreduce and ``latency`` 21
+cycles. At 4 lanes the workload measures 114.36 cycles per allreduce and the latency run 27 cycles.
+
+The sign-off command's mutant check leaves one mutant that the runs do not catch. It marks flow 8 busy while
+one entry of the west ingress write queue is valid, which delays that flow's clearing until the entry is
+free. No queue entry stayed valid for more than 17 cycles in any traffic that the runs make, so the clearing
+still ends well inside its limit of 32 cycles, and nothing else at the ports changes.

@@ -19,12 +19,14 @@ package are_tb_pkg;
   localparam int FABRIC_RESET_CYCLES = 4;
   localparam int ALLREDUCE_LIMIT = 64;
   localparam int LATENCY_LIMIT = 24;
+  localparam int EGRESS_CREDITS = 5;
   localparam logic [31:0] GROUP_SIZE_RESET = 32'hAAAA_AAAA;
 
   localparam int OUT_HIGH = 0;
   localparam int OUT_RANDOM = 1;
   localparam int OUT_STRETCH = 2;
   localparam int OUT_MANUAL = 3;
+  localparam int OUT_PACED = 4;
 
   localparam int GEN_NONE = 0;
   localparam int GEN_JOBS = 1;
@@ -230,6 +232,8 @@ package are_tb_pkg;
     bit     out_ready_manual;
     int     out_stretch_left;
     bit     out_stretch_high;
+    int     out_pace_period;
+    int     out_pace_count;
     longint result_transfers;
     longint last_result_edge;
 
@@ -253,6 +257,11 @@ package are_tb_pkg;
     longint       count_rank;
     longint       count_duplicate;
     longint       count_results;
+    int           either_flow;
+    longint       count_either;
+    int           fairness_limit;
+    int           fairness_worst;
+    int           results_since [16];
     int           latency_worst;
     int           latency_last;
     bit           latency_seen;
@@ -307,6 +316,8 @@ package are_tb_pkg;
       out_ready_manual = 1'b0;
       out_stretch_left = 0;
       out_stretch_high = 1'b0;
+      out_pace_period = 8;
+      out_pace_count = 0;
       result_transfers = 0;
       last_result_edge = -2;
       allreduce_edges.delete();
@@ -314,6 +325,10 @@ package are_tb_pkg;
       latency_last = 0;
       latency_seen = 1'b0;
       first_result_edge = -1;
+      either_flow = -1;
+      count_either = 0;
+      fairness_limit = 0;
+      fairness_worst = 0;
       generator = GEN_NONE;
       data_kind = DATA_NORMAL;
       jobs.delete();
@@ -437,7 +452,9 @@ package are_tb_pkg;
         ingress_mark_edges.push_back(at_edge);
         ingress_mark_waits.push_back(generator_wait_cycles);
       end
-      if (!model_enable[f]) begin
+      if (f == either_flow) begin
+        count_either++;
+      end else if (!model_enable[f]) begin
         count_disabled++;
       end else if (r >= model_group[f]) begin
         count_rank++;
@@ -491,9 +508,34 @@ package are_tb_pkg;
       sb_pending[f][b] = 1'b0;
       sb_accepted[f][b] = '0;
       count_results++;
+      if (fairness_limit > 0)
+        check_fairness(f);
       flow_result_count[f]++;
       if (flow_result_count[f] % 8 == 0)
         allreduce_edges.push_back(at_edge);
+    endfunction
+
+    function bit flow_due(input int flow);
+      for (int b = 0; b < 8; b++)
+        if (sb_pending[flow][b])
+          return 1'b1;
+      return 1'b0;
+    endfunction
+
+    // Count the results of other flows that each flow with a result due sees
+    function void check_fairness(input int flow);
+      for (int g = 0; g < 16; g++) begin
+        if (g == flow) begin
+          results_since[g] = 0;
+        end else if (flow_due(g)) begin
+          results_since[g]++;
+          if (results_since[g] > fairness_worst)
+            fairness_worst = results_since[g];
+          if (results_since[g] == fairness_limit + 1)
+            fail($sformatf("flow %0d has waited %0d results of other flows, limit %0d", g, results_since[g],
+                           fairness_limit));
+        end
+      end
     endfunction
 
     // Ingress queue
@@ -733,6 +775,10 @@ package are_tb_pkg;
           out_stretch_left--;
           return out_stretch_high && ($urandom_range(99, 0) < 90);
         end
+        OUT_PACED: begin
+          out_pace_count = (out_pace_count + 1) % out_pace_period;
+          return out_pace_count == 0;
+        end
         default: return out_ready_manual;
       endcase
     endfunction
@@ -816,6 +862,7 @@ package are_tb_pkg;
     longint edge_count;
     longint watchdog_limit;
     real    clk_period_ns;
+    bit     nominal_clocks;
 
     // Result beat waiting for out_ready
     bit           out_held;
@@ -876,6 +923,9 @@ package are_tb_pkg;
           if (core_reset_edges >= 3) begin
             check(vif.in_ready === 1'b0, "in_ready is not low during the core reset");
             check(vif.out_valid === 1'b0, "out_valid is not low during the core reset");
+            check(vif.out_flow === 4'd0 && vif.out_beat === 3'd0 && vif.out_mask === 8'd0,
+                  $sformatf("during the core reset out_flow %h, out_beat %h, out_mask %h, expected 0", vif.out_flow,
+                            vif.out_beat, vif.out_mask));
             core_checked = 1'b1;
           end
         end
@@ -1013,8 +1063,6 @@ package are_tb_pkg;
       int waited;
       int access_waits;
       bit reset_seen;
-      bit nominal;
-      nominal = clk_period_ns > 0.93 && clk_period_ns < 0.95;
       ahb_busy = 1'b0;
       forever begin
         @(negedge vif.hclk);
@@ -1051,7 +1099,7 @@ package are_tb_pkg;
                 completed++;
 
                 // Hold an OKAY transfer to the stated 4 or 5 wait states
-                if (nominal && !reset_seen && !vif.hresp)
+                if (nominal_clocks && !reset_seen && !vif.hresp)
                   check(access_waits == 4 || access_waits == 5,
                         $sformatf("transfer at %h took %0d wait states", ahb_batch[current].address, access_waits));
               end
@@ -1123,6 +1171,13 @@ package are_tb_pkg;
     endtask
 
     // Flow configuration
+    function void forget_flows(input logic [15:0] flows);
+      for (int f = 0; f < 16; f++)
+        if (flows[f])
+          for (int b = 0; b < 8; b++)
+            model.sb_accepted[f][b] = '0;
+    endfunction
+
     task wait_cleared(input logic [15:0] flows);
       logic [31:0] value;
       int reads;
@@ -1132,10 +1187,7 @@ package are_tb_pkg;
         reads++;
       end while ((value[15:0] & flows) != 0 && reads < 8);
       check((value[15:0] & flows) == 0, $sformatf("FLOW_CLEARING still %h after %0d reads", value, reads));
-      for (int f = 0; f < 16; f++)
-        if (flows[f])
-          for (int b = 0; b < 8; b++)
-            model.sb_accepted[f][b] = '0;
+      forget_flows(flows);
     endtask
 
     task set_codes(input logic [31:0] codes);
@@ -1143,18 +1195,39 @@ package are_tb_pkg;
       model.apply_codes(codes);
     endtask
 
+    // A flow that is disabled is read back in two FLOW_CLEARING reads right behind the write. Each transfer takes
+    // at least 5 hclk cycles, so the core performs the second read over 41 clk cycles after the write, by which
+    // time the clearing must have ended.
     task set_enables(input logic [15:0] enables);
       logic [15:0] falling;
+      access_t accesses[$];
       falling = model.model_enables & ~enables;
       for (int f = 0; f < 16; f++)
         if (falling[f])
           model.model_enable[f] = 1'b0;
-      reg_write(REG_FLOW_ENABLE, {16'd0, enables});
+      accesses.push_back('{write: 1'b1, address: REG_FLOW_ENABLE, wdata: {16'd0, enables}, size: 3'b010, rdata: '0,
+                           error: 1'b0});
+      if (falling != 0)
+        repeat (2)
+          accesses.push_back('{write: 1'b0, address: REG_FLOW_CLEARING, wdata: 32'h0, size: 3'b010, rdata: '0,
+                               error: 1'b0});
+      ahb_run(accesses);
+      foreach (accesses[k])
+        check(!accesses[k].error && !ahb_aborted, $sformatf("FLOW_ENABLE write of %h, access %0d: no OKAY", enables, k));
       model.model_enables = enables;
       for (int f = 0; f < 16; f++)
         model.model_enable[f] = enables[f];
-      if (falling != 0)
+      if (falling == 0)
+        return;
+
+      // Hold the clearing to its limit
+      if (nominal_clocks) begin
+        check((accesses[2].rdata[15:0] & falling) == 0,
+              $sformatf("FLOW_CLEARING reads %h over 41 cycles after flows %h were disabled", accesses[2].rdata, falling));
+        forget_flows(falling);
+      end else begin
         wait_cleared(falling);
+      end
     endtask
 
     task configure(input logic [31:0] codes, input logic [15:0] enables);
@@ -1532,6 +1605,40 @@ package are_tb_pkg;
       drain(4000);
       check_counters("mixed, one side");
       check_occupancy("mixed, one side");
+      round_robin_phase();
+    endtask
+
+    // Every beat of 16 two-rank flows complete before the egress opens, so every node is final and issues as a
+    // credit returns. Round robin then lets a flow with a result due see at most 15 results of other flows between
+    // its own, and 20 at the start, while the 5 results issued during the fill leave first.
+    task round_robin_phase();
+      $display("mixed: 16 two-rank flows with 8 complete beats each, out_ready high one cycle in 8");
+      configure(32'h0000_0000, 16'hFFFF);
+      model.out_policy = OUT_MANUAL;
+      model.out_ready_manual = 1'b0;
+      for (int b = 0; b < 8; b++)
+        for (int f = 0; f < 16; f++) begin
+          model.push_random(f, 0, b, 0);
+          model.push_random(f, 1, b, 0);
+        end
+      while (model.ingress_queue.size() != 0)
+        @(vif.cycle_mark);
+      wait_cycles(40);
+
+      // Open the egress one cycle in 8 and count the results between a flow's own
+      for (int f = 0; f < 16; f++)
+        model.results_since[f] = 0;
+      model.fairness_worst = 0;
+      model.fairness_limit = EGRESS_CREDITS + 15;
+      model.out_pace_period = 8;
+      model.out_pace_count = 0;
+      model.out_policy = OUT_PACED;
+      wait_quiet(4000);
+      model.fairness_limit = 0;
+      $display("mixed: a flow with a result due saw at most %0d results of other flows before its next one, limit %0d",
+               model.fairness_worst, EGRESS_CREDITS + 15);
+      check_counters("mixed, round robin");
+      check_occupancy("mixed, round robin");
     endtask
 
     // Run: dropped beats
@@ -2016,11 +2123,46 @@ package are_tb_pkg;
       traffic_check("resets, at the end", 150);
     endtask
 
+    // Two operands of opposite sign whose sum has its leading one at bit 26 - shift of the 28-bit magnitude sum,
+    // from kind 0 (shift 24) to kind 22 (shift 2) with equal exponents, and kinds 23 to 25 (shifts 25 to 23) with
+    // exponents one apart
+    function void cancelling_pair(input int kind, output logic [31:0] first, output logic [31:0] second);
+      logic sign;
+      int exponent;
+      int larger;
+      int smaller;
+      int difference;
+      int offset;
+      sign = 1'($urandom);
+      exponent = $urandom_range(200, 60);
+      if (kind < 23) begin
+        difference = (1 << kind) | ($urandom & ((1 << kind) - 1));
+        larger = $urandom_range((1 << 24) - 1, (1 << 23) + difference);
+        smaller = larger - difference;
+        first = {sign, 8'(exponent), 23'(larger)};
+        second = {~sign, 8'(exponent), 23'(smaller)};
+      end else begin
+        difference = (1 << (kind - 23)) | ($urandom & ((1 << (kind - 23)) - 1));
+        offset = $urandom_range((difference - 1) >> 1, 0);
+        larger = (1 << 23) + offset;
+        smaller = (1 << 24) + 2 * offset - difference;
+        first = {sign, 8'(exponent), 23'(larger)};
+        second = {~sign, 8'(exponent - 1), 23'(smaller)};
+      end
+      if ($urandom_range(1, 0) == 1) begin
+        larger = int'(first);
+        first = second;
+        second = 32'(larger);
+      end
+    endfunction
+
     // Run: special FP32 values through the engine
     task test_fpspecial();
       logic [255:0] first;
       logic [255:0] second;
       logic [31:0] table_values [8][8];
+      logic [31:0] pair_first;
+      logic [31:0] pair_second;
       logic [255:0] data;
       int flow;
       int beat;
@@ -2078,6 +2220,23 @@ package are_tb_pkg;
           model.push_beat(0, r, 2, data, 0);
       end
       wait_quiet(500);
+
+      // Cancellation sweep over every element
+      $display("fpspecial: cancellation leaving every normalizing shift from 2 to 25 in every element");
+      for (int i = 0; i < 52; i++) begin
+        flow = i % 4;
+        beat = (i / 4) % 8;
+        while (!model.eligible(flow, 0, beat) || !model.eligible(flow, 1, beat) || model.sb_pending[flow][beat])
+          @(vif.cycle_mark);
+        for (int e = 0; e < 8; e++) begin
+          cancelling_pair((i + e) % 26, pair_first, pair_second);
+          first[32*e +: 32] = pair_first;
+          second[32*e +: 32] = pair_second;
+        end
+        model.push_beat(flow, 0, beat, first, 0);
+        model.push_beat(flow, 1, beat, second, 0);
+      end
+      wait_quiet(1000);
 
       // Largest values in every rank overflow to infinity
       for (int r = 0; r < 8; r++)
@@ -2157,6 +2316,98 @@ package are_tb_pkg;
       drain(3000);
       check_counters("disable");
       check_occupancy("disable");
+      disable_beside_traffic();
+      disable_during_repeats();
+    endtask
+
+    // Disable each flow with a partial round while the flow beside it runs at full rate
+    task disable_beside_traffic();
+      int neighbour[$];
+      $display("disable: each flow disabled with a partial round while the flow beside it runs at full rate");
+      configure(32'hAAAA_AAAA, 16'hFFFF);
+      model.out_policy = OUT_HIGH;
+      for (int flow = 0; flow < 16; flow++) begin
+        neighbour = '{flow ^ 1};
+        for (int r = 0; r < 4; r++)
+          model.push_random(flow, 2 * r + flow % 2, flow % 8, 0);
+        model.start_jobs(neighbour, 3, 1, flow % 3);
+        wait_cycles(30);
+        set_enables(16'hFFFF & ~(16'd1 << flow));
+        set_enables(16'hFFFF);
+        while (model.generator_busy())
+          wait_cycles(20);
+        wait_quiet(2000);
+      end
+
+      // Each flow disabled as the flow beside it starts a burst of back-to-back nodes
+      $display("disable: each flow disabled as the flow beside it issues nodes back to back");
+      for (int side = 0; side < 2; side++)
+        for (int flow = 0; flow < 16; flow++)
+          disable_at_burst(flow, side);
+      check_counters("disable, beside traffic");
+      check_occupancy("disable, beside traffic");
+    endtask
+
+    // The ranks of one side (p = r[2] ^ r[1] ^ r[0]) of every beat of the neighbour are stored first. The other
+    // side's ranks then complete a step-0 pair with every beat, and beats of alternate h leave a bank free, so the
+    // neighbour's nodes issue back to back while the flow clears.
+    task disable_at_burst(input int flow, input int side);
+      int neighbour;
+      neighbour = flow ^ 1;
+      for (int r = 0; r < 8; r++)
+        if (^r[2:0] == side[0])
+          for (int b = 0; b < 8; b++)
+            model.push_random(neighbour, r, b, 0);
+      while (model.ingress_queue.size() != 0)
+        @(vif.cycle_mark);
+      wait_cycles(20);
+      for (int r = 0; r < 8; r++)
+        if (^r[2:0] != side[0])
+          for (int b = 0; b < 8; b++)
+            model.push_random(neighbour, r, b, 0);
+      // Write the disable 2 to 9 cycles into the burst, so that it meets the neighbour's nodes at different ages
+      wait_cycles(2 + flow % 8);
+      set_enables(16'hFFFF & ~(16'd1 << flow));
+      set_enables(16'hFFFF);
+      wait_quiet(1000);
+    endtask
+
+    // A beat of a disabled or clearing flow counts in DROP_DISABLED alone, even while its accepted bit is still set.
+    // Repeats of accepted beats stream across the disabling write, so each must count exactly once, as a duplicate
+    // before the write and as disabled after it.
+    task disable_during_repeats();
+      logic [31:0] disabled;
+      logic [31:0] duplicate;
+      longint repeats;
+      $display("disable: repeats of flow 3's accepted beats stream in while it is disabled");
+      for (int r = 0; r < 4; r++)
+        model.push_random(3, r, 6, 0);
+      wait_quiet(200);
+      model.either_flow = 3;
+      model.count_either = 0;
+      for (int k = 0; k < 160; k++)
+        model.push_random(3, k % 4, 6, 0);
+      wait_cycles(20);
+      disable_flow_three();
+      wait_quiet(400);
+      model.either_flow = -1;
+      repeats = model.count_either;
+
+      // Split the repeats between the two counters
+      reg_read(REG_DROP_DISABLED, disabled);
+      reg_read(REG_DROP_DUPLICATE, duplicate);
+      check(longint'(disabled) - model.count_disabled + longint'(duplicate) - model.count_duplicate == repeats,
+            $sformatf("%0d repeats across the disable counted %0d as disabled and %0d as duplicates", repeats,
+                      longint'(disabled) - model.count_disabled, longint'(duplicate) - model.count_duplicate));
+      check(longint'(disabled) > model.count_disabled && longint'(duplicate) > model.count_duplicate,
+            "the repeats did not stream across the disabling write");
+      $display("disable: %0d repeats, %0d before the disable and %0d after it", repeats,
+               longint'(duplicate) - model.count_duplicate, longint'(disabled) - model.count_disabled);
+      model.count_disabled = disabled;
+      model.count_duplicate = duplicate;
+      set_enables(16'hFFFF);
+      check_counters("disable, repeats");
+      check_occupancy("disable, repeats");
     endtask
 
     // Run: duplicate while the result waits at egress
@@ -2308,6 +2559,7 @@ package are_tb_pkg;
         void'($urandom(seed));
       clk_period_ns = 0.941;
       void'($value$plusargs("period_ns=%f", clk_period_ns));
+      nominal_clocks = clk_period_ns > 0.93 && clk_period_ns < 0.95;
       $display("run %s, LANES %0d, clk period %0.3f ns", test_name, LANES, clk_period_ns);
       check_reference();
       fork
