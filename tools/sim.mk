@@ -11,7 +11,7 @@ SIM_BENCH := tb/are_tb_if.sv tb/are_tb_pkg.sv tb/fakeram_256x128.sv tb/are_tb.sv
 SIM_FLAGS := --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-MODDUP \
              --top-module are_tb -j $(SIM_JOBS) -O1
 
-.PHONY: sim sim-lanes4 sim-poppy $(addprefix sim-,$(SIM_RUNS)) $(addprefix sim-lanes4-,$(SIM_RUNS))
+.PHONY: sim sim-lanes4 sim-four-state $(addprefix sim-,$(SIM_RUNS)) $(addprefix sim-lanes4-,$(SIM_RUNS))
 
 sim: $(addprefix sim-,$(SIM_RUNS))
 	@echo "sim: all $(words $(SIM_RUNS)) runs passed at 8 lanes"
@@ -50,14 +50,14 @@ $(addprefix sim-lanes4-,$(SIM_RUNS)): sim-lanes4-%: $(SIM_DIR)/lanes4/are_tb
 	$(call sim_run,lanes4,$*)
 
 # Four-state runs in Poppy
-POPPY_RUNS ?= $(SIM_RUNS)
+FOUR_STATE_RUNS ?= $(SIM_RUNS)
 
 $(SIM_DIR)/poppy/files.f: $(SIM_RTL) $(SIM_BENCH)
 	@mkdir -p $(@D)
 	@printf '%s\n' --timescale 1ns/1ps $(SIM_RTL) $(SIM_CELLS) $(SIM_BENCH) > $@
 
-sim-poppy: $(SIM_DIR)/poppy/files.f
-	@for run in $(POPPY_RUNS); do \
+sim-four-state: $(SIM_DIR)/poppy/files.f
+	@for run in $(FOUR_STATE_RUNS); do \
 	  echo "sim: four-state run $$run"; \
 	  poppy sim -f $< --top are_tb --seed $(SIM_SEED) +test=$$run +period_ns=$(SIM_PERIOD) \
 	    > $(SIM_DIR)/poppy/$$run.log 2>&1; status=$$?; \
