@@ -125,8 +125,8 @@ set_propagated_clock [all_clocks]
 
 # Clock each bank's two SRAMs from a buffer of their own in the channel, fed from the register tree
 # The buffer's input sits SRAM_CLOCK_LEVELS nets above the leaf net of the bank's address registers. One level above
-# the leaf's own input, the SRAMs are clocked a buffer delay before the registers that drive them, which covers their
-# input hold without hold buffers and gives the read path that much more time.
+# the leaf's own input, the SRAMs are clocked a buffer delay before the registers that drive them, which halves their
+# input hold deficit and gives the read path that much more time.
 set sram_buffer [[ord::get_db] findMaster $::env(SRAM_CLOCK_BUFFER)]
 set feeds {}
 for {set bank 0} {$bank < 4} {incr bank} {
@@ -184,8 +184,11 @@ report_cts -out_file $::env(REPORTS_DIR)/4_cts_tree.rpt
 foreach corner $::env(FLOW_CORNERS) {
     puts "cts: tree built, $corner setup [worst_slack -max -corner $corner] hold [worst_slack -min -corner $corner]"
 }
-report_checks -path_delay min -corner slow -to [get_pins -of_objects [get_cells -filter "ref_name == $::env(MACRO_MASTER)" *] -filter "direction == input"] -format full_clock_expanded -digits 1 > $::env(REPORTS_DIR)/4_cts_sram_hold.rpt
-report_checks -path_delay min -corner fast -to [get_pins -of_objects [get_cells -filter "ref_name == $::env(MACRO_MASTER)" *] -filter "direction == input"] -format full_clock_expanded -digits 1 >> $::env(REPORTS_DIR)/4_cts_sram_hold.rpt
+set sram_inputs [get_pins -of_objects [get_cells -filter "ref_name == $::env(MACRO_MASTER)" *] -filter "direction == input"]
+report_checks -path_delay min -corner slow -to $sram_inputs -format full_clock_expanded -digits 1 \
+    > $::env(REPORTS_DIR)/4_cts_sram_hold.rpt
+report_checks -path_delay min -corner fast -to $sram_inputs -format full_clock_expanded -digits 1 \
+    >> $::env(REPORTS_DIR)/4_cts_sram_hold.rpt
 
 # Repair setup at the slow corner and hold at both, then legalize
 repair_timing -setup

@@ -84,6 +84,8 @@ puts "vt: [llength $candidates] cells have $::env(VT_SWAP_SLACK) ps of setup sla
 remove_fillers
 
 # Swap a batch at a time, and put back the batch's cells that end under the margin until setup holds again
+# The margin is the setup slack before the swaps where that is lower, so that the swaps never cost setup there.
+set margin [expr {min($::env(VT_SETUP_MARGIN), [setup_slack])}]
 set swapped 0
 set reverted 0
 for {set start 0} {$start < [llength $candidates]} {incr start $::env(VT_BATCH)} {
@@ -93,10 +95,10 @@ for {set start 0} {$start < [llength $candidates]} {incr start $::env(VT_BATCH)}
         [$block findInst $name] swapMaster [$db findMaster $twin]
         dict set batch $name $original
     }
-    while {[dict size $batch] > 0 && [setup_slack] < $::env(VT_SETUP_MARGIN)} {
+    while {[dict size $batch] > 0 && [setup_slack] < $margin} {
         set back {}
         dict for {name original} $batch {
-            if {[cell_slack [$block findInst $name]] < $::env(VT_SETUP_MARGIN)} {
+            if {[cell_slack [$block findInst $name]] < $margin} {
                 lappend back $name
             }
         }

@@ -29,7 +29,9 @@ inner banks, all on the core's middle row. The trunk is ``dont_touch``, so the
 builder keeps it and starts the tree at its end in the center. Clock wires are
 estimated on M5 and the skew is bounded to 30 ps. Each clock gate with more
 than 64 registers is copied once for each slice of 64 registers along the
-block (120 copies), so that a gate sits near its registers.
+block (120 copies, 176 on the final RTL), so that a gate sits near its
+registers. On the same placement the copies cut the gates' lead on the last
+register from 187 to 164 ps and the hold buffers from 6,091 to 4,534.
 
 Building the leaf trees on a list of nets (``-clk_nets``, the trunk's end and
 the gated nets) was tried and dropped. The builder then leaves gated branches
@@ -57,20 +59,25 @@ read path gains the same time.
 Result
 ------
 
-=============================== ===================== =====================
-Figure                          first tree            trunk and copies
-=============================== ===================== =====================
-``clk`` latency                 568 to 637 ps         499 to 515 ps
-of which the shared trunk       none                  about 240 ps
-skew (builder)                  68 ps                 15.6 ps
-path depth                      9 to 11               11 to 13 with trunk
-hold buffers at the tree stage  6,245                 4,768
-setup after repair, SS          +23.2 ps              +9.7 ps
-hold after repair, FF           +10.0 ps              +9.8 ps
-=============================== ===================== =====================
+The first two columns compare the same netlist size (RTL of 22:50 and of 00:33,
+die 425 and 440 um wide); the last is the final layout, whose RTL grew to a
+die 475 um wide.
 
-The total latency fell only by about 80 ps. About 240 ps of it now lies in the
-trunk, which every register shares, so the 5% derates cancel on it in every
+=============================== ============== ================ ================
+Figure                          first tree     trunk, copies    final
+=============================== ============== ================ ================
+``clk`` latency                 568 to 637 ps  499 to 515 ps    544 to 565 ps
+of which the shared trunk       none           about 240 ps     not measured
+skew (builder)                  68 ps          15.6 ps          20.3 ps
+path depth                      9 to 11        11 to 13         12 to 14
+clock gate copies               none           120              176
+hold buffers at the tree stage  6,245          4,768            7,233
+setup after repair, SS          +23.2 ps       +9.7 ps          +6.4 ps
+hold after repair, FF           +10.0 ps       +9.8 ps          +10.0 ps
+=============================== ============== ================ ================
+
+The total latency fell only by about 80 ps on the same size. About 240 ps of it
+now lies in the trunk, which every register shares, so the 5% derates cancel on it in every
 register-to-register check. The tree below the center still needs six to eight
 levels to span 215 um each way and 14,000 registers. Larger leaf clusters (32
 registers, 60 um) and ``BUFx16f`` in the tree were tried on the same placement

@@ -1,0 +1,19 @@
+Runs
+====
+
+One row a run that decided something, in order. Slacks are the worst of the
+functional mode at SS for setup and at FF for hold unless the row says
+otherwise. Each run has its record in this folder, named in the first column.
+
+=========================== ================== ============ ========== ============== =============================== ============ ===========================
+Record                      Stage reached      WNS          TNS        Hold           Overflow                        DRC          Area
+=========================== ================== ============ ========== ============== =============================== ============ ===========================
+synthesis_first             synthesis          +15 ps (est) n/a        n/a            n/a                             n/a          18,906 um2 (11,236 SRAM)
+placement_first, no regions placement          -40 ps       -3.1 ns    not repaired   not run                         not run      as synthesized
+placement_first, regions    placement          -261 ps      -20.1 ns   not repaired   not run                         not run      as synthesized
+placement_first, final      placement          +37.5 ps     0          -6.5 ps        not run                         not run      as synthesized
+global_route_first          global route       +16.7 ps     0          -4.5 ps        440 tracks on 388 edges         not run      not recorded
+clock_tree_trunk            clock tree         +10.5 ps     0          +9.9 ps        n/a                             n/a          not recorded
+global_route_overflow       global route       +7.8 ps      0          +1.8 ps        1 to 55 tracks over reserve     not run      not recorded
+route_to_gds_first          GDS                +15.1 ps     0          +8.7 ps        26 edges over reserve           0 (router)   12,789 um2 cells, 11,236 SRAM
+=========================== ================== ============ ========== ============== =============================== ============ ===========================
