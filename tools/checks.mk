@@ -58,19 +58,25 @@ $(CHECKS_DIR)/cells.f: | $(CHECKS_DIR)/cells
 	@mv $@.new $@
 
 # Write netlists from the layouts
+# Fill, decap and tap cells have no simulation model and no logic, so the netlists leave them out.
+checks_physical_masters = set masters {}; foreach lib [[ord::get_db] getLibs] { foreach m [$$lib getMasters] { \
+  if {[regexp {^(FILLER|DECAP|TAPCELL)} [$$m getName]]} { lappend masters [$$m getName] } } }
+
 # They are rewritten on every call, because the DEF under test is chosen by variable and an older file would not
 # trigger a rebuild.
 checks-force:
 
 $(CHECKS_DIR)/layout.v: $(CHECKS_DEF) checks-force | $(CHECKS_DIR)
 	@echo "checks: netlist of $(CHECKS_DEF)"
-	@printf '%s\n' $(foreach lef,$(CHECKS_LEFS),"read_lef $(lef)") "read_def $<" "write_verilog $@" \
+	@rm -f $@
+	@printf '%s\n' $(foreach lef,$(CHECKS_LEFS),"read_lef $(lef)") "read_def $<" '$(checks_physical_masters)' 'write_verilog -remove_cells $$masters $@' \
 	  | $(CHECKS_LAYOUT_TOOL) > $(CHECKS_DIR)/layout_netlist.log 2>&1 || { tail -5 $(CHECKS_DIR)/layout_netlist.log; exit 1; }
 	@test -s $@ || { echo "checks: FAIL no netlist written from $<"; exit 1; }
 
 $(CHECKS_DIR)/before_vt.v: $(VT_BEFORE_DEF) checks-force | $(CHECKS_DIR)
 	@echo "checks: netlist of $(VT_BEFORE_DEF)"
-	@printf '%s\n' $(foreach lef,$(CHECKS_LEFS),"read_lef $(lef)") "read_def $<" "write_verilog $@" \
+	@rm -f $@
+	@printf '%s\n' $(foreach lef,$(CHECKS_LEFS),"read_lef $(lef)") "read_def $<" '$(checks_physical_masters)' 'write_verilog -remove_cells $$masters $@' \
 	  | $(CHECKS_LAYOUT_TOOL) > $(CHECKS_DIR)/before_vt_netlist.log 2>&1 || { tail -5 $(CHECKS_DIR)/before_vt_netlist.log; exit 1; }
 	@test -s $@ || { echo "checks: FAIL no netlist written from $<"; exit 1; }
 
