@@ -16,4 +16,5 @@ global_route_first          global route       +16.7 ps     0          -4.5 ps  
 clock_tree_trunk            clock tree         +10.5 ps     0          +9.9 ps        n/a                             n/a          not recorded
 global_route_overflow       global route       +7.8 ps      0          +1.8 ps        1 to 55 tracks over reserve     not run      not recorded
 route_to_gds_first          GDS                +15.1 ps     0          +8.7 ps        26 edges over reserve           0 (router)   12,789 um2 cells, 11,236 SRAM
+signoff_first               whole sign-off     +22.9 ps     0          +9.6 ps        n/a                             0 (deck)     12,878 um2 cells, 11,236 SRAM
 =========================== ================== ============ ========== ============== =============================== ============ ===========================
