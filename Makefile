@@ -47,7 +47,7 @@ test: tools-check model-check fadd-check signoff-ci ci-flow ci-floorplan-check c
 # Whole level: layout, views, sign-off and the own checks
 # The own checks run even when the sign-off fails, and the target fails if either does.
 SIGNOFF_CORES ?= 6
-signoff: layout handoff
+signoff: layout handoff routed-equiv
 	signoff run signoff/are.toml -j $(SIGNOFF_CORES) --out build/signoff/are; status=$$?; \
 	  $(MAKE) checks ci-floorplan-check four-state || status=1; \
 	  if [ $$status -ne 0 ]; then echo "signoff: not signed off"; exit 1; fi

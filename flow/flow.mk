@@ -236,3 +236,12 @@ flow-picture: $(RESULTS_DIR)/3_place.odb
 	  QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/picture.tcl > $(LOGS_DIR)/picture.log 2>&1 \
 	  || { tail -5 $(LOGS_DIR)/picture.log; exit 1; }
 	@echo "picture: $(FLOW_BUILD)/place.png"
+
+# Equivalence of the routed netlist with the RTL, outside CI
+routed-equiv: $(FLOW_BUILD)/equiv_routed/proved
+$(FLOW_BUILD)/equiv_routed/proved: $(FINAL_DIR)/are.gds
+	@rm -f $@
+	@mkdir -p $(FLOW_BUILD)/equiv_routed_netlist
+	python3 flow/equiv_netlist.py $(FINAL_DIR)/are.v $(FLOW_BUILD)/equiv_routed_netlist/are.v
+	$(call run_equiv,$(FLOW_BUILD)/equiv_routed,$(FLOW_BUILD)/synth/stages,$(FLOW_BUILD)/equiv_routed_netlist/are.v)
+	@touch $@
