@@ -23,7 +23,8 @@ routing, equivalence, crossings, bench, coverage and mutants pass. Open, each in
   so the row is marked as a possible fault of the command. The project's stand-in, the bench on the routed netlist
   with the kit's own cell models, has not been run yet;
 - power and static IR drop, which need that workload on the routed netlist, are not measured;
-- runs/signoff.csv, which a clean whole run records.
+- runs/signoff.csv, which a clean whole run records;
+- the equivalence checker's own proof of the routed netlist (`make routed-equiv`), which ends undecided on the clock-gate copies of the clock tree; the sign-off command's equiv and rtl checks prove that netlist equal.
 
 RTL freeze: the RTL is frozen at commit 69f9ca3. From then on an RTL change needs a reason from a report, a review
 or a failing test. The outline follows from 54% starting utilization of that netlist. The figures below come from
