@@ -13,7 +13,7 @@ include tools/unit.mk
 include flow/flow.mk
 include tools/checks.mk
 
-.PHONY: help test model-check fadd-check signoff-ci signoff signoff-early
+.PHONY: help test model-check fadd-check equiv-netlist-check signoff-ci signoff signoff-early
 
 help:
 	@echo "make test         what CI runs on every landing"
@@ -26,6 +26,10 @@ model-check:
 	@echo "model: FP32 add self-test"
 	$(PYTHON) tests/model/test_fp32.py
 	$(PYTHON) tests/model/test_are_model.py
+
+# Folding of the clock gate copies for the equivalence check of the routed netlist, on good and damaged netlists
+equiv-netlist-check:
+	$(PYTHON) tests/equiv_netlist/test_equiv_netlist.py
 
 # FP32 lane against the model
 fadd-check:
@@ -41,7 +45,7 @@ signoff-ci:
 signoff-early: ci-flow
 	signoff run signoff/are.toml --early build/flow/ci/are.def --out build/signoff/early
 
-test: tools-check model-check fadd-check signoff-ci ci-flow ci-floorplan-check ci-equiv signoff-early
+test: tools-check model-check fadd-check equiv-netlist-check signoff-ci ci-flow ci-floorplan-check ci-equiv signoff-early
 	@echo "test: all CI steps passed"
 
 # Whole level: layout, views, sign-off and the own checks
