@@ -29,10 +29,10 @@ checks_liberty = $(foreach vt,RVT LVT SLVT,$(sort $(wildcard \
   $(CHECKS_PLATFORM)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib))) \
   $(CHECKS_PLATFORM)/lib/NLDM/fakeram_256x128.lib
 
-.PHONY: checks four-state four-state-netlist scan-shift vt-mix clock-report checks-force
+.PHONY: checks four-state four-state-netlist scan-shift gate-bench vt-mix clock-report checks-force
 
-checks: four-state four-state-netlist scan-shift vt-mix clock-report
-	@echo "checks: four-state, scan shift, Vt mix and clock report passed"
+checks: four-state four-state-netlist scan-shift gate-bench vt-mix clock-report
+	@echo "checks: four-state, scan shift, gate-level bench, Vt mix and clock report passed"
 
 $(CHECKS_DIR) $(CHECKS_DIR)/cells $(CHECKS_DIR)/four_state:
 	@mkdir -p $@
@@ -101,6 +101,37 @@ four-state-netlist: $(CHECKS_DIR)/layout.v $(CHECKS_DIR)/cells.f | $(CHECKS_DIR)
 scan-shift: $(CHECKS_DIR)/layout.v $(CHECKS_DIR)/cells.f
 	$(PYTHON) tests/scan_shift/run_scan.py --netlist $(CHECKS_DIR)/layout.v --chains $(CHECKS_CHAINS) \
 	  --sram-model $(CHECKS_SRAM_MODEL) --work $(CHECKS_DIR)/scan_shift --simulator '$(SCAN_SIMULATOR)'
+
+# Run every bench test on the routed netlist with the kit's cell models, in four states from an unknown start, and
+# the workload again from random start states of the netlist's registers
+GATE_BENCH_SIM = poppy sim --timescale 1ns/1ps -nospecify --threads 4 -f $(CHECKS_DIR)/cells.f
+GATE_BENCH_FILES = $(CHECKS_DIR)/layout.v rtl/are_pkg.sv tb/are_tb_if.sv tb/are_tb_pkg.sv $(CHECKS_SRAM_MODEL) tb/are_tb.sv
+GATE_BENCH_RANDOM_SEEDS ?= 1 2 3
+GATE_BENCH_RUNS = $(addprefix x-,$(SIM_RUNS)) $(addprefix random-,$(GATE_BENCH_RANDOM_SEEDS))
+
+define gate_bench_run
+	@echo "gate-bench: $(1)"
+	@$(GATE_BENCH_SIM) $(GATE_BENCH_FILES) --top are_tb $(2) +seed=$(SIM_SEED) +period_ns=$(SIM_PERIOD) \
+	  > $(CHECKS_DIR)/gate_bench/$(1).log 2>&1; status=$$?; \
+	  grep -E '^(FIGURE|workload:)' $(CHECKS_DIR)/gate_bench/$(1).log; \
+	  last=$$(grep -v '^- ' $(CHECKS_DIR)/gate_bench/$(1).log | grep -v '^\s*$$' | tail -n 1); \
+	  if [ $$status -ne 0 ] || [ "$$last" != "BENCH PASS" ]; then \
+	    grep -m 5 -E 'Error|FAIL' $(CHECKS_DIR)/gate_bench/$(1).log; \
+	    echo "gate-bench: $(1) FAILED (exit $$status), log in $(CHECKS_DIR)/gate_bench/$(1).log"; exit 1; fi
+endef
+
+$(CHECKS_DIR)/gate_bench:
+	@mkdir -p $@
+
+.PHONY: $(addprefix gate-bench-,$(GATE_BENCH_RUNS))
+$(addprefix gate-bench-x-,$(SIM_RUNS)): gate-bench-x-%: $(CHECKS_DIR)/layout.v $(CHECKS_DIR)/cells.f | $(CHECKS_DIR)/gate_bench
+	$(call gate_bench_run,x-$*,+test=$*)
+
+$(addprefix gate-bench-random-,$(GATE_BENCH_RANDOM_SEEDS)): gate-bench-random-%: $(CHECKS_DIR)/layout.v $(CHECKS_DIR)/cells.f | $(CHECKS_DIR)/gate_bench
+	$(call gate_bench_run,random-$*,+test=workload --two-state=random:$* --two-state-module are)
+
+gate-bench: $(addprefix gate-bench-,$(GATE_BENCH_RUNS))
+	@echo "gate-bench: $(words $(GATE_BENCH_RUNS)) runs passed on $(CHECKS_DIR)/layout.v"
 
 # Count the Vt mix of the routed netlist, and leakage at TT before and after the Vt recovery
 vt-mix: $(CHECKS_DIR)/layout.v $(if $(VT_BEFORE_DEF),$(CHECKS_DIR)/before_vt.v)
