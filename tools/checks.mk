@@ -103,11 +103,11 @@ scan-shift: $(CHECKS_DIR)/layout.v $(CHECKS_DIR)/cells.f
 	  --sram-model $(CHECKS_SRAM_MODEL) --work $(CHECKS_DIR)/scan_shift --simulator '$(SCAN_SIMULATOR)'
 
 # Run every bench test on the routed netlist with the kit's cell models, in four states from an unknown start, and
-# the workload again from random start states of the netlist's registers
+# the workload again from random start states of the netlist's registers and from all ones
 GATE_BENCH_SIM = poppy sim --timescale 1ns/1ps -nospecify --threads 4 -f $(CHECKS_DIR)/cells.f
 GATE_BENCH_FILES = $(CHECKS_DIR)/layout.v rtl/are_pkg.sv tb/are_tb_if.sv tb/are_tb_pkg.sv $(CHECKS_SRAM_MODEL) tb/are_tb.sv
 GATE_BENCH_RANDOM_SEEDS ?= 1 2 3
-GATE_BENCH_RUNS = $(addprefix x-,$(SIM_RUNS)) $(addprefix random-,$(GATE_BENCH_RANDOM_SEEDS))
+GATE_BENCH_RUNS = $(addprefix x-,$(SIM_RUNS)) $(addprefix random-,$(GATE_BENCH_RANDOM_SEEDS)) ones
 
 define gate_bench_run
 	@echo "gate-bench: $(1)"
@@ -129,6 +129,9 @@ $(addprefix gate-bench-x-,$(SIM_RUNS)): gate-bench-x-%: $(CHECKS_DIR)/layout.v $
 
 $(addprefix gate-bench-random-,$(GATE_BENCH_RANDOM_SEEDS)): gate-bench-random-%: $(CHECKS_DIR)/layout.v $(CHECKS_DIR)/cells.f | $(CHECKS_DIR)/gate_bench
 	$(call gate_bench_run,random-$*,+test=workload --two-state=random:$* --two-state-module are)
+
+gate-bench-ones: $(CHECKS_DIR)/layout.v $(CHECKS_DIR)/cells.f | $(CHECKS_DIR)/gate_bench
+	$(call gate_bench_run,ones,+test=workload --two-state=1 --two-state-module are)
 
 gate-bench: $(addprefix gate-bench-,$(GATE_BENCH_RUNS))
 	@echo "gate-bench: $(words $(GATE_BENCH_RUNS)) runs passed on $(CHECKS_DIR)/layout.v"
