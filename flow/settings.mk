@@ -52,5 +52,5 @@ export ECO_HOLD_MARGIN = 5
 export VT_SLVT_MAX = 32
 export VT_RVT_MIN = 30
 export VT_SWAP_SLACK = 40
-export VT_SETUP_MARGIN = 15
+export VT_SETUP_MARGIN = 35
 export VT_BATCH = 2000

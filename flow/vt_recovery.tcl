@@ -83,9 +83,12 @@ puts "vt: [llength $candidates] cells have $::env(VT_SWAP_SLACK) ps of setup sla
 # Take fill out, so that each gap gets the implant of its new neighbours afterwards
 remove_fillers
 
-# Swap a batch at a time, and put back the batch's cells that end under the margin until setup holds again
-# The margin is the setup slack before the swaps where that is lower, so that the swaps never cost setup there.
-set margin [expr {min($::env(VT_SETUP_MARGIN), [setup_slack])}]
+# Swap a batch at a time. Put back each cell of the batch whose own paths end under the margin, since the flow's
+# slack on a routed path can read better than sign-off's: with only the worst slack guarded, the swaps pulled
+# thousands of paths down to it (runs/vt_recovery_margin.rst). Then put back more of the
+# batch while the worst setup slack is under its value before the swaps.
+set margin $::env(VT_SETUP_MARGIN)
+set floor [expr {min($margin, [setup_slack])}]
 set swapped 0
 set reverted 0
 for {set start 0} {$start < [llength $candidates]} {incr start $::env(VT_BATCH)} {
@@ -95,10 +98,21 @@ for {set start 0} {$start < [llength $candidates]} {incr start $::env(VT_BATCH)}
         [$block findInst $name] swapMaster [$db findMaster $twin]
         dict set batch $name $original
     }
-    while {[dict size $batch] > 0 && [setup_slack] < $margin} {
+    set back {}
+    dict for {name original} $batch {
+        if {[cell_slack [$block findInst $name]] < $margin} {
+            lappend back $name
+        }
+    }
+    foreach name $back {
+        [$block findInst $name] swapMaster [$db findMaster [dict get $batch $name]]
+        dict unset batch $name
+    }
+    incr reverted [llength $back]
+    while {[dict size $batch] > 0 && [setup_slack] < $floor} {
         set back {}
         dict for {name original} $batch {
-            if {[cell_slack [$block findInst $name]] < $margin} {
+            if {[cell_slack [$block findInst $name]] < $floor} {
                 lappend back $name
             }
         }
