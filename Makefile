@@ -51,8 +51,9 @@ test: tools-check model-check fadd-check equiv-netlist-check signoff-ci ci-flow 
 # Whole level: layout, views, sign-off and the own checks
 # The own checks run even when the sign-off fails, and the target fails if either does.
 SIGNOFF_CORES ?= 6
+SIGNOFF_FLAGS ?=
 signoff: layout handoff routed-equiv
-	signoff run signoff/are.toml -j $(SIGNOFF_CORES) --out build/signoff/are; status=$$?; \
-	  $(MAKE) checks ci-floorplan-check four-state || status=1; \
+	signoff run signoff/are.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out build/signoff/are; status=$$?; \
+	  $(MAKE) -j 3 checks ci-floorplan-check four-state VT_BEFORE_DEF=$(RESULTS_DIR)/6_eco.def || status=1; \
 	  if [ $$status -ne 0 ]; then echo "signoff: not signed off"; exit 1; fi
 	@echo "signoff: PASS and every own check passed"

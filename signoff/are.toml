@@ -79,3 +79,33 @@ reason = "address, write flag and write data are held while the request is up, a
 scheme = "qualified"
 from = ["u_regs.access_rdata", "u_cdc.error"]
 reason = "read data and the error flag are held while the acknowledge is up, and the fabric takes them only after the synchronized acknowledge"
+
+# Power of the workload, with the grid fed at both ends of each M9 strap, where the switch's grid joins the block
+[power]
+mode = "func"
+sources.VDD = [
+    ["M9", 9.36, 1.00], ["M9", 9.36, 91.88], ["M9", 30.96, 1.00], ["M9", 30.96, 91.88],
+    ["M9", 52.56, 1.00], ["M9", 52.56, 91.88], ["M9", 74.16, 1.00], ["M9", 74.16, 91.88],
+    ["M9", 95.76, 1.00], ["M9", 95.76, 91.88], ["M9", 117.36, 1.00], ["M9", 117.36, 91.88],
+    ["M9", 138.96, 1.00], ["M9", 138.96, 91.88], ["M9", 160.56, 1.00], ["M9", 160.56, 91.88],
+    ["M9", 182.16, 1.00], ["M9", 182.16, 91.88], ["M9", 203.76, 1.00], ["M9", 203.76, 91.88],
+    ["M9", 225.36, 1.00], ["M9", 225.36, 91.88], ["M9", 246.96, 1.00], ["M9", 246.96, 91.88],
+    ["M9", 268.56, 1.00], ["M9", 268.56, 91.88], ["M9", 290.16, 1.00], ["M9", 290.16, 91.88],
+    ["M9", 311.76, 1.00], ["M9", 311.76, 91.88], ["M9", 333.36, 1.00], ["M9", 333.36, 91.88],
+    ["M9", 354.96, 1.00], ["M9", 354.96, 91.88], ["M9", 376.56, 1.00], ["M9", 376.56, 91.88],
+    ["M9", 398.16, 1.00], ["M9", 398.16, 91.88], ["M9", 419.76, 1.00], ["M9", 419.76, 91.88],
+    ["M9", 441.36, 1.00], ["M9", 441.36, 91.88], ["M9", 462.96, 1.00], ["M9", 462.96, 91.88],
+]
+sources.VSS = [
+    ["M9", 6.16, 1.00], ["M9", 6.16, 91.88], ["M9", 27.76, 1.00], ["M9", 27.76, 91.88],
+    ["M9", 49.36, 1.00], ["M9", 49.36, 91.88], ["M9", 70.96, 1.00], ["M9", 70.96, 91.88],
+    ["M9", 92.56, 1.00], ["M9", 92.56, 91.88], ["M9", 114.16, 1.00], ["M9", 114.16, 91.88],
+    ["M9", 135.76, 1.00], ["M9", 135.76, 91.88], ["M9", 157.36, 1.00], ["M9", 157.36, 91.88],
+    ["M9", 178.96, 1.00], ["M9", 178.96, 91.88], ["M9", 200.56, 1.00], ["M9", 200.56, 91.88],
+    ["M9", 222.16, 1.00], ["M9", 222.16, 91.88], ["M9", 243.76, 1.00], ["M9", 243.76, 91.88],
+    ["M9", 265.36, 1.00], ["M9", 265.36, 91.88], ["M9", 286.96, 1.00], ["M9", 286.96, 91.88],
+    ["M9", 308.56, 1.00], ["M9", 308.56, 91.88], ["M9", 330.16, 1.00], ["M9", 330.16, 91.88],
+    ["M9", 351.76, 1.00], ["M9", 351.76, 91.88], ["M9", 373.36, 1.00], ["M9", 373.36, 91.88],
+    ["M9", 394.96, 1.00], ["M9", 394.96, 91.88], ["M9", 416.56, 1.00], ["M9", 416.56, 91.88],
+    ["M9", 438.16, 1.00], ["M9", 438.16, 91.88], ["M9", 459.76, 1.00], ["M9", 459.76, 91.88],
+]
