@@ -49,11 +49,14 @@ test: tools-check model-check fadd-check equiv-netlist-check signoff-ci ci-flow 
 	@echo "test: all CI steps passed"
 
 # Whole level: layout, views, sign-off and the own checks
-# The own checks run even when the sign-off fails, and the target fails if either does.
+# The own checks run even when the sign-off fails. The target fails unless the verdict is SIGNOFF PASS and every
+# own check passes, since SIGNOFF OPEN also exits 0.
 SIGNOFF_CORES ?= 6
 SIGNOFF_FLAGS ?=
 signoff: layout handoff routed-equiv
 	signoff run signoff/are.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out build/signoff/are; status=$$?; \
 	  $(MAKE) -j 3 checks ci-floorplan-check four-state VT_BEFORE_DEF=$(RESULTS_DIR)/6_eco.def || status=1; \
-	  if [ $$status -ne 0 ]; then echo "signoff: not signed off"; exit 1; fi
-	@echo "signoff: PASS and every own check passed"
+	  verdict=$$($(PYTHON) -c 'import json; print(json.load(open("build/signoff/are/report.json"))["verdict"])') \
+	    || verdict=unread; \
+	  echo "signoff: verdict SIGNOFF $$verdict, own checks $$([ $$status -eq 0 ] && echo passed || echo failed)"; \
+	  if [ $$status -ne 0 ] || [ "$$verdict" != PASS ]; then echo "signoff: not signed off"; exit 1; fi
