@@ -29,10 +29,10 @@ checks_liberty = $(foreach vt,RVT LVT SLVT,$(sort $(wildcard \
   $(CHECKS_PLATFORM)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib))) \
   $(CHECKS_PLATFORM)/lib/NLDM/fakeram_256x128.lib
 
-.PHONY: checks four-state four-state-netlist scan-shift gate-bench vt-mix clock-report checks-force
+.PHONY: checks four-state four-state-netlist scan-shift gate-bench vt-mix clock-report power-ir checks-force
 
-checks: four-state four-state-netlist scan-shift gate-bench vt-mix clock-report
-	@echo "checks: four-state, scan shift, gate-level bench, Vt mix and clock report passed"
+checks: four-state four-state-netlist scan-shift gate-bench vt-mix clock-report power-ir
+	@echo "checks: four-state, scan shift, gate-level bench, Vt mix, clock report, power and IR drop passed"
 
 $(CHECKS_DIR) $(CHECKS_DIR)/cells $(CHECKS_DIR)/four_state:
 	@mkdir -p $@
@@ -153,3 +153,25 @@ clock-report: | $(CHECKS_DIR)
 	  grep '^clock_report:' $(CHECKS_DIR)/clock_report.log; \
 	  if [ $$status -ne 0 ]; then grep -m 5 -E '^Error|ERROR' $(CHECKS_DIR)/clock_report.log; \
 	    echo "clock-report: FAILED (exit $$status), log in $(CHECKS_DIR)/clock_report.log"; exit 1; fi
+
+# Power and static IR drop of the routed layout, on the activity of the workload's sustained window
+# The simulator runs the workload twice: once to the window's start, then again with activity dumped from there to
+# the window's end. POWER_IR_SOURCES chooses the strap ends that feed the grid, and POWER_IR_LIMIT_PCT, when set,
+# replaces the specification's limit, both for a test of the check itself.
+POWER_IR_DIR = $(CHECKS_DIR)/power_ir
+POWER_IR_SPEF ?= build/handoff/are_tt.spef
+POWER_IR_SOURCES ?= south north
+POWER_IR_LIMIT_PCT ?=
+POWER_IR_SIM = $(GATE_BENCH_SIM) $(GATE_BENCH_FILES) tests/power_ir/are_power_window.sv --top are_tb --top are_power_window \
+  +test=workload +seed=$(SIM_SEED) +period_ns=$(SIM_PERIOD)
+POWER_IR_ACTIVITY = --activity {saif} --activity-scope are_tb.dut --activity-from {from_ps} +power_from_ps={from_ps}
+POWER_IR_TOOL = openroad -no_splash -threads 4 -exit
+
+.PHONY: power-ir
+power-ir: $(CHECKS_DIR)/layout.v $(CHECKS_DIR)/cells.f
+	@test $(words $(call checks_liberty,TT)) -eq 16 || { echo "power-ir: FAIL missing typical Liberty files"; exit 1; }
+	$(PYTHON) tests/power_ir/run_power_ir.py --simulator '$(POWER_IR_SIM)' --activity-options '$(POWER_IR_ACTIVITY)' \
+	  --layout-tool '$(POWER_IR_TOOL)' --work $(POWER_IR_DIR) --lef '$(CHECKS_LEFS)' --def $(CHECKS_DEF) \
+	  --liberty '$(call checks_liberty,TT)' --sdc constraints/are_func.sdc --spef $(POWER_IR_SPEF) \
+	  --rc $(CHECKS_PLATFORM)/setRC.tcl --rcx $(CHECKS_PLATFORM)/rcx_patterns.rules --macro fakeram_256x128 \
+	  --limits signoff/are.limits.toml --sources '$(POWER_IR_SOURCES)' $(if $(POWER_IR_LIMIT_PCT),--limit-pct $(POWER_IR_LIMIT_PCT))
