@@ -53,7 +53,7 @@ Power
 -----
 
 The supply pins are the block's M9 straps, VDD and VSS, 1.6 um wide, which run from the south edge to the
-north edge of the die. A VDD and a VSS strap repeat every 21.6 um along the block, 3.2 um apart. Their
+north edge of the die. A VDD and a VSS strap repeat every 10.8 um along the block, 3.2 um apart. Their
 positions are in ``are.lef``. Connect the switch's grid to every strap, either by running the switch's M9
 straps through the block on the same positions or by joining the strap ends at the north and south edges.
 

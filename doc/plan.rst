@@ -450,8 +450,8 @@ Power grid
 ~~~~~~~~~~
 
 The grid has M1 and M2 rails, M5 straps 0.12 um wide at a 5.4 um pitch, and a mesh of M8 and M9 straps 1.6 um
-wide at a 21.6 um pitch. The M9 straps run the full height of the die and are the block's supply pins. The
-SRAMs' M4 supply stripes are joined to the M5 straps where they cross.
+wide at a 10.8 um pitch, a VDD and a VSS strap in each. The M9 straps run the full height of the die and are the
+block's supply pins. The SRAMs' M4 supply stripes are joined to the M5 straps where they cross.
 
 M6 carries no straps, although the first plan had them. The grid generator makes no via stack from M5 to M8
 through a layer that has straps of its own, and M6 and M8 run the same way, so they never cross and the cells
@@ -461,7 +461,12 @@ as the 1.6 um M8 strap blocked 25 M6 tracks at every M5 strap.
 
 The IR-drop limit is the requirements' 3% per rail, with 5 mW per SRAM at one access a cycle. This is the
 block's own share of the drop. When the block is integrated, the drop in the switch's grid up to the M9 pins
-adds to it. The static IR drop has not been run yet.
+adds to it. The drop is measured with the grid fed at both ends of every M9 strap, where the switch's grid
+joins the block. The first grid, with M8 and M9 pairs every 21.6 um, dropped 5.3% on VDD. The cells' current
+then ran up to 10 um along the thin M5 straps to the next M8 strap, and the VDD rows along the north edge
+were 18 um from theirs. Halving the M8 and M9 pitch brought it to 2.6% (run record *Power grid for the 3%
+drop*). Global routing then ended 67 tracks over its reserve on 60 edges, against 49 on 48 before, with no
+edge short of tracks.
 
 Clocks, resets and modes
 ------------------------

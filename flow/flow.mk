@@ -51,7 +51,8 @@ $(eval $(call content_stamp,synth_lanes4,$(FLOW_RTL) $(FLOW_SDCS) tools/synth.tc
 $(eval $(call content_stamp,geometry,$(SYNTH_NETLIST) flow/floorplan.py flow/pins.py,\
   CORE_UTILIZATION CORE_MARGIN BANK_CHANNEL BANK_GAP MACRO_MASTER SCAN_TWINS CONTROL_INSTANCES))
 $(eval $(call content_stamp,floorplan,$(FLOORPLAN_GEOMETRY) $(FLOORPLAN_PINS) flow/floorplan.tcl flow/pdn.tcl \
-  $(LAYOUT_COMMON) $(FLOW_SDCS),MACRO_MASTER MACRO_HALO BANK_INSTANCE SIDE_CHANNELS CONTROL_INSTANCES))
+  $(LAYOUT_COMMON) $(FLOW_SDCS),MACRO_MASTER MACRO_HALO BANK_INSTANCE SIDE_CHANNELS CONTROL_INSTANCES \
+  PDN_M8_PITCH PDN_M8_OFFSET PDN_M9_PITCH))
 $(eval $(call content_stamp,scan,$(RESULTS_DIR)/1_floorplan.odb flow/scan_swap.tcl $(LAYOUT_COMMON),SCAN_TWINS))
 $(eval $(call content_stamp,global_place,$(RESULTS_DIR)/2_scan.odb flow/global_place.tcl $(LAYOUT_COMMON) $(FLOW_SDCS),\
   PLACE_DENSITY DONT_USE_CELLS))

@@ -13,8 +13,12 @@ define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 2.0 -extend_to_boundary
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0 -extend_to_boundary
+
+# Repeat the M8 and M9 pairs every 10.8 um. At 21.6 um the drop with the grid fed at the M9 strap ends was 5.3%,
+# mostly in the thin M5 straps between M8 pairs and along the M9 straps (runs/power_grid_drop.rst).
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch $::env(PDN_M8_PITCH) -offset $::env(PDN_M8_OFFSET) \
+    -extend_to_boundary
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch $::env(PDN_M9_PITCH) -offset 4.0 -extend_to_boundary
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 # Space the V5 to V7 cuts at 78 nm and the V8 cuts at 114 nm, which the kit's spacing rules need

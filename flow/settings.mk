@@ -14,6 +14,11 @@ export BANK_INSTANCE = ^u_bankBANK\.
 export SIDE_CHANNELS = u_side_west:1 u_side_east:3
 export CONTROL_INSTANCES = u_ahb u_cdc u_regs
 
+# Power grid
+export PDN_M8_PITCH = 10.8
+export PDN_M8_OFFSET = 4.0
+export PDN_M9_PITCH = 10.8
+
 # Scan
 export SCAN_TWINS = DFFHQNx1_ASAP7_75t_R:SDFHx1_ASAP7_75t_R DFFHQNx2_ASAP7_75t_R:SDFHx2_ASAP7_75t_R DFFHQNx3_ASAP7_75t_R:SDFHx3_ASAP7_75t_R
 export SCAN_CORE_CHAINS = 16
