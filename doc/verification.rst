@@ -164,3 +164,13 @@ The sign-off command's mutant check leaves one mutant that the runs do not catch
 one entry of the west ingress write queue is valid, which delays that flow's clearing until the entry is
 free. No queue entry stayed valid for more than 17 cycles in any traffic that the runs make, so the clearing
 still ends well inside its limit of 32 cycles, and nothing else at the ports changes.
+
+The bench also runs on the routed netlist with the kit's cell models (``make gate-bench``): every run in four
+states from an unknown start, and the workload from three random start states and from all ones. All of them
+pass, with the same figures as on the RTL (run record *Bench on the routed netlist*). The sign-off command's
+own gate simulation fails on that netlist from its first result, which is listed as a fault of the command.
+
+A fault in the issue arbiter's grant logic can pass every run. One XOR cell of the routed netlist turned into
+an XNOR changed only ``u_issue.issue_grant`` and ``u_issue.last_flow`` and was not caught, because a wrong
+grant changes which flow goes first but no result, and the round-robin bound of the ``mixed`` run held. The
+grant order among flows that are ready together is not checked.

@@ -34,9 +34,10 @@ workload failed on every result::
 
 With one XOR2 cell (``_068782_``) turned into an XNOR2, all eleven tests still passed. The cell's fan-out
 reaches only ``u_issue.issue_grant`` and ``u_issue.last_flow``, the issue arbiter's grant and
-round-robin state. A wrong grant order changes which flow goes first but not the results, and the bench
-checks results, throughput and latency, not the grant order among flows. This is a weakness of the
-bench: a fairness fault of the arbiter can pass it.
+round-robin state. A wrong grant order changes which flow goes first but not the results. The bench checks
+results, throughput and latency, and the round-robin bound in one phase of the ``mixed`` run, which held,
+but not the grant order among flows that are ready together. This is a weakness of the bench: a fairness
+fault of the arbiter can pass it.
 
 Not run
 -------

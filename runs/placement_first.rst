@@ -6,15 +6,15 @@ The stitched placement was timed at SS with scan flops, clock gates as cells,
 ideal clocks (``make place``, about 15 seconds at 8 threads). Five runs led to
 the present settings, all on the netlist of the same RTL.
 
-========================================== ========= ========== =====================================
-Run                                        WNS (ps)  TNS (ps)   Worst endpoint
-========================================== ========= ========== =====================================
-Timing-driven placement alone              -40       -3,142     ``u_tracker.slot_count[6]``
-Bank registers kept in their channels      -261      -20,069    ``u_regs.count_disabled[15]``
-Setup repair added at placement            -61       -303       ``u_regs.count_disabled[5]``
-Control registers kept in the control strip -70      -19,776    SE pins, from ``scan_en``
-Scan enable held to the shift pace         +37.5     0          ``u_adder...align_smaller[0]``
-========================================== ========= ========== =====================================
+=========================================== ========= ========== =====================================
+Run                                         WNS (ps)  TNS (ps)   Worst endpoint
+=========================================== ========= ========== =====================================
+Timing-driven placement alone               -40       -3,142     ``u_tracker.slot_count[6]``
+Bank registers kept in their channels       -261      -20,069    ``u_regs.count_disabled[15]``
+Setup repair added at placement             -61       -303       ``u_regs.count_disabled[5]``
+Control registers kept in the control strip -70       -19,776    SE pins, from ``scan_en``
+Scan enable held to the shift pace          +37.5     0          ``u_adder...align_smaller[0]``
+=========================================== ========= ========== =====================================
 
 The saturating drop counters of the register file are ripple chains of 16 OR
 gates. Placement spread their bits between the control strip, where the

@@ -17,4 +17,8 @@ clock_tree_trunk            clock tree         +10.5 ps     0          +9.9 ps  
 global_route_overflow       global route       +7.8 ps      0          +1.8 ps        1 to 55 tracks over reserve     not run      not recorded
 route_to_gds_first          GDS                +15.1 ps     0          +8.7 ps        26 edges over reserve           0 (router)   12,789 um2 cells, 11,236 SRAM
 signoff_first               whole sign-off     +22.9 ps     0          +9.6 ps        n/a                             0 (deck)     12,878 um2 cells, 11,236 SRAM
+vt_recovery_margin          Vt recovery        +23.3 ps     0          +9.6 ps        n/a                             n/a          12,878 um2 cells, 11,236 SRAM
+gate_bench_first            bench on netlist   n/a          n/a        n/a            n/a                             n/a          n/a
+signoff_second              whole sign-off     +23.3 ps     0          +9.6 ps        n/a                             0 (deck)     12,878 um2 cells, 11,236 SRAM
+power_grid_drop             GDS, power, drop   +5.5 ps flow 0          +8.3 ps        67 tracks on 60 edges           0 (router)   not recorded
 =========================== ================== ============ ========== ============== =============================== ============ ===========================
