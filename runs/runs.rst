@@ -21,4 +21,9 @@ vt_recovery_margin          Vt recovery        +23.3 ps     0          +9.6 ps  
 gate_bench_first            bench on netlist   n/a          n/a        n/a            n/a                             n/a          n/a
 signoff_second              whole sign-off     +23.3 ps     0          +9.6 ps        n/a                             0 (deck)     12,878 um2 cells, 11,236 SRAM
 power_grid_drop             GDS, power, drop   +5.5 ps flow 0          +8.3 ps        67 tracks on 60 edges           0 (router)   not recorded
+signoff_third               whole sign-off     +21.9 ps     0          +9.3 ps        n/a                             0 (deck)     12,878 um2 cells, 11,236 SRAM
 =========================== ================== ============ ========== ============== =============================== ============ ===========================
+
+``signoff.csv`` holds the main figures of the latest whole sign-off. The sign-off command writes it when run
+with ``--record`` (``make signoff SIGNOFF_FLAGS=--record``), and its record check then holds later runs to
+within 2% of it. It is not edited by hand.
