@@ -9,7 +9,7 @@ CHECKS_SRAM_MODEL ?= tb/fakeram_256x128.sv
 # Choose the layout: routed DEF, its stage, chain order, and the DEF before the Vt recovery (optional)
 CHECKS_DEF ?= build/flow/final/are.def
 CHECKS_STAGE ?= routed
-CHECKS_CHAINS ?= build/flow/scan_chains.tsv
+CHECKS_CHAINS ?= build/flow/scan_chains_cts.tsv
 VT_BEFORE_DEF ?=
 
 # Name the simulator, timer and layout tool
@@ -138,11 +138,13 @@ gate-bench-ones: $(CHECKS_DIR)/layout.v $(CHECKS_DIR)/cells.f | $(CHECKS_DIR)/ga
 gate-bench: $(addprefix gate-bench-,$(GATE_BENCH_RUNS))
 	@echo "gate-bench: $(words $(GATE_BENCH_RUNS)) runs passed on $(CHECKS_DIR)/layout.v"
 
-# Count the Vt mix of the routed netlist, and leakage at TT before and after the Vt recovery
+# Count the Vt mix of the routed netlist, and leakage at TT and SS before and after the Vt recovery
 vt-mix: $(CHECKS_DIR)/layout.v $(if $(VT_BEFORE_DEF),$(CHECKS_DIR)/before_vt.v)
 	@test $(words $(call checks_liberty,TT)) -eq 16 || { echo "vt-mix: FAIL missing typical Liberty files"; exit 1; }
+	@test $(words $(call checks_liberty,SS)) -eq 16 || { echo "vt-mix: FAIL missing slow Liberty files"; exit 1; }
 	$(PYTHON) tests/vt_mix.py $(CHECKS_DIR)/layout.v $(if $(VT_BEFORE_DEF),--before $(CHECKS_DIR)/before_vt.v) \
-	  --macro fakeram_256x128 --liberty $(call checks_liberty,TT) --timer '$(LEAKAGE_TIMER)' --work $(CHECKS_DIR)/vt
+	  --macro fakeram_256x128 --liberty-tt $(call checks_liberty,TT) --liberty-ss $(call checks_liberty,SS) \
+	  --timer '$(LEAKAGE_TIMER)' --work $(CHECKS_DIR)/vt
 
 # Report utilization, insertion delay and skew at SS
 clock-report: | $(CHECKS_DIR)
