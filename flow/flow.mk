@@ -264,21 +264,28 @@ $(HANDOFF_DIR)/views.done: $(call stamp,handoff)
 	  $(LOGS_DIR)/9_handoff_$(name).log) $(HANDOFF_LOG)
 	@touch $@
 
-# Check the views: the timing model in a wrapper against the block's own timing at SS, port group by port group,
-# the stand-alone constraints read without a warning, and the abstract's pins against the layout's pin shapes.
+# Check the views: the abstract's pins against the layout's pin shapes, and the timing model in a wrapper against
+# the block's own timing (netlist and parasitics), port group by port group, in setup (max) and hold (min) within
+# 5 ps. Both modes are compared at SS, the functional mode also at TT and FF, each in a session that reads only that
+# corner's Liberty files. Each comparison also reads the stand-alone constraints, which must give no warning.
 # The timing model keeps rst_n as a setup check against clk with the clock tree in it, so the reset's bound of one
 # core period, which leaves clock latency out, is shown but not compared.
+handoff_check_timing = $(PYTHON) tests/handoff/check_timing.py --layout-tool '$(LAYOUT)' --mode $(1) --corner $(2) \
+  --lef '$(HANDOFF_LEFS)' --abstract $(HANDOFF_DIR)/are.lef --liberty '$(call checks_liberty,$(3))' \
+  --model $(HANDOFF_DIR)/are_$(2)$(if $(filter shift,$(1)),_shift).lib --spef $(HANDOFF_DIR)/are_$(2).spef \
+  --netlist $(HANDOFF_DIR)/are.v --sdc $(HANDOFF_DIR)/are_$(1).sdc --reference-sdc constraints/are_$(1).sdc \
+  --not-compared reset --work $(HANDOFF_DIR)/check
+
 .PHONY: handoff-check
 handoff-check: $(HANDOFF_DIR)/views.done
 	$(KLAYOUT_PYTHON) tests/handoff/check_pins.py --lef $(HANDOFF_DIR)/are.lef --gds $(HANDOFF_DIR)/are.gds \
 	  --core-margin $(CORE_MARGIN)
-	@status=0; for mode in func shift; do \
-	  $(PYTHON) tests/handoff/check_timing.py --layout-tool '$(LAYOUT)' --mode $$mode --lef '$(HANDOFF_LEFS)' \
-	    --abstract $(HANDOFF_DIR)/are.lef --liberty '$(call checks_liberty,SS)' \
-	    --model $(HANDOFF_DIR)/are_ss$$([ $$mode = shift ] && echo _shift).lib --netlist $(HANDOFF_DIR)/are.v \
-	    --spef $(HANDOFF_DIR)/are_ss.spef --sdc $(HANDOFF_DIR)/are_$$mode.sdc --reference-sdc constraints/are_$$mode.sdc \
-	    --not-compared reset --work $(HANDOFF_DIR)/check || status=1; \
-	done; exit $$status
+	@status=0; \
+	  $(call handoff_check_timing,func,ss,SS) || status=1; \
+	  $(call handoff_check_timing,shift,ss,SS) || status=1; \
+	  $(call handoff_check_timing,func,tt,TT) || status=1; \
+	  $(call handoff_check_timing,func,ff,FF) || status=1; \
+	  exit $$status
 
 # Picture of the placed layout, drawn by OpenROAD from the DEF, without the supply nets
 flow-picture: $(RESULTS_DIR)/3_place.odb

@@ -179,6 +179,7 @@ def main():
     parser = argparse.ArgumentParser(description="Time the block's hand-off views against its own timing.")
     parser.add_argument("--layout-tool", required=True, help="command that runs a Tcl script in the layout tool")
     parser.add_argument("--mode", required=True)
+    parser.add_argument("--corner", required=True, help="corner of the model, parasitics and Liberty files (ss, tt, ff)")
     parser.add_argument("--lef", required=True, help="technology and cell LEF files, space separated")
     parser.add_argument("--abstract", required=True)
     parser.add_argument("--liberty", required=True, help="cell and macro Liberty files at the corner, space separated")
@@ -196,6 +197,10 @@ def main():
             options.lef.split() + options.liberty.split():
         if not Path(path).is_file():
             fail(f"missing {path}")
+    if not any(f"_{options.corner.upper()}_" in Path(path).name for path in options.liberty.split()):
+        fail(f"no Liberty file of corner {options.corner} in --liberty")
+    view = f"{options.mode} {options.corner}"
+    stem = f"{options.mode}_{options.corner}"
     work = Path(options.work)
     work.mkdir(parents=True, exist_ok=True)
 
@@ -212,29 +217,29 @@ def main():
     for group in options.not_compared:
         if group not in groups:
             fail(f"--not-compared names {group}, which is no port group")
-    print(f"check_timing: {options.mode}: {len(bits)} ports, clocks {' '.join(sorted(clocks))}, groups "
+    print(f"check_timing: {view}: {len(bits)} ports, clocks {' '.join(sorted(clocks))}, groups "
           + ", ".join(f"{group} {len(names)}" for group, names in groups.items()))
     common = {"CHECK_LIBERTY": options.liberty, "CHECK_GROUPS": tcl_dict(groups)}
     block = dict(common, CHECK_LEF=options.lef, CHECK_NETLIST=options.netlist, CHECK_TOP=options.top,
                  CHECK_SPEF=options.spef)
 
     # Time the block with the project's constraints
-    print(f"check_timing: {options.mode}: block with {options.reference_sdc}")
-    log = work / f"block_{options.mode}_project.log"
+    print(f"check_timing: {view}: block with {options.reference_sdc}")
+    log = work / f"block_{stem}_project.log"
     text = run_session(options.layout_tool, HERE / "block_timing.tcl", log,
                        dict(block, CHECK_SDC=options.reference_sdc, CHECK_REFERENCES=""))
     own, _, _ = read_session(text, log)
 
     # Time the block with the hand-off constraints, which must read without a warning
     references = sorted({delay["reference"] for delay in delays if delay["reference"]})
-    print(f"check_timing: {options.mode}: block with {options.sdc}, budgets against {' '.join(references) or 'the clock ports'}")
-    log = work / f"block_{options.mode}_handoff.log"
+    print(f"check_timing: {view}: block with {options.sdc}, budgets against {' '.join(references) or 'the clock ports'}")
+    log = work / f"block_{stem}_handoff.log"
     text = run_session(options.layout_tool, HERE / "block_timing.tcl", log,
                        dict(block, CHECK_SDC=options.sdc, CHECK_REFERENCES=" ".join("{" + pin + "}" for pin in references)))
     handoff, arrivals, warnings = read_session(text, log)
-    print(f"check_timing: {options.mode}: {warnings} warnings reading {options.sdc}")
+    print(f"check_timing: {view}: {warnings} warnings reading {options.sdc}")
     for (pin, clock), (early, late) in sorted(arrivals.items()):
-        print(f"check_timing: {options.mode}:   {clock} at {pin}: early {early:.2f} ps, late {late:.2f} ps")
+        print(f"check_timing: {view}:   {clock} at {pin}: early {early:.2f} ps, late {late:.2f} ps")
 
     # Write the wrapper and its constraints: each budget counted from the clock at the block's pin
     # A budget against a register counts from that register's clock arrival, late for late paths and early for
@@ -244,7 +249,7 @@ def main():
     # The model's setup and hold arcs carry the block's derates, but its clock-to-output arcs are written without
     # them. The design-wide derates are therefore kept, so that they scale the block's arcs as the switch's own
     # constraints must. A model that carried them already would be derated twice and fail here.
-    wrapper = work / f"wrapper_{options.mode}.v"
+    wrapper = work / f"wrapper_{stem}.v"
     lines = [f"module {options.top}_wrapper ({', '.join(name for _, _, name in ports)});"]
     for direction, width, name in ports:
         lines.append(f"  {direction} {'' if width is None else f'[{width[0]}:{width[1]}] '}{name};")
@@ -281,33 +286,36 @@ def main():
         shifts[key] = value
         constraints.append(f"set_{delay['direction']}_delay {value:.4f} -clock [get_clocks {{{delay['clock']}}}] "
                            f"-{delay['check']} -add_delay [get_ports {{{delay['port']}}}]")
-    wrapper_sdc = work / f"wrapper_{options.mode}.sdc"
+    wrapper_sdc = work / f"wrapper_{stem}.sdc"
     wrapper_sdc.write_text("\n".join(constraints) + "\n")
-    print(f"check_timing: {options.mode}: wrapper constraints {wrapper_sdc}, left out: "
+    print(f"check_timing: {view}: wrapper constraints {wrapper_sdc}, left out: "
           + ", ".join(f"{name} {count}" for name, count in sorted(dropped.items())))
     for (group, direction, check, budget, shift), value in sorted(shifts.items()):
-        print(f"check_timing: {options.mode}:   {group} {direction} {check}: budget {budget:g} ps, "
+        print(f"check_timing: {view}:   {group} {direction} {check}: budget {budget:g} ps, "
               f"{value:.2f} ps at the block's pin")
 
     # Time the wrapper from the abstract and the timing model
-    print(f"check_timing: {options.mode}: wrapper with {options.abstract} and {options.model}")
-    log = work / f"wrapper_{options.mode}.log"
+    print(f"check_timing: {view}: wrapper with {options.abstract} and {options.model}")
+    log = work / f"wrapper_{stem}.log"
     text = run_session(options.layout_tool, HERE / "wrapper_timing.tcl", log,
                        dict(common, CHECK_LEF=f"{options.lef.split()[0]} {options.abstract}",
                             CHECK_LIBERTY=f"{options.liberty} {options.model}", CHECK_NETLIST=str(wrapper),
                             CHECK_TOP=f"{options.top}_wrapper", CHECK_SDC=str(wrapper_sdc)))
     model, _, wrapper_warnings = read_session(text, log)
     if wrapper_warnings:
-        print(f"check_timing: {options.mode}: {wrapper_warnings} warnings reading the wrapper's constraints")
+        print(f"check_timing: {view}: {wrapper_warnings} warnings reading the wrapper's constraints")
 
-    # Compare the worst slack of every group
+    # Compare the worst setup (max) and hold (min) slack of every group
     faults = warnings + wrapper_warnings
-    print(f"check_timing: {options.mode}: worst slack in ps, block against hand-off constraints and wrapper")
-    print(f"check_timing:   {'group':<12} {'dir':<4} {'check':<6} {'block':>9} {'hand-off':>9} {'wrapper':>9} {'result':>7}")
+    worst_difference = {"max": None, "min": None}
+    print(f"check_timing: {view}: worst slack in ps, block against hand-off constraints and wrapper")
+    print(f"check_timing:   {'group':<12} {'dir':<4} {'check':<6} {'block':>9} {'hand-off':>9} {'wrapper':>9} "
+          f"{'diff':>7} {'result':>7}")
     for key in sorted(set(own) | set(handoff) | set(model)):
         values = [table.get(key, "missing") for table in (own, handoff, model)]
         shown = [value if isinstance(value, str) else "none" if value is None else f"{value['slack']:.2f}"
                  for value in values]
+        difference = None
         if "missing" in shown:
             result = "FAIL"
         elif shown[0] == "none":
@@ -315,16 +323,30 @@ def main():
         elif "none" in shown:
             result = "FAIL"
         else:
-            worst = max(abs(values[1]["slack"] - values[0]["slack"]), abs(values[2]["slack"] - values[0]["slack"]))
-            result = "pass" if worst <= options.tolerance else "FAIL"
+            difference = max(abs(values[1]["slack"] - values[0]["slack"]), abs(values[2]["slack"] - values[0]["slack"]))
+            result = "pass" if difference <= options.tolerance else "FAIL"
         if key[0] in options.not_compared:
             result = "listed"
         elif result == "FAIL":
             faults += 1
-        print(f"check_timing:   {key[0]:<12} {key[1]:<4} {key[2]:<6} {shown[0]:>9} {shown[1]:>9} {shown[2]:>9} {result:>7}")
+        if difference is not None and result != "listed":
+            check = key[2]
+            if worst_difference[check] is None or difference > worst_difference[check][0]:
+                worst_difference[check] = (difference, f"{key[0]} {key[1]}")
+        print(f"check_timing:   {key[0]:<12} {key[1]:<4} {key[2]:<6} {shown[0]:>9} {shown[1]:>9} {shown[2]:>9} "
+              f"{'-' if difference is None else f'{difference:.2f}':>7} {result:>7}")
     for group in options.not_compared:
-        print(f"check_timing: {options.mode}: not compared: {group}")
-    print(f"check_timing: {options.mode}: {'FAIL' if faults else 'PASS'}, {faults} faults, tolerance {options.tolerance:g} ps")
+        print(f"check_timing: {view}: not compared: {group}")
+
+    # Require setup and hold figures, since a corner without either has not been checked
+    for check, side in (("max", "setup"), ("min", "hold")):
+        if worst_difference[check] is None:
+            print(f"check_timing: {view}: no {side} ({check}) slack was compared")
+            faults += 1
+        else:
+            difference, where = worst_difference[check]
+            print(f"check_timing: {view}: worst {side} ({check}) difference {difference:.2f} ps at {where}")
+    print(f"check_timing: {view}: {'FAIL' if faults else 'PASS'}, {faults} faults, tolerance {options.tolerance:g} ps")
     return 1 if faults else 0
 
 
