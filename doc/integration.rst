@@ -36,20 +36,25 @@ File                                        Contents
 ``are_ss_shift.lib``                        timing model of the scan shift mode at SS
 ``are_func.sdc``, ``are_shift.sdc``         stand-alone constraints of the functional and the shift mode, which
                                             read no other file
-``are_vt_mix.rpt``                          Vt mix by cell count and area, leakage at TT before and after the Vt
-                                            recovery, and the worst slack of each mode and corner
+``are_vt_mix.rpt``                          Vt mix by cell count and area, leakage at TT and SS before and after
+                                            the Vt recovery, and the worst slack of each mode and corner
 ==========================================  ===================================================================
 
 The models are written without the ports' driving cell, which would otherwise be counted into every arc, and they
 contain the block's clock tree. The scan chain order is in ``scan_chains.tsv`` of the layout's build folder.
 
 ``make handoff-check`` checks the views on their own. It compares the abstract's pins with the pin shapes of the
-GDS, and it times a wrapper of the block made from the abstract and the SS model against the block's own timing
-with its parasitics, port group by port group. On the final layout every signal pin matched in layer and shape
-(669 of 669), the 293 supply pin shapes on M8 and M9 matched, and the wrapper's worst setup and hold slack of
-every port group came within 5 ps of the block's own in both modes. The reset input is shown but not compared,
-because the model keeps it as a setup check against ``clk`` with the clock tree in it, while the block bounds it
-without clock latency.
+GDS, and it times a wrapper of the block made from the abstract and a timing model against the block's own timing
+with its parasitics, port group by port group, in setup and in hold. Both modes are compared at SS, and the
+functional mode also at TT and FF, each in a session that reads only that corner's Liberty files and parasitics.
+On the final layout every signal pin matched in layer and shape (669 of 669), the 293 supply pin shapes on M8 and
+M9 matched, and the wrapper's worst setup and hold slack of every port group came within 5 ps of the block's own at
+every mode and corner compared (layout tool). The largest difference was 2.2 ps at SS in both modes, 2.4 ps at TT
+and 4.3 ps at FF. Note that the stand-alone constraints count each budget from a register chosen at SS, while the
+block's own constraints, timed in a session of one corner, choose it at that corner. Up to 4.0 ps of the
+difference at FF therefore comes from the constraints and not from the model. The reset input is shown but not
+compared, because the model keeps it as a setup check against ``clk`` with the clock tree in it, while the block
+bounds it without clock latency.
 
 Derates
 ~~~~~~~
@@ -178,30 +183,74 @@ only, and current density was not judged.
 Power at TT
 ~~~~~~~~~~~
 
-The sign-off command takes the SRAMs' power from the kit's SRAM model, whose Liberty figures are placeholders.
-Every SRAM figure in this guide is therefore an estimate.
+The figures below are the sign-off command's power check on the final layout (run record *Release sign-off*),
+read from its power report and its table of instance power. The workload is the testbench's sustained run, one
+8-rank, 8-beat allreduce every 64 cycles, over its whole 10.9 us. The activity comes from a simulation without
+cell delays, so glitch power is left out.
 
-======================================================  ===============  ====================================
-Figure                                                  Value            Run
-======================================================  ===============  ====================================
-power at TT over the ``workload`` run                   99.42 mW         sign-off command, final layout
-                                                        (estimate)
-of which the eight SRAMs                                64.36 mW         same
-of which clock, sequential and combinational logic      6.46, 16.18,     same
-                                                        12.42 mW
-of which leakage                                        1.05 mW          same
-eight engines                                           795 mW           eight times the total above
-======================================================  ===============  ====================================
+Each SRAM's power has two parts. The first is what the kit's SRAM model gives at the workload's activity, from
+Liberty figures that are placeholders. The second is the specification's 5 mW for an SRAM at one access per
+cycle, which the command adds to each of the eight instances on top of the model's figure. Every SRAM figure is
+therefore an estimate.
 
-The workload is the testbench's sustained run, one 8-rank, 8-beat allreduce every 64 cycles, over its whole
-10.9 us. The activity comes from a simulation without cell delays, so glitch power is left out. The project's
-own check of an earlier layout, which took the sustained window only and added the specification's 5 mW an SRAM
-to the model's figures, read 61.72 mW (run record *Power grid for the 3% drop*). The difference lies mostly in
-the SRAM model's internal power at the workload's access rate.
+==============  ==========================================================  ==========
+Part            Figure                                                      Power
+==============  ==========================================================  ==========
+SRAM model      internal power of the eight SRAMs                           22.95 mW
+SRAM model      switching power of the nets that the SRAMs drive            0.37 mW
+SRAM model      leakage, placeholder figure at TT                           1.03 mW
+SRAM model      sum, about 3.0 mW an SRAM                                   24.36 mW
+added           the specification's 5 mW on each of the eight SRAMs         40.00 mW
+logic           clock network                                               6.46 mW
+logic           sequential cells                                            16.18 mW
+logic           combinational cells                                         12.42 mW
+logic           sum, leakage of 0.02 mW included                            35.06 mW
+total           the command's figure                                        99.42 mW
+==============  ==========================================================  ==========
 
-The SRAM leakage comes from the placeholder figures of the kit's SRAM model and is an estimate. Leakage was
-measured at TT only. It was not measured at SS (100 C), so your hot-idle envelope must scale these figures to your
-own temperature.
+The command's SRAM group (64.36 mW) is the model's figure and the added one together, and its leakage figure
+(1.05 mW) is the SRAMs' 1.03 mW and the logic's 0.02 mW.
+
+The project's own check of an earlier layout read 61.72 mW over the workload's sustained window (run record
+*Power grid for the 3% drop*). That total holds the SRAM model (24.00 mW) and the logic (37.72 mW) only, because
+that check used the specification's 5 mW in its drop analysis and left it out of its power total. The 37.70 mW
+between the two totals is therefore the 40.00 mW that the sign-off command adds, less 2.66 mW of logic power
+(an earlier layout, and the sustained window rather than the whole run), plus 0.36 mW more from the SRAM model.
+
+Take the 99.42 mW for your share of the 3% IR-drop budget. The block's drop of 2.65% was computed at exactly this
+power, with about 8.0 mW at each SRAM, so your own drop analysis must draw the same current at the strap ends for
+the two drops to add up correctly. Note that this figure counts each SRAM twice, once as the model's placeholder
+and once as the specification's figure, so it is an upper bound and not an expected power.
+
+Take the logic and the specification's 5 mW for each SRAM, 75.06 mW an engine or 600 mW for eight, for the active
+part of the power envelope. The 5 mW is an SRAM's whole power at one access per cycle, which is the most that a
+single-port SRAM can make, and the model's 24.36 mW is a placeholder for that same power, so it must not be added
+again. For the hot-idle part of the envelope, take the leakage at SS after the Vt recovery from the next section,
+1.26 mW an engine or 10.1 mW for eight. A block that idles with its clocks running also draws clock-tree power,
+which no run measured on its own.
+
+Leakage
+~~~~~~~
+
+The figures below come from a leakage run of the Vt-mix check (``tests/vt_mix.py``, which ``make vt-mix`` and
+``make handoff`` call) on the released layout's netlists, ``are.v`` after the Vt recovery and the hand-off's
+netlist before it, with the kit's TT (0.70 V, 25 C) and SS (0.63 V, 100 C) Liberty files. The SRAM's Liberty is a
+typical-only view with placeholder figures, and the same file is read at both corners. The SRAM columns are
+therefore estimates, and they do not follow the temperature.
+
+========================  =========  =========  =========  =========  =========  =========
+Netlist                   TT cells   TT SRAMs   TT total   SS cells   SS SRAMs   SS total
+========================  =========  =========  =========  =========  =========  =========
+before the Vt recovery    0.0226 mW  1.0312 mW  1.0538 mW  0.2666 mW  1.0312 mW  1.2978 mW
+after the Vt recovery     0.0182 mW  1.0312 mW  1.0494 mW  0.2256 mW  1.0312 mW  1.2568 mW
+========================  =========  =========  =========  =========  =========  =========
+
+The Vt recovery cut the cells' leakage by 19% at TT and by 15% at SS. The cells leak about 12 times as much at SS as
+at TT, despite the slow process and the lower supply, because of the temperature. The ``are_vt_mix.rpt`` of release
+1.0 was written before the SS columns were added and gives the TT figures only. The sign-off power check gives the
+logic 0.02 mW of leakage at TT rather than 0.0182 mW, because it weighs the cells' state-dependent leakage by the
+workload's activity, while the leakage run takes the timer's default input states. The kit has no corner that is
+both fast and hot, so leakage at a fast process and high temperature was not measured.
 
 What is not signed off
 ----------------------

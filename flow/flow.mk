@@ -253,10 +253,10 @@ $(HANDOFF_DIR)/views.done: $(call stamp,handoff)
 	  $(call run_layout,flow/handoff_netlist.tcl,$(LOGS_DIR)/9_handoff_before_vt.log)
 	@cp $(FINAL_DIR)/are.gds $(HANDOFF_DIR)/are.gds
 	@echo "handoff: wrote $(HANDOFF_DIR)/are.gds, merged with fill, copied from $(FINAL_DIR)/are.gds" > $(HANDOFF_LOG)
-	@echo "handoff: Vt mix of the routed netlist and leakage at TT before and after the recovery"
+	@echo "handoff: Vt mix of the routed netlist and leakage at TT and SS before and after the recovery"
 	@$(PYTHON) tests/vt_mix.py $(HANDOFF_DIR)/are.v --before $(HANDOFF_DIR)/vt/before_vt.v --macro $(MACRO_MASTER) \
-	  --liberty $(call checks_liberty,TT) --timer '$(LEAKAGE_TIMER)' --work $(HANDOFF_DIR)/vt \
-	  > $(HANDOFF_DIR)/vt/vt_mix.log 2>&1 || { tail -20 $(HANDOFF_DIR)/vt/vt_mix.log; exit 1; }
+	  --liberty-tt $(call checks_liberty,TT) --liberty-ss $(call checks_liberty,SS) --timer '$(LEAKAGE_TIMER)' \
+	  --work $(HANDOFF_DIR)/vt > $(HANDOFF_DIR)/vt/vt_mix.log 2>&1 || { tail -20 $(HANDOFF_DIR)/vt/vt_mix.log; exit 1; }
 	@$(PYTHON) flow/handoff_vt.py --netlist $(HANDOFF_DIR)/are.v --vt-mix-log $(HANDOFF_DIR)/vt/vt_mix.log \
 	  $(foreach mode,func shift,--timing-log $(LOGS_DIR)/9_handoff_sdc_$(mode).log) $(addprefix --lef ,$(HANDOFF_LEFS)) \
 	  --macro $(MACRO_MASTER) --out $(HANDOFF_DIR)/are_vt_mix.rpt >> $(HANDOFF_LOG) 2>&1 || { tail -20 $(HANDOFF_LOG); exit 1; }

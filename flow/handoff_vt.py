@@ -63,12 +63,20 @@ def main():
     if total_cells == 0:
         fail(f"{options.netlist} holds no standard cell")
 
-    # Read leakage and the targets' verdict from the mix run
+    # Read leakage at TT and SS and the targets' verdict from the mix run
     text = Path(options.vt_mix_log).read_text()
-    leakage = re.findall(r"^vt_mix:\s+(before|after)\s+(\S+)\s+(\S+)\s+(\S+)$", text, flags=re.M)
+    columns = "".join(rf"\s+{corner} cells\s+{corner} SRAM\s+{corner} total" for corner in vt_mix.CORNERS)
+    leakage = re.findall(r"^vt_mix:\s+(before|after)((?:\s+\S+){6})$", text, flags=re.M)
     verdicts = re.findall(r"^vt_mix:\s+(SLVT|RVT) (\S+)% against at (most|least) (\S+)%: (PASS|FAIL)$", text, flags=re.M)
-    if len(leakage) != 2 or len(verdicts) != 2 or not re.search(r"^vt_mix: (PASS|FAIL)$", text, flags=re.M):
-        fail(f"{options.vt_mix_log} lacks the leakage before and after the recovery or the targets")
+    if not re.search(rf"^vt_mix:\s+netlist{columns}$", text, flags=re.M) or [row[0] for row in leakage] != \
+            ["before", "after"] or len(verdicts) != 2 or not re.search(r"^vt_mix: (PASS|FAIL)$", text, flags=re.M):
+        fail(f"{options.vt_mix_log} lacks the leakage at TT and SS before and after the recovery, or the targets")
+    figures = {}
+    for label, row in leakage:
+        try:
+            figures[label] = [float(value) for value in row.split()]
+        except ValueError:
+            fail(f"cannot read the {label} leakage '{row.strip()}' in {options.vt_mix_log}")
 
     # Read the slack of every mode and corner
     slacks = []
@@ -92,10 +100,13 @@ def main():
     lines += ["", "Targets by cell count"]
     for flavour, share, bound, limit, verdict in verdicts:
         lines.append(f"{flavour} {share}%, at {bound} {limit}%: {verdict}")
-    lines += ["", "Leakage at TT (mW), before and after the Vt recovery",
-              f"{'netlist':<8} {'cells':>10} {'macros':>10} {'total':>10}"]
-    for label, cell_leakage, macro_leakage, total in leakage:
-        lines.append(f"{label:<8} {cell_leakage:>10} {macro_leakage:>10} {total:>10}")
+    lines += ["", "Leakage (mW) before and after the Vt recovery, TT at 0.70 V and 25 C, SS at 0.63 V and 100 C",
+              f"{'':<8} {'TT':-^32} {'SS':-^32}",
+              f"{'netlist':<8}" + f" {'cells':>10} {'SRAM (est)':>10} {'total':>10}" * 2]
+    for label in ("before", "after"):
+        lines.append(f"{label:<8}" + "".join(f" {value:>10.4f}" for value in figures[label]))
+    lines += ["The SRAM figures are estimates from the SRAM's placeholder Liberty, a typical-only view read at both",
+              "corners."]
     lines += ["", "Worst slack after the Vt recovery (ps), routed parasitics, ports driven as in sign-off",
               f"{'mode':<6} {'corner':<8} {'setup':>8} {'hold':>8}"]
     for mode, corner, setup, hold in slacks:

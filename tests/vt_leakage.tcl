@@ -1,6 +1,7 @@
-# Leakage at the typical corner
+# Leakage of one netlist at one corner
 
 # Read every Liberty file given, then the netlist
+puts "leakage: corner $::env(LEAKAGE_CORNER), netlist $::env(LEAKAGE_NETLIST)"
 foreach liberty $::env(LEAKAGE_LIBERTY) {
     read_liberty $liberty
 }

@@ -2,6 +2,7 @@
 # Vt mix and leakage report
 
 import argparse
+import gzip
 import os
 import re
 import shlex
@@ -17,6 +18,11 @@ PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 SLVT_MAX_PCT = 32.0
 RVT_MIN_PCT = 30.0
 POWER_GROUPS = ("Sequential", "Combinational", "Clock", "Macro", "Pad", "Total")
+CORNERS = {"TT": (0.70, 25.0), "SS": (0.63, 100.0)}
+
+
+class LeakageError(Exception):
+    pass
 
 
 def fail(message):
@@ -109,42 +115,86 @@ def vt_mix(path, macros):
     return slvt_ok and rvt_ok
 
 
-def leakage(path, timer, liberty, top, work, physical_ok):
-    """Run the timer's power report on one netlist and return leakage in mW by group."""
-    log = work / f"leakage_{Path(path).stem}.log"
+def liberty_header(path):
+    """Return the library name, nominal voltage and nominal temperature of a Liberty file."""
+    header = {}
+    with (gzip.open(path, "rt") if str(path).endswith(".gz") else open(path)) as text:
+        for number, line in enumerate(text):
+            match = re.match(r"\s*(library|nom_voltage|nom_temperature)\s*[(:]\s*\"?([\w.+-]+)", line)
+            if match:
+                header.setdefault(match.group(1), match.group(2))
+            if len(header) == 3 or number > 400:
+                break
+    try:
+        return header["library"], float(header["nom_voltage"]), float(header["nom_temperature"])
+    except (KeyError, ValueError):
+        fail(f"cannot read the library name and nominal voltage and temperature of {path}")
+
+
+def liberty_cells(path):
+    with (gzip.open(path, "rt") if str(path).endswith(".gz") else open(path)) as text:
+        return set(re.findall(r"^\s*cell\s*\(\s*\"?(\w+)\"?\s*\)", text.read(), flags=re.M))
+
+
+def check_corner(corner, liberty, macros):
+    """Refuse a cell library of another corner, and return the macro views that are not at this corner."""
+    voltage, temperature = CORNERS[corner]
+    foreign = []
+    for path in liberty:
+        if not Path(path).is_file():
+            fail(f"missing {corner} Liberty file {path}")
+        name, nominal_voltage, nominal_temperature = liberty_header(path)
+        if abs(nominal_voltage - voltage) < 1e-6 and abs(nominal_temperature - temperature) < 1e-6:
+            continue
+        cells = liberty_cells(path)
+        if not cells or not cells <= macros:
+            fail(f"{path} ({name}) is a {nominal_voltage:g} V, {nominal_temperature:g} C library, given for {corner} "
+                 f"({voltage:g} V, {temperature:g} C)")
+        foreign.append((path, nominal_voltage, nominal_temperature, sorted(cells)))
+    return foreign
+
+
+def leakage(path, corner, timer, liberty, top, work, physical_ok):
+    """Run the timer's power report on one netlist at one corner and return leakage in mW by group."""
+    log = work / f"leakage_{Path(path).stem}_{corner.lower()}.log"
     environment = dict(os.environ, LEAKAGE_LIBERTY=" ".join(liberty), LEAKAGE_NETLIST=str(path),
-                       LEAKAGE_TOP=top)
+                       LEAKAGE_TOP=top, LEAKAGE_CORNER=corner)
     command = shlex.split(timer) + [str(LEAKAGE_SCRIPT)]
-    with open(log, "w") as output:
-        status = subprocess.run(command, stdout=output, stderr=subprocess.STDOUT, env=environment,
-                                timeout=1800).returncode
+    try:
+        with open(log, "w") as output:
+            status = subprocess.run(command, stdout=output, stderr=subprocess.STDOUT, env=environment,
+                                    timeout=1800).returncode
+    except (OSError, subprocess.TimeoutExpired) as error:
+        raise LeakageError(f"{corner} leakage run on {path} did not complete: {error}, see {log}")
     text = log.read_text()
     if status != 0 or "leakage: done" not in text:
-        fail(f"leakage run on {path} exited with {status} before its end, see {log}")
-    for master in re.findall(r"^leakage: no liberty for (\S+)", text, flags=re.M):
-        if not physical_ok(master):
-            fail(f"leakage: {master} in {path} has no Liberty cell, see {log}")
-    header = re.search(r"^Group\s+Internal\s+Switching\s+Leakage\s+Total", text, flags=re.M)
-    if not header:
-        fail(f"no power table in {log}")
+        raise LeakageError(f"{corner} leakage run on {path} exited with {status} before its end, see {log}")
+    missing = [master for master in re.findall(r"^leakage: no liberty for (\S+)", text, flags=re.M)
+               if not physical_ok(master)]
+    if missing:
+        raise LeakageError(f"{corner}: {len(missing)} masters in {path} have no Liberty cell, "
+                           f"{', '.join(missing[:4])}{' ...' if len(missing) > 4 else ''}, see {log}")
+    if not re.search(r"^Group\s+Internal\s+Switching\s+Leakage\s+Total", text, flags=re.M):
+        raise LeakageError(f"no power table in {log}")
     groups = {}
     for group in POWER_GROUPS:
         match = re.search(rf"^{group}\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)", text, flags=re.M)
         if not match:
-            fail(f"no {group} line in the power table of {log}")
+            raise LeakageError(f"no {group} line in the power table of {log}")
         try:
             groups[group] = float(match.group(3)) * 1e3
         except ValueError:
-            fail(f"cannot read the {group} leakage '{match.group(3)}' in {log}")
+            raise LeakageError(f"cannot read the {group} leakage '{match.group(3)}' in {log}")
     return groups
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Vt mix by cell count and leakage at the typical corner.")
+    parser = argparse.ArgumentParser(description="Vt mix by cell count and leakage at the typical and slow corners.")
     parser.add_argument("netlist", help="final netlist, after the Vt recovery")
     parser.add_argument("--before", help="netlist before the Vt recovery, for leakage only")
     parser.add_argument("--macro", action="append", default=[], help="master name of a macro")
-    parser.add_argument("--liberty", nargs="*", default=[], help="typical-corner Liberty files, macros included")
+    parser.add_argument("--liberty-tt", nargs="*", default=[], help="TT Liberty files, macros included")
+    parser.add_argument("--liberty-ss", nargs="*", default=[], help="SS Liberty files, macros included")
     parser.add_argument("--timer", default=os.environ.get("LEAKAGE_TIMER"),
                         help="command that runs a Tcl script in the timer; default $LEAKAGE_TIMER")
     parser.add_argument("--top", default="are")
@@ -159,35 +209,64 @@ def main():
     print(f"vt_mix: counting cells, targets SLVT at most {SLVT_MAX_PCT:.0f}% and RVT at least {RVT_MIN_PCT:.0f}%")
     passed = vt_mix(options.netlist, set(options.macro))
 
-    # Report leakage before and after the recovery
+    # Stop after the count when leakage is not asked for
     if options.no_leakage:
         print("vt_mix: leakage not run")
-    else:
-        if not options.timer:
-            fail("no timer command: give --timer or set LEAKAGE_TIMER")
-        if not options.liberty:
-            fail("no Liberty files given for leakage")
-        for liberty in options.liberty:
-            if not Path(liberty).is_file():
-                fail(f"missing Liberty file {liberty}")
-        work = Path(options.work)
-        work.mkdir(parents=True, exist_ok=True)
-        runs = [("before", options.before), ("after", options.netlist)] if options.before else \
+        print(f"vt_mix: {'PASS' if passed else 'FAIL'}")
+        sys.exit(0 if passed else 1)
+
+    # Check the Liberty files of each corner
+    if not options.timer:
+        fail("no timer command: give --timer or set LEAKAGE_TIMER")
+    liberty = {"TT": options.liberty_tt, "SS": options.liberty_ss}
+    for corner, files in liberty.items():
+        if not files:
+            fail(f"no {corner} Liberty files given for leakage")
+        for path, voltage, temperature, cells in check_corner(corner, files, set(options.macro)):
+            print(f"vt_mix: {corner} takes {', '.join(cells)} from {path}, a {voltage:g} V, {temperature:g} C view")
+
+    # Report leakage before and after the recovery at both corners
+    work = Path(options.work)
+    work.mkdir(parents=True, exist_ok=True)
+    netlists = [("before", options.before), ("after", options.netlist)] if options.before else \
                [("final", options.netlist)]
+    runs = [(label, path, corner) for corner in CORNERS for label, path in netlists]
 
-        def physical_ok(master):
-            match = CELL.match(master)
-            return bool(match and PHYSICAL.match(match.group(1)))
+    def physical_ok(master):
+        match = CELL.match(master)
+        return bool(match and PHYSICAL.match(match.group(1)))
 
-        print(f"vt_mix: leakage at the typical corner for {len(runs)} netlists")
-        with ThreadPoolExecutor(max_workers=2) as pool:
-            futures = [pool.submit(leakage, path, options.timer, options.liberty, options.top, work, physical_ok)
-                       for _, path in runs]
-            results = [future.result() for future in futures]
-        print(f"vt_mix:   {'netlist':<8} {'cells mW':>10} {'macros mW':>10} {'total mW':>10}")
-        for (label, _), groups in zip(runs, results):
+    print(f"vt_mix: leakage of {len(netlists)} netlists at {' and '.join(CORNERS)}, {len(runs)} timer runs")
+    with ThreadPoolExecutor(max_workers=4) as pool:
+        futures = {(label, corner): pool.submit(leakage, path, corner, options.timer, liberty[corner], options.top,
+                                                work, physical_ok)
+                   for label, path, corner in runs}
+    results = {}
+    errors = []
+    for key, future in futures.items():
+        try:
+            results[key] = future.result()
+        except LeakageError as error:
+            errors.append(str(error))
+    for error in errors:
+        print(f"vt_mix: FAIL {error}")
+    if errors:
+        sys.exit(1)
+
+    # Print leakage by corner
+    # The SRAM columns are estimates, because the SRAM's Liberty is a placeholder typical-only view.
+    conditions = ", ".join(f"{corner} {voltage:.2f} V {temperature:g} C" for corner, (voltage, temperature)
+                           in CORNERS.items())
+    print(f"vt_mix: leakage in mW ({conditions}), SRAM figures are estimates")
+    heading = "".join(f" {corner + ' cells':>10} {corner + ' SRAM':>10} {corner + ' total':>10}" for corner in CORNERS)
+    print(f"vt_mix:   {'netlist':<8}{heading}")
+    for label, _ in netlists:
+        row = ""
+        for corner in CORNERS:
+            groups = results[(label, corner)]
             cells = groups["Total"] - groups["Macro"]
-            print(f"vt_mix:   {label:<8} {cells:>10.4f} {groups['Macro']:>10.4f} {groups['Total']:>10.4f}")
+            row += f" {cells:>10.4f} {groups['Macro']:>10.4f} {groups['Total']:>10.4f}"
+        print(f"vt_mix:   {label:<8}{row}")
 
     print(f"vt_mix: {'PASS' if passed else 'FAIL'}")
     sys.exit(0 if passed else 1)
