@@ -13,7 +13,7 @@ include tools/unit.mk
 include flow/flow.mk
 include tools/checks.mk
 
-.PHONY: help test lint issue-path model-check fadd-check equiv-netlist-check signoff-ci signoff signoff-early
+.PHONY: help test lint issue-path cell-count model-check fadd-check equiv-netlist-check signoff-ci signoff signoff-early
 
 help:
 	@echo "make test         what CI runs on every landing"
@@ -61,6 +61,19 @@ issue-path:
 	  grep -q '^issue_path: worst slack' $(ISSUE_PATH_RUN)/issue_path.log && [ $$status -eq 0 ] \
 	  && ! grep -q '^issue_path: FAIL' $(ISSUE_PATH_RUN)/issue_path.log
 
+# Cells of the routed layout by class, each hold buffer traced to its pins, and the hold buffers held to their
+# release 1.1 target
+HOLD_BUFFERS_MAX ?= 2500
+CELL_COUNT_LEFS = $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+cell-count: $(FINAL_DIR)/are.gds
+	@mkdir -p build/checks
+	$(PYTHON) tests/cell_classes.py $(addprefix --lef ,$(CELL_COUNT_LEFS)) --synth $(SYNTH_NETLIST) \
+	  $(foreach stage,3_place 4_cts 5_2_route 6_eco,--def $(RESULTS_DIR)/$(stage).def) --def $(FINAL_DIR)/are.def \
+	  --max-hold-buffers $(HOLD_BUFFERS_MAX) > build/checks/cell_count.log 2>&1 \
+	  || { tail -n 5 build/checks/cell_count.log; exit 1; }
+	@grep '^cell_classes: PASS' build/checks/cell_count.log
+
 # Whole level: layout, views, sign-off and the own checks
 # The own checks run even when the sign-off fails. The target fails unless the verdict is SIGNOFF PASS and every
 # own check passes, since SIGNOFF OPEN also exits 0.
@@ -68,7 +81,7 @@ SIGNOFF_CORES ?= 6
 SIGNOFF_FLAGS ?=
 signoff: layout handoff routed-equiv
 	signoff run signoff/are.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out build/signoff/are; status=$$?; \
-	  $(MAKE) -k -j 3 checks ci-floorplan-check four-state handoff-check sim-workload_random issue-path \
+	  $(MAKE) -k -j 3 checks ci-floorplan-check four-state handoff-check sim-workload_random issue-path cell-count \
 	    VT_BEFORE_DEF=$(RESULTS_DIR)/6_eco.def || status=1; \
 	  verdict=$$($(PYTHON) -c 'import json; print(json.load(open("build/signoff/are/report.json"))["verdict"])') \
 	    || verdict=unread; \

@@ -85,3 +85,12 @@ reason = "read data and the error flag are held while the acknowledge is up, and
 [power]
 mode = "func"
 workload = "test=workload"
+
+# Release 1.1: fewer placed cells than 75,000 and less power at TT than release 1.0's 99.42 mW
+[[goal]]
+figure = "placed_cells"
+max = 75000
+
+[[goal]]
+figure = "power_mw"
+max = 99.41

@@ -41,16 +41,18 @@ CLASSES = [
     ("clock tree buffers", r"clkbuf_\S+", r"BUFx\d+f?_ASAP7_75t_R"),
     ("clock gates", r"u_\S+\.u_icg(_clone\d+)?", r"ICGx\d+_ASAP7_75t_R"),
     ("flops", r"u_\S+", r"SDFHx\d+_ASAP7_75t_R"),
-    ("hold buffers", r"hold\d+", r"BUFx\d+f?_ASAP7_75t_(R|L|SL)"),
-    ("repair buffers", r"(rebuffer|load_slew)\d+", r"(BUF|INV|CKINVDC)x\d+f?_ASAP7_75t_(R|L|SL)"),
+    ("hold buffers", r"hold\d+", r"(BUFx\d+f?|HB\dxp67)_ASAP7_75t_(R|L|SL)"),
+    ("scan enable tree", r"scan_enable_buffer_\d+_\d+", r"BUFx\d+f?_ASAP7_75t_(R|L|SL)"),
+    ("repair buffers", r"(rebuffer|load_slew)\d+", r"((BUF|INV|CKINVDC)x\d+f?|HB\dxp67)_ASAP7_75t_(R|L|SL)"),
     ("repair logic", r"remap\d+", r"(?!ICG|SDF|DFF|DHL|DLL|TAP|FILLER|DECAP|TIE)[A-Z]\w*_ASAP7_75t_(R|L|SL)"),
-    ("port buffers", r"(input|output)\d+", r"BUFx\d+f?_ASAP7_75t_(R|L|SL)"),
+    ("port buffers", r"(input|output)\d+", r"(BUFx\d+f?|HB\dxp67)_ASAP7_75t_(R|L|SL)"),
     ("tie cells", r"(_\d+_|u_\S+)", r"TIE(HI|LO)x1_ASAP7_75t_(R|L|SL)"),
     ("logic", r"(_\d+_|u_\S+)", r"(?!ICG|SDF|DFF|DHL|DLL|TAP|FILLER|DECAP|TIE)[A-Z]\w*_ASAP7_75t_(R|L|SL)"),
 ]
 # Count the logic that drives an SRAM with the bank registers, since the SRAM is no register group of its own
 VOTE_AS = {"SRAM macros": "bank registers and side multiplexers"}
 NOT_PLACED_CELLS = {"fill", "decap", "taps", "end caps", "SRAM macros"}
+PASSING = {"hold buffers", "repair buffers", "port buffers", "scan enable tree"}
 
 started = time.time()
 
@@ -121,25 +123,40 @@ def read_verilog(path):
     return instances, ports
 
 
-def read_def(path, with_nets):
+def read_def(path, with_nets, locations=None):
     """Components and, if asked, net connections of a DEF"""
     components = {}
     nets = {}
     section = None
     net = None
+    port = None
+    scale = 1000.0
     with open(path) as text:
         for line in text:
             words = line.split()
             if not words:
                 continue
-            if words[0] in ("COMPONENTS", "NETS"):
+            if words[:3] == ["UNITS", "DISTANCE", "MICRONS"]:
+                scale = float(words[3])
+            if words[0] in ("COMPONENTS", "NETS", "PINS"):
                 section = words[0]
                 continue
             if words[0] == "END":
                 section = None
                 continue
             if section == "COMPONENTS" and words[0] == "-":
-                components[words[1].replace("\\", "")] = words[2]
+                name = words[1].replace("\\", "")
+                components[name] = words[2]
+                if locations is not None:
+                    placed = re.search(r"\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", line)
+                    if placed:
+                        locations[name] = (int(placed.group(1)) / scale, int(placed.group(2)) / scale)
+            elif section == "PINS" and locations is not None:
+                if words[0] == "-":
+                    port = words[1].replace("\\", "")
+                placed = re.search(r"\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", line)
+                if placed and port:
+                    locations[f"port:{port}"] = (int(placed.group(1)) / scale, int(placed.group(2)) / scale)
             elif section == "NETS" and with_nets:
                 if words[0] == "-":
                     net = words[1].replace("\\", "")
@@ -246,10 +263,8 @@ def placed_classes(def_file):
     return classes, components
 
 
-def hold_groups(def_file, directions, logic_units):
+def hold_groups(components, nets, directions, logic_units):
     """Hold buffers by the register groups and pins that their chains end on"""
-    progress(f"reading the nets of {def_file}")
-    components, nets = read_def(def_file, with_nets=True)
     output_net = {}
     input_net = {}
     driver = {}
@@ -268,7 +283,6 @@ def hold_groups(def_file, directions, logic_units):
 
     # Follow each buffer's output through further buffers and inverters to the pins that it serves
     # The inverters are mostly those behind the scan flops, which have only an inverted output.
-    passing = {"hold buffers", "repair buffers", "port buffers"}
     groups = collections.Counter()
     served = collections.defaultdict(set)
     for hold in holds:
@@ -283,7 +297,7 @@ def hold_groups(def_file, directions, logic_units):
             for instance, pin in nets.get(output_net.get(cell), []):
                 if instance == cell:
                     continue
-                if instance != "PIN" and (label[instance] in passing or label[instance] == "logic"
+                if instance != "PIN" and (label[instance] in PASSING or label[instance] == "logic"
                                           and re.match(r"(INV|BUF)x", components[instance])):
                     stack.append(instance)
                 else:
@@ -294,10 +308,9 @@ def hold_groups(def_file, directions, logic_units):
                 kinds.add((unit_of(pin, PORT_UNITS), "output port"))
             elif label[instance] in ("flops", "SRAM macros", "clock gates"):
                 kinds.add((unit_of(instance), pin.split("[")[0]))
-            elif label[instance] in ("logic", "tie cells") and instance in logic_units:
-                kinds.add((logic_units[instance], "logic input"))
             else:
-                kinds.add((label[instance], "input"))
+                kinds.add((pin_unit(instance, pin, label, logic_units), "logic input" if label[instance] in
+                           ("logic", "tie cells") and instance in logic_units else "input"))
         if not sinks or None in {unit for unit, _ in kinds}:
             sys.exit(f"cell_classes: FAIL hold buffer {hold} serves no known sink ({sorted(sinks)[:3]})")
         pins = {pin for _, pin in kinds}
@@ -335,7 +348,7 @@ def hold_groups(def_file, directions, logic_units):
         source = None
         for _ in range(64):
             source = driver.get(net)
-            if source is None or not (label[source] in passing or label[source] == "logic"
+            if source is None or not (label[source] in PASSING or label[source] == "logic"
                                       and re.match(r"(INV|BUF)x", components[source])):
                 break
             buffered |= source in is_hold
@@ -346,6 +359,102 @@ def hold_groups(def_file, directions, logic_units):
         else:
             scan_inputs[("a scan_in port", buffered)] += 1
     return groups, served, lengths, scan_inputs
+
+
+def pin_unit(instance, pin, label, logic_units):
+    """Register group of a pin, the unit of a port or logic cell, or else the class of the cell"""
+    if instance == "PIN":
+        return unit_of(pin, PORT_UNITS)
+    if label[instance] in ("flops", "SRAM macros", "clock gates"):
+        return unit_of(instance)
+    if label[instance] in ("logic", "tie cells") and instance in logic_units:
+        return logic_units[instance]
+    return label[instance]
+
+
+def repair_groups(components, nets, directions, logic_units, locations):
+    """Repair buffers by the net tree that they belong to, from its root driver to the pins at its ends"""
+    label = {name: classify(name, master) for name, master in components.items()}
+    driver = {}
+    output_net = {}
+    input_net = {}
+    for net, pins in nets.items():
+        for instance, pin in pins:
+            if instance == "PIN":
+                continue
+            if direction(directions[components[instance]], pin) == "OUTPUT":
+                if net in driver:
+                    sys.exit(f"cell_classes: FAIL net {net} has two drivers, {driver[net]} and {instance}")
+                driver[net] = (instance, pin)
+                output_net[instance] = net
+            elif label[instance] in PASSING:
+                input_net[instance] = net
+    for net, pins in nets.items():
+        ports = [pin for instance, pin in pins if instance == "PIN"]
+        if net not in driver and ports:
+            driver[net] = ("PIN", ports[0])
+    driven = {source: net for net, source in driver.items()}
+    repairs = sorted(name for name in components if label[name] == "repair buffers")
+    progress(f"tracing {len(repairs)} repair buffers up to the cells and ports that drive their trees")
+
+    # Walk up through buffers to the driver of each tree
+    roots = {}
+    for repair in repairs:
+        cell = repair
+        seen = set()
+        while label.get(cell) in PASSING and cell not in seen:
+            seen.add(cell)
+            net = input_net.get(cell)
+            if net not in driver:
+                sys.exit(f"cell_classes: FAIL the input of {cell} has no driver (net {net})")
+            cell, pin = driver[net]
+        if cell in seen:
+            sys.exit(f"cell_classes: FAIL buffers {sorted(seen)[:3]} form a loop")
+        roots[repair] = (cell, pin)
+
+    # Walk down each tree to the pins that it serves
+    trees = []
+    for cell, pin in sorted(set(roots.values())):
+        net = driven[(cell, pin)]
+        tree = {"root": cell, "pin": pin, "net": net, "cells": collections.Counter(), "buffers": [], "sinks": set()}
+        stack = [net]
+        while stack:
+            for instance, sink_pin in nets.get(stack.pop(), []):
+                if (instance, sink_pin) == (cell, pin) or instance != "PIN" and \
+                        direction(directions[components[instance]], sink_pin) == "OUTPUT":
+                    continue
+                if instance != "PIN" and label[instance] in PASSING:
+                    tree["cells"][label[instance]] += 1
+                    if label[instance] == "repair buffers":
+                        tree["buffers"].append(instance)
+                    if instance in output_net:
+                        stack.append(output_net[instance])
+                else:
+                    tree["sinks"].add((instance, sink_pin))
+        trees.append(tree)
+    if sum(len(tree["buffers"]) for tree in trees) != len(repairs):
+        sys.exit("cell_classes: FAIL the trees do not hold every repair buffer exactly once")
+
+    # Give each tree its units and size
+    for tree in trees:
+        tree["class"] = "input port" if tree["root"] == "PIN" else label[tree["root"]]
+        tree["unit"] = pin_unit(tree["root"], tree["pin"], label, logic_units)
+        tree["sink units"] = collections.Counter(pin_unit(instance, pin, label, logic_units)
+                                                 for instance, pin in tree["sinks"])
+        if tree["unit"] is None or None in tree["sink units"]:
+            sys.exit(f"cell_classes: FAIL the tree of {tree['root']} {tree['pin']} has a pin of no unit")
+        points = [locations.get(f"port:{tree['pin']}" if tree["root"] == "PIN" else tree["root"])]
+        points += [locations.get(f"port:{pin}" if instance == "PIN" else instance) for instance, pin in tree["sinks"]]
+        points = [point for point in points if point]
+        tree["span"] = round(max(x for x, _ in points) - min(x for x, _ in points)
+                             + max(y for _, y in points) - min(y for _, y in points)) if points else 0
+        tree["rebuffer"] = sum(1 for name in tree["buffers"] if name.startswith("rebuffer"))
+        tree["load_slew"] = len(tree["buffers"]) - tree["rebuffer"]
+    trees.sort(key=lambda tree: (-len(tree["buffers"]), tree["root"], tree["pin"]))
+    dangling = [name for name in repairs if not any(instance != name for instance, _ in
+                                                    nets.get(output_net.get(name), []))]
+    progress(f"{len(trees)} trees, {len(dangling)} repair buffers drive no pin")
+    return trees, dangling
 
 
 def print_table(title, rows, columns):
@@ -362,10 +471,15 @@ def main():
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--synth", help="synthesized netlist, counted by unit")
     parser.add_argument("--def", dest="def_files", action="append", default=[],
-                        help="placed or routed DEF, counted by class; the last one also gets its hold buffers traced")
+                        help="placed or routed DEF, counted by class; the last one also gets its hold and repair "
+                             "buffers traced")
+    parser.add_argument("--repair-trees", type=int, default=30, help="largest repair buffer trees to list")
+    parser.add_argument("--max-hold-buffers", type=int, help="fail when the last DEF holds more hold buffers")
     args = parser.parse_args()
     if not args.synth and not args.def_files:
         sys.exit("cell_classes: FAIL give --synth, --def or both")
+    if args.max_hold_buffers is not None and not args.def_files:
+        sys.exit("cell_classes: FAIL --max-hold-buffers needs a --def to count")
     directions = read_directions(args.lef)
     progress(f"{len(directions)} LEF masters")
 
@@ -377,7 +491,8 @@ def main():
         print_table(f"Synthesized cells by unit ({args.synth})", rows, ("unit", "cells", "flops"))
 
     if args.def_files:
-        counts = [placed_classes(path)[0] for path in args.def_files]
+        placed_components = [placed_classes(path) for path in args.def_files]
+        counts = [placed[0] for placed in placed_components]
         rows = []
         for label, _, _ in CLASSES:
             if label not in [row[0] for row in rows]:
@@ -387,7 +502,10 @@ def main():
         rows.append(("all components", *[sum(count.values()) for count in counts]))
         print_table("Cells by class", rows, ("class", *args.def_files))
 
-        groups, served, lengths, scan_inputs = hold_groups(args.def_files[-1], directions, logic_units)
+        progress(f"reading the nets of {args.def_files[-1]}")
+        locations = {}
+        components, nets = read_def(args.def_files[-1], with_nets=True, locations=locations)
+        groups, served, lengths, scan_inputs = hold_groups(components, nets, directions, logic_units)
         rows = [(unit, pin, count, len(served[(unit, pin)])) for (unit, pin), count in groups.most_common()]
         rows.append(("total", "", sum(groups.values()), len(set().union(*served.values()))))
         print_table("Hold buffer chains by length", sorted(lengths.items()), ("buffers", "chains"))
@@ -397,6 +515,54 @@ def main():
                 for source in ("same clock net", "another clock net", "a scan_in port")]
         print_table("Scan inputs by the clock net of the flop that drives them", rows,
                     ("driver", "with hold buffers", "without"))
+
+        # Trace the repair buffers to the roots of their trees
+        trees, dangling = repair_groups(components, nets, directions, logic_units, locations)
+        rows = []
+        for tree in trees[:args.repair_trees]:
+            sink_units = ", ".join(f"{unit} {count}" for unit, count in tree["sink units"].most_common(3))
+            if len(tree["sink units"]) > 3:
+                sink_units += f", {len(tree['sink units']) - 3} more"
+            rows.append((tree["root"] if tree["root"] != "PIN" else "port", tree["pin"], tree["class"], tree["unit"],
+                         len(tree["buffers"]), tree["rebuffer"], tree["load_slew"], tree["cells"]["hold buffers"],
+                         len(tree["sinks"]), tree["span"], tree["net"], sink_units))
+        print_table(f"Largest repair buffer trees ({args.def_files[-1]})", rows,
+                    ("root", "pin", "root class", "root unit", "repair", "rebuffer", "load_slew", "hold", "sinks",
+                     "span um", "root net", "sink units"))
+
+        # Count the buffers of each large tree that every stage's DEF holds
+        stage_names = [set(placed[1]) for placed in placed_components]
+        rows = [(tree["root"] if tree["root"] != "PIN" else "port", tree["pin"],
+                 *[sum(1 for name in tree["buffers"] if name in names) for names in stage_names])
+                for tree in trees[:args.repair_trees]]
+        print_table("Buffers of the largest trees present at each stage", rows,
+                    ("root", "pin", *[path.rsplit("/", 1)[-1] for path in args.def_files]))
+
+        summary = collections.defaultdict(collections.Counter)
+        for tree in trees:
+            entry = summary[(tree["unit"], tree["class"])]
+            entry["trees"] += 1
+            entry["repair"] += len(tree["buffers"])
+            entry["rebuffer"] += tree["rebuffer"]
+            entry["load_slew"] += tree["load_slew"]
+            entry["sinks"] += len(tree["sinks"])
+        rows = [(unit, kind, entry["trees"], entry["repair"], entry["rebuffer"], entry["load_slew"], entry["sinks"])
+                for (unit, kind), entry in sorted(summary.items(), key=lambda item: -item[1]["repair"])]
+        rows.append(("total", "", len(trees), sum(len(tree["buffers"]) for tree in trees),
+                     sum(tree["rebuffer"] for tree in trees), sum(tree["load_slew"] for tree in trees),
+                     sum(len(tree["sinks"]) for tree in trees)))
+        print_table("Repair buffer trees by the unit of their root", rows,
+                    ("root unit", "root class", "trees", "repair", "rebuffer", "load_slew", "sinks"))
+        if dangling:
+            print(f"\n{len(dangling)} repair buffers drive no pin: {' '.join(dangling[:10])}")
+
+    # Hold the last DEF to the hold buffer limit
+    if args.max_hold_buffers is not None:
+        holds = counts[-1]["hold buffers"]
+        if holds > args.max_hold_buffers:
+            sys.exit(f"cell_classes: FAIL {holds} hold buffers in {args.def_files[-1]}, "
+                     f"more than the limit of {args.max_hold_buffers}")
+        print(f"cell_classes: PASS {holds} hold buffers in {args.def_files[-1]}, limit {args.max_hold_buffers}")
     progress("done")
 
 
