@@ -68,7 +68,11 @@ foreach gate [$block getInsts] {
         set name "[$gate getName]_clone$slice"
         set clone [odb::dbInst_create $block [$gate getMaster] $name]
         foreach term {CLK ENA SE} {
-            [$clone findITerm $term] connect [[$gate findITerm $term] getNet]
+            set net [[$gate findITerm $term] getNet]
+            set held [$net isDoNotTouch]
+            $net setDoNotTouch 0
+            [$clone findITerm $term] connect $net
+            $net setDoNotTouch $held
         }
         set net [odb::dbNet_create $block ${name}_gated]
         $net setSigType CLOCK
@@ -124,9 +128,9 @@ clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFF
 set_propagated_clock [all_clocks]
 
 # Clock each bank's two SRAMs from a buffer of their own in the channel, fed from the register tree
-# The buffer's input sits SRAM_CLOCK_LEVELS nets above the leaf net of the bank's address registers. One level above
-# the leaf's own input, the SRAMs are clocked a buffer delay before the registers that drive them, which halves their
-# input hold deficit and gives the read path that much more time.
+# The buffer's input sits SRAM_CLOCK_LEVELS nets above the leaf net of the bank's address registers. Four levels up,
+# the SRAMs are clocked three buffer delays before the registers that drive them, which covers the SRAM's 50 ps hold
+# time on every input and gives the read path that much more time.
 set sram_buffer [[ord::get_db] findMaster $::env(SRAM_CLOCK_BUFFER)]
 set feeds {}
 for {set bank 0} {$bank < 4} {incr bank} {
@@ -174,6 +178,9 @@ detailed_placement
 global_connect
 set_dont_touch [get_cells *_sram_clock_buffer]
 
+# Reorder the scan chains by leaf clock net
+source $::env(FLOW_DIR)/scan_reorder.tcl
+
 # Read the constraints again with the tree built, so that the port budgets count from the registers' mean clock arrival
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
@@ -190,9 +197,12 @@ report_checks -path_delay min -corner slow -to $sram_inputs -format full_clock_e
 report_checks -path_delay min -corner fast -to $sram_inputs -format full_clock_expanded -digits 1 \
     >> $::env(REPORTS_DIR)/4_cts_sram_hold.rpt
 
-# Repair setup at the slow corner and hold at both, then legalize
-repair_timing -setup
+# Repair limits and setup at the slow corner, then hold at both with the delay cells allowed, and legalize
+repair_design
+repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN)
+unset_dont_use $::env(HOLD_DELAY_CELLS)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+set_dont_use $::env(HOLD_DELAY_CELLS)
 detailed_placement
 check_placement -verbose
 

@@ -25,12 +25,14 @@ foreach inst [$block getInsts] {
 }
 remove_fillers
 
-# Repair limits, setup at the slow corner and hold at both, on the routed parasitics
+# Repair limits, setup at the slow corner and hold at both with the delay cells allowed, on the routed parasitics
 # The hold margin is half the clock tree stage's, since extracted wires leave less to guess.
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
+unset_dont_use $::env(HOLD_DELAY_CELLS)
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+set_dont_use $::env(HOLD_DELAY_CELLS)
 foreach name $routed_cells {
     set inst [$block findInst $name]
     if {$inst ne "NULL" && [$inst getPlacementStatus] eq "PLACED"} {

@@ -20,6 +20,7 @@ export SYNTH_NETLIST = $(FLOW_BUILD)/synth/are.v
 export FLOORPLAN_GEOMETRY = $(FLOW_BUILD)/floorplan/geometry.tcl
 export FLOORPLAN_PINS = $(FLOW_BUILD)/floorplan/pins.tcl
 export SCAN_CHAIN_FILE = $(FLOW_BUILD)/scan_chains.tsv
+export SCAN_CHAIN_FILE_CTS = $(FLOW_BUILD)/scan_chains_cts.tsv
 export FLOW_CORNERS = slow
 
 FLOW_SDCS = constraints/are_flow.sdc constraints/are_func.sdc constraints/are_common.sdc constraints/are_shift.sdc
@@ -61,19 +62,20 @@ $(eval $(call content_stamp,floorplan,$(FLOORPLAN_GEOMETRY) $(FLOORPLAN_PINS) fl
 $(eval $(call content_stamp,scan,$(RESULTS_DIR)/1_floorplan.odb flow/scan_swap.tcl $(LAYOUT_COMMON),SCAN_TWINS))
 $(eval $(call content_stamp,global_place,$(RESULTS_DIR)/2_scan.odb flow/global_place.tcl $(LAYOUT_COMMON) $(FLOW_SDCS),\
   PLACE_DENSITY DONT_USE_CELLS))
-$(eval $(call content_stamp,scan_stitch,$(RESULTS_DIR)/3_1_global_place.odb flow/scan_stitch.tcl $(LAYOUT_COMMON),\
-  SCAN_CORE_CHAINS))
+$(eval $(call content_stamp,scan_stitch,$(RESULTS_DIR)/3_1_global_place.odb flow/scan_stitch.tcl \
+  flow/scan_enable_tree.tcl $(LAYOUT_COMMON),SCAN_CORE_CHAINS SCAN_ENABLE_LEAF_BUFFER SCAN_ENABLE_LEAF_FANOUT \
+  SCAN_ENABLE_BUFFER SCAN_ENABLE_FANOUT))
 $(eval $(call content_stamp,place,$(RESULTS_DIR)/3_2_scan_stitch.odb flow/place.tcl $(LAYOUT_COMMON),\
   DONT_USE_CELLS PORT_BUFFER))
-$(eval $(call content_stamp,cts,$(RESULTS_DIR)/3_place.odb flow/cts.tcl $(LAYOUT_COMMON),\
-  DONT_USE_CELLS CTS_TRUNK_BUFFER CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_MAX_SKEW CTS_GATE_SINKS \
-  SRAM_CLOCK_BUFFER SRAM_CLOCK_LEVELS HOLD_MARGIN))
+$(eval $(call content_stamp,cts,$(RESULTS_DIR)/3_place.odb flow/cts.tcl flow/scan_reorder.tcl $(SCAN_CHAIN_FILE) \
+  $(LAYOUT_COMMON),DONT_USE_CELLS SCAN_CORE_CHAINS HOLD_DELAY_CELLS CTS_TRUNK_BUFFER CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_MAX_SKEW CTS_GATE_SINKS \
+  SRAM_CLOCK_BUFFER SRAM_CLOCK_LEVELS CTS_SETUP_MARGIN HOLD_MARGIN))
 $(eval $(call content_stamp,global_route,$(RESULTS_DIR)/4_cts.odb flow/global_route.tcl $(LAYOUT_COMMON),\
   MIN_ROUTING_LAYER MAX_ROUTING_LAYER ROUTE_ADJUSTMENTS))
 $(eval $(call content_stamp,route,$(RESULTS_DIR)/5_1_global_route.odb flow/route.tcl $(LAYOUT_COMMON),\
   MIN_ROUTING_LAYER MAX_ROUTING_LAYER FILL_CELLS))
 $(eval $(call content_stamp,eco,$(RESULTS_DIR)/5_2_route.odb flow/eco.tcl $(LAYOUT_COMMON),\
-  DONT_USE_CELLS ECO_SETUP_MARGIN ECO_HOLD_MARGIN MIN_ROUTING_LAYER MAX_ROUTING_LAYER FILL_CELLS))
+  DONT_USE_CELLS HOLD_DELAY_CELLS ECO_SETUP_MARGIN ECO_HOLD_MARGIN MIN_ROUTING_LAYER MAX_ROUTING_LAYER FILL_CELLS))
 $(eval $(call content_stamp,vt_recovery,$(RESULTS_DIR)/6_eco.odb flow/vt_recovery.tcl $(LAYOUT_COMMON),\
   VT_SLVT_MAX VT_RVT_MIN VT_SWAP_SLACK VT_SETUP_MARGIN VT_BATCH FILL_CELLS))
 $(eval $(call content_stamp,final,$(RESULTS_DIR)/7_vt.odb flow/final.tcl flow/gds.py flow/picture.tcl $(LAYOUT_COMMON),))
@@ -286,6 +288,22 @@ handoff-check: $(HANDOFF_DIR)/views.done
 	  $(call handoff_check_timing,func,tt,TT) || status=1; \
 	  $(call handoff_check_timing,func,ff,FF) || status=1; \
 	  exit $$status
+
+# Hold paths of the final layout at one corner, split into their terms, for each group of pins that hold buffers
+# serve; the sign-off run's parasitics are read when HOLD_SPEF names them, else the wires are extracted
+HOLD_CORNER ?= fast
+HOLD_SPEF ?=
+HOLD_GROUPS = write_queues_SI shift u_issue.g_side*/SI tracker_SI shift u_tracker.*/SI adder_SI shift u_adder.*/SI \
+  egress_SI shift u_egress.*/SI bank_SI shift u_bank*/SI ingress_D func u_ingress.*/D sram_wd_in func */wd_in* \
+  sram_addr_in func */addr_in*
+.PHONY: hold-paths
+hold-paths: $(FINAL_DIR)/are.gds
+	@for mode in func shift; do \
+	  export FLOW_CORNERS=$(HOLD_CORNER) HOLD_MODE=$$mode HOLD_DB=$(FINAL_DIR)/are.odb HOLD_SPEF=$(HOLD_SPEF) \
+	    HOLD_GROUPS='$(HOLD_GROUPS)'; \
+	  $(call run_layout,flow/hold_paths.tcl,$(LOGS_DIR)/hold_paths_$${mode}_$(HOLD_CORNER).log); \
+	  grep -h '^group:\|^mean:' $(LOGS_DIR)/hold_paths_$${mode}_$(HOLD_CORNER).log; \
+	done
 
 # Picture of the placed layout, drawn by OpenROAD from the DEF, without the supply nets
 flow-picture: $(RESULTS_DIR)/3_place.odb

@@ -121,5 +121,8 @@ if {[llength $ties] == 1} {
     odb::dbNet_destroy $tie_net
 }
 
+# Build the scan enable tree
+source $::env(FLOW_DIR)/scan_enable_tree.tcl
+
 # Save the stage
 write_db $::env(RESULTS_DIR)/3_2_scan_stitch.odb

@@ -25,6 +25,11 @@ export PDN_M9_PITCH = 10.8
 # Scan
 export SCAN_TWINS = DFFHQNx1_ASAP7_75t_R:SDFHx1_ASAP7_75t_R DFFHQNx2_ASAP7_75t_R:SDFHx2_ASAP7_75t_R DFFHQNx3_ASAP7_75t_R:SDFHx3_ASAP7_75t_R
 export SCAN_CORE_CHAINS = 16
+# The scan enable tree is built by the stitching stage, at most 32 flops a leaf and 16 buffers above each buffer
+export SCAN_ENABLE_LEAF_BUFFER = BUFx4_ASAP7_75t_R
+export SCAN_ENABLE_LEAF_FANOUT = 32
+export SCAN_ENABLE_BUFFER = BUFx12f_ASAP7_75t_R
+export SCAN_ENABLE_FANOUT = 16
 
 # Placement
 export PLACE_DENSITY = 0.62
@@ -40,8 +45,14 @@ export CTS_CLUSTER_DIAMETER = 40
 export CTS_MAX_SKEW = 30
 export CTS_GATE_SINKS = 64
 export SRAM_CLOCK_BUFFER = BUFx12f_ASAP7_75t_R
-export SRAM_CLOCK_LEVELS = 2
+# The SRAMs are clocked three buffer delays ahead of their input registers, which covers the SRAM's 50 ps hold time
+# (the plan's clocking section derives it).
+export SRAM_CLOCK_LEVELS = 4
+export CTS_SETUP_MARGIN = 0
 export HOLD_MARGIN = 10
+# Hold repair may take the kit's delay cells, which the platform bars with every other fractional-drive cell.
+# Each gives up to three times a BUFx2's delay.
+export HOLD_DELAY_CELLS = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 
 # Routing
 export MIN_ROUTING_LAYER = M2
@@ -53,7 +64,8 @@ export FILL_CELLS = $(foreach vt,R L SL,$(foreach size,x10 x6 x4 x2 x1,DECAP$(si
     FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
 
 # Timing ECO
-export ECO_SETUP_MARGIN = 5
+# The routed setup repair keeps 30 ps in hand, so that the routed block keeps release 1.0's setup slack within 5 ps.
+export ECO_SETUP_MARGIN = 30
 export ECO_HOLD_MARGIN = 5
 
 # Vt recovery
