@@ -67,12 +67,12 @@ foreach gate [$block getInsts] {
     for {set slice 1} {$slice < $slices} {incr slice} {
         set name "[$gate getName]_clone$slice"
         set clone [odb::dbInst_create $block [$gate getMaster] $name]
+        # Release the scan enable net, which the stitching stage protects from repair, since the copies lengthen
+        # its wire and repair must buffer it
         foreach term {CLK ENA SE} {
             set net [[$gate findITerm $term] getNet]
-            set held [$net isDoNotTouch]
             $net setDoNotTouch 0
             [$clone findITerm $term] connect $net
-            $net setDoNotTouch $held
         }
         set net [odb::dbNet_create $block ${name}_gated]
         $net setSigType CLOCK
