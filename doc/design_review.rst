@@ -204,3 +204,54 @@ RTL freeze, each with its row as the reason.
      - A generator writes them from the grid settings and the outline, and the floorplan check fails when they
        differ from its output or leave the DEF's straps.
      - ``make ci-floorplan-check``, ``make power-sources``
+
+Review of release 1.0
+---------------------
+
+The released layout and its documents were reviewed against the requirements. Release 1.1 answers each row
+without an RTL change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - RR-1
+     - 7,519 hold buffers (9.4% of the placed cells) and 6,676 repair buffers, each costing area, leakage and
+       power in all eight engines, with a cause shown only for the scan inputs.
+     - medium
+     - The cause of each group was read on the released layout. The scan chains are reordered along the clock
+       tree, the SRAMs are clocked three buffer delays early, hold repair may use delay cells, and the scan
+       enable gets a tree of its own. 699 hold buffers remain, 552 of them on the ingress register, whose need
+       comes from its budget and the 5% derate.
+     - run records *Hold and repair buffers of release 1.0* and *Hold buffers taken out at their causes*,
+       ``make cell-count``, the sign-off goal on ``placed_cells``
+   * - RR-2
+     - The README named a tag that the repository does not hold.
+     - low
+     - Releases are named by commit in a table of releases in the README.
+     - README
+   * - RR-3
+     - The integration notes explained the gap between the command's 99.42 mW and the earlier own 61.72 mW by
+       the SRAM model's internal power, while the command adds 5 mW to each SRAM on top of the model.
+     - medium
+     - The notes split the command's power into the model's figure, the added 40 mW and the logic, and say
+       which to take for the drop budget and for the envelope.
+     - *Bitterroot ARE integration notes* (Power at TT)
+   * - RR-4
+     - Leakage was reported at TT only, while the switch's envelope is for hot idle.
+     - medium
+     - Leakage is reported at SS (100 C) too, before and after the Vt recovery, the SRAM part marked as an
+       estimate.
+     - ``make vt-mix``, the hand-off Vt report
+   * - RR-5
+     - The timing models were compared with the block at SS only, so the FF model that the switch's hold check
+       reads was never compared.
+     - medium
+     - ``make handoff-check`` compares the functional models at TT and FF too, setup and hold, and fails on a
+       damaged FF model.
+     - ``make handoff-check``

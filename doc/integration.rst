@@ -7,10 +7,18 @@ side, and the switch carries eight copies, one for each group of eight endpoint 
 ports and registers is specified in *Bitterroot ARE interface*, and its pipeline, floorplan and clocking in
 *Bitterroot ARE specification*.
 
-The figures come from the final layout, built by ``make layout`` and ``make handoff`` from the RTL as delivered,
-and each names its source. *Sign-off* means the sign-off command's whole run on that layout (version 1.6d).
-*Layout tool* means the layout tool's own timing of the same database (``make timing``, the hand-off views' checks
-and the Vt-mix report). Figures from an earlier layout name their run record.
+Release 1.1 is a new layout of release 1.0's RTL in the same outline, with far fewer hold buffers (run record
+*Hold buffers taken out at their causes*). Its abstract is the same file as release 1.0's, so the pins, keep-outs
+and supply pins are unchanged. The netlists, parasitics, timing models and stand-alone constraints are new, and so
+is the scan chain order, because the chains are now cut along the clock tree once the tree is built. You must
+therefore take every view from release 1.1 and none from release 1.0.
+
+The figures are release 1.1's and come from its clean sign-off, ``make signoff`` on a clean checkout of commit
+bc4607b (run record *Release 1.1 sign-off*), unless they say otherwise. *Sign-off* means the sign-off command's
+whole run in that build (version 1.6d). *Layout tool* means the layout tool's own timing of the same database
+(``make timing``, the hand-off views of that build, their checks and the Vt-mix report). Figures of release 1.0
+come from its clean sign-off at commit 58b09b1 (run record *Release sign-off*) and are marked as such. Figures
+from an earlier layout name their run record.
 
 Views
 -----
@@ -41,31 +49,45 @@ File                                        Contents
 ==========================================  ===================================================================
 
 The models are written without the ports' driving cell, which would otherwise be counted into every arc, and they
-contain the block's clock tree. The scan chain order is in ``scan_chains.tsv`` of the layout's build folder.
+contain the block's clock tree. The scan chain order is in ``scan_chains_cts.tsv`` of the layout's build folder,
+as the clock stage reorders it.
 
 ``make handoff-check`` checks the views on their own. It compares the abstract's pins with the pin shapes of the
 GDS, and it times a wrapper of the block made from the abstract and a timing model against the block's own timing
 with its parasitics, port group by port group, in setup and in hold. Both modes are compared at SS, and the
 functional mode also at TT and FF, each in a session that reads only that corner's Liberty files and parasitics.
-On the final layout every signal pin matched in layer and shape (669 of 669), the 293 supply pin shapes on M8 and
-M9 matched, and the wrapper's worst setup and hold slack of every port group came within 5 ps of the block's own at
-every mode and corner compared (layout tool). The largest difference was 2.2 ps at SS in both modes, 2.4 ps at TT
-and 4.3 ps at FF. Note that the stand-alone constraints count each budget from a register chosen at SS, while the
-block's own constraints, timed in a session of one corner, choose it at that corner. Up to 4.0 ps of the
-difference at FF therefore comes from the constraints and not from the model. The reset input is shown but not
-compared, because the model keeps it as a setup check against ``clk`` with the clock tree in it, while the block
-bounds it without clock latency.
+On release 1.1 every signal pin matched in layer and shape (669 of 669), and the 293 supply pin shapes on M8 and M9
+matched. The check holds the wrapper's worst setup and hold slack of every port group to within 5 ps of the block's
+own. The table gives the largest difference of each mode and corner (layout tool). The column *Model alone* gives
+it with the block timed under the stand-alone constraints as well, so that only the model differs.
+
+=====  ======  =========================================  ====================  ======
+Mode   Corner  Wrapper against the block                  Model alone           Result
+=====  ======  =========================================  ====================  ======
+func   SS      3.8 ps (hold of the egress outputs)        3.8 ps                pass
+shift  SS      3.8 ps (hold of the egress outputs)        3.8 ps                pass
+func   TT      8.3 ps (setup of the egress outputs)       1.3 ps                fail
+func   FF      1.8 ps (setup of the core scan inputs)     1.0 ps                pass
+=====  ======  =========================================  ====================  ======
+
+Note that the stand-alone constraints count each budget from a register chosen at SS, while the block's own
+constraints, timed in a session of one corner, choose it at that corner. At TT the egress outputs' setup slack was
+249.47 ps in the block, 242.03 ps in the block with the stand-alone constraints and 241.18 ps in the wrapper, so
+7.4 ps of the 8.3 ps come from the constraints and not from the model. The check nevertheless failed there, and
+the other groups at TT came within 3.7 ps. The reset input is shown but not compared, because the model keeps it as
+a setup check against ``clk`` with the clock tree in it, while the block bounds it without clock latency.
 
 Derates
 ~~~~~~~
 
 The models' setup and hold arcs carry the block's 5% derates, but their clock-to-output arcs and clock-tree arcs
-carry none. In the wrapper at SS, the late arc of ``out_beat[1]`` gave 879.9 ps and the early one 834.9 ps, which
-is the block's own delay without derates (879.3 and 835.1 ps), against 923.3 and 793.4 ps with them (the
-measurement in *Tools*, section *Notes*). You must therefore apply the 5% cell-delay derate (0.95 early, 1.05
-late) to each block instance, as a design-wide ``set_timing_derate`` does, and ``handoff-check`` keeps the
-design-wide derates in its wrapper for this reason. Do not add a ``-cell_check`` derate, because the setup and
-hold arcs carry the derates already and would be derated twice.
+carry none. On release 1.0's views, in the wrapper at SS, the late arc of ``out_beat[1]`` gave 879.9 ps and the
+early one 834.9 ps, which is the block's own delay without derates (879.3 and 835.1 ps), against 923.3 and 793.4 ps
+with them (the measurement in *Tools*, section *Notes*). It was not repeated on release 1.1, whose models the same
+version of the layout tool wrote. You must therefore apply the 5% cell-delay derate (0.95 early, 1.05 late) to each
+block instance, as a design-wide ``set_timing_derate`` does, and ``handoff-check`` keeps the design-wide derates in
+its wrapper for this reason. Do not add a ``-cell_check`` derate, because the setup and hold arcs carry the derates
+already and would be derated twice.
 
 Outline and placement
 ---------------------
@@ -81,7 +103,11 @@ die                                    474.768 x 92.88 um (44,096 um2), origin a
 core                                   470.448 x 88.56 um, from (2.16, 2.16) to (472.608, 90.72)
 margin from core to die edge           2.16 um on every side
 SRAMs                                  eight, 16.72 x 84 um, standing upright from y = 4.416 um
-utilization of the core                57.7% (sign-off, cells, taps and SRAMs)
+utilization of the core                56.5% (sign-off, cells, taps and SRAMs)
+placed standard cells                  73,030 (release 1.0: 80,019), without taps, fill, decap
+                                       and SRAMs (sign-off)
+hold buffers among them                698 (release 1.0: 7,519), from ``make cell-count``
+standard cell area                     12,162 um2 (release 1.0: 12,660 um2) (sign-off)
 =====================================  ==========================================================
 
 From west to east the core holds the control strip (2.16 to 22.194 um), banks 0 and 1, the center (123.714 to
@@ -166,25 +192,25 @@ Static IR drop
 The limit is the requirements' 3% per rail of 0.7 V at TT, and it is the block's own share. The drop in the
 switch's grid up to the M9 strap ends adds to it, so you must budget your own drop on top of the block's.
 
-The figures below are the sign-off command's own IR check on the final layout (run record *Release sign-off*,
-the activity of the ``workload`` run on the routed netlist).
+The figures below are the sign-off command's own IR check of release 1.1 (the activity of the ``workload`` run on
+the routed netlist), read from its report and its voltage tables.
 
 ===============================  ================  ================  =======================================
 Feed points                      VDD               VSS               Run
 ===============================  ================  ================  =======================================
-both ends of every M9 strap      2.65% (18.6 mV)   2.56% (17.9 mV)   sign-off command, final layout
+both ends of every M9 strap      2.65% (18.6 mV)   2.56% (17.9 mV)   sign-off, release 1.1
 south ends only                  7.77%             7.30%             *Power grid for the 3% drop* (earlier
                                                                      layout, project's own check)
 ===============================  ================  ================  =======================================
 
-The worst point on both rails is the SRAM ``u_bank2.g_macro[0]`` at (431.3, 46.3) um. The drop is static and at TT
-only, and current density was not judged.
+The worst point on both rails is the SRAM ``u_bank2.g_macro[0]`` at (431.3, 46.3) um, as in release 1.0, whose
+drop was the same to the figures shown. The drop is static and at TT only, and current density was not judged.
 
 Power at TT
 ~~~~~~~~~~~
 
-The figures below are the sign-off command's power check on the final layout (run record *Release sign-off*),
-read from its power report and its table of instance power. The workload is the testbench's sustained run, one
+The figures below are the sign-off command's power check of release 1.1, read from its report and its table of
+instance power, beside the same figures of release 1.0. The workload is the testbench's sustained run, one
 8-rank, 8-beat allreduce every 64 cycles, over its whole 10.9 us. The activity comes from a simulation without
 cell delays, so glitch power is left out.
 
@@ -193,72 +219,94 @@ Liberty figures that are placeholders. The second is the specification's 5 mW fo
 cycle, which the command adds to each of the eight instances on top of the model's figure. Every SRAM figure is
 therefore an estimate.
 
-==============  ==========================================================  ==========
-Part            Figure                                                      Power
-==============  ==========================================================  ==========
-SRAM model      internal power of the eight SRAMs                           22.95 mW
-SRAM model      switching power of the nets that the SRAMs drive            0.37 mW
-SRAM model      leakage, placeholder figure at TT                           1.03 mW
-SRAM model      sum, about 3.0 mW an SRAM                                   24.36 mW
-added           the specification's 5 mW on each of the eight SRAMs         40.00 mW
-logic           clock network                                               6.46 mW
-logic           sequential cells                                            16.18 mW
-logic           combinational cells                                         12.42 mW
-logic           sum, leakage of 0.02 mW included                            35.06 mW
-total           the command's figure                                        99.42 mW
-==============  ==========================================================  ==========
+==============  ====================================================  ============  ============
+Part            Figure                                                Release 1.1   Release 1.0
+==============  ====================================================  ============  ============
+SRAM model      internal power of the eight SRAMs                     22.95 mW      22.95 mW
+SRAM model      switching power of the nets that the SRAMs drive      0.39 mW       0.37 mW
+SRAM model      leakage, placeholder figure at TT                     1.03 mW       1.03 mW
+SRAM model      sum, about 3.0 mW an SRAM                             24.38 mW      24.36 mW
+added           the specification's 5 mW on each of the eight SRAMs   40.00 mW      40.00 mW
+logic           clock network                                         6.63 mW       6.46 mW
+logic           sequential cells                                      16.24 mW      16.18 mW
+logic           combinational cells                                   12.05 mW      12.42 mW
+logic           sum, leakage of 0.02 mW included                      34.93 mW      35.06 mW
+total           the command's figure                                  99.30 mW      99.42 mW
+==============  ====================================================  ============  ============
 
-The command's SRAM group (64.36 mW) is the model's figure and the added one together, and its leakage figure
-(1.05 mW) is the SRAMs' 1.03 mW and the logic's 0.02 mW.
+The SRAM rows are sums over the eight SRAM instances of the table of instance power, and the logic rows are the
+command's clock, sequential and combinational groups. Each sum is taken before rounding, so the rounded rows can
+differ from it by 0.01 mW. The command's SRAM group (64.38 mW) is the model's figure and the added one together,
+and its leakage figure (1.05 mW) is the SRAMs' 1.03 mW and the logic's 0.02 mW.
 
 The project's own check of an earlier layout read 61.72 mW over the workload's sustained window (run record
 *Power grid for the 3% drop*). That total holds the SRAM model (24.00 mW) and the logic (37.72 mW) only, because
-that check used the specification's 5 mW in its drop analysis and left it out of its power total. The 37.70 mW
-between the two totals is therefore the 40.00 mW that the sign-off command adds, less 2.66 mW of logic power
-(an earlier layout, and the sustained window rather than the whole run), plus 0.36 mW more from the SRAM model.
+that check used the specification's 5 mW in its drop analysis and left it out of its power total. The 37.6 mW
+between that total and release 1.1's is therefore the 40.0 mW that the sign-off command adds, less 2.8 mW of logic
+power (an earlier layout, and the sustained window rather than the whole run), plus 0.4 mW more from the SRAM
+model.
 
-Take the 99.42 mW for your share of the 3% IR-drop budget. The block's drop of 2.65% was computed at exactly this
+Take the 99.30 mW for your share of the 3% IR-drop budget. The block's drop of 2.65% was computed at exactly this
 power, with about 8.0 mW at each SRAM, so your own drop analysis must draw the same current at the strap ends for
 the two drops to add up correctly. Note that this figure counts each SRAM twice, once as the model's placeholder
 and once as the specification's figure, so it is an upper bound and not an expected power.
 
-Take the logic and the specification's 5 mW for each SRAM, 75.06 mW an engine or 600 mW for eight, for the active
-part of the power envelope. The 5 mW is an SRAM's whole power at one access per cycle, which is the most that a
-single-port SRAM can make, and the model's 24.36 mW is a placeholder for that same power, so it must not be added
-again. For the hot-idle part of the envelope, take the leakage at SS after the Vt recovery from the next section,
-1.26 mW an engine or 10.1 mW for eight. A block that idles with its clocks running also draws clock-tree power,
-which no run measured on its own.
+Take the logic and the specification's 5 mW for each SRAM, 74.93 mW an engine or 599 mW for eight (release 1.0:
+75.06 mW and 600 mW), for the active part of the power envelope. The 5 mW is an SRAM's whole power at one access
+per cycle, which is the most that a single-port SRAM can make, and the model's 24.38 mW is a placeholder for that
+same power, so it must not be added again. For the hot-idle part of the envelope, take the leakage at SS after the
+Vt recovery from the next section, 1.26 mW an engine or 10.1 mW for eight, the same as release 1.0's to these
+figures. A block that idles with its clocks running also draws clock-tree power, which no run measured on its own.
 
 Leakage
 ~~~~~~~
 
-The figures below come from a leakage run of the Vt-mix check (``tests/vt_mix.py``, which ``make vt-mix`` and
-``make handoff`` call) on the released layout's netlists, ``are.v`` after the Vt recovery and the hand-off's
-netlist before it, with the kit's TT (0.70 V, 25 C) and SS (0.63 V, 100 C) Liberty files. The SRAM's Liberty is a
+The figures below come from the leakage run of the Vt-mix check (``tests/vt_mix.py``, which ``make vt-mix`` and
+``make handoff`` call) in release 1.1's hand-off, on ``are.v`` after the Vt recovery and the hand-off's netlist
+before it, with the kit's TT (0.70 V, 25 C) and SS (0.63 V, 100 C) Liberty files. They are the leakage table of
+``are_vt_mix.rpt``. The release 1.0 row is the same check on release 1.0's netlist. The SRAM's Liberty is a
 typical-only view with placeholder figures, and the same file is read at both corners. The SRAM columns are
 therefore estimates, and they do not follow the temperature.
 
-========================  =========  =========  =========  =========  =========  =========
-Netlist                   TT cells   TT SRAMs   TT total   SS cells   SS SRAMs   SS total
-========================  =========  =========  =========  =========  =========  =========
-before the Vt recovery    0.0226 mW  1.0312 mW  1.0538 mW  0.2666 mW  1.0312 mW  1.2978 mW
-after the Vt recovery     0.0182 mW  1.0312 mW  1.0494 mW  0.2256 mW  1.0312 mW  1.2568 mW
-========================  =========  =========  =========  =========  =========  =========
+=====================================  =========  =========  =========  =========  =========  =========
+Netlist                                TT cells   TT SRAMs   TT total   SS cells   SS SRAMs   SS total
+=====================================  =========  =========  =========  =========  =========  =========
+release 1.1, before the Vt recovery    0.0240 mW  1.0312 mW  1.0552 mW  0.2754 mW  1.0312 mW  1.3066 mW
+release 1.1, after the Vt recovery     0.0189 mW  1.0312 mW  1.0501 mW  0.2268 mW  1.0312 mW  1.2580 mW
+release 1.0, after the Vt recovery     0.0182 mW  1.0312 mW  1.0494 mW  0.2256 mW  1.0312 mW  1.2568 mW
+=====================================  =========  =========  =========  =========  =========  =========
 
-The Vt recovery cut the cells' leakage by 19% at TT and by 15% at SS. The cells leak about 12 times as much at SS as
-at TT, despite the slow process and the lower supply, because of the temperature. The ``are_vt_mix.rpt`` of release
-1.0 was written before the SS columns were added and gives the TT figures only. The sign-off power check gives the
-logic 0.02 mW of leakage at TT rather than 0.0182 mW, because it weighs the cells' state-dependent leakage by the
-workload's activity, while the leakage run takes the timer's default input states. The kit has no corner that is
-both fast and hot, so leakage at a fast process and high temperature was not measured.
+After the Vt recovery the netlist holds 63,116 RVT cells (86.42%), 9,914 LVT cells (13.58%) and no SLVT cell, within
+the specification's limits (hand-off Vt-mix report). The recovery cut the cells' leakage by 21% at TT and by 18% at
+SS. The cells leak about 12 times as much at SS as at TT, despite the slow process and the lower supply, because of
+the temperature. Release 1.1's cells leak 4% more at TT and 0.5% more at SS than release 1.0's, although it places
+6,989 fewer cells. It holds 898 more LVT cells (9,914 against 9,016), which probably accounts for this, but that was
+not checked. The sign-off power check gives the logic 0.02 mW of leakage at TT rather than 0.0189 mW. The likely
+reason, also not checked, is that it weighs the cells' state-dependent leakage by the workload's activity, while
+the leakage run takes the timer's default input states. The kit has no corner that is both fast and hot, so
+leakage at a fast process and high temperature was not measured.
 
 What is not signed off
 ----------------------
 
-The sign-off command signs the block off: its whole run on a clean checkout of the released layout ended SIGNOFF
-PASS with 28 checks passed and none open (run record *Release sign-off*). Setup, hold, clocks, electrical rules,
-placement, routing, DRC, LVS, equivalence, crossings, gate simulation, bench, coverage, mutants, power and IR drop
-passed.
+The sign-off command signs the block off: its whole run in the clean sign-off of release 1.1 ended SIGNOFF PASS
+with 28 checks passed and none open. Setup, hold, clocks, electrical rules, placement, routing, DRC, LVS,
+equivalence, crossings, gate simulation, bench, coverage, mutants, power and IR drop passed. The worst slacks were
+these:
+
+=====  ======  ==========  =========
+Mode   Corner  Setup       Hold
+=====  ======  ==========  =========
+func   SS      +39.9 ps    +30.2 ps
+func   TT      +208.4 ps   +15.0 ps
+func   FF      +289.3 ps   +8.2 ps
+shift  SS      +147.4 ps   +30.2 ps
+shift  TT      +411.5 ps   +15.0 ps
+shift  FF      +552.2 ps   +8.2 ps
+=====  ======  ==========  =========
+
+The project's own checks of the same run passed except two: the hand-off check, which failed at TT on the egress
+outputs as described under *Views*, and the random-order throughput below.
 
 One project target is missed. The testbench's ``workload_random`` run, with two messages open and the ranks in
 random order, measures 64.80 cycles per allreduce in steady state against 64, because fewer partial sums are
@@ -268,7 +316,7 @@ random order for long stretches, budget about 1.3% less throughput.
 
 You should also know these limits of what was checked:
 
-* The DRC deck ran on 96 of the die's 480 windows. It found no violation there, and 40,175 markers in 12 rules
+* The DRC deck ran on 96 of the die's 480 windows. It found no violation there, and 42,235 markers in 13 rules
   that stock blocks break too, which are not judged.
 * The kit has no LVS deck. The LVS check traced the GDS's metal and vias to the cells' pins and extracted no
   device, and the SRAMs were taken as their LEF pins.

@@ -369,12 +369,6 @@ The direct write, the result write and the queue head's bank are decided one edg
 eligibility paths. Synthesis of the frozen RTL (``make synth``) meets 941 ps by its
 layout estimate with 15 ps to spare, and its latest path runs from an operand register into the FP32 lane.
 
-The SRAM inputs need about 55 ps of hold (50 ps in the typical-only view plus its 10% derate). The macro clock
-of each bank is taken one buffer level above the leaf of the bank's address registers, so the SRAMs are
-clocked about one buffer delay earlier. This halved the worst SRAM input hold before repair at FF, from
--40.6 ps to -19.8 ps, and only 16 SRAM inputs needed hold buffers (run record *Clock tree with a trunk to
-the center*). These are estimates.
-
 Floorplan
 ---------
 
@@ -506,11 +500,36 @@ In mode ``shift`` both clocks run at 10 ns and ``scan_en`` is 1. The core flops 
 flops one, so no chain crosses a clock domain and no lockup latch is needed. ``scan_en`` is also the test
 enable of every clock gate.
 
+The SRAM clock
+~~~~~~~~~~~~~~
+
+Each bank's two SRAMs are clocked from a buffer of their own in the bank channel, fed from the register tree a
+number of nets above the leaf of the bank's address registers. The arrival is chosen from both sides of the SRAM:
+
+* The SRAM inputs (``addr_in``, ``we_in``, ``wd_in``) come straight from the bank registers through at most an
+  inverter. At FF they arrive 45 to 53 ps after the registers' clock, and they must stay until 50 ps (the model's
+  hold time) plus 8 ps of uncertainty after the SRAM's clock, with the 10% SRAM derate and 5% on the rest of the
+  clock branches that are not shared. The SRAM clock must therefore come at least about 25 ps ahead of the
+  registers' at FF, or every input takes a hold buffer.
+* The same inputs have a whole period for setup: a register's 118 ps clock-to-QN at SS, the inverter, 50 ps of
+  setup and 28 ps of uncertainty leave about 700 ps, so the SRAM clock may come several hundred ps early.
+* The read path starts at the SRAM clock, so an early clock gives it that much more time. Its hold is covered by
+  the 196 ps minimum clock-to-Q (218 ps less 10%).
+
+The hold side bounds the arrival and the other three leave it free, so the SRAMs are fed four nets above the leaf,
+three buffer delays ahead of their registers. In the release 1.1 layout this puts them 47 to 55 ps before the
+mean register arrival at FF and 102 to 110 ps before it at SS, and no SRAM input needs a hold buffer. Fed three
+nets above the leaf, 186 ``wd_in`` pins still took one, and two nets above (release 1.0), 967 pins took 1,249 (run
+record *Hold buffers taken out at their causes*). The SRAM is not a port register, so the port register skew
+limit does not bound it. These figures rest on the SRAM's typical-only view and are estimates.
+
 Scan, clock gating and Vt
 -------------------------
 
-Every flop is a scan flop, and the chains are stitched by location after global placement and start and end
-at the west edge. Each scan flop has only an inverted output, so every stage inverts. Register groups that
+Every flop is a scan flop. The chains are stitched by location after global placement and start and end at the
+west edge, and once the clock tree is built the core chains are cut again along the tree, leaf net by leaf net, so
+that neighbours in a chain share their clock and need no hold delay. Each scan flop has only an inverted output, so
+every stage inverts. The scan enable gets a tree of its own at stitching, at most 32 flops a leaf buffer. Register groups that
 load on a valid (bank-side registers, operand registers, adder stages, result history, egress FIFO, ingress
 queues) are behind clock gates. Flops, clock buffers, scan and hold buffers are RVT. Synthesis uses RVT and
 LVT, and timing repair may add SLVT. A recovery stage on the routed database swaps cells back to RVT where
@@ -557,10 +576,11 @@ SRAM macros                                                                     
 total                                                                                     17,892   65,637
 ========================================  ==============================================  =======  =======
 
-The layout adds about 14,400 cells to the synthesized netlist, so the layout of the current RTL places 80,019
-cells (fill, decap, taps and SRAMs not counted), against 83,031 for the frozen RTL. Most of them are hold
-buffers (7,519, of which 4,259 are on scan inputs driven from another leaf clock net) and repair buffers
-(6,676). The run record *Cell count by class* accounts for them by class.
+Synthesis for release 1.1, whose layout constraints close the clock crossings 60 ps tighter, gives 65,701
+cells. The layout adds about 7,300 to them, so release 1.1 places 73,030 cells (fill, decap,
+taps and SRAMs not counted), against 80,019 for release 1.0 and 83,031 for the frozen RTL. Most of them are repair
+buffers (5,822), the scan enable tree (599), clock tree buffers (1,267) and hold buffers (698, of which 549 are on
+the ingress register). The run record *Cell count by class* accounts for them by class.
 
 Changes from the architecture plan
 ----------------------------------
@@ -573,7 +593,7 @@ The build departs from *Bitterroot ARE architecture plan* in these points:
 * There is one ingress write queue a side, of 14 entries, and ingress writes go ahead of node reads. The
   latency is 21 cycles in place of 19 to 20, inside the limit of 22.
 * The second write bus a side, kept as a fallback for throughput, is not needed and is not built.
-* The bank channels are 16.2 um wide, M6 has no power straps, and the SRAMs are clocked one buffer level
+* The bank channels are 16.2 um wide, M6 has no power straps, and the SRAMs are clocked three buffer levels
   early. The reasons are given in the sections above.
 
 Reference model

@@ -262,3 +262,10 @@ sign-off command's own gate simulation failed on that netlist from its first res
 left one net of the netlist unscheduled while the bench's classes wrote the inputs through the virtual
 interface. The bench now copies those inputs in a process of its top module, and the command's gate
 simulation passes every run on both netlists (run record *Gate simulation of the routed netlist*).
+
+The hand-off check (``make handoff-check``) compares the timing models with the block in a wrapper at SS in both
+modes and, since release 1.1, at TT and FF in the functional mode. On the release 1.1 layout it fails at TT on
+the egress outputs' setup, 8.29 ps apart against a tolerance of 5 ps, and stays in ``make signoff`` as a listed
+miss. The model agrees with the stand-alone constraints within 0.85 ps there. The difference lies between the
+stand-alone constraints, whose budgets count from a register chosen at SS, and the block's own constraints, which
+take the register nearest the mean clock arrival of the corner being timed (run record *Release 1.1 sign-off*).

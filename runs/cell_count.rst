@@ -164,3 +164,34 @@ on the way from one unit to another counts with the second. The reason for the h
 data, where the run record *Clock tree with a trunk to the center* had counted 16 SRAM inputs with hold buffers
 on an earlier netlist, was not examined, and neither was the hold deficit of the ingress register. One buffer
 named ``hold13089`` already stands in the placed DEF, where no hold repair runs, and its origin was not traced.
+
+Release 1.1
+-----------
+
+Release 1.1 takes the hold buffers out at their causes (run records *Hold and repair buffers of release 1.0* and
+*Hold buffers taken out at their causes*). ``make cell-count`` counts its layout with the same script, which now
+also knows the delay cells, the scan enable tree and the repair trees, and fails when the final DEF holds more than
+2,500 hold buffers. The figures below are from run H2 of that record, which the clean sign-off of the release
+rebuilt cell for cell:
+
+======================================= ============= =============
+Class (final DEF)                       Release 1.0   Release 1.1
+======================================= ============= =============
+synthesized standard cells              65,629        65,693
+flops                                   17,892        17,892
+clock gates and their copies            219           219
+clock tree, trunk and SRAM clock        1,291         1,267
+hold buffers                            7,519         698
+scan enable tree                        (repair)      599
+repair buffers                          6,676         5,822
+repair logic (``remap``)                635           600
+port buffers                            652           651
+logic and tie cells                     45,135        45,282
+placed cells                            80,019        73,030
+cell area                               12,660 um2    12,162 um2
+======================================= ============= =============
+
+The hold buffers now serve 269 ingress ``D`` pins (549), the operand, result and history registers (60 on ``D``
+pins), and 66 scan inputs. Of the 17,892 scan inputs, 16,904 are driven from a flop on the same leaf clock net, and
+57 of the 914 driven from another leaf take a hold buffer. The scan enable's own tree replaces about 1,086 repair
+buffers of release 1.0's. The SRAM inputs take none.

@@ -14,60 +14,77 @@ The block is one flat ASAP7 hard macro with eight `fakeram_256x128` SRAMs, close
 
 ## Status
 
-**Release 1.0** is commit 6cfb43f (tag `release-1.0`). The sign-off command gives **SIGNOFF PASS** at level `are` on its
-layout: `make signoff SIGNOFF_FLAGS=--record`, run once from a clean checkout of commit 58b09b1 with `build/`
-empty, ended with the verdict SIGNOFF PASS (28 checks passed, none open), and `signoff run signoff/are.toml
---release` on the same checkout also ended SIGNOFF PASS, 29 checks passed with the record check (run record [runs/signoff_release.rst](runs/signoff_release.rst)).
-The release commit differs from 58b09b1 only in documents, run records, `runs/signoff.csv` written by that run,
-and `make signoff`'s `-k`, which lets every own check run after one has failed.
+**Release 1.1** takes out the hold buffers of release 1.0 where their cause lay in the layout's own design, with the
+same RTL, function, outline and margins. `make signoff SIGNOFF_FLAGS=--record`, run once from a clean checkout of
+commit bc4607b with `build/` empty, ended with the sign-off command's verdict **SIGNOFF PASS** at level `are` (28
+checks passed, none open, the new goals on placed cells and power among them). The release commit differs from
+bc4607b only in documents, run records, the layout picture, `runs/signoff.csv` written by that run and
+`signoff/pending` (run record [runs/signoff_release_1_1.rst](runs/signoff_release_1_1.rst)).
 
-`make signoff` itself still fails, on one own check: the testbench's `workload_random` run, with the ranks in a
-random order, measures 64.80 cycles per allreduce against the limit of 64. The specification's sustained order
-(ports in turn) measures 64.00, and that is the order that the sign-off holds. The miss stands in
-[signoff/pending](signoff/pending) and in [doc/verification.rst](doc/verification.rst), and no microarchitecture
-change was made for it. Every other own check passes.
+`make signoff` itself fails on two own checks, both listed in [signoff/pending](signoff/pending):
 
-The release contains the views of `make handoff` (merged GDS with fill, abstract LEF, netlists without and with
-fill and decap, SPEF at SS, TT and FF, timing models at SS, TT and FF for `func` and at SS for `shift`, stand-alone
-SDC for both modes, and the Vt-mix report), checked by `make handoff-check`, and the integration notes in
-[doc/integration.rst](doc/integration.rst).
+* the testbench's `workload_random` run, with the ranks in a random order, measures 64.80 cycles per allreduce
+  against the limit of 64, as in release 1.0. The specification's sustained order (ports in turn) measures 64.00.
+* `make handoff-check` fails at TT on the egress outputs' setup, 8.29 ps apart against its 5 ps tolerance. The
+  timing model agrees with the stand-alone constraints within 0.85 ps; the difference is that the stand-alone
+  constraints count the budgets from a register chosen at SS, and the block's own from the register nearest the
+  mean arrival at TT. The check passes at SS in both modes and at FF.
 
-Closed in this round: the throughput is measured in steady state (ingress and completion rates agree), the
-cause of the command's failing gate simulation was found in the simulator's scheduling of inputs that the bench's
-classes wrote and is avoided by the bench, so gatesim, power and ir now run and pass; every index of the RTL is
-in range, with a lint run in CI and the equivalence checks holding the RTL's unknowns fixed; the issue order is
-stated and checked at the ports; the cell count is accounted for; the power check's feed points are generated
-from the grid settings. Each finding is a row of the section *Review of the first layout* in
+One target of this release is missed: the cell area fell by 498 um2 where the hold buffers alone took 529 um2, since
+the routed setup repair that keeps setup within 5 ps of release 1.0 upsized the logic (run record
+[runs/hold_buffers_fix.rst](runs/hold_buffers_fix.rst)).
+
+| release | commit | verdict | what changed |
+|---|---|---|---|
+| 1.0 | 6cfb43f | SIGNOFF PASS, clean run of 58b09b1; `make signoff` failed only on the random-order throughput | first release: layout, hand-off views and checks, integration notes |
+| 1.1 | this commit, figures from bc4607b | SIGNOFF PASS, clean run of bc4607b; `make signoff` failed on the random-order throughput and the hand-off check at TT | scan chains reordered along the clock tree, SRAMs clocked three buffer delays early, delay cells for hold, a scan enable tree, setup kept with a 30 ps routed repair and closer crossing bounds; hand-off check at TT and FF; leakage at SS; power split in the integration notes |
+
+To build release 1.0, check out commit 6cfb43f into an empty folder and run `make signoff` there with `build/` empty.
+Its layout and figures are recorded in [runs/signoff_release.rst](runs/signoff_release.rst).
+
+Closed in this round: each group of hold and repair buffers was traced to its cause on the released layout (run
+record [runs/hold_buffers_cause.rst](runs/hold_buffers_cause.rst)); the SRAM clock's arrival is derived in the
+plan's clocking section; the hand-off check compares the timing models at TT and FF; leakage is reported at SS
+(100 C) beside TT; the integration notes split the command's power into the SRAM model, the added 5 mW an SRAM and
+the logic. Each finding is a row of the section *Review of release 1.0* in
 [doc/design_review.rst](doc/design_review.rst).
 
 RTL freeze: the RTL was frozen at commit 69f9ca3. One change was made after it, at commit 6e75eac, for review
-row LR-3 (indexes in range), with unchanged behaviour. The outline is fixed at the freeze (474.768 x 92.88 um).
+row LR-3 (indexes in range), with unchanged behaviour. Release 1.1 changes no RTL. The outline is fixed at the
+freeze (474.768 x 92.88 um).
 
 Known weaknesses, listed in [doc/verification.rst](doc/verification.rst): one mutant survives (it delays the
 clearing of flow 8 within its bound), and SRAM power and timing rest on the SRAM model's placeholder power and
-typical-only timing. The DRC deck ran on 96 of the die's 480 windows.
+typical-only timing. The DRC deck ran on 96 of the die's 480 windows. The ingress register keeps 549 hold buffers,
+two delay cells a pin, because its budget's minimum input delay of 0 and the 5% derate over its whole clock latency
+need them.
 
-The figures below come from the clean run at commit 58b09b1 (`runs/signoff_release.rst`) unless the row says
-otherwise.
+The figures below come from the clean run of commit bc4607b (`runs/signoff_release_1_1.rst`), with release 1.0's
+from the clean run of commit 58b09b1 beside them.
 
-| target | limit | measured | run |
-|---|---|---|---|
-| setup at SS, 5% OCV, func and shift | 0 ps or more | +32.7 ps func, +80.1 ps shift | sign-off `slack` |
-| hold at SS and FF | 0 ps or more | +9.4 ps (FF), +29.9 ps (SS) | sign-off `slack` |
-| static IR drop | 3% per rail | 2.65% VDD, 2.56% VSS | sign-off `ir` |
-| SLVT share by cell count | 32% or less | 0% | `make vt-mix` |
-| RVT share by cell count | 30% or more | 88.73% | `make vt-mix` |
-| leakage at TT, before and after the Vt recovery | reported | cells 0.0226 mW before, 0.0182 mW after; 1.05 mW with the SRAMs (placeholder) | `make vt-mix` |
-| power at TT, workload | reported | 99.42 mW, 64.36 mW of it SRAM (estimate) | sign-off `power` |
-| latency, 8 ranks, 8 lanes | 24 cycles | 21 cycles | sign-off `goals`, bench `latency` |
-| throughput, sustained order (ports in turn) | 64 cycles | 64.00 cycles per allreduce, steady state | sign-off `goals`, bench `workload` |
-| throughput, random rank order | 64 cycles | 64.80, **missed** | `make sim-workload_random` |
-| issue among 16 flows | one cycle | next-cycle issue in all 256 flow pairs; issue path +144.0 ps at SS | bench `issueorder`, `make issue-path` |
-| planned size | about 50,000 placed cells | 65,629 synthesized, 80,019 placed, accounted by unit and class | [runs/cell_count.rst](runs/cell_count.rst) |
-| outline | 44,100 um2 or less | 474.77 x 92.88 um = 44,096 um2, 57.4% used | sign-off `goals` |
-| coverage | 90% lines and branches | 99.6%, 99.3% | sign-off `coverage` |
-| mutants | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | sign-off `mutants` |
-| gate simulation | every run passes | 22 of 22 (synthesized and routed netlists) | sign-off `gatesim` |
+| target | limit | release 1.1 | release 1.0 | run |
+|---|---|---|---|---|
+| setup at SS, 5% OCV, func and shift | 0 ps or more, and within 5 ps of 1.0 | +39.9 ps func, +147.4 ps shift | +32.7, +80.1 ps | sign-off `slack` |
+| hold at SS and FF | 0 ps or more, and within 5 ps of 1.0 | +30.2 ps (SS), +8.2 ps (FF) | +29.9, +9.4 ps | sign-off `slack` |
+| hold buffers | 2,500 or fewer | 698 | 7,519 | `make cell-count` |
+| placed cells | 75,000 or fewer | 73,030 | 80,019 | sign-off `goals` |
+| cell area | lower by at least the hold buffers taken out (528.7 um2) | 12,162 um2, 498.3 lower, **missed** | 12,660 um2 | `make cell-count`, [runs/cell_count.rst](runs/cell_count.rst) |
+| power at TT, workload | below 99.42 mW | 99.30 mW, 64.38 mW of it SRAM (estimate) | 99.42 mW | sign-off `power`, `goals` |
+| static IR drop | 3% per rail | 2.65% VDD, 2.56% VSS | 2.65%, 2.56% | sign-off `ir` |
+| SLVT share by cell count | 32% or less | 0% | 0% | `make vt-mix` |
+| RVT share by cell count | 30% or more | 86.42% | 88.73% | `make vt-mix` |
+| leakage of the cells at TT, before and after the Vt recovery | reported | 0.0240, 0.0189 mW | 0.0226, 0.0182 mW | `make vt-mix` |
+| leakage of the cells at SS (100 C), before and after | reported | 0.2754, 0.2268 mW | 0.2666, 0.2256 mW | `make vt-mix` |
+| leakage of the SRAMs, TT and SS | reported | 1.03 mW (placeholder model, estimate) | 1.03 mW | `make vt-mix` |
+| latency, 8 ranks, 8 lanes | 24 cycles | 21 cycles | 21 | sign-off `goals`, bench `latency` |
+| throughput, sustained order (ports in turn) | 64 cycles | 64.00 cycles per allreduce, steady state | 64.00 | sign-off `goals`, bench `workload` |
+| throughput, random rank order | 64 cycles | 64.80, **missed** | 64.80 | `make sim-workload_random` |
+| issue among 16 flows | one cycle | next-cycle issue in all 256 flow pairs; issue path +145.8 ps at SS | +144.0 ps | bench `issueorder`, `make issue-path` |
+| outline | 44,100 um2 or less | 474.77 x 92.88 um = 44,096 um2 | same | sign-off `goals` |
+| coverage | 90% lines and branches | 99.6%, 99.3% | same | sign-off `coverage` |
+| mutants | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | same | sign-off `mutants` |
+| gate simulation | every run passes | 22 of 22 (synthesized and routed netlists) | same | sign-off `gatesim` |
+| timing models against the block | within 5 ps | SS both modes and FF pass; TT 8.29 ps on the egress outputs, **missed** | SS only compared | `make handoff-check` |
 
 ## Building
 
@@ -81,13 +98,16 @@ in [tools/README.rst](tools/README.rst), OpenROAD and KLayout, Verilator, Python
 | `make sim` | every testbench run at 8 lanes; `make sim-lanes4` at 4 lanes |
 | `make layout` | synthesis to the routed GDS in `build/flow/final` |
 | `make routed-equiv` | the equivalence checker's proof of the routed netlist against the RTL |
+| `make cell-count` | cells of the layout by class, hold buffers traced to their pins, at most 2,500 of them |
+| `make hold-paths` | hold paths of each pin group split into their terms |
 | `make handoff` | GDS, abstract LEF, Liberty, netlist, SPEF and SDC in `build/handoff` |
 | `make signoff` | the whole level from a clean checkout, the sign-off command and the project's own checks |
 
 CI runs `.ci/run`, which calls `make test` (including `make lint`). Runs and their records are in
 [runs/](runs/), the table of runs in [runs/runs.rst](runs/runs.rst). The project's own checks (`make checks`:
 scan shift, four-state simulation of the RTL and the routed netlist, Vt mix and leakage, clocks and utilization;
-with `make ci-floorplan-check`, `make handoff-check`, `make issue-path` and the random-order throughput run)
+with `make ci-floorplan-check`, `make handoff-check`, `make issue-path`, `make cell-count` and the random-order
+throughput run)
 cover what the sign-off command does not measure. `make gate-bench` and `make power-ir` stood in for the
 command's gate simulation and power checks while those could not run, and are no longer part of the own checks.
 `make signoff` fails unless the verdict is SIGNOFF PASS and every own check passes; `make signoff
