@@ -70,9 +70,15 @@ because the routed repair to 30 ps of setup leaves more LVT cells (13.58% agains
 violation. The power fell by 0.12 mW (instance power from the command's table, by class): the hold buffers took
 0.75 mW less, and the logic 0.29, the clock tree 0.17, the repair buffers 0.10 and the flops 0.06 mW more.
 
-``signoff run signoff/are.toml --release`` on the same checkout: see the last section.
-
 Release run
 -----------
 
-Not yet finished when this record was written.
+``signoff run signoff/are.toml --release -j 6`` ran next on the same checkout, with the record that the first run
+wrote. It took 45 minutes and ended SIGNOFF PASS, 29 checks passed with the record check (17 of 17 figures within
+its tolerance of the record)::
+
+    PASS  goals        5 of 5 items passed, 0 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS are: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+``.ci/run`` passed on a clean clone of commit 75cfb4c with an empty HOME, in 14 minutes.
