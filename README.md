@@ -14,7 +14,7 @@ The block is one flat ASAP7 hard macro with eight `fakeram_256x128` SRAMs, close
 
 ## Status
 
-**Release 1.1** takes out the hold buffers of release 1.0 where their cause lay in the layout's own design, with the
+**Release 1.1** is commit 674c0ad. It takes out the hold buffers of release 1.0 where their cause lay in the layout's own design, with the
 same RTL, function, outline and margins. `make signoff SIGNOFF_FLAGS=--record`, run once from a clean checkout of
 commit bc4607b with `build/` empty, ended with the sign-off command's verdict **SIGNOFF PASS** at level `are` (28
 checks passed, none open, the new goals on placed cells and power among them), and `signoff run signoff/are.toml
@@ -39,7 +39,7 @@ the routed setup repair that keeps setup within 5 ps of release 1.0 upsized the 
 | release | commit | verdict | what changed |
 |---|---|---|---|
 | 1.0 | 6cfb43f | SIGNOFF PASS, clean run of 58b09b1; `make signoff` failed only on the random-order throughput | first release: layout, hand-off views and checks, integration notes |
-| 1.1 | this commit, figures from bc4607b | SIGNOFF PASS, clean run of bc4607b and `--release`; `make signoff` failed on the random-order throughput and the hand-off check at TT | scan chains reordered along the clock tree, SRAMs clocked three buffer delays early, delay cells for hold, a scan enable tree, setup kept with a 30 ps routed repair and closer crossing bounds; hand-off check at TT and FF; leakage at SS; power split in the integration notes |
+| 1.1 | 674c0ad, figures from bc4607b | SIGNOFF PASS, clean run of bc4607b and `--release`; `make signoff` failed on the random-order throughput and the hand-off check at TT | scan chains reordered along the clock tree, SRAMs clocked three buffer delays early, delay cells for hold, a scan enable tree, setup kept with a 30 ps routed repair and closer crossing bounds; hand-off check at TT and FF; leakage at SS; power split in the integration notes |
 
 To build release 1.0, check out commit 6cfb43f into an empty folder and run `make signoff` there with `build/` empty.
 Its layout and figures are recorded in [runs/signoff_release.rst](runs/signoff_release.rst).
