@@ -10,3 +10,11 @@ proc extract_for_timing {rules} {
 proc clock_tree_bounds {skew} {
     return [list -max_skew $skew]
 }
+
+# Let timing-driven placement and setup repair give the slack beyond their target back for area and power
+# laypnr stores set_opt_config -spend_slack in the design; OpenROAD has no such setting and would leave it out.
+proc spare_slack_for_area {enable} {
+    if {$enable} {
+        set_opt_config -spend_slack 1
+    }
+}
