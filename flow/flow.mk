@@ -232,8 +232,10 @@ $(REPORTS_DIR)/9_timing.done: $(call stamp,timing)
 
 # Hand-off views from the final database
 # Each timing model is written in a session of its own corner and mode, because with several corners loaded a
-# model takes the slow corner's clock to output. The constraints are written in a session of the slow corner, once
-# the port budgets have found their reference registers there, so that they read without the sign-off installation.
+# model takes the slow corner's clock to output. The constraints of each mode are written once for each corner, in a
+# session of that corner alone, once the port budgets have found their reference registers there as the block's own
+# constraints do at that corner, so that they read without the sign-off installation. The slow corner's files keep
+# the names are_func.sdc and are_shift.sdc; the others are are_MODE_tt.sdc and are_MODE_ff.sdc.
 handoff: $(HANDOFF_DIR)/views.done
 $(HANDOFF_DIR)/views.done: $(call stamp,handoff)
 	@rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)/vt
@@ -243,13 +245,13 @@ $(HANDOFF_DIR)/views.done: $(call stamp,handoff)
 	  export FLOW_CORNERS=$$corner HANDOFF_CORNER=$$corner HANDOFF_MODE=$$mode; \
 	  $(call run_layout,flow/handoff.tcl,$(LOGS_DIR)/9_handoff_$${mode}_$$corner.log); \
 	done
-	@for mode in func shift; do \
-	  echo "handoff: constraints of $$mode, written at the slow corner and timed at every corner"; \
-	  export FLOW_CORNERS=slow HANDOFF_MODE=$$mode HANDOFF_SDC_STEP=write; \
-	  $(call run_layout,flow/handoff_sdc.tcl,$(LOGS_DIR)/9_handoff_write_sdc_$$mode.log); \
-	  export FLOW_CORNERS="slow typical fast" HANDOFF_SDC_STEP=time; \
-	  $(call run_layout,flow/handoff_sdc.tcl,$(LOGS_DIR)/9_handoff_sdc_$$mode.log); \
-	done
+	@for mode in func shift; do for corner in slow typical fast; do \
+	  echo "handoff: constraints of $$mode at the $$corner corner, written and timed in sessions of that corner"; \
+	  export FLOW_CORNERS=$$corner HANDOFF_CORNER=$$corner HANDOFF_MODE=$$mode HANDOFF_SDC_STEP=write; \
+	  $(call run_layout,flow/handoff_sdc.tcl,$(LOGS_DIR)/9_handoff_write_sdc_$${mode}_$$corner.log); \
+	  export HANDOFF_SDC_STEP=time; \
+	  $(call run_layout,flow/handoff_sdc.tcl,$(LOGS_DIR)/9_handoff_sdc_$${mode}_$$corner.log); \
+	done; done
 	@echo "handoff: netlist before the Vt recovery"
 	@export FLOW_CORNERS=slow HANDOFF_BEFORE_VT=$(HANDOFF_DIR)/vt/before_vt.v; \
 	  $(call run_layout,flow/handoff_netlist.tcl,$(LOGS_DIR)/9_handoff_before_vt.log)
@@ -260,22 +262,25 @@ $(HANDOFF_DIR)/views.done: $(call stamp,handoff)
 	  --liberty-tt $(call checks_liberty,TT) --liberty-ss $(call checks_liberty,SS) --timer '$(LEAKAGE_TIMER)' \
 	  --work $(HANDOFF_DIR)/vt > $(HANDOFF_DIR)/vt/vt_mix.log 2>&1 || { tail -20 $(HANDOFF_DIR)/vt/vt_mix.log; exit 1; }
 	@$(PYTHON) flow/handoff_vt.py --netlist $(HANDOFF_DIR)/are.v --vt-mix-log $(HANDOFF_DIR)/vt/vt_mix.log \
-	  $(foreach mode,func shift,--timing-log $(LOGS_DIR)/9_handoff_sdc_$(mode).log) $(addprefix --lef ,$(HANDOFF_LEFS)) \
+	  $(foreach mode,func shift,$(foreach corner,slow typical fast,--timing-log $(LOGS_DIR)/9_handoff_sdc_$(mode)_$(corner).log)) $(addprefix --lef ,$(HANDOFF_LEFS)) \
 	  --macro $(MACRO_MASTER) --out $(HANDOFF_DIR)/are_vt_mix.rpt >> $(HANDOFF_LOG) 2>&1 || { tail -20 $(HANDOFF_LOG); exit 1; }
-	@grep -h '^handoff: wrote' $(foreach name,$(subst :,_,$(HANDOFF_VIEWS)) write_sdc_func write_sdc_shift before_vt,\
+	@grep -h '^handoff: wrote' $(foreach name,$(subst :,_,$(HANDOFF_VIEWS)) $(foreach mode,func shift,\
+	  $(foreach corner,slow typical fast,write_sdc_$(mode)_$(corner))) before_vt,\
 	  $(LOGS_DIR)/9_handoff_$(name).log) $(HANDOFF_LOG)
 	@touch $@
 
 # Check the views: the abstract's pins against the layout's pin shapes, and the timing model in a wrapper against
 # the block's own timing (netlist and parasitics), port group by port group, in setup (max) and hold (min) within
 # 5 ps. Both modes are compared at SS, the functional mode also at TT and FF, each in a session that reads only that
-# corner's Liberty files. Each comparison also reads the stand-alone constraints, which must give no warning.
+# corner's Liberty files. Each comparison also reads the stand-alone constraints of its corner, which must give no
+# warning.
 # The timing model keeps rst_n as a setup check against clk with the clock tree in it, so the reset's bound of one
 # core period, which leaves clock latency out, is shown but not compared.
 handoff_check_timing = $(PYTHON) tests/handoff/check_timing.py --layout-tool '$(LAYOUT)' --mode $(1) --corner $(2) \
   --lef '$(HANDOFF_LEFS)' --abstract $(HANDOFF_DIR)/are.lef --liberty '$(call checks_liberty,$(3))' \
   --model $(HANDOFF_DIR)/are_$(2)$(if $(filter shift,$(1)),_shift).lib --spef $(HANDOFF_DIR)/are_$(2).spef \
-  --netlist $(HANDOFF_DIR)/are.v --sdc $(HANDOFF_DIR)/are_$(1).sdc --reference-sdc constraints/are_$(1).sdc \
+  --netlist $(HANDOFF_DIR)/are.v --sdc $(HANDOFF_DIR)/are_$(1)$(if $(filter-out ss,$(2)),_$(2)).sdc \
+  --reference-sdc constraints/are_$(1).sdc \
   --not-compared reset --work $(HANDOFF_DIR)/check
 
 .PHONY: handoff-check

@@ -9,6 +9,9 @@ set_propagated_clock [all_clocks]
 # Read the wires again, since the constraints' loads came after them
 read_spef $::env(CHECK_SPEF)
 report_port_groups
+if {$::env(CHECK_REFERENCES) ne ""} {
+    report_port_credits
+}
 
 # Report the clock arrival at each register that a budget counts from
 foreach pin $::env(CHECK_REFERENCES) {

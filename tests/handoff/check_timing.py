@@ -12,6 +12,7 @@ from pathlib import Path
 HERE = Path(__file__).resolve().parent
 PORT = re.compile(r"^\s*(input|output)\s+(?:\[(\d+):(\d+)\]\s+)?(\w+)\s*;")
 GROUP_LINE = re.compile(r"^check: group (\S+) (in|out) (max|min) (?:slack (\S+) crpr (\S+) from (\S+) to (\S+)|none)$")
+PORT_LINE = re.compile(r"^check: port (\S+) (in|out) (max|min) (?:slack (\S+) crpr (\S+) from (\S+) to (\S+)|none)$")
 REFERENCE_LINE = re.compile(r"^check: reference (\S+) clock (\S+) early (\S+) late (\S+)$")
 KEPT_COMMANDS = ("create_clock", "set_clock_uncertainty", "set_propagated_clock", "set_driving_cell", "set_load",
                  "set_case_analysis", "set_timing_derate")
@@ -148,6 +149,7 @@ def run_session(tool, script, log, environment):
 def read_session(text, log):
     slacks = {}
     references = {}
+    credits = {}
     warnings = 0
     for line in text.splitlines():
         if not line.startswith("check: "):
@@ -158,6 +160,10 @@ def read_session(text, log):
             slacks[(group, direction, check)] = None if match.group(4) is None else \
                 {"slack": float(match.group(4)), "crpr": float(match.group(5)), "from": match.group(6),
                  "to": match.group(7)}
+            continue
+        match = PORT_LINE.match(line)
+        if match:
+            credits[(match.group(1), match.group(3))] = None if match.group(4) is None else abs(float(match.group(5)))
             continue
         match = REFERENCE_LINE.match(line)
         if match:
@@ -172,7 +178,7 @@ def read_session(text, log):
             fail(f"{log}: cannot read '{line}'")
     if not slacks:
         fail(f"{log} holds no port group slack")
-    return slacks, references, warnings
+    return slacks, references, warnings, credits
 
 
 def main():
@@ -228,7 +234,7 @@ def main():
     log = work / f"block_{stem}_project.log"
     text = run_session(options.layout_tool, HERE / "block_timing.tcl", log,
                        dict(block, CHECK_SDC=options.reference_sdc, CHECK_REFERENCES=""))
-    own, _, _ = read_session(text, log)
+    own, _, _, _ = read_session(text, log)
 
     # Time the block with the hand-off constraints, which must read without a warning
     references = sorted({delay["reference"] for delay in delays if delay["reference"]})
@@ -236,7 +242,7 @@ def main():
     log = work / f"block_{stem}_handoff.log"
     text = run_session(options.layout_tool, HERE / "block_timing.tcl", log,
                        dict(block, CHECK_SDC=options.sdc, CHECK_REFERENCES=" ".join("{" + pin + "}" for pin in references)))
-    handoff, arrivals, warnings = read_session(text, log)
+    handoff, arrivals, warnings, credits = read_session(text, log)
     print(f"check_timing: {view}: {warnings} warnings reading {options.sdc}")
     for (pin, clock), (early, late) in sorted(arrivals.items()):
         print(f"check_timing: {view}:   {clock} at {pin}: early {early:.2f} ps, late {late:.2f} ps")
@@ -244,8 +250,11 @@ def main():
     # Write the wrapper and its constraints: each budget counted from the clock at the block's pin
     # A budget against a register counts from that register's clock arrival, late for late paths and early for
     # early ones, and the block's own timing credits the common path of the register's clock and the path's.
-    # The timing model holds the clock tree, so both are added to the budget here. Constraints that name the
-    # block's inner pins or cells are left out.
+    # The timing model holds the clock tree, so both are added to the budget here, each port with the credit of its
+    # own worst path in the block. The credit differs from port to port of a group (on release 1.1 by 6 ps over
+    # the egress outputs at SS, 9 ps at TT, and 18 ps over the scan outputs), and one credit for a whole group,
+    # that of the block's worst port, put the wrapper's worst egress output 5.3 ps off the block's hold at TT.
+    # Constraints that name the block's inner pins or cells are left out.
     # The model's setup and hold arcs carry the block's derates, but its clock-to-output arcs are written without
     # them. The design-wide derates are therefore kept, so that they scale the block's arcs as the switch's own
     # constraints must. A model that carried them already would be derated twice and fail here.
@@ -275,24 +284,25 @@ def main():
             if len(pair) != 1:
                 fail(f"no clock arrival read at {delay['reference']}")
             early, late = pair[0]
-            path = handoff.get((group_of[delay["port"]], "in" if delay["direction"] == "input" else "out", delay["check"]))
-            credit = abs(path["crpr"]) if path else 0.0
+            if (delay["port"], delay["check"]) not in credits:
+                fail(f"no {delay['check']} path credit read for port {delay['port']}")
+            credit = credits[(delay["port"], delay["check"])] or 0.0
             if delay["direction"] == "input":
                 shift = late - credit if delay["check"] == "max" else early + credit
             else:
                 shift = -(early + credit) if delay["check"] == "max" else -(late - credit)
         value = delay["value"] + shift
-        key = (group_of[delay["port"]], delay["direction"], delay["check"], delay["value"], round(shift, 3))
-        shifts[key] = value
+        key = (group_of[delay["port"]], delay["direction"], delay["check"], delay["value"])
+        shifts.setdefault(key, []).append(value)
         constraints.append(f"set_{delay['direction']}_delay {value:.4f} -clock [get_clocks {{{delay['clock']}}}] "
                            f"-{delay['check']} -add_delay [get_ports {{{delay['port']}}}]")
     wrapper_sdc = work / f"wrapper_{stem}.sdc"
     wrapper_sdc.write_text("\n".join(constraints) + "\n")
     print(f"check_timing: {view}: wrapper constraints {wrapper_sdc}, left out: "
           + ", ".join(f"{name} {count}" for name, count in sorted(dropped.items())))
-    for (group, direction, check, budget, shift), value in sorted(shifts.items()):
+    for (group, direction, check, budget), values in sorted(shifts.items()):
         print(f"check_timing: {view}:   {group} {direction} {check}: budget {budget:g} ps, "
-              f"{value:.2f} ps at the block's pin")
+              f"{min(values):.2f} to {max(values):.2f} ps at the block's pins")
 
     # Time the wrapper from the abstract and the timing model
     print(f"check_timing: {view}: wrapper with {options.abstract} and {options.model}")
@@ -301,7 +311,7 @@ def main():
                        dict(common, CHECK_LEF=f"{options.lef.split()[0]} {options.abstract}",
                             CHECK_LIBERTY=f"{options.liberty} {options.model}", CHECK_NETLIST=str(wrapper),
                             CHECK_TOP=f"{options.top}_wrapper", CHECK_SDC=str(wrapper_sdc)))
-    model, _, wrapper_warnings = read_session(text, log)
+    model, _, wrapper_warnings, _ = read_session(text, log)
     if wrapper_warnings:
         print(f"check_timing: {view}: {wrapper_warnings} warnings reading the wrapper's constraints")
 
