@@ -4,6 +4,7 @@ source $::env(FLOW_DIR)/load.tcl
 read_db $::env(RESULTS_DIR)/5_2_route.odb
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
+spare_slack_for_area $::env(SPARE_SLACK_FOR_AREA)
 source $platform/setRC.tcl
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)

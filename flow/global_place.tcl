@@ -7,6 +7,7 @@ source $platform/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 
 # Spread the cells, weighting nets by timing
+spare_slack_for_area $::env(SPARE_SLACK_FOR_AREA)
 global_placement -timing_driven -density $::env(PLACE_DENSITY)
 
 # Save the stage

@@ -3,6 +3,7 @@
 source $::env(FLOW_DIR)/load.tcl
 read_db $::env(RESULTS_DIR)/3_2_scan_stitch.odb
 read_sdc $::env(FLOW_SDC)
+spare_slack_for_area $::env(SPARE_SLACK_FOR_AREA)
 source $platform/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 

@@ -33,6 +33,10 @@ export SCAN_ENABLE_FANOUT = 16
 
 # Placement
 export PLACE_DENSITY = 0.62
+# Timed placement and every setup repair (placement, clock tree, routed ECO) give the slack beyond their target back
+# for area and power. Without it the placement's repair ended 60 ps over its target and the cell area was 64 um2
+# higher (run record of the cell area of release 1.1).
+export SPARE_SLACK_FOR_AREA = 1
 export PORT_BUFFER = BUFx2_ASAP7_75t_R
 export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFF* DHL* DLL* SDFL* SDFH*_L ICG* *_ASAP7_75t_SL
 

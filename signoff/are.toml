@@ -86,10 +86,17 @@ reason = "read data and the error flag are held while the acknowledge is up, and
 mode = "func"
 workload = "test=workload"
 
-# Release 1.1: fewer placed cells than 75,000 and less power at TT than release 1.0's 99.42 mW
+# Release 1.1: fewer placed cells than 75,000, a cell area lower than release 1.0's by at least the hold buffers
+# taken out, and less power at TT than release 1.0's 99.42 mW. Release 1.0's cell area was 12,660.3 um2 and its
+# hold buffers took 585.3 um2; release 1.1 keeps at most 57.9 um2 of them (724 buffers), so the cell area stays
+# at or below 12,660.3 - 527.4 um2.
 [[goal]]
 figure = "placed_cells"
 max = 75000
+
+[[goal]]
+figure = "cell_area_um2"
+max = 12132.9
 
 [[goal]]
 figure = "power_mw"
