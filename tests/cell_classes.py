@@ -86,6 +86,21 @@ def read_directions(lef_files):
     return directions
 
 
+def read_areas(lef_files):
+    """Area of each LEF master, in um2"""
+    areas = {}
+    master = None
+    for path in lef_files:
+        with open(path) as lef:
+            for line in lef:
+                words = line.split()
+                if len(words) >= 2 and words[0] == "MACRO":
+                    master = words[1]
+                elif len(words) >= 4 and words[0] == "SIZE" and words[2] == "BY" and master:
+                    areas[master] = float(words[1]) * float(words[3])
+    return areas
+
+
 def direction(pins, pin):
     return pins.get(pin) or pins.get(re.sub(r"\[\d+\]$", "", pin))
 
@@ -250,17 +265,21 @@ def synth_units(netlist, directions):
     return cells, flops, label
 
 
-def placed_classes(def_file):
+def placed_classes(def_file, areas):
     progress(f"reading the components of {def_file}")
     components, _ = read_def(def_file, with_nets=False)
     classes = collections.Counter()
+    class_areas = collections.Counter()
     for name, master in components.items():
         label = classify(name, master)
         if label is None:
             sys.exit(f"cell_classes: FAIL unclassified cell {name} ({master}) in {def_file}")
+        if master not in areas:
+            sys.exit(f"cell_classes: FAIL no LEF size for {master} of {name} in {def_file}")
         classes[label] += 1
+        class_areas[label] += areas[master]
     progress(f"{len(components)} components in {len(classes)} classes")
-    return classes, components
+    return classes, components, class_areas
 
 
 def hold_groups(components, nets, directions, logic_units):
@@ -458,12 +477,16 @@ def repair_groups(components, nets, directions, logic_units, locations):
 
 
 def print_table(title, rows, columns):
+    """Print rows under their columns, numbers to the right and floats with one decimal"""
+    rows = [[f"{value:.1f}" if isinstance(value, float) else value for value in row] for row in rows]
+    numeric = [[isinstance(value, int) or re.fullmatch(r"-?\d+\.\d", str(value)) is not None for value in row]
+               for row in rows]
     print(f"\n{title}")
     widths = [max(len(str(row[index])) for row in rows + [columns]) for index in range(len(columns))]
     print("  ".join(str(value).ljust(width) for value, width in zip(columns, widths)))
-    for row in rows:
-        print("  ".join(str(value).rjust(width) if isinstance(value, int) else str(value).ljust(width)
-                        for value, width in zip(row, widths)))
+    for row, flags in zip(rows, numeric):
+        print("  ".join(str(value).rjust(width) if flag else str(value).ljust(width)
+                        for value, width, flag in zip(row, widths, flags)))
 
 
 def main():
@@ -491,7 +514,8 @@ def main():
         print_table(f"Synthesized cells by unit ({args.synth})", rows, ("unit", "cells", "flops"))
 
     if args.def_files:
-        placed_components = [placed_classes(path) for path in args.def_files]
+        areas = read_areas(args.lef)
+        placed_components = [placed_classes(path, areas) for path in args.def_files]
         counts = [placed[0] for placed in placed_components]
         rows = []
         for label, _, _ in CLASSES:
@@ -501,6 +525,12 @@ def main():
         rows.append(("placed cells (no fill, decap, taps or SRAMs)", *placed))
         rows.append(("all components", *[sum(count.values()) for count in counts]))
         print_table("Cells by class", rows, ("class", *args.def_files))
+        class_areas = [placed[2] for placed in placed_components]
+        rows = [(row[0], *[float(area[row[0]]) for area in class_areas]) for row in rows[:-2]]
+        rows.append(("cell area (no fill, decap, taps or SRAMs)",
+                     *[float(sum(area[label] for label in area if label not in NOT_PLACED_CELLS))
+                       for area in class_areas]))
+        print_table("Cell area by class, um2", rows, ("class", *args.def_files))
 
         progress(f"reading the nets of {args.def_files[-1]}")
         locations = {}
