@@ -87,16 +87,16 @@ mode = "func"
 workload = "test=workload"
 
 # Release 1.1: fewer placed cells than 75,000, a cell area lower than release 1.0's by at least the hold buffers
-# taken out, and less power at TT than release 1.0's 99.42 mW. Release 1.0's cell area was 12,660.3 um2 and its
-# hold buffers took 585.3 um2; release 1.1 keeps at most 57.9 um2 of them (724 buffers), so the cell area stays
-# at or below 12,660.3 - 527.4 um2.
+# taken out, and less power at TT than release 1.0's 99.42 mW. Release 1.0's cell area was 12,660.3 um2, of which
+# its 7,519 hold buffers took 585.4 um2 (make cell-count on a rebuild of its commit); the layout of release 1.1
+# keeps 724 hold buffers of 57.9 um2, so 527.5 um2 of them were taken out.
 [[goal]]
 figure = "placed_cells"
 max = 75000
 
 [[goal]]
 figure = "cell_area_um2"
-max = 12132.9
+max = 12132.8
 
 [[goal]]
 figure = "power_mw"
