@@ -226,10 +226,11 @@ without an RTL change.
      - medium
      - The cause of each group was read on the released layout. The scan chains are reordered along the clock
        tree, the SRAMs are clocked three buffer delays early, hold repair may use delay cells, and the scan
-       enable gets a tree of its own. 699 hold buffers remain, 552 of them on the ingress register, whose need
-       comes from its budget and the 5% derate.
-     - run records *Hold and repair buffers of release 1.0* and *Hold buffers taken out at their causes*,
-       ``make cell-count``, the sign-off goal on ``placed_cells``
+       enable gets a tree of its own, and placement and setup repair give spare slack back for area. 724 hold
+       buffers remain, 561 of them on the ingress register, whose need comes from its budget and the 5% derate.
+     - run records *Hold and repair buffers of release 1.0*, *Hold buffers taken out at their causes* and
+       *Release 1.1: cell area and hand-off check at every corner*, ``make cell-count``, the sign-off goals on
+       ``placed_cells`` and ``cell_area_um2``
    * - RR-2
      - The README named a tag that the repository does not hold.
      - low
@@ -253,5 +254,7 @@ without an RTL change.
        reads was never compared.
      - medium
      - ``make handoff-check`` compares the functional models at TT and FF too, setup and hold, and fails on a
-       damaged FF model.
-     - ``make handoff-check``
+       damaged FF model. The stand-alone constraints are written for each corner, since the budgets' reference
+       register is chosen at the corner being timed, and the check credits each port with its own common clock
+       path.
+     - ``make handoff-check``, run record *Release 1.1: cell area and hand-off check at every corner*

@@ -7,14 +7,16 @@ side, and the switch carries eight copies, one for each group of eight endpoint 
 ports and registers is specified in *Bitterroot ARE interface*, and its pipeline, floorplan and clocking in
 *Bitterroot ARE specification*.
 
-Release 1.1 is a new layout of release 1.0's RTL in the same outline, with far fewer hold buffers (run record
-*Hold buffers taken out at their causes*). Its abstract is the same file as release 1.0's, so the pins, keep-outs
+Release 1.1 is a new layout of release 1.0's RTL in the same outline, with far fewer hold buffers and less cell
+area (run records *Hold buffers taken out at their causes* and *Release 1.1: cell area and hand-off check at every
+corner*). Its abstract is the same file as release 1.0's, so the pins, keep-outs
 and supply pins are unchanged. The netlists, parasitics, timing models and stand-alone constraints are new, and so
 is the scan chain order, because the chains are now cut along the clock tree once the tree is built. You must
 therefore take every view from release 1.1 and none from release 1.0.
 
 The figures are release 1.1's and come from its clean sign-off, ``make signoff`` on a clean checkout of commit
-bc4607b (run record *Release 1.1 sign-off*), unless they say otherwise. *Sign-off* means the sign-off command's
+282b5d6 (run record *Release 1.1: cell area and hand-off check at every corner*, section *Sign-off*), unless they
+say otherwise. *Sign-off* means the sign-off command's
 whole run in that build (version 1.6d). *Layout tool* means the layout tool's own timing of the same database
 (``make timing``, the hand-off views of that build, their checks and the Vt-mix report). Figures of release 1.0
 come from its clean sign-off at commit 58b09b1 (run record *Release sign-off*) and are marked as such. Figures
@@ -42,8 +44,11 @@ File                                        Contents
 ``are_ss.lib``, ``are_tt.lib``,             timing models of the functional mode at SS (0.63 V, 100 C), TT
 ``are_ff.lib``                              (0.70 V, 25 C) and FF (0.77 V, 0 C)
 ``are_ss_shift.lib``                        timing model of the scan shift mode at SS
-``are_func.sdc``, ``are_shift.sdc``         stand-alone constraints of the functional and the shift mode, which
-                                            read no other file
+``are_func.sdc``, ``are_shift.sdc``         stand-alone constraints of the functional and the shift mode at SS,
+                                            which read no other file
+``are_func_tt.sdc``, ``are_shift_tt.sdc``,  the same at TT and FF. The port budgets count from the register
+``are_func_ff.sdc``, ``are_shift_ff.sdc``   nearest the mean clock arrival, which differs by corner, so each
+                                            corner's timing takes the constraints of that corner
 ``are_vt_mix.rpt``                          Vt mix by cell count and area, leakage at TT and SS before and after
                                             the Vt recovery, and the worst slack of each mode and corner
 ==========================================  ===================================================================
@@ -55,7 +60,9 @@ as the clock stage reorders it.
 ``make handoff-check`` checks the views on their own. It compares the abstract's pins with the pin shapes of the
 GDS, and it times a wrapper of the block made from the abstract and a timing model against the block's own timing
 with its parasitics, port group by port group, in setup and in hold. Both modes are compared at SS, and the
-functional mode also at TT and FF, each in a session that reads only that corner's Liberty files and parasitics.
+functional mode also at TT and FF, each in a session that reads only that corner's Liberty files, parasitics and
+stand-alone constraints. Each port's budget in the wrapper carries the common clock path that the block credits to
+that port's own worst path.
 On release 1.1 every signal pin matched in layer and shape (669 of 669), and the 293 supply pin shapes on M8 and M9
 matched. The check holds the wrapper's worst setup and hold slack of every port group to within 5 ps of the block's
 own. The table gives the largest difference of each mode and corner (layout tool). The column *Model alone* gives
@@ -64,17 +71,16 @@ it with the block timed under the stand-alone constraints as well, so that only 
 =====  ======  =========================================  ====================  ======
 Mode   Corner  Wrapper against the block                  Model alone           Result
 =====  ======  =========================================  ====================  ======
-func   SS      3.8 ps (hold of the egress outputs)        3.8 ps                pass
-shift  SS      3.8 ps (hold of the egress outputs)        3.8 ps                pass
-func   TT      8.3 ps (setup of the egress outputs)       1.3 ps                fail
-func   FF      1.8 ps (setup of the core scan inputs)     1.0 ps                pass
+func   SS      1.4 ps (setup of the fabric scan output)   1.4 ps                pass
+shift  SS      1.4 ps (setup of the fabric scan output)   1.4 ps                pass
+func   TT      1.2 ps (setup of the fabric scan output)   1.2 ps                pass
+func   FF      1.0 ps (setup of the AHB outputs)          1.0 ps                pass
 =====  ======  =========================================  ====================  ======
 
-Note that the stand-alone constraints count each budget from a register chosen at SS, while the block's own
-constraints, timed in a session of one corner, choose it at that corner. At TT the egress outputs' setup slack was
-249.47 ps in the block, 242.03 ps in the block with the stand-alone constraints and 241.18 ps in the wrapper, so
-7.4 ps of the 8.3 ps come from the constraints and not from the model. The check nevertheless failed there, and
-the other groups at TT came within 3.7 ps. The reset input is shown but not compared, because the model keeps it as
+The stand-alone constraints of each corner count the budgets from the register that the block's own constraints
+choose at that corner, so at every corner the block gives the same slack under both. Timed with the SS
+constraints, the block's egress outputs read 7.4 ps less setup slack at TT than under their own (the first release
+1.1 run). The reset input is shown but not compared, because the model keeps it as
 a setup check against ``clk`` with the clock tree in it, while the block bounds it without clock latency.
 
 Derates
@@ -103,11 +109,11 @@ die                                    474.768 x 92.88 um (44,096 um2), origin a
 core                                   470.448 x 88.56 um, from (2.16, 2.16) to (472.608, 90.72)
 margin from core to die edge           2.16 um on every side
 SRAMs                                  eight, 16.72 x 84 um, standing upright from y = 4.416 um
-utilization of the core                56.5% (sign-off, cells, taps and SRAMs)
-placed standard cells                  73,030 (release 1.0: 80,019), without taps, fill, decap
+utilization of the core                56.4% (sign-off, cells, taps and SRAMs)
+placed standard cells                  72,789 (release 1.0: 80,019), without taps, fill, decap
                                        and SRAMs (sign-off)
-hold buffers among them                698 (release 1.0: 7,519), from ``make cell-count``
-standard cell area                     12,162 um2 (release 1.0: 12,660 um2) (sign-off)
+hold buffers among them                724 (release 1.0: 7,519), from ``make cell-count``
+standard cell area                     12,098 um2 (release 1.0: 12,660 um2) (sign-off)
 =====================================  ==========================================================
 
 From west to east the core holds the control strip (2.16 to 22.194 um), banks 0 and 1, the center (123.714 to
@@ -198,7 +204,7 @@ the routed netlist), read from its report and its voltage tables.
 ===============================  ================  ================  =======================================
 Feed points                      VDD               VSS               Run
 ===============================  ================  ================  =======================================
-both ends of every M9 strap      2.65% (18.6 mV)   2.56% (17.9 mV)   sign-off, release 1.1
+both ends of every M9 strap      2.65% (18.5 mV)   2.56% (17.9 mV)   sign-off, release 1.1
 south ends only                  7.77%             7.30%             *Power grid for the 3% drop* (earlier
                                                                      layout, project's own check)
 ===============================  ================  ================  =======================================
@@ -223,40 +229,40 @@ therefore an estimate.
 Part            Figure                                                Release 1.1   Release 1.0
 ==============  ====================================================  ============  ============
 SRAM model      internal power of the eight SRAMs                     22.95 mW      22.95 mW
-SRAM model      switching power of the nets that the SRAMs drive      0.39 mW       0.37 mW
+SRAM model      switching power of the nets that the SRAMs drive      0.38 mW       0.37 mW
 SRAM model      leakage, placeholder figure at TT                     1.03 mW       1.03 mW
-SRAM model      sum, about 3.0 mW an SRAM                             24.38 mW      24.36 mW
+SRAM model      sum, about 3.0 mW an SRAM                             24.36 mW      24.36 mW
 added           the specification's 5 mW on each of the eight SRAMs   40.00 mW      40.00 mW
-logic           clock network                                         6.63 mW       6.46 mW
-logic           sequential cells                                      16.24 mW      16.18 mW
-logic           combinational cells                                   12.05 mW      12.42 mW
-logic           sum, leakage of 0.02 mW included                      34.93 mW      35.06 mW
-total           the command's figure                                  99.30 mW      99.42 mW
+logic           clock network                                         6.59 mW       6.46 mW
+logic           sequential cells                                      16.22 mW      16.18 mW
+logic           combinational cells                                   11.97 mW      12.42 mW
+logic           sum, leakage of 0.02 mW included                      34.79 mW      35.06 mW
+total           the command's figure                                  99.15 mW      99.42 mW
 ==============  ====================================================  ============  ============
 
 The SRAM rows are sums over the eight SRAM instances of the table of instance power, and the logic rows are the
 command's clock, sequential and combinational groups. Each sum is taken before rounding, so the rounded rows can
-differ from it by 0.01 mW. The command's SRAM group (64.38 mW) is the model's figure and the added one together,
+differ from it by 0.01 mW. The command's SRAM group (64.36 mW) is the model's figure and the added one together,
 and its leakage figure (1.05 mW) is the SRAMs' 1.03 mW and the logic's 0.02 mW.
 
 The project's own check of an earlier layout read 61.72 mW over the workload's sustained window (run record
 *Power grid for the 3% drop*). That total holds the SRAM model (24.00 mW) and the logic (37.72 mW) only, because
-that check used the specification's 5 mW in its drop analysis and left it out of its power total. The 37.6 mW
-between that total and release 1.1's is therefore the 40.0 mW that the sign-off command adds, less 2.8 mW of logic
+that check used the specification's 5 mW in its drop analysis and left it out of its power total. The 37.4 mW
+between that total and release 1.1's is therefore the 40.0 mW that the sign-off command adds, less 2.9 mW of logic
 power (an earlier layout, and the sustained window rather than the whole run), plus 0.4 mW more from the SRAM
 model.
 
-Take the 99.30 mW for your share of the 3% IR-drop budget. The block's drop of 2.65% was computed at exactly this
+Take the 99.15 mW for your share of the 3% IR-drop budget. The block's drop of 2.65% was computed at exactly this
 power, with about 8.0 mW at each SRAM, so your own drop analysis must draw the same current at the strap ends for
 the two drops to add up correctly. Note that this figure counts each SRAM twice, once as the model's placeholder
 and once as the specification's figure, so it is an upper bound and not an expected power.
 
-Take the logic and the specification's 5 mW for each SRAM, 74.93 mW an engine or 599 mW for eight (release 1.0:
+Take the logic and the specification's 5 mW for each SRAM, 74.79 mW an engine or 598 mW for eight (release 1.0:
 75.06 mW and 600 mW), for the active part of the power envelope. The 5 mW is an SRAM's whole power at one access
-per cycle, which is the most that a single-port SRAM can make, and the model's 24.38 mW is a placeholder for that
+per cycle, which is the most that a single-port SRAM can make, and the model's 24.36 mW is a placeholder for that
 same power, so it must not be added again. For the hot-idle part of the envelope, take the leakage at SS after the
 Vt recovery from the next section, 1.26 mW an engine or 10.1 mW for eight, the same as release 1.0's to these
-figures. A block that idles with its clocks running also draws clock-tree power, which no run measured on its own.
+figures (1.2617 mW against 1.2568 mW an engine). A block that idles with its clocks running also draws clock-tree power, which no run measured on its own.
 
 Leakage
 ~~~~~~~
@@ -271,17 +277,17 @@ therefore estimates, and they do not follow the temperature.
 =====================================  =========  =========  =========  =========  =========  =========
 Netlist                                TT cells   TT SRAMs   TT total   SS cells   SS SRAMs   SS total
 =====================================  =========  =========  =========  =========  =========  =========
-release 1.1, before the Vt recovery    0.0240 mW  1.0312 mW  1.0552 mW  0.2754 mW  1.0312 mW  1.3066 mW
-release 1.1, after the Vt recovery     0.0189 mW  1.0312 mW  1.0501 mW  0.2268 mW  1.0312 mW  1.2580 mW
+release 1.1, before the Vt recovery    0.0219 mW  1.0312 mW  1.0531 mW  0.2584 mW  1.0312 mW  1.2896 mW
+release 1.1, after the Vt recovery     0.0190 mW  1.0312 mW  1.0502 mW  0.2305 mW  1.0312 mW  1.2617 mW
 release 1.0, after the Vt recovery     0.0182 mW  1.0312 mW  1.0494 mW  0.2256 mW  1.0312 mW  1.2568 mW
 =====================================  =========  =========  =========  =========  =========  =========
 
-After the Vt recovery the netlist holds 63,116 RVT cells (86.42%), 9,914 LVT cells (13.58%) and no SLVT cell, within
-the specification's limits (hand-off Vt-mix report). The recovery cut the cells' leakage by 21% at TT and by 18% at
-SS. The cells leak about 12 times as much at SS as at TT, despite the slow process and the lower supply, because of
-the temperature. Release 1.1's cells leak 4% more at TT and 0.5% more at SS than release 1.0's, although it places
-6,989 fewer cells. It holds 898 more LVT cells (9,914 against 9,016), which probably accounts for this, but that was
-not checked. The sign-off power check gives the logic 0.02 mW of leakage at TT rather than 0.0189 mW. The likely
+After the Vt recovery the netlist holds 61,651 RVT cells (84.70%), 11,138 LVT cells (15.30%) and no SLVT cell,
+within the specification's limits (hand-off Vt-mix report). The recovery cut the cells' leakage by 13% at TT and by
+11% at SS. The cells leak about 12 times as much at SS as at TT, despite the slow process and the lower supply, because of
+the temperature. Release 1.1's cells leak 4% more at TT and 2% more at SS than release 1.0's, although it places
+7,230 fewer cells. It holds 2,122 more LVT cells (11,138 against 9,016), which probably accounts for this, but that
+was not checked. The sign-off power check gives the logic 0.0219 mW of leakage at TT rather than 0.0190 mW. The likely
 reason, also not checked, is that it weighs the cells' state-dependent leakage by the workload's activity, while
 the leakage run takes the timer's default input states. The kit has no corner that is both fast and hot, so
 leakage at a fast process and high temperature was not measured.
@@ -297,16 +303,15 @@ these:
 =====  ======  ==========  =========
 Mode   Corner  Setup       Hold
 =====  ======  ==========  =========
-func   SS      +39.9 ps    +30.2 ps
-func   TT      +208.4 ps   +15.0 ps
-func   FF      +289.3 ps   +8.2 ps
-shift  SS      +147.4 ps   +30.2 ps
-shift  TT      +411.5 ps   +15.0 ps
-shift  FF      +552.2 ps   +8.2 ps
+func   SS      +38.5 ps    +34.0 ps
+func   TT      +189.1 ps   +18.0 ps
+func   FF      +273.6 ps   +11.8 ps
+shift  SS      +148.6 ps   +34.0 ps
+shift  TT      +412.7 ps   +18.0 ps
+shift  FF      +558.3 ps   +11.8 ps
 =====  ======  ==========  =========
 
-The project's own checks of the same run passed except two: the hand-off check, which failed at TT on the egress
-outputs as described under *Views*, and the random-order throughput below.
+The project's own checks of the same run passed except one, the random-order throughput below.
 
 One project target is missed. The testbench's ``workload_random`` run, with two messages open and the ranks in
 random order, measures 64.80 cycles per allreduce in steady state against 64, because fewer partial sums are
@@ -316,7 +321,7 @@ random order for long stretches, budget about 1.3% less throughput.
 
 You should also know these limits of what was checked:
 
-* The DRC deck ran on 96 of the die's 480 windows. It found no violation there, and 42,235 markers in 13 rules
+* The DRC deck ran on 96 of the die's 480 windows. It found no violation there, and 40,882 markers in 13 rules
   that stock blocks break too, which are not judged.
 * The kit has no LVS deck. The LVS check traced the GDS's metal and vias to the cells' pins and extracted no
   device, and the SRAMs were taken as their LEF pins.

@@ -577,9 +577,9 @@ total                                                                           
 ========================================  ==============================================  =======  =======
 
 Synthesis for release 1.1, whose layout constraints close the clock crossings 60 ps tighter, gives 65,701
-cells. The layout adds about 7,300 to them, so release 1.1 places 73,030 cells (fill, decap,
+cells. The layout adds about 7,100 to them, so release 1.1 places 72,789 cells (fill, decap,
 taps and SRAMs not counted), against 80,019 for release 1.0 and 83,031 for the frozen RTL. Most of them are repair
-buffers (5,822), the scan enable tree (599), clock tree buffers (1,267) and hold buffers (698, of which 549 are on
+buffers (5,690), the scan enable tree (599), clock tree buffers (1,285) and hold buffers (724, of which 561 are on
 the ingress register). The run record *Cell count by class* accounts for them by class.
 
 Changes from the architecture plan

@@ -264,8 +264,11 @@ interface. The bench now copies those inputs in a process of its top module, and
 simulation passes every run on both netlists (run record *Gate simulation of the routed netlist*).
 
 The hand-off check (``make handoff-check``) compares the timing models with the block in a wrapper at SS in both
-modes and, since release 1.1, at TT and FF in the functional mode. On the release 1.1 layout it fails at TT on
-the egress outputs' setup, 8.29 ps apart against a tolerance of 5 ps, and stays in ``make signoff`` as a listed
-miss. The model agrees with the stand-alone constraints within 0.85 ps there. The difference lies between the
-stand-alone constraints, whose budgets count from a register chosen at SS, and the block's own constraints, which
-take the register nearest the mean clock arrival of the corner being timed (run record *Release 1.1 sign-off*).
+modes and, since release 1.1, at TT and FF in the functional mode, each against the stand-alone constraints of its
+corner. It first failed at TT on the egress outputs' setup (8.29 ps against a tolerance of 5 ps), because the
+stand-alone constraints were written at SS alone, so that their budgets counted from a register chosen at SS,
+while the block's own constraints take the register nearest the mean clock arrival of the corner being timed. The
+constraints are now written for each corner, and the check credits each port's budget with that port's own common
+clock path rather than with that of the worst port of its group. On the released layout it passes at every
+corner within 1.4 ps, and it fails on a TT model with 20 ps added to the egress clock-to-output and on the SS
+constraints timed at TT (run record *Release 1.1: cell area and hand-off check at every corner*).

@@ -170,28 +170,33 @@ Release 1.1
 
 Release 1.1 takes the hold buffers out at their causes (run records *Hold and repair buffers of release 1.0* and
 *Hold buffers taken out at their causes*). ``make cell-count`` counts its layout with the same script, which now
-also knows the delay cells, the scan enable tree and the repair trees, and fails when the final DEF holds more than
-2,500 hold buffers. The figures below are from run H2 of that record, which the clean sign-off of the release
-rebuilt cell for cell:
+also knows the delay cells, the scan enable tree and the repair trees, gives the cell area of each class from the
+LEF sizes, and fails when the final DEF holds more than 2,500 hold buffers. The first column of release 1.1 is run
+H2 of that record (commit bc4607b), which the first clean sign-off of the release rebuilt cell for cell. The
+second is run J of the run record *Release 1.1: cell area and hand-off check at every corner*, in which placement
+and setup repair give spare slack back for area; the release's clean sign-off rebuilt it cell for cell:
 
-======================================= ============= =============
-Class (final DEF)                       Release 1.0   Release 1.1
-======================================= ============= =============
-synthesized standard cells              65,629        65,693
-flops                                   17,892        17,892
-clock gates and their copies            219           219
-clock tree, trunk and SRAM clock        1,291         1,267
-hold buffers                            7,519         698
-scan enable tree                        (repair)      599
-repair buffers                          6,676         5,822
-repair logic (``remap``)                635           600
-port buffers                            652           651
-logic and tie cells                     45,135        45,282
-placed cells                            80,019        73,030
-cell area                               12,660 um2    12,162 um2
-======================================= ============= =============
+======================================= ============= ============== ==============
+Class (final DEF)                       Release 1.0   1.1, run H2    1.1, run J
+======================================= ============= ============== ==============
+synthesized standard cells              65,629        65,693         65,693
+flops                                   17,892        17,892         17,892
+clock gates and their copies            219           219            219
+clock tree, trunk and SRAM clock        1,291         1,267          1,294
+hold buffers                            7,519         698            724
+scan enable tree                        (repair)      599            599
+repair buffers                          6,676         5,822          5,690
+repair logic (``remap``)                635           600            549
+port buffers                            652           651            651
+logic and tie cells                     45,135        45,282         45,171
+placed cells                            80,019        73,030         72,789
+cell area                               12,660.3 um2  12,162.0 um2   12,097.8 um2
+======================================= ============= ============== ==============
 
-The hold buffers now serve 269 ingress ``D`` pins (549), the operand, result and history registers (60 on ``D``
-pins), and 66 scan inputs. Of the 17,892 scan inputs, 16,904 are driven from a flop on the same leaf clock net, and
-57 of the 914 driven from another leaf take a hold buffer. The scan enable's own tree replaces about 1,086 repair
-buffers of release 1.0's. The SRAM inputs take none.
+The area of each class, before and after, is in the run record of run J. In run H2 the hold buffers served 269
+ingress ``D`` pins (549), the operand, result and history registers (60 on ``D`` pins), and 66 scan inputs. In run
+J they serve 267 ingress ``D`` pins (561), 39 egress ``D`` pins (39), 18 on 144 write queue ``D`` pins, 85 scan
+inputs (85), and 21 buffers serve other pins; 555 pins in all. Of the 17,892 scan inputs, 16,889 are driven from a flop on the same
+leaf clock net and take none, and 84 of the 985 driven from another leaf take a hold buffer. The scan enable's own
+tree replaces about 1,086 repair buffers of release 1.0's. One SRAM ``wd_in`` pin takes a buffer in run J, none in
+run H2.

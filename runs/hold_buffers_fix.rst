@@ -109,6 +109,11 @@ came to 519.6 um2 against 528.7, and a run with smaller scan enable buffers (BUF
 more cells than H, with 1,244 hold buffers, so it was dropped. The area target is missed by 30.4 um2 (0.25% of the
 cell area), the price of keeping setup within 5 ps of release 1.0.
 
+Later: the attribution to the routed repair above was not measured, and the ECO's own log shows it resized only
+119 cells. Run J of the run record *Release 1.1: cell area and hand-off check at every corner* traced the area to
+the placement's setup repair, which ended 60.7 ps over its target, let placement and setup repair give the spare
+slack back, and met the target (12,097.8 um2).
+
 Not done
 --------
 

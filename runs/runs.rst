@@ -29,6 +29,8 @@ signoff_release             whole sign-off     +32.7 ps     0          +9.4 ps  
 hold_buffers_cause          release 1.0 hold   +32.7 ps     0          +9.4 ps        n/a                             n/a          12,660 um2 cells, 11,236 SRAM
 hold_buffers_fix, run H2    GDS                +30.2 flow   0          +8.7 ps flow   not recorded                    not recorded 12,162 um2 cells, 11,236 SRAM
 signoff_release_1_1         whole sign-off     +39.9 ps     0          +8.2 ps        n/a                             0 (deck)     12,162 um2 cells, 11,236 SRAM
+release_1_1_final, run J    GDS                +28.5 flow   0          +11.7 ps flow  not recorded                    0 (router)   12,098 um2 cells, 11,236 SRAM
+release_1_1_final, sign-off whole sign-off     +38.5 ps     0          +11.8 ps       n/a                             0 (deck)     12,098 um2 cells, 11,236 SRAM
 =========================== ================== ============ ========== ============== =============================== ============ ===========================
 
 ``signoff.csv`` holds the main figures of the latest whole sign-off. The sign-off command writes it when run

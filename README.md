@@ -14,32 +14,31 @@ The block is one flat ASAP7 hard macro with eight `fakeram_256x128` SRAMs, close
 
 ## Status
 
-**Release 1.1** is commit 674c0ad. It takes out the hold buffers of release 1.0 where their cause lay in the layout's own design, with the
-same RTL, function, outline and margins. `make signoff SIGNOFF_FLAGS=--record`, run once from a clean checkout of
-commit bc4607b with `build/` empty, ended with the sign-off command's verdict **SIGNOFF PASS** at level `are` (28
-checks passed, none open, the new goals on placed cells and power among them), and `signoff run signoff/are.toml
---release` on the same checkout ended SIGNOFF PASS with 29 checks passed, the record check among them. The release
-commit differs from
-bc4607b only in documents, run records, the layout picture, `runs/signoff.csv` written by that run and
-`signoff/pending` (run record [runs/signoff_release_1_1.rst](runs/signoff_release_1_1.rst)).
+**Release 1.1** takes out the hold buffers of release 1.0 where their cause lay in the layout's own design, with
+the same RTL, function, outline and margins. Its layout and scripts are those of commit 282b5d6. `make signoff
+SIGNOFF_FLAGS=--record`, run once from a clean checkout of that commit with `build/` empty, ended with the sign-off
+command's verdict **SIGNOFF PASS** at level `are` (28 checks passed, none open, the goals on placed cells, cell
+area and power among them), and every own check passed but the listed random-order throughput; `make handoff` and
+`make handoff-check` passed at SS, TT and FF (run record
+[runs/release_1_1_final.rst](runs/release_1_1_final.rst)). The later commits add documents, run records, the layout
+picture and `runs/signoff.csv` written by that run, set the cell area goal's bound from a measured figure (12,132.8
+um2 for 12,132.9; the run's 12,097.8 meets both) and add the area table of `make cell-count`; none changes the
+layout.
 
-`make signoff` itself fails on two own checks, both listed in [signoff/pending](signoff/pending):
+A first release 1.1 run (commit bc4607b, named release 1.1 at commit 674c0ad) passed sign-off but missed the cell
+area target by 30.4 um2 and failed the hand-off check at TT (run record
+[runs/signoff_release_1_1.rst](runs/signoff_release_1_1.rst)). Since then, placement and setup repair give the
+slack beyond their target back for area, and the hand-off constraints are written for each corner.
 
-* the testbench's `workload_random` run, with the ranks in a random order, measures 64.80 cycles per allreduce
-  against the limit of 64, as in release 1.0. The specification's sustained order (ports in turn) measures 64.00.
-* `make handoff-check` fails at TT on the egress outputs' setup, 8.29 ps apart against its 5 ps tolerance. The
-  timing model agrees with the stand-alone constraints within 0.85 ps; the difference is that the stand-alone
-  constraints count the budgets from a register chosen at SS, and the block's own from the register nearest the
-  mean arrival at TT. The check passes at SS in both modes and at FF.
-
-One target of this release is missed: the cell area fell by 498 um2 where the hold buffers alone took 529 um2, since
-the routed setup repair that keeps setup within 5 ps of release 1.0 upsized the logic (run record
-[runs/hold_buffers_fix.rst](runs/hold_buffers_fix.rst)).
+`make signoff` itself fails on one own check, listed in [signoff/pending](signoff/pending): the testbench's
+`workload_random` run, with the ranks in a random order, measures 64.80 cycles per allreduce against the limit of
+64, as in release 1.0. The specification's sustained order (ports in turn) measures 64.00.
 
 | release | commit | verdict | what changed |
 |---|---|---|---|
 | 1.0 | 6cfb43f | SIGNOFF PASS, clean run of 58b09b1; `make signoff` failed only on the random-order throughput | first release: layout, hand-off views and checks, integration notes |
-| 1.1 | 674c0ad, figures from bc4607b | SIGNOFF PASS, clean run of bc4607b and `--release`; `make signoff` failed on the random-order throughput and the hand-off check at TT | scan chains reordered along the clock tree, SRAMs clocked three buffer delays early, delay cells for hold, a scan enable tree, setup kept with a 30 ps routed repair and closer crossing bounds; hand-off check at TT and FF; leakage at SS; power split in the integration notes |
+| 1.1 (first run) | 674c0ad, figures from bc4607b | SIGNOFF PASS, clean run of bc4607b and `--release`; `make signoff` failed on the random-order throughput and the hand-off check at TT; cell area target missed | scan chains reordered along the clock tree, SRAMs clocked three buffer delays early, delay cells for hold, a scan enable tree, setup kept with a 30 ps routed repair and closer crossing bounds; hand-off check at TT and FF; leakage at SS; power split in the integration notes |
+| 1.1 | figures from 282b5d6 | SIGNOFF PASS, clean run of 282b5d6; `make signoff` fails only on the random-order throughput | as the first run, and spare slack given back for area in placement and setup repair; hand-off constraints for each corner; goal on the cell area |
 
 To build release 1.0, check out commit 6cfb43f into an empty folder and run `make signoff` there with `build/` empty.
 Its layout and figures are recorded in [runs/signoff_release.rst](runs/signoff_release.rst).
@@ -48,8 +47,9 @@ Closed in this round: each group of hold and repair buffers was traced to its ca
 record [runs/hold_buffers_cause.rst](runs/hold_buffers_cause.rst)); the SRAM clock's arrival is derived in the
 plan's clocking section; the hand-off check compares the timing models at TT and FF; leakage is reported at SS
 (100 C) beside TT; the integration notes split the command's power into the SRAM model, the added 5 mW an SRAM and
-the logic. Each finding is a row of the section *Review of release 1.0* in
-[doc/design_review.rst](doc/design_review.rst).
+the logic. The cell area target is met and held by a sign-off goal, and the hand-off check passes at every corner
+(run record [runs/release_1_1_final.rst](runs/release_1_1_final.rst)). Each finding is a row of the section
+*Review of release 1.0* in [doc/design_review.rst](doc/design_review.rst).
 
 RTL freeze: the RTL was frozen at commit 69f9ca3. One change was made after it, at commit 6e75eac, for review
 row LR-3 (indexes in range), with unchanged behaviour. Release 1.1 changes no RTL. The outline is fixed at the
@@ -57,36 +57,37 @@ freeze (474.768 x 92.88 um).
 
 Known weaknesses, listed in [doc/verification.rst](doc/verification.rst): one mutant survives (it delays the
 clearing of flow 8 within its bound), and SRAM power and timing rest on the SRAM model's placeholder power and
-typical-only timing. The DRC deck ran on 96 of the die's 480 windows. The ingress register keeps 549 hold buffers,
-two delay cells a pin, because its budget's minimum input delay of 0 and the 5% derate over its whole clock latency
+typical-only timing. The DRC deck ran on 96 of the die's 480 windows. The ingress register keeps 561 hold buffers on
+267 pins, about two delay cells a pin, because its budget's minimum input delay of 0 and the 5% derate over its whole clock latency
 need them.
 
-The figures below come from the clean run of commit bc4607b (`runs/signoff_release_1_1.rst`), with release 1.0's
+The figures below come from the clean run of commit 282b5d6 (`runs/release_1_1_final.rst`), with release 1.0's
 from the clean run of commit 58b09b1 beside them.
 
 | target | limit | release 1.1 | release 1.0 | run |
 |---|---|---|---|---|
-| setup at SS, 5% OCV, func and shift | 0 ps or more, and within 5 ps of 1.0 | +39.9 ps func, +147.4 ps shift | +32.7, +80.1 ps | sign-off `slack` |
-| hold at SS and FF | 0 ps or more, and within 5 ps of 1.0 | +30.2 ps (SS), +8.2 ps (FF) | +29.9, +9.4 ps | sign-off `slack` |
-| hold buffers | 2,500 or fewer | 698 | 7,519 | `make cell-count` |
-| placed cells | 75,000 or fewer | 73,030 | 80,019 | sign-off `goals` |
-| cell area | lower by at least the hold buffers taken out (528.7 um2) | 12,162 um2, 498.3 lower, **missed** | 12,660 um2 | `make cell-count`, [runs/cell_count.rst](runs/cell_count.rst) |
-| power at TT, workload | below 99.42 mW | 99.30 mW, 64.38 mW of it SRAM (estimate) | 99.42 mW | sign-off `power`, `goals` |
+| setup at SS, 5% OCV, func and shift | 0 ps or more, and within 5 ps of 1.0 | +38.5 ps func, +148.6 ps shift | +32.7, +80.1 ps | sign-off `slack` |
+| setup at TT and FF, func | within 5 ps of 1.0 | +189.1 ps (TT), +273.6 ps (FF) | +191.9, +278.2 ps | sign-off `slack` |
+| hold at SS, TT and FF | 0 ps or more, and within 5 ps of 1.0 | +34.0 ps (SS), +18.0 ps (TT), +11.8 ps (FF) | +29.9, +15.6, +9.4 ps | sign-off `slack` |
+| hold buffers | 2,500 or fewer | 724 | 7,519 | `make cell-count` |
+| placed cells | 75,000 or fewer | 72,789 | 80,019 | sign-off `goals` |
+| cell area | lower by at least the hold buffers taken out (527.5 um2): 12,132.8 um2 or less | 12,097.8 um2, 562.5 lower | 12,660.3 um2 | sign-off `goals`, `make cell-count` |
+| power at TT, workload | below 99.42 mW | 99.15 mW, 64.36 mW of it SRAM (estimate) | 99.42 mW | sign-off `power`, `goals` |
 | static IR drop | 3% per rail | 2.65% VDD, 2.56% VSS | 2.65%, 2.56% | sign-off `ir` |
 | SLVT share by cell count | 32% or less | 0% | 0% | `make vt-mix` |
-| RVT share by cell count | 30% or more | 86.42% | 88.73% | `make vt-mix` |
-| leakage of the cells at TT, before and after the Vt recovery | reported | 0.0240, 0.0189 mW | 0.0226, 0.0182 mW | `make vt-mix` |
-| leakage of the cells at SS (100 C), before and after | reported | 0.2754, 0.2268 mW | 0.2666, 0.2256 mW | `make vt-mix` |
+| RVT share by cell count | 30% or more | 84.70% | 88.73% | `make vt-mix` |
+| leakage of the cells at TT, before and after the Vt recovery | reported | 0.0219, 0.0190 mW | 0.0226, 0.0182 mW | `make vt-mix` |
+| leakage of the cells at SS (100 C), before and after | reported | 0.2584, 0.2305 mW | 0.2666, 0.2256 mW | `make vt-mix` |
 | leakage of the SRAMs, TT and SS | reported | 1.03 mW (placeholder model, estimate) | 1.03 mW | `make vt-mix` |
 | latency, 8 ranks, 8 lanes | 24 cycles | 21 cycles | 21 | sign-off `goals`, bench `latency` |
 | throughput, sustained order (ports in turn) | 64 cycles | 64.00 cycles per allreduce, steady state | 64.00 | sign-off `goals`, bench `workload` |
 | throughput, random rank order | 64 cycles | 64.80, **missed** | 64.80 | `make sim-workload_random` |
-| issue among 16 flows | one cycle | next-cycle issue in all 256 flow pairs; issue path +145.8 ps at SS | +144.0 ps | bench `issueorder`, `make issue-path` |
+| issue among 16 flows | one cycle | next-cycle issue in all 256 flow pairs; issue path +144.5 ps at SS | +144.0 ps | bench `issueorder`, `make issue-path` |
 | outline | 44,100 um2 or less | 474.77 x 92.88 um = 44,096 um2 | same | sign-off `goals` |
 | coverage | 90% lines and branches | 99.6%, 99.3% | same | sign-off `coverage` |
 | mutants | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | same | sign-off `mutants` |
 | gate simulation | every run passes | 22 of 22 (synthesized and routed netlists) | same | sign-off `gatesim` |
-| timing models against the block | within 5 ps | SS both modes and FF pass; TT 8.29 ps on the egress outputs, **missed** | SS only compared | `make handoff-check` |
+| timing models against the block | within 5 ps | SS both modes, TT and FF pass, largest difference 1.36 ps | SS only compared | `make handoff-check` |
 
 ## Building
 
@@ -102,7 +103,7 @@ in [tools/README.rst](tools/README.rst), OpenROAD and KLayout, Verilator, Python
 | `make routed-equiv` | the equivalence checker's proof of the routed netlist against the RTL |
 | `make cell-count` | cells of the layout by class, hold buffers traced to their pins, at most 2,500 of them |
 | `make hold-paths` | hold paths of each pin group split into their terms |
-| `make handoff` | GDS, abstract LEF, Liberty, netlist, SPEF and SDC in `build/handoff` |
+| `make handoff` | GDS, abstract LEF, Liberty, netlist, SPEF, and SDC for each mode and corner in `build/handoff` |
 | `make signoff` | the whole level from a clean checkout, the sign-off command and the project's own checks |
 
 CI runs `.ci/run`, which calls `make test` (including `make lint`). Runs and their records are in
