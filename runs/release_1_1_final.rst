@@ -166,3 +166,17 @@ slightly more after it (0.5% at TT, 1.6% at SS), since 15.30% of the cells stay 
 4% (TT) and 2% (SS) more after the recovery. Setup at FF is 4.6 ps below release 1.0's and setup at TT 2.8 ps
 below, both within the release's 5 ps; every other slack is at or above release 1.0's. The power by class from the
 command's figures: clock 6.59 mW, registers 16.22 mW, logic 11.97 mW, SRAMs 64.36 mW.
+
+Release run
+-----------
+
+``signoff run signoff/are.toml --release -j 6`` ran next on the same checkout, brought up to commit 4d125c3, which
+adds only this record, documents and the record file that the first run wrote. It took 34 minutes and ended
+SIGNOFF PASS, 29 checks passed with the record check (17 of 17 figures within its tolerance of the record)::
+
+    PASS  goals        6 of 6 items passed, 0 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS are: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+``.ci/run`` passed on a clean clone of commit 4f0d007 (the last commit that changed a script or a setting) with an
+empty HOME, in 11 minutes.
