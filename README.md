@@ -14,7 +14,7 @@ The block is one flat ASAP7 hard macro with eight `fakeram_256x128` SRAMs, close
 
 ## Status
 
-**Release 1.1** takes out the hold buffers of release 1.0 where their cause lay in the layout's own design, with
+**Release 1.1** is commit 85a4f83. It takes out the hold buffers of release 1.0 where their cause lay in the layout's own design, with
 the same RTL, function, outline and margins. Its layout and scripts are those of commit 282b5d6. `make signoff
 SIGNOFF_FLAGS=--record`, run once from a clean checkout of that commit with `build/` empty, ended with the sign-off
 command's verdict **SIGNOFF PASS** at level `are` (28 checks passed, none open, the goals on placed cells, cell
@@ -40,7 +40,7 @@ slack beyond their target back for area, and the hand-off constraints are writte
 |---|---|---|---|
 | 1.0 | 6cfb43f | SIGNOFF PASS, clean run of 58b09b1; `make signoff` failed only on the random-order throughput | first release: layout, hand-off views and checks, integration notes |
 | 1.1 (first run) | 674c0ad, figures from bc4607b | SIGNOFF PASS, clean run of bc4607b and `--release`; `make signoff` failed on the random-order throughput and the hand-off check at TT; cell area target missed | scan chains reordered along the clock tree, SRAMs clocked three buffer delays early, delay cells for hold, a scan enable tree, setup kept with a 30 ps routed repair and closer crossing bounds; hand-off check at TT and FF; leakage at SS; power split in the integration notes |
-| 1.1 | figures from 282b5d6 | SIGNOFF PASS, clean run of 282b5d6 and `--release`; `make signoff` fails only on the random-order throughput | as the first run, and spare slack given back for area in placement and setup repair; hand-off constraints for each corner; goal on the cell area |
+| 1.1 | 85a4f83, figures from 282b5d6 | SIGNOFF PASS, clean run of 282b5d6 and `--release`; `make signoff` fails only on the random-order throughput | as the first run, and spare slack given back for area in placement and setup repair; hand-off constraints for each corner; goal on the cell area |
 
 To build release 1.0, check out commit 6cfb43f into an empty folder and run `make signoff` there with `build/` empty.
 Its layout and figures are recorded in [runs/signoff_release.rst](runs/signoff_release.rst).
