@@ -56,7 +56,7 @@ $(eval $(call content_stamp,synth,$(FLOW_RTL) $(FLOW_SDCS) tools/synth.tcl,FLOW_
 $(eval $(call content_stamp,synth_lanes4,$(FLOW_RTL) $(FLOW_SDCS) tools/synth.tcl,))
 $(eval $(call content_stamp,geometry,$(SYNTH_NETLIST) flow/floorplan.py flow/pins.py,\
   CORE_WIDTH CONTROL_WIDTH CORE_MARGIN BANK_CHANNEL BANK_GAP MACRO_MASTER SCAN_TWINS CONTROL_INSTANCES))
-$(eval $(call content_stamp,floorplan,$(FLOORPLAN_GEOMETRY) $(FLOORPLAN_PINS) flow/floorplan.tcl flow/pdn.tcl \
+$(eval $(call content_stamp,floorplan,$(SYNTH_NETLIST) $(FLOORPLAN_GEOMETRY) $(FLOORPLAN_PINS) flow/floorplan.tcl flow/pdn.tcl \
   $(LAYOUT_COMMON) $(FLOW_SDCS),MACRO_MASTER MACRO_HALO BANK_INSTANCE SIDE_CHANNELS CONTROL_INSTANCES \
   PDN_M8_PITCH PDN_M8_OFFSET PDN_M9_PITCH))
 $(eval $(call content_stamp,scan,$(RESULTS_DIR)/1_floorplan.odb flow/scan_swap.tcl $(LAYOUT_COMMON),SCAN_TWINS))
