@@ -47,12 +47,15 @@ CONSUMER = {0: 4, 1: 4, 2: 5, 3: 5, 4: 6, 5: 6}
 class Rules:
     lanes: int = 8
     credits: int = 5
-    queue_depth: int = 14
+    queue_depth: int = 10
     history: int = 3
     scan: str = "parity-oldest"
     direct_check: str = "beat-first"
     issued_mask: int = 1
     same_check: str = "node"
+    queue_wait: int = 1
+    wait_for: str = "issued node of another flow"
+    direct_wait: bool = False
 
     @property
     def latency(self):
@@ -70,6 +73,7 @@ class BeatState:
     issued: dict = field(default_factory=dict)
     data: dict = field(default_factory=dict)
     results: dict = field(default_factory=dict)
+    written: dict = field(default_factory=dict)
 
 
 @dataclass
@@ -143,6 +147,8 @@ class Engine:
         self.results = []
         self.drops = {"disabled": 0, "rank": 0, "duplicate": 0}
         self.ops_issued = 0
+        self.lost = {}
+        self.waited = 0
 
     def beat_state(self, flow, beat):
         key = (flow, beat)
@@ -244,8 +250,10 @@ class Engine:
                         return found
         return found
 
-    def eligible(self, candidate, edge, credits_free, write_banks):
+    def eligible(self, candidate, edge, credits_free, write_banks, held_banks=()):
         state = self.beats[(candidate.flow, candidate.beat)]
+        if any((bank, candidate.final, candidate.flow) in held_banks for _, bank in candidate.reads):
+            return False
         if candidate.node.index in state.issued:
             return False
         if self.rules.same_check == "parity" and self.last_issue_edge == edge - 1 and \
@@ -266,7 +274,11 @@ class Engine:
                     arrive = self.in_ready
                 else:
                     arrive = True
-                leave = (level > 0 or arrive) and self.planned_writes.get(edge + k) != side
+                if self.rules.wait_for != "none" and level <= self.rules.queue_wait and \
+                        (level > 0 or self.rules.direct_wait):
+                    leave = False
+                else:
+                    leave = (level > 0 or arrive) and self.planned_writes.get(edge + k) != side
                 if level + arrive > self.rules.queue_depth:
                     return False
                 level += arrive - leave
@@ -293,6 +305,7 @@ class Engine:
 
         # Reserved result write first
         write_banks = set()
+        write_kinds = {}
         side_busy = [False, False]
         self.planned_writes.pop(edge, None)
         reserved = self.result_writes.pop(edge, None)
@@ -300,24 +313,58 @@ class Engine:
             side, bank = reserved
             side_busy[side] = True
             write_banks.add(bank)
+            write_kinds[bank] = "result write"
             self.result_writes_done[side] += 1
             self.bank_use[bank] += 1
 
-        # Queue heads next, ahead of node reads
+        # Registered candidates of every enabled flow, round robin order from the flow after the last issue
+        spacing = 1 if rules.lanes == 8 else 2
+        listing = []
+        for offset in range(FLOWS):
+            flow = (self.round_robin + offset) % FLOWS
+            if flow in self.group_sizes:
+                listing.append(self.candidates(flow, edge))
+        listed = [candidate for candidates in listing for candidate in candidates]
+        final_banks = set()
+        if credits_free > 0:
+            final_banks = {bank for candidate in listed if candidate.final for _, bank in candidate.reads}
+
+        # Queue heads next, ahead of node reads. A queue short enough to wait lets a final node read the head's
+        # bank first (rule "final candidate"), or lets the issued node read first (the other rules).
+        waiting = [None, None]
         for side in (WEST, EAST):
             queue = self.queues[side]
-            if queue and not side_busy[side]:
-                entry = queue.popleft()
-                self.write(entry, edge)
-                side_busy[side] = True
-                write_banks.add(bank_of(entry.flow, entry.rank, entry.beat))
+            if not queue or side_busy[side]:
+                continue
+            head_bank = bank_of(queue[0].flow, queue[0].rank, queue[0].beat)
+            if rules.wait_for == "issued node of another flow":
+                self.mark(queue[0], edge)
+            if rules.wait_for != "none" and len(queue) <= rules.queue_wait:
+                if rules.wait_for != "final candidate":
+                    waiting[side] = "queue"
+                    side_busy[side] = True
+                    continue
+                if head_bank in final_banks:
+                    self.waited += 1
+                    side_busy[side] = True
+                    continue
+            self.write(queue.popleft(), edge)
+            side_busy[side] = True
+            write_banks.add(head_bank)
+            write_kinds[head_bank] = "queue write"
 
         # A beat in the ingress register with its side free writes ahead of node reads; a dropped one still
         # holds its bank
         if rules.direct_check == "beat-first":
             entry = self.ingress or self.dropped
-            if entry is not None and not side_busy[parity(entry.rank)]:
+            if entry is not None and not side_busy[parity(entry.rank)] and rules.direct_wait:
+                if self.ingress is not None:
+                    waiting[parity(entry.rank)] = "direct"
+                    side_busy[parity(entry.rank)] = True
+            elif entry is not None and not side_busy[parity(entry.rank)]:
                 write_banks.add(bank_of(entry.flow, entry.rank, entry.beat))
+                write_kinds[bank_of(entry.flow, entry.rank, entry.beat)] = \
+                    "direct write" if self.ingress is not None else "dropped beat"
                 if self.ingress is not None:
                     self.write(entry, edge)
                     self.bypassed += 1
@@ -325,23 +372,70 @@ class Engine:
                     self.ingress = None
         self.dropped = None
 
-        # Each flow picks its first eligible candidate, round robin over flows
-        spacing = 1 if rules.lanes == 8 else 2
-        picks = []
-        listed = []
-        for offset in range(FLOWS):
-            flow = (self.round_robin + offset) % FLOWS
-            if flow not in self.group_sizes:
+        # A head that may wait, or that was marked stored and has not written yet, holds its bank against its own
+        # flow (rule "issued node of another flow"). A head held for an issued final node holds its bank against
+        # every node that is not final.
+        held_banks = set()
+        for side in (WEST, EAST):
+            if rules.wait_for == "issued node of another flow":
+                queue = self.queues[side]
+                entry = None
+                if queue:
+                    state = self.beat_state(queue[0].flow, queue[0].beat)
+                    marked = queue[0].rank in state.stored and queue[0].rank not in state.written
+                    if marked or waiting[side] == "queue":
+                        entry = queue[0]
+            else:
+                entry = self.queues[side][0] if waiting[side] == "queue" else self.ingress if waiting[side] else None
+            if entry is None:
                 continue
-            for candidate in self.candidates(flow, edge):
-                listed.append(candidate)
+            bank = bank_of(entry.flow, entry.rank, entry.beat)
+            for flow in range(FLOWS):
+                if rules.wait_for == "issued final node":
+                    held_banks.add((bank, False, flow))
+                if rules.wait_for == "issued node of another flow" and flow == entry.flow:
+                    held_banks |= {(bank, False, flow), (bank, True, flow)}
+
+        # Each flow picks its first eligible candidate, round robin over flows
+        picks = []
+        for candidates in listing:
+            for candidate in candidates:
                 if edge - self.last_issue_edge >= spacing and \
-                        self.eligible(candidate, edge, credits_free, write_banks):
+                        self.eligible(candidate, edge, credits_free, write_banks, held_banks):
                     picks.append(candidate)
                     break
         if picks:
             self.round_robin = (picks[0].flow + 1) % FLOWS
             self.issue(picks[0], edge)
+        elif listed and edge - self.last_issue_edge >= spacing:
+            self.lost_issue(listed, edge, credits_free, write_kinds)
+
+        # A head or beat held for the issued node writes unless that node reads its bank
+        read_banks = set()
+        if picks and rules.wait_for != "final candidate":
+            read_banks = {bank for _, bank in picks[0].reads}
+        issued_banks = {bank for _, bank in picks[0].reads} if picks else set()
+        if issued_banks & write_banks:
+            raise RuntimeError(f"bank read and written at edge {edge}")
+        for side in (WEST, EAST):
+            if waiting[side] == "queue":
+                queue = self.queues[side]
+                if bank_of(queue[0].flow, queue[0].rank, queue[0].beat) in read_banks:
+                    self.waited += 1
+                else:
+                    if bank_of(queue[0].flow, queue[0].rank, queue[0].beat) in issued_banks:
+                        raise RuntimeError(f"bank read and written at edge {edge}")
+                    self.write(queue.popleft(), edge)
+            elif waiting[side] == "direct":
+                entry = self.ingress
+                if bank_of(entry.flow, entry.rank, entry.beat) in read_banks:
+                    self.waited += 1
+                else:
+                    if bank_of(entry.flow, entry.rank, entry.beat) in issued_banks:
+                        raise RuntimeError(f"bank read and written at edge {edge}")
+                    self.write(entry, edge)
+                    self.bypassed += 1
+                    self.ingress = None
 
         # Write the beat directly unless a candidate reads its bank
         if self.ingress is not None:
@@ -386,9 +480,39 @@ class Engine:
         self.edge += 1
         return captured
 
+    # Edges without an issue although candidates were listed, by the writes that held their banks on each side
+    def lost_issue(self, listed, edge, credits_free, write_kinds):
+        blockers = []
+        for candidate in listed:
+            state = self.beats[(candidate.flow, candidate.beat)]
+            if candidate.node.index in state.issued:
+                blockers.append({"node in the issue register"})
+            elif candidate.final and credits_free <= 0:
+                blockers.append({"no egress credit"})
+            else:
+                causes = {f"{('west', 'east')[side]} {write_kinds[bank]}"
+                          for side, bank in candidate.reads if bank in write_kinds}
+                blockers.append(causes or {"a queue head of its own flow"})
+        self.lost["edges without issue"] = self.lost.get("edges without issue", 0) + 1
+        for kind in sorted(set().union(*blockers)):
+            self.lost["a candidate held by " + kind] = self.lost.get("a candidate held by " + kind, 0) + 1
+        for kind in ("queue write", "direct write", "result write"):
+            if any(causes and all(cause.endswith(kind) for cause in causes) for causes in blockers):
+                key = f"a candidate held only by {kind}s"
+                self.lost[key] = self.lost.get(key, 0) + 1
+
+    # Stored bit of a queue head, set at the first edge at which it may write
+    def mark(self, entry, edge):
+        state = self.beat_state(entry.flow, entry.beat)
+        if entry.rank not in state.stored:
+            state.stored[entry.rank] = edge
+            state.data[entry.rank] = entry.data
+
     def write(self, entry, edge):
         state = self.beat_state(entry.flow, entry.beat)
-        state.stored[entry.rank] = edge
+        state.written[entry.rank] = edge
+        if entry.rank not in state.stored:
+            state.stored[entry.rank] = edge
         state.data[entry.rank] = entry.data
         self.ingress_writes[parity(entry.rank)] += 1
         self.bank_use[bank_of(entry.flow, entry.rank, entry.beat)] += 1
@@ -398,6 +522,9 @@ class Engine:
         node = candidate.node
         state = self.beats[(candidate.flow, candidate.beat)]
         state.issued[node.index] = edge
+        if node.step == 0 and not all(state.written.get(rank, edge) < edge for rank in (node.rank_a, node.rank_b)):
+            raise RuntimeError(f"flow {candidate.flow} beat {candidate.beat} node {node.index} issued at edge {edge} "
+                               f"before its contributions were written")
         self.issue_register = (candidate.flow, candidate.beat, node.index)
         self.last_issue_edge = edge
         self.ops_issued += 1
@@ -488,9 +615,10 @@ def message_order(group_size, pattern):
 
 
 # Sustained allreduces, one beat offered a cycle
-def sustained(rules, flows, pattern, rounds, group_size=8, out_ready=None, check_data=False, seed=1):
+def sustained(rules, flows, pattern, rounds, group_size=8, out_ready=None, check_data=False, seed=1, engine=None):
     rng = random.Random(seed)
-    engine = Engine(rules, {f: group_size for f in flows}, out_ready=out_ready, check_data=check_data)
+    if engine is None:
+        engine = Engine(rules, {f: group_size for f in flows}, out_ready=out_ready, check_data=check_data)
     contributions = {}
     for f in flows:
         for k in range(rounds):
@@ -718,10 +846,23 @@ def report_throughput(rules):
     return results
 
 
+def report_diagnosis(rules):
+    print("Diagnosis: edges without an issue, per allreduce in 16 flows of 8 ranks", flush=True)
+    for pattern, rounds, label in (("jobs", 40, "two messages open, ranks at random"), ("ports", 11, "ports in turn")):
+        rate, engine = sustained(rules, list(range(16)), pattern, rounds)
+        allreduces = 16 * rounds
+        print(f"  {label}: {rate.cycles:.2f} cycles per allreduce, {sum(engine.reads) / allreduces:.1f} bank reads, "
+              f"{sum(engine.result_writes_done) / allreduces:.1f} result writes, {engine.cancelled / allreduces:.1f} "
+              f"cancelled, {engine.forwarded / allreduces:.1f} operands forwarded, "
+              f"{engine.waited / allreduces:.1f} queue writes waited")
+        for key, count in sorted(engine.lost.items()):
+            print(f"    {key}: {count / allreduces:.2f}")
+
+
 def report_queue(rules):
     print("Ingress queue depth a side", flush=True)
     needed = None
-    for depth in (4, 8, 12, 14):
+    for depth in (4, 8, 10, 12, 14):
         limited = replace(rules, queue_depth=depth)
         rates = [sustained(limited, flows, pattern, rounds)[0] for flows, pattern, rounds, _, held in WORKLOADS if held]
         if None in rates:
@@ -751,16 +892,31 @@ def main():
                              "taken from the beat after the last one released (parity-oldest) or from beat 0 "
                              "(parity); or the first ready from each end of the beat scan (ends), or the first "
                              "two ready from the beat after the last one released (oldest)")
+    parser.add_argument("--wait-for", default=Rules.wait_for,
+                        choices=("final candidate", "issued final node", "issued node", "issued node of another flow", "none"),
+                        help="a queue head with at most --queue-wait entries behind it waits while a registered "
+                             "final candidate reads its bank, or while the issued (final) node does; none: the "
+                             "head always writes first, as in release 1.1")
+    parser.add_argument("--queue-wait", type=int, default=Rules.queue_wait)
+    parser.add_argument("--diagnose", action="store_true", help="print why edges pass without an issue, and exit")
+    parser.add_argument("--direct-wait", action="store_true",
+                        help="a beat arriving at an empty queue also waits for the issued node's read")
     args = parser.parse_args()
-    if not args.report:
+    if not args.report and not args.diagnose:
         parser.print_help()
         return 0
 
-    rules = Rules(lanes=args.lanes, queue_depth=args.queue_depth, scan=args.scan)
+    rules = Rules(lanes=args.lanes, queue_depth=args.queue_depth, scan=args.scan, queue_wait=args.queue_wait,
+                  wait_for=args.wait_for, direct_wait=args.direct_wait)
     print(f"Rules: {rules.lanes} lanes, result register at I+{rules.latency}, {rules.credits} egress credits, "
           f"{rules.queue_depth}-entry ingress queue a side, {rules.history}-deep history, writes cancelled when "
           f"the consumer issues within {rules.cancel_window} cycles, candidate scan {rules.scan}, "
-          f"ingress beat {'ahead of' if rules.direct_check == 'beat-first' else 'after'} node reads")
+          f"ingress beat {'ahead of' if rules.direct_check == 'beat-first' else 'after'} node reads, "
+          + (f"a queue head with at most {rules.queue_wait} entries waits for {rules.wait_for} reads of its bank"
+             if rules.wait_for != "none" else "queue heads ahead of node reads"))
+    if args.diagnose:
+        report_diagnosis(rules)
+        return 0
     worst, worst_order = report_latency(rules, args.threads)
     results = report_throughput(rules)
     needed = report_queue(rules)

@@ -78,6 +78,31 @@ def check_throughput():
     expect("1 flow, rank-major, cycles per allreduce in steady state", round(rate.cycles, 2), 88.0)
 
 
+def check_queue_wait():
+    # The random order needs the head's wait, and release 1.1's schedule misses it
+    rate, engine = are_model.sustained(Rules(), list(range(16)), "jobs", 20)
+    expect("16 flows, two messages open, ranks at random, cycles per allreduce", round(rate.cycles, 2), 64.0)
+    expect("queue heads that waited for another flow", engine.waited > 0, True)
+    rate, _ = are_model.sustained(Rules(wait_for="none", queue_depth=14), list(range(16)), "jobs", 20)
+    expect("the same order under release 1.1's schedule above 64 cycles", round(rate.cycles, 2) > 64, True)
+
+
+# A head that no longer holds its bank against its own flow lets a node read a slot before its write
+class OwnFlowFree(Engine):
+    def eligible(self, candidate, edge, credits_free, write_banks, held_banks=()):
+        return super().eligible(candidate, edge, credits_free, write_banks, ())
+
+
+def check_damaged_schedule():
+    engine = OwnFlowFree(Rules(), {f: 8 for f in range(16)})
+    try:
+        are_model.sustained(Rules(), list(range(16)), "jobs", 20, engine=engine)
+    except RuntimeError as error:
+        print(f"are_model: damaged schedule caught: {error}")
+        return
+    raise AssertionError("a schedule that lets a node read a slot before its write was not caught")
+
+
 def main():
     check_latency()
     check_drops()
@@ -85,6 +110,8 @@ def main():
     check_credits()
     check_steady_rate()
     check_throughput()
+    check_queue_wait()
+    check_damaged_schedule()
     print("are_model: PASS")
 
 
