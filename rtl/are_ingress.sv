@@ -77,8 +77,10 @@ module are_ingress
 
   // Ready while both queues can take every beat still in flight
   // A side's queue head, else a beat arriving at an empty queue, writes at every edge that no result write takes,
-  // so the worst case over the next three edges is known from the result writes already issued. An entry written
-  // at the edge that frees it would lose the data being written out, so arrivals count before departures.
+  // so the worst case over the next three edges is known from the result writes already issued. A head with at
+  // most QUEUE_WAIT entries in its queue may wait for an op of another flow, so the walk counts no departure
+  // from such a level. An entry written at the edge that frees it would lose the data being written out, so
+  // arrivals count before departures.
   always_comb begin
     room = 1'b1;
     for (int s = 0; s < 2; s++) begin
@@ -88,7 +90,7 @@ module are_ingress
         logic arrive;
         logic leave;
         arrive = k == 0 ? beat_valid && beat_side == 1'(s) : k == 1 ? ready_held : 1'b1;
-        leave = (level != 4'd0 || arrive) && !result_ahead[k][s];
+        leave = (level > 4'(QUEUE_WAIT) || (level == 4'd0 && arrive)) && !result_ahead[k][s];
         if (level + 4'(arrive) > 4'(QUEUE_DEPTH)) room = 1'b0;
         level = level + 4'(arrive) - 4'(leave);
       end

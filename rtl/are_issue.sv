@@ -206,12 +206,20 @@ module are_issue
   logic [1:0][INDEX-1:0]        head;
   logic [1:0][INDEX-1:0]        tail;
   logic [1:0][INDEX-1:0]        head_next;
-  logic [1:0][INDEX-1:0]        head_kept;
+  logic [1:0][INDEX-1:0]        head_after;
   logic [1:0]                   head_half;
   logic [1:0][3:0]              head_flow;
   logic [1:0][2:0]              head_rank;
   logic [1:0][2:0]              head_beat;
   logic [1:0]                   result_on_side;
+  logic [1:0]                   queue_first;
+  logic [1:0]                   head_may_wait;
+  logic [1:0]                   head_waits;
+  logic [1:0]                   head_marked;
+  logic [1:0][3:0]              held_flow;
+  logic [1:0][1:0]              held;
+  logic [1:0]                   half_after;
+  logic [1:0][3:0]              flow_after;
   logic [1:0]                   queue_go;
   logic [1:0]                   beat_write;
   logic [1:0][1:0]              blocked;
@@ -222,12 +230,20 @@ module are_issue
     next_index = index == INDEX'(DEPTH-1) ? '0 : index + 1'b1;
   endfunction
 
-  // Queue head fields
+  // Queue head fields, and the half of the entry behind the head
   always_comb begin
     for (int s = 0; s < 2; s++) begin
       head_flow[s] = '0;
       head_rank[s] = '0;
       head_beat[s] = '0;
+      half_after[s] = 1'b0;
+      flow_after[s] = '0;
+      for (int e = 0; e < DEPTH; e++) begin
+        if (head_after[s] == INDEX'(e)) begin
+          half_after[s] = entry_flow[s][e][0] ^ entry_beat[s][e][0];
+          flow_after[s] = entry_flow[s][e];
+        end
+      end
       for (int e = 0; e < DEPTH; e++) begin
         if (head[s] == INDEX'(e)) begin
           head_flow[s] = entry_flow[s][e];
@@ -241,15 +257,21 @@ module are_issue
   // Bank writes of this edge
   // A queue head, else the beat in the ingress register, writes before any op read of its bank. A beat that the
   // tag check drops still holds its bank for the cycle, so that the check stays off the issue path.
+  // A head with at most QUEUE_WAIT entries in its queue holds its bank only against ops of its own flow. An op of
+  // another flow may read that bank first, and the head then writes at a later edge. Letting the head wait for
+  // its own flow would delay the op that needs it. The tracker marks a head stored when it first may write, so a
+  // head that waited keeps holding its bank against its own flow until it writes.
   always_comb begin
     for (int s = 0; s < 2; s++) begin
       result_on_side[s] = result_write && result_side == 1'(s);
-      queue_go[s] = queue_count[s] != '0 && !result_on_side[s];
+      queue_first[s] = queue_count[s] != '0 && !result_on_side[s];
+      head_may_wait[s] = queue_first[s] && queue_count[s] <= QUEUE_COUNT'(QUEUE_WAIT);
       beat_write[s] = beat_valid && beat_side == 1'(s) && queue_count[s] == '0 && !result_on_side[s];
       for (int h = 0; h < 2; h++) begin
         blocked[s][h] = result_on_side[s] ? result_half == 1'(h)
-                      : queue_go[s] ? head_half[s] == 1'(h)
+                      : queue_first[s] ? !head_may_wait[s] && head_half[s] == 1'(h)
                       : beat_write[s] && beat_half == 1'(h);
+        held[s][h] = (head_may_wait[s] || head_marked[s]) && head_half[s] == 1'(h);
       end
     end
   end
@@ -293,7 +315,8 @@ module are_issue
         logic clash;
         half = 1'(f) ^ cand_beat[f][k][0];
         same = issue_grant[f] && same_beat[f/4] == cand_beat[f][k] && same_node[f/4] == cand_node[f][k];
-        clash = (cand_read[f][k][0] && blocked[0][half]) || (cand_read[f][k][1] && blocked[1][half]);
+        clash = (cand_read[f][k][0] && (blocked[0][half] || (held[0][half] && held_flow[0] == 4'(f))))
+                || (cand_read[f][k][1] && (blocked[1][half] || (held[1][half] && held_flow[1] == 4'(f))));
         eligible[f][k] = cand_valid[f][k] && flow_allowed[f] && !same && !clash && (credit_free || !cand_final[f][k]) && !issue_hold;
       end
       pick_valid[f] = |eligible[f];
@@ -438,17 +461,27 @@ module are_issue
   assign read_word[0] = {pipe_flow[0], west_rank[2:1], pipe_beat[0][2:1]};
   assign read_word[1] = {pipe_flow[0], east_rank[2:1], pipe_beat[0][2:1]};
 
+  // Queue head write, after the issued op's read
+  always_comb begin
+    for (int s = 0; s < 2; s++) begin
+      head_waits[s] = head_may_wait[s] && grant_valid && next_read[s] && (grant_flow[0] ^ next_beat[0]) == head_half[s];
+      queue_go[s] = queue_first[s] && !head_waits[s];
+    end
+  end
+
   // Ingress write choice
+  // A head is marked stored at every edge at which it may write, whether it writes or waits, because queue_go
+  // comes too late in the cycle for the stored bits.
   always_comb begin
     for (int s = 0; s < 2; s++) begin
       bypass[s] = beat_accept && beat_side == 1'(s) && queue_count[s] == '0 && !result_on_side[s];
       push[s] = beat_accept && beat_side == 1'(s) && !bypass[s];
-      store_valid[s] = queue_go[s] || bypass[s];
-      store_flow[s] = queue_go[s] ? head_flow[s] : beat_flow;
-      store_rank[s] = queue_go[s] ? head_rank[s] : beat_rank;
-      store_beat[s] = queue_go[s] ? head_beat[s] : beat_beat;
+      store_valid[s] = queue_first[s] || bypass[s];
+      store_flow[s] = queue_count[s] != '0 ? head_flow[s] : beat_flow;
+      store_rank[s] = queue_count[s] != '0 ? head_rank[s] : beat_rank;
+      store_beat[s] = queue_count[s] != '0 ? head_beat[s] : beat_beat;
       head_next[s] = queue_go[s] || bypass[s] ? next_index(head[s]) : head[s];
-      head_kept[s] = queue_go[s] ? next_index(head[s]) : head[s];
+      head_after[s] = next_index(head[s]);
     end
   end
 
@@ -460,6 +493,8 @@ module are_issue
       queue_count <= '0;
       entry_valid <= '0;
       head_half <= '0;
+      held_flow <= '0;
+      head_marked <= '0;
     end else begin
       for (int s = 0; s < 2; s++) begin
         if (push[s] || bypass[s]) tail[s] <= next_index(tail[s]);
@@ -471,11 +506,12 @@ module are_issue
         end
         if (queue_count[s] == QUEUE_COUNT'(queue_go[s])) begin
           head_half[s] <= beat_half;
-        end else begin
-          for (int e = 0; e < DEPTH; e++) begin
-            if (head_kept[s] == INDEX'(e)) head_half[s] <= entry_flow[s][e][0] ^ entry_beat[s][e][0];
-          end
+          held_flow[s] <= beat_flow;
+        end else if (queue_go[s]) begin
+          head_half[s] <= half_after[s];
+          held_flow[s] <= flow_after[s];
         end
+        head_marked[s] <= head_waits[s] || (head_marked[s] && !queue_go[s]);
       end
     end
   end
@@ -531,7 +567,7 @@ module are_issue
       if (result_on_side[s]) begin
         write_half[s] <= result_half;
         write_word[s] <= result_word;
-      end else if (queue_go[s]) begin
+      end else if (queue_first[s]) begin
         write_half[s] <= head_half[s];
         write_word[s] <= {head_flow[s], head_rank[s][2:1], head_beat[s][2:1]};
       end else begin
@@ -559,6 +595,7 @@ module are_issue
     if (!reset) begin
       for (int s = 0; s < 2; s++) begin
         assert (!(push[s] && queue_count[s] == QUEUE_COUNT'(DEPTH))) else $error("write queue overflow");
+        assert (!(head_waits[s] && grant_flow == held_flow[s])) else $error("queue head waited for its own flow");
       end
       assert (!(grant_valid && next_final && !credit_free)) else $error("final op issued without credit");
       assert (credits != 3'd0 || !(pipe_valid[0] && pipe_final[0])) else $error("egress credit count below zero");

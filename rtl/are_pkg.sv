@@ -17,8 +17,9 @@ package are_pkg;
   localparam int RESULT_STAGE = (LANES == 8) ? 6 : 7;
 
   // Queue depths
-  localparam int QUEUE_DEPTH = 14;
+  localparam int QUEUE_DEPTH = 10;
   localparam int QUEUE_COUNT = $clog2(QUEUE_DEPTH + 1);
+  localparam int QUEUE_WAIT = 1;
   localparam int FIFO_DEPTH = 4;
   localparam int EGRESS_CREDITS = FIFO_DEPTH + 1;
 
