@@ -81,7 +81,7 @@ SIGNOFF_CORES ?= 6
 SIGNOFF_FLAGS ?=
 signoff: layout handoff routed-equiv
 	signoff run signoff/are.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out build/signoff/are; status=$$?; \
-	  $(MAKE) -k -j 3 checks ci-floorplan-check four-state handoff-check sim-workload_random issue-path cell-count \
+	  $(MAKE) -k -j 3 checks ci-floorplan-check four-state handoff-check issue-path cell-count \
 	    VT_BEFORE_DEF=$(RESULTS_DIR)/6_eco.def || status=1; \
 	  verdict=$$($(PYTHON) -c 'import json; print(json.load(open("build/signoff/are/report.json"))["verdict"])') \
 	    || verdict=unread; \

@@ -58,6 +58,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
+      "+test=workload_random",
       "+test=single",
       "+test=latency",
       "+test=mixed",

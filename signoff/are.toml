@@ -86,6 +86,11 @@ reason = "read data and the error flag are held while the acknowledge is up, and
 mode = "func"
 workload = "test=workload"
 
+# Throughput of the random rank order (two messages open, ranks at random), from the bench's workload_random run
+[[goal]]
+figure = "bench_cycles_per_allreduce_random"
+max = 64
+
 # Release 1.1: fewer placed cells than 75,000, a cell area lower than release 1.0's by at least the hold buffers
 # taken out, and less power at TT than release 1.0's 99.42 mW. Release 1.0's cell area was 12,660.3 um2, of which
 # its 7,519 hold buffers took 585.4 um2 (make cell-count on a rebuild of its commit); the layout of release 1.1
