@@ -258,3 +258,84 @@ without an RTL change.
        register is chosen at the corner being timed, and the check credits each port with its own common clock
        path.
      - ``make handoff-check``, run record *Release 1.1: cell area and hand-off check at every corner*
+
+Review of release 1.1
+---------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - RS-1
+     - The plan said that timing repair may add SLVT cells, while every stage of the flow bars them, so the
+       document did not state the rule that the layout follows.
+     - low
+     - The plan and the integration notes state the rule: synthesis and every repair use RVT and LVT only,
+       because the block closes without SLVT and an SLVT cell leaks about 10 times as much as its LVT twin at TT.
+     - ``DONT_USE_CELLS`` in the flow settings, ``make vt-mix``
+
+Review of release 1.2's bank port schedule
+------------------------------------------
+
+The changed sections of the plan (the queue head's wait, the stored bit of a queued contribution, the ``in_ready``
+walk and the 10-entry queues) were reviewed against the requirements and those sections alone, with a cycle walk
+of the plan's rules for one 8-rank, 1-beat flow written by the reviewer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - QW-1
+     - One flow at 8 lanes, beats of ranks 3, 7, 5, 2, 6, 4, 1, 0 with gaps 0 4 0 0 0 0 3 0 before them, takes
+       23 cycles. n5 is taken before n0 at e0+3, the result writes of n3 and n1 then hold n0 until e0+6, and n5's
+       write holds n4's read at e0+10. This misses the plan's own margin of 22 cycles, not the requirements'
+       24. The schedule of release 1.1 gives the same 23 cycles, so the case is older than the change.
+     - high
+     - No RTL change in this release. The plan states the worst order found and a margin of one cycle to the
+       requirements' limit. Taking the lowest ready node first gave no case above 22 in the reviewer's walk,
+       but it changes the candidate order that the throughput figures rest on, and it was not tried in the
+       model.
+     - the model's latency report (this order, and 50,000 random orders with gaps), testbench run ``latency``
+   * - QW-2
+     - The stored bit of a queued contribution was set "at the first edge at which it is the head". Read as the
+       state after the previous head leaves, a head blocked by result writes would be marked stored without
+       holding its bank, and a node of its flow could read the slot before the write landed.
+     - medium
+     - The rule is given in command-edge terms (the edge of the head's write or of its first wait), and a head
+       whose stored bit is set holds its bank against its own flow until it writes. The RTL sets the bit from
+       the head's write or wait and asserts that a head never waits for its own flow.
+     - ``make sim`` (every run at 8 and 4 lanes), the model's check that no step-0 node issues before its
+       contributions are written, seen to fail on a damaged schedule (``make model-check``)
+   * - QW-3
+     - The egress credits did not say that a final node in the issue register already holds a credit, so six
+       final nodes could issue one a cycle with ``out_ready`` low, and the stated period of 9 cycles a credit
+       was one short.
+     - medium
+     - The plan states that the next final node needs a count of 2 or more while the issue register holds a
+       final node, which the RTL always did, and gives the period as 10 cycles. Five credits are still enough.
+     - testbench run ``issueorder`` (several flows sent while ``out_ready`` is low), the RTL's assertion on
+       issue without credit
+   * - QW-4
+     - At ``LANES = 4`` the plan gave no distances for dependent issue, forwarding, cancellation and result
+       writes.
+     - medium
+     - The forwarding section gives each distance at ``LANES = 4``.
+     - ``make sim-lanes4``, ``python3 model/are_model.py --report --lanes 4``
+   * - QW-5
+     - The size table and the list of changes still gave 14-entry queues, the throughput text still had every
+       queued beat write ahead of node reads, two diagnosis figures matched no row of the table, and the
+       latency table gave one order of the step-0 nodes for every arrival order.
+     - low
+     - The text is brought up to the change, the diagnosis figures are marked as release 1.1's schedule, and
+       the latency table gives the edges that every order shares.
+     - *Bitterroot ARE specification*

@@ -282,6 +282,11 @@ release 1.1, after the Vt recovery     0.0190 mW  1.0312 mW  1.0502 mW  0.2305 m
 release 1.0, after the Vt recovery     0.0182 mW  1.0312 mW  1.0494 mW  0.2256 mW  1.0312 mW  1.2568 mW
 =====================================  =========  =========  =========  =========  =========  =========
 
+No stage of the flow places an SLVT cell. Synthesis and every timing repair use RVT and LVT only, because the
+block closes timing without SLVT, and an SLVT cell leaks far more than its LVT twin (an ``INVx1`` about 10 times as
+much at TT and 6 times as much at SS, by the kit's Liberty files). The specification's limit of 32% SLVT is
+therefore met by construction, and the recovery only swaps LVT cells back to RVT.
+
 After the Vt recovery the netlist holds 61,651 RVT cells (84.70%), 11,138 LVT cells (15.30%) and no SLVT cell,
 within the specification's limits (hand-off Vt-mix report). The recovery cut the cells' leakage by 13% at TT and by
 11% at SS. The cells leak about 12 times as much at SS as at TT, despite the slow process and the lower supply, because of

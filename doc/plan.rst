@@ -117,13 +117,19 @@ landed at I+9. The history is therefore 3 deep. A producer's write is cancelled 
 d of 5 or less. For d = 6 and 7 the write still happens, although the consumer does not need it, because the
 write command is decided and registered one edge ahead. Result writes take their data from history age 1.
 
+At ``LANES = 4`` every distance grows by one. A consumer can issue 5 cycles after its producer, takes the operand
+from the result register at d = 5 or from the history at d = 6 to 8, and reads the bank from d = 9. A write is
+cancelled for d of 6 or less, and a result write is commanded at I+8 and lands at I+10.
+
 Tracker and candidates
 ----------------------
 
 For each (flow, beat) the tracker keeps 8 accepted bits, 8 stored bits and the state of each node (idle,
 issued, done, in bank). The accepted bit is set at the edge that ends a passing tag check, and the duplicate
-check uses it. The stored bit is set at the edge that commands the contribution's write, and readiness uses
-it. A step-0 node is ready when both its ranks are stored and it is idle. n4 is ready when n0 and n1 are done,
+check uses it. The stored bit is set at the command edge of the contribution's direct write. For a queued
+contribution it is set at the first command edge X at which the entry was the head of its queue before X and no
+result write is commanded on its side at X. That is the edge of its write or of its first wait (see the bank
+port schedule). Readiness uses the stored bit. A step-0 node is ready when both its ranks are stored and it is idle. n4 is ready when n0 and n1 are done,
 n5 when n2 and n3 are done, and n6 when n4 and n5 are done. Nodes outside the flow's group are never ready,
 and neither is the node in the issue register.
 
@@ -154,14 +160,15 @@ Issue and the bank port schedule
 
 At most one node issues a cycle, chosen in one cycle from the registered candidates. A candidate is eligible
 when its flow is enabled (registered) and not clearing, it is not the node in the issue register, a final node
-has an egress credit, and no bank that it reads is written at the same command edge. Within a flow the first
+has an egress credit, no bank that it reads is written at the same command edge, and no bank that it reads is
+held by a queue head of its own flow (below). Within a flow the first
 eligible candidate in the order 0, 1, 2, 3 is taken. Among flows the choice is round robin, starting after
 the flow that issued last (flow 0 first after reset).
 
 Each side serves one write at every command edge, in this order:
 
 #. the result write of the node issued 7 edges earlier, unless it was final or cancelled,
-#. else the head of the side's ingress write queue,
+#. else the head of the side's ingress write queue, unless it waits (below),
 #. else, while the queue is empty, the accepted beat in the ingress register, which writes directly. A beat
    that cannot write directly joins the queue.
 
@@ -169,25 +176,43 @@ Every one of these writes goes ahead of a node read of the same bank, so the nod
 register that would write directly holds its bank in the same way, even when the tag check then drops it. A
 node reads one bank on each side, and only for operands that are not forwarded.
 
+The one exception is a queue head with no other entry behind it (``QUEUE_WAIT`` = 1 entry in the queue). Such a
+head holds its bank only against the nodes of its own flow. A node of another flow can be issued although it
+reads that bank, and the head then waits and writes at a later edge. A queue head whose stored bit is set holds
+its bank against its own flow until it writes, also at edges at which a result write takes its side. Only a head
+that has waited is in that state, since any other head writes at the edge that sets its bit. A queue with two
+entries or more writes its head ahead of every node read, as before.
+
+Both limits are deliberate. Letting the head wait for a node of its own flow would delay the node that needs the
+head's contribution, and in the model this gives a latency of 23 cycles in the 1,000 random orders with gaps of
+the latency table. One entry is enough: the random order reaches 64.00 cycles per allreduce in the model with a
+limit of 1, 2, 4 or 8 entries, and the ``in_ready`` walk must count no departure from any level up to the limit,
+so a larger limit only lowers ``in_ready`` sooner. A head decides whether to wait from the node that the issue
+logic picks in the same cycle, so the wait ends the issue path. Its stored bit does not depend on the wait, which
+keeps the tracker's stored bits off that path.
+
 Ingress queues and ``in_ready``
 -------------------------------
 
-Each side has an ingress write queue of 14 entries. ``in_ready`` comes from a register of its own, and the
+Each side has an ingress write queue of 10 entries. ``in_ready`` comes from a register of its own, and the
 core reads an identical copy. It is 1 in the next cycle when, for both sides, a walk over the next three edges
-never finds the queue level plus an arrival above 14. The arrivals are the beat in the ingress register (if
+never finds the queue level plus an arrival above 10. The arrivals are the beat in the ingress register (if
 it belongs to that side), then one for the present ``in_ready``, then one. At each edge with no result write
-on the side, from the nodes already issued, the level drops by one if it or the arrival is non-zero.
+on the side, from the nodes already issued, the level drops by one if it is above one, or if it is zero and a
+beat arrives. A head alone in its queue may wait, so the walk counts no departure from a level of one.
 Cancellations are ignored. The walk covers every beat that can still be captured before the source sees
 ``in_ready`` low, so no queue overflows. The RTL asserts this.
 
 Egress credits
 --------------
 
-A final node takes an egress credit at issue, and the count drops one edge later. Its result enters the
-``out_*`` register at I+7 when the FIFO is empty and the register is free, and otherwise the FIFO. It can leave
-at I+8, and the credit returns one edge after the transfer, at I+9. One credit therefore carries one result
-every 9 cycles. A 2-rank flow at full ingress makes a final node every 2 cycles, which needs 9 / 2, rounded up
-to 5 credits. The egress holds 4 FIFO entries and the ``out_*`` register, so there are 5 credits.
+A final node takes an egress credit at issue, and the count drops one edge later. Until then the final node in
+the issue register holds one of the credits that the count still shows, so the next final node is eligible only
+while the count is 2 or more. Its result enters the ``out_*`` register at I+7 when the FIFO is empty and the
+register is free, and otherwise the FIFO. It can leave at I+8, and the credit returns to the count one edge after
+the transfer, at I+9, so a node issued at I+10 can take it again. One credit therefore carries one result every
+10 cycles. A 2-rank flow at full ingress makes a final node every 2 cycles, which needs 10 / 2 = 5 credits. The
+egress holds 4 FIFO entries and the ``out_*`` register, so there are 5 credits.
 
 Release and clearing
 --------------------
@@ -208,19 +233,21 @@ Latency
 
 The latency limit is the requirements' 24 cycles, from the edge that captures the last contribution of an
 8-rank, 1-beat flow to the first edge at which ``out_valid`` and ``out_ready`` are both high, with no other
-traffic. The specification keeps 2 cycles of margin, so every arrival order must finish within 22.
+traffic. The plan aims at 2 cycles of margin, so that every arrival order finishes within 22. Back to back
+every order takes 21, but a few orders with gaps take 23 (below), so the margin that holds is one cycle.
 
 In a 1-beat flow every slot has the same h, so each arriving beat writes the bank that every node reads on
-its side. Because writes go ahead of node reads, no node issues while beats arrive back to back, and the
-schedule after the last beat is the same in every order. With the last contribution captured at e0:
+its side. Because writes go ahead of node reads, no node issues while beats arrive back to back, and after the
+last beat the nodes issue at the same edges in every order. Only the order of the step-0 nodes depends on the
+rank of the last beat. With the last contribution captured at e0:
 
 ============  ====================================================================
 Edge          Event
 ============  ====================================================================
 e0            last contribution captured in the ingress register
 e0+1          its write commanded, the burst of writes ends
-e0+2 to e0+5  step-0 nodes n2, n3, n0 and n1 issue, one a cycle
-e0+7          n5 issues (4 cycles after n3), both operands forwarded
+e0+2 to e0+5  the four step-0 nodes issue, one a cycle, with n1 last
+e0+7, e0+8    n5 issues, 4 cycles after the later of n2 and n3
 e0+9          n4 issues (4 cycles after n1), both operands forwarded
 e0+13         n6 issues
 e0+19         final sum in the result register
@@ -229,7 +256,9 @@ e0+21         result taken
 ============  ====================================================================
 
 Gaps between the beats let step-0 nodes issue during the arrival, and their result writes can then hold a
-bank that a later node needs. That costs one cycle at most in the model.
+bank that a later node needs. That costs one cycle in most such orders and two in a few. In the order 3 7 5 2 6 4
+1 0 with gaps of 0 4 0 0 0 0 3 0 before the beats, n5 is taken before n0 because a candidate names the highest
+ready node, the result writes of n3 and n1 then hold n0 for two cycles, and n5's write holds n4's bank read.
 
 Table: latency, from ``python3 model/are_model.py --report`` and ``make sim-latency``
 
@@ -239,13 +268,18 @@ Case                                                              Cycles
 all 40,320 orders back to back (model)                            21 in every order
 1,000 random orders with gaps of 0 to 9 cycles (model)            22 at most (2 3 5 0 6 4 1 7,
                                                                   gaps 5 3 0 0 1 1 0 0)
+50,000 random orders with gaps of 0 to 9 cycles (model)           23 in 7 orders (first 2 4 1 6 3
+                                                                  7 5 0, gaps 7 3 4 0 8 1 0 4)
+order 3 7 5 2 6 4 1 0, gaps 0 4 0 0 0 0 3 0 (model)               23
 ranks 0 to 6 stored 30 cycles before rank 7 (model)               19
 testbench run ``latency``, back to back and with gaps             21 at most
 testbench run ``latency`` at ``LANES = 4``                        27 at most
 ================================================================  ==============================
 
-The limit of 22 is met. An added adder stage or read stage costs 3 cycles, one for each of the three dependent
-nodes, and would break the requirements' 24 in the worst order.
+The requirements' limit of 24 is met in every case, with one cycle to spare in the worst. The margin of 22 holds
+back to back and in the first 1,000 random orders, but not in 7 of 50,000 (review row QW-1). Release 1.1's
+schedule gives the same 23 cycles in those orders. An added adder stage or read stage costs 3 cycles, one for
+each of the three dependent nodes, and would break the requirements' 24 in the worst order.
 
 Throughput
 ----------
@@ -261,8 +295,8 @@ beat of rank t mod 8, and each rank sends its messages flow after flow, beats 0 
 one flow this is beat-major order.
 
 Cycles per allreduce are measured in steady state, where the ingress and the completions keep the same rate.
-Queued and arriving beats write ahead of node reads, so the ingress can run at one beat a cycle while the backlog
-of nodes grows. In a longer run the sender's rule (a rank sends the next round of a beat only after that beat's
+Queued and arriving beats write ahead of node reads, except a lone queue head against another flow's node, so
+the ingress can run at one beat a cycle while the backlog of nodes grows. In a longer run the sender's rule (a rank sends the next round of a beat only after that beat's
 result) then holds the ingress to the completion rate, so the sustained rate is the completion rate. The model
 and the testbench therefore count the contributions held (beats taken less 8 per result beat) at every result,
 take the longest window in the second half of the results with as many held at both ends, and report the slower
@@ -278,28 +312,41 @@ Workload                                 Cycles     Bank    Result   Writes     
                                          allreduce                                         a side
 =======================================  =========  ======  =======  =========  =========  =========
 1 flow, beat-major                       64.00      79.7    27.3     20.7       32.3       1
-16 flows, ports in turn                  64.00      84.0    29.0     19.0       28.0       2
-16 flows, two messages open, ranks at    64.52      95.4    40.2     7.8        16.6       12
+16 flows, ports in turn                  64.00      83.1    29.6     18.4       28.9       3
+16 flows, two messages open, ranks at    64.00      87.8    31.1     16.9       24.2       8
 random
-16 flows in turn, beat-major             64.09      97.2    41.4     6.6        14.8       14
-16 flows in turn, rank-major             64.00      98.2    42.3     5.7        13.8       14
+16 flows in turn, beat-major             68.44      109.5   48.0     0.0        2.5        10
+16 flows in turn, rank-major             64.07      97.8    42.2     5.8        14.2       10
 1 flow, rank-major                       88.00      88.0    24.0     24.0       24.0       8
 =======================================  =========  ======  =======  =========  =========  =========
 
 Reads, writes and operands are counted per allreduce. The first two rows are the sustained order and are held
 to 64 cycles, and in both the ingress and the completions run at exactly 64.00. The third is the order of the
-testbench's ``workload_random`` run, which misses the limit by 0.52 cycles in the model. In that order pairs
-complete later and further apart, so fewer partial sums are forwarded and fewer result writes are cancelled,
-and each allreduce needs about 11 more bank reads and 11 more result writes than in the sustained order.
-Because those writes go ahead of node reads, the nodes wait, and the backlog grows for about 300 allreduces
-before the sender's rule holds the ingress back. In "flows in turn" every flow offers its next beat in turn, so
-16 to 128 beats in a row go to one side, and ``in_ready`` falls in 10 and 161 of about 8,500 cycles. One flow
-in rank-major order cannot reach 64 cycles in any design. A rank may not send the next round of a beat until
-it has received that beat's result, and rank 7's beat 0 is the 57th beat of a round, so the sender waits.
+testbench's ``workload_random`` run, which also reaches 64.00.
+
+The random order needs the queue head's wait of the bank port schedule. Under release 1.1's schedule
+(``--wait-for none --queue-depth 14``) that order takes 64.52 cycles per allreduce over 640 allreduces and 64.81
+over 2,560, because its backlog keeps growing. Under that schedule its pairs complete later and further apart than in the
+sustained order, so fewer partial sums are forwarded (16.1 against 28.0 per allreduce) and fewer result writes
+are cancelled (7.0 against 19.0), by the model's ``--diagnose``. Each allreduce then needs
+about 12 more bank reads and 12 more result writes, and because every write went ahead of node reads, the nodes
+waited. In 6.7 of the 8.8 cycles per allreduce in which no node issued, a candidate was held by nothing but a
+queue write (2.8 in the sustained order). With the wait, a node of another flow reads first
+and the head writes a cycle later, so more partial sums are forwarded and more writes cancelled, and the backlog
+settles. The run record *Random-order throughput* has the diagnosis and each schedule that was tried.
+
+The cost falls on "16 flows in turn", which no source sends and which is not held to the limit. Every flow offers
+its next beat in turn, so 16 to 128 beats in a row go to one side. Beat-major it settles at 68.44 cycles per
+allreduce with the wait and 10-entry queues, and at 67.50 with the wait and 14 entries. Release 1.1's schedule
+gave 64.09 over 128 allreduces, but its backlog was still growing, and 65.28 over 768. In that order the issue
+goes round the 16 flows, so a consumer issues about 16 cycles after its producer and almost no operand is
+forwarded. One flow in rank-major order cannot reach 64 cycles in any design. A rank may not send the next round
+of a beat until it has received that beat's result, and rank 7's beat 0 is the 57th beat of a round, so the
+sender waits.
 
 The testbench measures 64.00 cycles per allreduce in its ``workload`` run (the sustained order, ports in turn)
-and 64.80 in its ``workload_random`` run, which stays as a listed miss (``make sim``, seed 1). At
-``LANES = 4`` a flow needs 2 x 56 = 112 cycles, and the ``workload`` run measures 113.52.
+and 64.00 in its ``workload_random`` run (``make sim``, seed 1), against 64.80 at release 1.1. At ``LANES = 4`` a
+flow needs 2 x 56 = 112 cycles, and the ``workload`` run measures 112.58.
 
 Bank and bus use
 ~~~~~~~~~~~~~~~~
@@ -309,24 +356,26 @@ Table: bus and bank use in the sustained order, 16 flows, ``python3 model/are_mo
 =============  ==========  ===========
 Side           Read bus    Write bus
 =============  ==========  ===========
-west           66.5%       73.8%
-east           64.3%       71.0%
+west           64.3%       72.5%
+east           65.1%       73.3%
 =============  ==========  ===========
 
-The banks are 72.0%, 68.4%, 69.6% and 65.7% busy (banks 0 to 3). The write bus of a side carries 32 ingress
-writes and about 14.5 result writes per allreduce, (32 + 14.5) / 64 = 73%, which leaves about 17 free cycles
+The banks are 67.6%, 69.2%, 69.4% and 69.1% busy (banks 0 to 3). The write bus of a side carries 32 ingress
+writes and about 14.8 result writes per allreduce, (32 + 14.8) / 64 = 73%, which leaves about 17 free cycles
 per allreduce for a queue to drain.
 
 Queue depths
 ~~~~~~~~~~~~
 
-In the sustained order a queue holds at most 2 entries, and the model reaches 64 cycles with 4 entries a side.
-The random rank order of the testbench's ``workload_random`` run sends runs of beats to one side, and with 7 entries a
-side ``in_ready`` fell in 16 cycles of that run, which cost 0.12 to 0.19 cycles per allreduce. The model puts
-the peak of that order at 12 entries, and flows in turn fill all 14. The queues are therefore 14 entries a
-side. The 7 added entries a side cost 2 x 7 x 266 = 3,724 flops (data, flow, rank and beat), and synthesis
-counted 3,746 more registers. The even-flow run of the model, which loads one bank of each side with
-``out_ready`` low for 200 of every 400 cycles, fills a queue to 14 without overflow.
+In the sustained order a queue holds at most 3 entries, and the model reaches 64 cycles with 4 entries a side.
+The random rank order of the testbench's ``workload_random`` run sends runs of beats to one side. Under release
+1.1's schedule the model put its peak at 12 entries, and with 7 entries a side ``in_ready`` fell in 16 cycles of
+the testbench's run, so the queues were 14 entries a side. With the head's wait that order drains sooner. Over
+the model's seeds 1 to 7 it peaks at 7 to 9 entries a side, and with 10 entries ``in_ready`` never falls in it,
+in the model or in the testbench's run. The queues are therefore 10 entries a side, which takes back
+2 x 4 x 266 = 2,128 flops (data, flow, rank and beat). "16 flows in turn" fills any depth. The even-flow run of
+the model, which loads one bank of each side with ``out_ready`` low for 200 of every 400 cycles, fills a queue to
+10 without overflow.
 
 Timing budget at SS
 -------------------
@@ -531,10 +580,13 @@ west edge, and once the clock tree is built the core chains are cut again along 
 that neighbours in a chain share their clock and need no hold delay. Each scan flop has only an inverted output, so
 every stage inverts. The scan enable gets a tree of its own at stitching, at most 32 flops a leaf buffer. Register groups that
 load on a valid (bank-side registers, operand registers, adder stages, result history, egress FIFO, ingress
-queues) are behind clock gates. Flops, clock buffers, scan and hold buffers are RVT. Synthesis uses RVT and
-LVT, and timing repair may add SLVT. A recovery stage on the routed database swaps cells back to RVT where
-slack allows, until SLVT is at most 32% and RVT at least 30% of the cells, and leakage at TT is reported
-before and after.
+queues) are behind clock gates. Flops, clock buffers, scan and hold buffers are RVT. Synthesis and every
+timing repair use RVT and LVT only, and no stage may place an SLVT cell. The block closes timing without SLVT,
+and an SLVT cell leaks far more than its LVT twin (an ``INVx1`` about 10 times as much at TT and 6 times as much
+at SS, by the kit's Liberty files), while the switch's hot-idle power envelope is sized for eight engines. The
+specification's limit of 32% SLVT is therefore met by construction. A recovery stage on the routed database
+swaps LVT cells back to RVT where slack allows, keeps RVT at 30% of the cells or more, and leakage at TT and SS is
+reported before and after.
 
 Size
 ----
@@ -590,8 +642,9 @@ The build departs from *Bitterroot ARE architecture plan* in these points:
 * The history is 3 deep, not 4, because a consumer issued 8 or more cycles after its producer reads the bank.
 * Each flow has four candidates taken from its oldest unreleased beat, not its first two ready pairs. With a
   fixed scan from beat 0 one flow alone took 84 cycles per allreduce in the model.
-* There is one ingress write queue a side, of 14 entries, and ingress writes go ahead of node reads. The
-  latency is 21 cycles in place of 19 to 20, inside the limit of 22.
+* There is one ingress write queue a side, of 10 entries, and ingress writes go ahead of node reads, except that
+  a lone queue head lets a node of another flow read first. The latency is 21 cycles back to back in place of 19
+  to 20.
 * The second write bus a side, kept as a fallback for throughput, is not needed and is not built.
 * The bank channels are 16.2 um wide, M6 has no power straps, and the SRAMs are clocked three buffer levels
   early. The reasons are given in the sections above.
