@@ -43,7 +43,7 @@ CLASSES = [
     ("flops", r"u_\S+", r"SDFHx\d+_ASAP7_75t_R"),
     ("hold buffers", r"hold\d+", r"(BUFx\d+f?|HB\dxp67)_ASAP7_75t_(R|L|SL)"),
     ("scan enable tree", r"scan_enable_buffer_\d+_\d+", r"BUFx\d+f?_ASAP7_75t_(R|L|SL)"),
-    ("repair buffers", r"(rebuffer|load_slew)\d+", r"((BUF|INV|CKINVDC)x\d+f?|HB\dxp67)_ASAP7_75t_(R|L|SL)"),
+    ("repair buffers", r"(rebuffer|load_slew)\d+", r"((BUF|INV)x\d+f?|CKINVDCx\d+(p\d+)?|HB\dxp67)_ASAP7_75t_(R|L|SL)"),
     ("repair logic", r"remap\d+", r"(?!ICG|SDF|DFF|DHL|DLL|TAP|FILLER|DECAP|TIE)[A-Z]\w*_ASAP7_75t_(R|L|SL)"),
     ("port buffers", r"(input|output)\d+", r"(BUFx\d+f?|HB\dxp67)_ASAP7_75t_(R|L|SL)"),
     ("tie cells", r"(_\d+_|u_\S+)", r"TIE(HI|LO)x1_ASAP7_75t_(R|L|SL)"),
