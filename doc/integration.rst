@@ -7,20 +7,23 @@ side, and the switch carries eight copies, one for each group of eight endpoint 
 ports and registers is specified in *Bitterroot ARE interface*, and its pipeline, floorplan and clocking in
 *Bitterroot ARE specification*.
 
-Release 1.1 is a new layout of release 1.0's RTL in the same outline, with far fewer hold buffers and less cell
-area (run records *Hold buffers taken out at their causes* and *Release 1.1: cell area and hand-off check at every
-corner*). Its abstract is the same file as release 1.0's, so the pins, keep-outs
-and supply pins are unchanged. The netlists, parasitics, timing models and stand-alone constraints are new, and so
-is the scan chain order, because the chains are now cut along the clock tree once the tree is built. You must
-therefore take every view from release 1.1 and none from release 1.0.
+Release 1.2 is a revision of the RTL, laid out again through the whole flow in the same outline. A lone ingress
+queue head now lets a node of another flow read its bank first, and the ingress write queues hold 10 entries a
+side instead of 14 (*Bitterroot ARE specification*, sections *Issue and the bank port schedule* and *Queue
+depths*, and run record *Random-order throughput*). The random rank order now reaches 64 cycles per allreduce, and
+the block has fewer cells. Its abstract is the same file as release 1.1's and 1.0's, so the outline, pins,
+keep-outs and supply pins are unchanged, and so are the power grid and the block's constraints. The netlists,
+parasitics, timing models and stand-alone constraints are new, and so is the scan chain order. You must therefore
+take every view from release 1.2. A view of release 1.1 or 1.0 must not be mixed with release 1.2's, because the
+netlist and the timing models changed.
 
-The figures are release 1.1's and come from its clean sign-off, ``make signoff`` on a clean checkout of commit
-282b5d6 (run record *Release 1.1: cell area and hand-off check at every corner*, section *Sign-off*), unless they
-say otherwise. *Sign-off* means the sign-off command's
-whole run in that build (version 1.6d). *Layout tool* means the layout tool's own timing of the same database
-(``make timing``, the hand-off views of that build, their checks and the Vt-mix report). Figures of release 1.0
-come from its clean sign-off at commit 58b09b1 (run record *Release sign-off*) and are marked as such. Figures
-from an earlier layout name their run record.
+The figures are release 1.2's and come from its clean sign-off, ``make signoff SIGNOFF_FLAGS=--record`` on a clean
+checkout of commit 8c30eb7 (run record *Release 1.2 sign-off*), unless they say otherwise. *Sign-off* means the
+sign-off command's whole run in that build (version 1.6d). *Layout tool* means the layout tool's own timing of the
+same database (``make timing``, the hand-off views of that build, their checks and the Vt-mix report). Figures of
+release 1.1 come from its clean sign-off at commit 282b5d6 (run record *Release 1.1: cell area and hand-off check
+at every corner*, section *Sign-off*), and figures of release 1.0 from its clean sign-off at commit 58b09b1 (run
+record *Release sign-off*). Both are marked as such. Figures from an earlier layout name their run record.
 
 Views
 -----
@@ -63,24 +66,25 @@ with its parasitics, port group by port group, in setup and in hold. Both modes 
 functional mode also at TT and FF, each in a session that reads only that corner's Liberty files, parasitics and
 stand-alone constraints. Each port's budget in the wrapper carries the common clock path that the block credits to
 that port's own worst path.
-On release 1.1 every signal pin matched in layer and shape (669 of 669), and the 293 supply pin shapes on M8 and M9
-matched. The check holds the wrapper's worst setup and hold slack of every port group to within 5 ps of the block's
-own. The table gives the largest difference of each mode and corner (layout tool). The column *Model alone* gives
-it with the block timed under the stand-alone constraints as well, so that only the model differs.
+On release 1.2 every signal pin matched in layer and shape (669 of 669), and the 293 supply pin shapes on M8 and M9
+matched, as on release 1.1. The check holds the wrapper's worst setup and hold slack of every port group to within 5
+ps of the block's own. The table gives the largest difference of each mode and corner (layout tool). The column
+*Model alone* gives it with the block timed under the stand-alone constraints as well, so that only the model
+differs.
 
 =====  ======  =========================================  ====================  ======
 Mode   Corner  Wrapper against the block                  Model alone           Result
 =====  ======  =========================================  ====================  ======
-func   SS      1.4 ps (setup of the fabric scan output)   1.4 ps                pass
-shift  SS      1.4 ps (setup of the fabric scan output)   1.4 ps                pass
-func   TT      1.2 ps (setup of the fabric scan output)   1.2 ps                pass
-func   FF      1.0 ps (setup of the AHB outputs)          1.0 ps                pass
+func   SS      1.64 ps (setup of the AHB outputs)         1.64 ps               pass
+shift  SS      1.65 ps (setup of the AHB outputs)         1.65 ps               pass
+func   TT      1.60 ps (setup of the AHB outputs)         1.60 ps               pass
+func   FF      1.11 ps (setup of the fabric scan output)  1.11 ps               pass
 =====  ======  =========================================  ====================  ======
 
 The stand-alone constraints of each corner count the budgets from the register that the block's own constraints
 choose at that corner, so at every corner the block gives the same slack under both. Timed with the SS
 constraints, the block's egress outputs read 7.4 ps less setup slack at TT than under their own (the first release
-1.1 run). The reset input is shown but not compared, because the model keeps it as
+1.1 run, not repeated for release 1.2). The reset input is shown but not compared, because the model keeps it as
 a setup check against ``clk`` with the clock tree in it, while the block bounds it without clock latency.
 
 Derates
@@ -89,11 +93,11 @@ Derates
 The models' setup and hold arcs carry the block's 5% derates, but their clock-to-output arcs and clock-tree arcs
 carry none. On release 1.0's views, in the wrapper at SS, the late arc of ``out_beat[1]`` gave 879.9 ps and the
 early one 834.9 ps, which is the block's own delay without derates (879.3 and 835.1 ps), against 923.3 and 793.4 ps
-with them (the measurement in *Tools*, section *Notes*). It was not repeated on release 1.1, whose models the same
-version of the layout tool wrote. You must therefore apply the 5% cell-delay derate (0.95 early, 1.05 late) to each
-block instance, as a design-wide ``set_timing_derate`` does, and ``handoff-check`` keeps the design-wide derates in
-its wrapper for this reason. Do not add a ``-cell_check`` derate, because the setup and hold arcs carry the derates
-already and would be derated twice.
+with them (the measurement in *Tools*, section *Notes*). It was not repeated on release 1.1 or 1.2, whose models the
+same version of the layout tool wrote. You must therefore apply the 5% cell-delay derate (0.95 early, 1.05 late) to
+each block instance, as a design-wide ``set_timing_derate`` does, and ``handoff-check`` keeps the design-wide derates
+in its wrapper for this reason. Do not add a ``-cell_check`` derate, because the setup and hold arcs carry the
+derates already and would be derated twice.
 
 Outline and placement
 ---------------------
@@ -109,11 +113,11 @@ die                                    474.768 x 92.88 um (44,096 um2), origin a
 core                                   470.448 x 88.56 um, from (2.16, 2.16) to (472.608, 90.72)
 margin from core to die edge           2.16 um on every side
 SRAMs                                  eight, 16.72 x 84 um, standing upright from y = 4.416 um
-utilization of the core                56.4% (sign-off, cells, taps and SRAMs)
-placed standard cells                  72,789 (release 1.0: 80,019), without taps, fill, decap
+utilization of the core                54.1% with cells, taps and SRAMs (release 1.1: 56.4%) (sign-off)
+placed standard cells                  69,998 (release 1.1: 72,789), without taps, fill, decap
                                        and SRAMs (sign-off)
-hold buffers among them                724 (release 1.0: 7,519), from ``make cell-count``
-standard cell area                     12,098 um2 (release 1.0: 12,660 um2) (sign-off)
+hold buffers among them                627 (release 1.1: 724), from ``make cell-count``
+standard cell area                     11,160 um2 (release 1.1: 12,098 um2) (sign-off)
 =====================================  ==========================================================
 
 From west to east the core holds the control strip (2.16 to 22.194 um), banks 0 and 1, the center (123.714 to
@@ -198,25 +202,26 @@ Static IR drop
 The limit is the requirements' 3% per rail of 0.7 V at TT, and it is the block's own share. The drop in the
 switch's grid up to the M9 strap ends adds to it, so you must budget your own drop on top of the block's.
 
-The figures below are the sign-off command's own IR check of release 1.1 (the activity of the ``workload`` run on
-the routed netlist), read from its report and its voltage tables.
+The figures below are the sign-off command's own IR check of release 1.2 (the activity of the ``workload`` run on
+the routed netlist), read from its report, beside the same check of release 1.1.
 
 ===============================  ================  ================  =======================================
 Feed points                      VDD               VSS               Run
 ===============================  ================  ================  =======================================
+both ends of every M9 strap      2.64% (18.5 mV)   2.55% (17.9 mV)   sign-off, release 1.2
 both ends of every M9 strap      2.65% (18.5 mV)   2.56% (17.9 mV)   sign-off, release 1.1
 south ends only                  7.77%             7.30%             *Power grid for the 3% drop* (earlier
                                                                      layout, project's own check)
 ===============================  ================  ================  =======================================
 
-The worst point on both rails is the SRAM ``u_bank2.g_macro[0]`` at (431.3, 46.3) um, as in release 1.0, whose
-drop was the same to the figures shown. The drop is static and at TT only, and current density was not judged.
+The worst point on both rails is the SRAM ``u_bank2.g_macro[0]`` at (431.3, 46.3) um, as in release 1.1 and 1.0. The
+drop is static and at TT only, and current density was not judged.
 
 Power at TT
 ~~~~~~~~~~~
 
-The figures below are the sign-off command's power check of release 1.1, read from its report and its table of
-instance power, beside the same figures of release 1.0. The workload is the testbench's sustained run, one
+The figures below are the sign-off command's power check of release 1.2, read from its report and its table of
+instance power, beside the same figures of release 1.1. The workload is the testbench's sustained run, one
 8-rank, 8-beat allreduce every 64 cycles, over its whole 10.9 us. The activity comes from a simulation without
 cell delays, so glitch power is left out.
 
@@ -226,58 +231,61 @@ cycle, which the command adds to each of the eight instances on top of the model
 therefore an estimate.
 
 ==============  ====================================================  ============  ============
-Part            Figure                                                Release 1.1   Release 1.0
+Part            Figure                                                Release 1.2   Release 1.1
 ==============  ====================================================  ============  ============
 SRAM model      internal power of the eight SRAMs                     22.95 mW      22.95 mW
-SRAM model      switching power of the nets that the SRAMs drive      0.38 mW       0.37 mW
+SRAM model      switching power of the nets that the SRAMs drive      0.37 mW       0.38 mW
 SRAM model      leakage, placeholder figure at TT                     1.03 mW       1.03 mW
 SRAM model      sum, about 3.0 mW an SRAM                             24.36 mW      24.36 mW
 added           the specification's 5 mW on each of the eight SRAMs   40.00 mW      40.00 mW
-logic           clock network                                         6.59 mW       6.46 mW
-logic           sequential cells                                      16.22 mW      16.18 mW
-logic           combinational cells                                   11.97 mW      12.42 mW
-logic           sum, leakage of 0.02 mW included                      34.79 mW      35.06 mW
-total           the command's figure                                  99.15 mW      99.42 mW
+logic           clock network                                         6.44 mW       6.59 mW
+logic           sequential cells                                      15.66 mW      16.22 mW
+logic           combinational cells                                   11.71 mW      11.97 mW
+logic           sum, leakage of 0.02 mW included                      33.81 mW      34.79 mW
+total           the command's figure                                  98.16 mW      99.15 mW
 ==============  ====================================================  ============  ============
 
 The SRAM rows are sums over the eight SRAM instances of the table of instance power, and the logic rows are the
 command's clock, sequential and combinational groups. Each sum is taken before rounding, so the rounded rows can
 differ from it by 0.01 mW. The command's SRAM group (64.36 mW) is the model's figure and the added one together,
-and its leakage figure (1.05 mW) is the SRAMs' 1.03 mW and the logic's 0.02 mW.
+so the model's sum is that group less the added 40 mW (64.358 - 40.000 = 24.358 mW). The logic is the total less
+that group (98.164 - 64.358 = 33.806 mW). For release 1.1 the same steps give 64.362 - 40.000 = 24.362 mW and
+99.148 - 64.362 = 34.786 mW. The command's leakage figure (1.05 mW) is the SRAMs' 1.03 mW and the logic's 0.02 mW.
 
 The project's own check of an earlier layout read 61.72 mW over the workload's sustained window (run record
 *Power grid for the 3% drop*). That total holds the SRAM model (24.00 mW) and the logic (37.72 mW) only, because
-that check used the specification's 5 mW in its drop analysis and left it out of its power total. The 37.4 mW
-between that total and release 1.1's is therefore the 40.0 mW that the sign-off command adds, less 2.9 mW of logic
-power (an earlier layout, and the sustained window rather than the whole run), plus 0.4 mW more from the SRAM
-model.
+that check used the specification's 5 mW in its drop analysis and left it out of its power total. The 36.4 mW
+between that total and release 1.2's is therefore, to within rounding, the 40.0 mW that the sign-off command adds,
+less 3.9 mW of logic power (an earlier layout of earlier RTL, and the sustained window rather than the whole run),
+plus 0.4 mW more from the SRAM model.
 
-Take the 99.15 mW for your share of the 3% IR-drop budget. The block's drop of 2.65% was computed at exactly this
+Take the 98.16 mW for your share of the 3% IR-drop budget. The block's drop of 2.64% was computed at exactly this
 power, with about 8.0 mW at each SRAM, so your own drop analysis must draw the same current at the strap ends for
 the two drops to add up correctly. Note that this figure counts each SRAM twice, once as the model's placeholder
 and once as the specification's figure, so it is an upper bound and not an expected power.
 
-Take the logic and the specification's 5 mW for each SRAM, 74.79 mW an engine or 598 mW for eight (release 1.0:
-75.06 mW and 600 mW), for the active part of the power envelope. The 5 mW is an SRAM's whole power at one access
+Take the logic and the specification's 5 mW for each SRAM, 73.81 mW an engine or 590 mW for eight (release 1.1:
+74.79 mW and 598 mW), for the active part of the power envelope. The 5 mW is an SRAM's whole power at one access
 per cycle, which is the most that a single-port SRAM can make, and the model's 24.36 mW is a placeholder for that
 same power, so it must not be added again. For the hot-idle part of the envelope, take the leakage at SS after the
-Vt recovery from the next section, 1.26 mW an engine or 10.1 mW for eight, the same as release 1.0's to these
-figures (1.2617 mW against 1.2568 mW an engine). A block that idles with its clocks running also draws clock-tree power, which no run measured on its own.
+Vt recovery from the next section, 1.24 mW an engine or 9.9 mW for eight (release 1.1: 1.26 mW and 10.1 mW). A
+block that idles with its clocks running also draws clock-tree power, which no run measured on its own.
 
 Leakage
 ~~~~~~~
 
 The figures below come from the leakage run of the Vt-mix check (``tests/vt_mix.py``, which ``make vt-mix`` and
-``make handoff`` call) in release 1.1's hand-off, on ``are.v`` after the Vt recovery and the hand-off's netlist
+``make handoff`` call) in release 1.2's hand-off, on ``are.v`` after the Vt recovery and the hand-off's netlist
 before it, with the kit's TT (0.70 V, 25 C) and SS (0.63 V, 100 C) Liberty files. They are the leakage table of
-``are_vt_mix.rpt``. The release 1.0 row is the same check on release 1.0's netlist. The SRAM's Liberty is a
-typical-only view with placeholder figures, and the same file is read at both corners. The SRAM columns are
+``are_vt_mix.rpt``. The release 1.1 and 1.0 rows are the same check on those releases' netlists. The SRAM's Liberty
+is a typical-only view with placeholder figures, and the same file is read at both corners. The SRAM columns are
 therefore estimates, and they do not follow the temperature.
 
 =====================================  =========  =========  =========  =========  =========  =========
 Netlist                                TT cells   TT SRAMs   TT total   SS cells   SS SRAMs   SS total
 =====================================  =========  =========  =========  =========  =========  =========
-release 1.1, before the Vt recovery    0.0219 mW  1.0312 mW  1.0531 mW  0.2584 mW  1.0312 mW  1.2896 mW
+release 1.2, before the Vt recovery    0.0220 mW  1.0312 mW  1.0532 mW  0.2545 mW  1.0312 mW  1.2857 mW
+release 1.2, after the Vt recovery     0.0174 mW  1.0312 mW  1.0486 mW  0.2104 mW  1.0312 mW  1.2416 mW
 release 1.1, after the Vt recovery     0.0190 mW  1.0312 mW  1.0502 mW  0.2305 mW  1.0312 mW  1.2617 mW
 release 1.0, after the Vt recovery     0.0182 mW  1.0312 mW  1.0494 mW  0.2256 mW  1.0312 mW  1.2568 mW
 =====================================  =========  =========  =========  =========  =========  =========
@@ -287,52 +295,66 @@ block closes timing without SLVT, and an SLVT cell leaks far more than its LVT t
 much at TT and 6 times as much at SS, by the kit's Liberty files). The specification's limit of 32% SLVT is
 therefore met by construction, and the recovery only swaps LVT cells back to RVT.
 
-After the Vt recovery the netlist holds 61,651 RVT cells (84.70%), 11,138 LVT cells (15.30%) and no SLVT cell,
-within the specification's limits (hand-off Vt-mix report). The recovery cut the cells' leakage by 13% at TT and by
-11% at SS. The cells leak about 12 times as much at SS as at TT, despite the slow process and the lower supply, because of
-the temperature. Release 1.1's cells leak 4% more at TT and 2% more at SS than release 1.0's, although it places
-7,230 fewer cells. It holds 2,122 more LVT cells (11,138 against 9,016), which probably accounts for this, but that
-was not checked. The sign-off power check gives the logic 0.0219 mW of leakage at TT rather than 0.0190 mW. The likely
-reason, also not checked, is that it weighs the cells' state-dependent leakage by the workload's activity, while
-the leakage run takes the timer's default input states. The kit has no corner that is both fast and hot, so
+After the Vt recovery the netlist holds 59,845 RVT cells (85.50%), 10,153 LVT cells (14.50%) and no SLVT cell,
+within the specification's limits (hand-off Vt-mix report). The recovery cut the cells' leakage by 21% at TT and by
+17% at SS. The cells leak about 12 times as much at SS as at TT, despite the slow process and the lower supply,
+because of the temperature. Release 1.2's cells leak 8% less at TT and 9% less at SS than release 1.1's. It places
+2,791 fewer cells and holds 985 fewer LVT cells (10,153 against 11,138), which probably accounts for this, but that
+was not checked. The sign-off power check gives the logic 0.0200 mW of leakage at TT rather than 0.0174 mW. The
+likely reason, also not checked, is that it weighs the cells' state-dependent leakage by the workload's activity,
+while the leakage run takes the timer's default input states. The kit has no corner that is both fast and hot, so
 leakage at a fast process and high temperature was not measured.
 
 What is not signed off
 ----------------------
 
-The sign-off command signs the block off: its whole run in the clean sign-off of release 1.1 ended SIGNOFF PASS
-with 28 checks passed and none open. Setup, hold, clocks, electrical rules, placement, routing, DRC, LVS,
-equivalence, crossings, gate simulation, bench, coverage, mutants, power and IR drop passed. The worst slacks were
-these:
+The sign-off command signs the block off: its whole run in the clean sign-off of release 1.2 ended SIGNOFF PASS
+with 27 checks passed and none failed. The command took seven checks as not applicable: lock, frozen, antenna,
+rebuilt, levels, faults and record, whose figures this run wrote. Setup, hold, clocks, electrical rules,
+placement, routing, DRC, LVS, equivalence, crossings, gate simulation, bench, coverage, mutants, power and IR drop
+passed. The worst slacks were these, beside release 1.1's:
 
-=====  ======  ==========  =========
-Mode   Corner  Setup       Hold
-=====  ======  ==========  =========
-func   SS      +38.5 ps    +34.0 ps
-func   TT      +189.1 ps   +18.0 ps
-func   FF      +273.6 ps   +11.8 ps
-shift  SS      +148.6 ps   +34.0 ps
-shift  TT      +412.7 ps   +18.0 ps
-shift  FF      +558.3 ps   +11.8 ps
-=====  ======  ==========  =========
+=====  ======  ===========  ===========  =========  =========
+Mode   Corner  Setup        Setup,       Hold       Hold,
+                            release 1.1             release 1.1
+=====  ======  ===========  ===========  =========  =========
+func   SS      +37.5 ps     +38.5 ps     +31.4 ps   +34.0 ps
+func   TT      +190.6 ps    +189.1 ps    +16.3 ps   +18.0 ps
+func   FF      +278.0 ps    +273.6 ps    +10.8 ps   +11.8 ps
+shift  SS      +125.9 ps    +148.6 ps    +31.4 ps   +34.0 ps
+shift  TT      +395.5 ps    +412.7 ps    +16.3 ps   +18.0 ps
+shift  FF      +545.7 ps    +558.3 ps    +10.8 ps   +11.8 ps
+=====  ======  ===========  ===========  =========  =========
 
-The project's own checks of the same run passed except one, the random-order throughput below.
+The shift-mode setup slack at SS is 22.7 ps below release 1.1's. Its worst path is the crossing from the fabric's
+access register to the core's read data register, which both modes bound to one core period, and not a path of
+the shift clock (run record *Random-order throughput*, section *Layout runs*).
 
-One project target is missed. The testbench's ``workload_random`` run, with two messages open and the ranks in
-random order, measures 64.80 cycles per allreduce in steady state against 64, because fewer partial sums are
-forwarded in that order (*Bitterroot ARE testbench*, section *Results and known misses*). The sustained order,
-in which the crossbar serves the ports in turn, measures 64.00. If your traffic sends the ranks of a message in
-random order for long stretches, budget about 1.3% less throughput.
+The project's own checks of the same run passed: the four-state and scan shift simulations, the Vt mix, the clock
+report, the floorplan check, ``make handoff-check``, ``make cell-count`` and ``make issue-path``. The last times
+the choice of the next node among the 16 flows, from the registered candidate flags to the issue register, and
+found 97.9 ps of slack at SS.
+
+Every project target is met. The testbench's ``workload_random`` run, with two messages open and the ranks in
+random order, measures 64.00 cycles per allreduce in steady state, against 64.80 at release 1.1. A lone queue head
+now lets a node of another flow read its bank first, so more partial sums are forwarded in that order
+(*Bitterroot ARE specification*, section *Throughput*). The sustained order, in which the crossbar serves the ports
+in turn, measures 64.00 as before. The sign-off holds both to 64.
+
+The new schedule and the smaller queues cost throughput only in an order that no source sends, in which 16 flows
+offer their next beat in turn. Beat-major, the cycle model settles at 68.44 cycles per allreduce in that order,
+against 65.28 under release 1.1's schedule. In that order the queues fill at any depth, so ``in_ready`` falls
+(*Bitterroot ARE specification*, sections *Throughput* and *Queue depths*).
 
 You should also know these limits of what was checked:
 
-* The DRC deck ran on 96 of the die's 480 windows. It found no violation there, and 40,882 markers in 13 rules
+* The DRC deck ran on 96 of the die's 480 windows. It found no violation there, and 39,479 markers in 13 rules
   that stock blocks break too, which are not judged.
 * The kit has no LVS deck. The LVS check traced the GDS's metal and vias to the cells' pins and extracted no
   device, and the SRAMs were taken as their LEF pins.
-* The rtl check compares the netlist with ``scan_en`` at 0, and 9 of its 55,095 compare points rest on 20,000
+* The rtl check compares the netlist with ``scan_en`` at 0, and 9 of its 48,717 compare points rest on 20,000
   random cycles rather than a proof.
 * All SRAM timing and power rests on the SRAM's typical-only view and placeholder power figures, and is an
   estimate.
-* The sustained order measures 64.00 cycles per allreduce and the latency 21 cycles in the sign-off's bench
-  check.
+* The sustained and the random order measure 64.00 cycles per allreduce and the latency 21 cycles in the
+  sign-off's bench check.

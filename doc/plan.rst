@@ -592,47 +592,47 @@ Size
 ----
 
 The requirements estimate about 50,000 placed cells. Synthesis of the frozen RTL at ``LANES = 8`` (``make synth``
-at commit f97fb39) gave 66,662 standard cells and the eight SRAMs. The current RTL, in which the tracker's
-operand flags are read by a loop (review row LR-3), gives 65,629 standard cells and the eight SRAMs, with 17,892
-flops and 20,895 um2 including the SRAMs, so this is the planned size. The first synthesis counted 54,584 cells
-at 8 lanes and 49,999 at 4 lanes (run record *First synthesis*). The deeper ingress queues and the four
+at commit f97fb39) gave 66,662 standard cells and the eight SRAMs, and the RTL of releases 1.0 and 1.1, in which
+the tracker's operand flags are read by a loop (review row LR-3), 65,629 cells with 17,892 flops. Release 1.2's RTL,
+with 10-entry ingress queues and the queue head's wait, gives 63,255 standard cells and the eight SRAMs, with
+15,766 flops and 20,182 um2 including the SRAMs, so this is the planned size. The first synthesis counted 54,584
+cells at 8 lanes and 49,999 at 4 lanes (run record *First synthesis*). The deeper ingress queues and the four
 candidates a flow make most of the difference. At 4 lanes an allreduce takes 112 cycles, so only 8 lanes meet
 the throughput limit and ``LANES = 8`` is signed off. The testbench passes at both values (``make sim`` and
 ``make sim-lanes4``).
 
-The table splits the synthesized netlist of the current RTL by unit, from the instance paths that the flat
-netlist keeps. Flops are counted by register name, and the RTL widths beside them give the same totals. A logic
+The table splits the synthesized netlist of release 1.2's RTL by unit, from the instance paths that the flat
+netlist keeps (``make cell-count`` in release 1.2's clean sign-off). Flops are counted by register name. A logic
 cell is counted with the unit whose registers or ports its output reaches first. The multiplexers that pick a
 queue head for a bank write are therefore counted with the bank registers, and the ready logic that the
-candidate scan reads with the candidates. The counts are those of the run record *Cell count by class*.
+candidate scan reads with the candidates. The run record *Cell count by class* describes the method.
 
 ========================================  ==============================================  =======  =======
 Unit                                      Registers from the RTL                          Flops    Cells
 ========================================  ==============================================  =======  =======
-ingress write queues                      2 sides x 14 entries x 266 bits, valid bits,    7,502    8,520
-                                          pointers and levels
-issue and bank schedule                   node pipeline to age 9, forwarding, grants,     236      2,504
+ingress write queues                      2 sides x 10 entries x 266 bits, valid bits,    5,368    6,166
+                                          pointers, levels, head fields
+issue and bank schedule                   node pipeline to age 9, forwarding, grants,     244      3,268
                                           credits, bank write commands
-candidates                                16 flows x 4 x 10 bits, scan starts 16 x 8      768      10,844
-tracker state                             accepted and stored bits 2 x 1,024, node        4,027    18,693
+candidates                                16 flows x 4 x 10 bits, scan starts 16 x 8      768      10,872
+tracker state                             accepted and stored bits 2 x 1,024, node        4,027    18,739
                                           state 16 x 8 x 7 x 2, counts and flow flags
-ingress register                          beat of 266 bits and 8 flags                    274      691
-bank registers and side multiplexers      4 banks x 266 bits, 2 side selects              1,066    8,329
-operand, result and history registers     2 operands, result and 3 ages of 256 bits       1,536    6,327
-adder lanes                               8 lanes x 110 (alignment 64, addition 46)       880      5,769
-egress                                    FIFO 4 x 266 bits, ``out_*`` 275, release 11,   1,357    2,811
+ingress register                          beat of 266 bits and 8 flags                    274      972
+bank registers and side multiplexers      4 banks x 266 bits, 2 side selects              1,066    7,225
+operand, result and history registers     2 operands, result and 3 ages of 256 bits       1,536    6,257
+adder lanes                               8 lanes x 110 (alignment 64, addition 46)       880      5,778
+egress                                    FIFO 4 x 266 bits, ``out_*`` 275, release 11,   1,357    2,808
                                           pointers 7
-control                                   register file 160, AHB-Lite 35, crossing 49,    246      1,141
+control                                   register file 160, AHB-Lite 35, crossing 49,    246      1,162
                                           reset synchronizer 2
 SRAM macros                                                                               0        8
-total                                                                                     17,892   65,637
+total                                                                                     15,766   63,255
 ========================================  ==============================================  =======  =======
 
-Synthesis for release 1.1, whose layout constraints close the clock crossings 60 ps tighter, gives 65,701
-cells. The layout adds about 7,100 to them, so release 1.1 places 72,789 cells (fill, decap,
-taps and SRAMs not counted), against 80,019 for release 1.0 and 83,031 for the frozen RTL. Most of them are repair
-buffers (5,690), the scan enable tree (599), clock tree buffers (1,285) and hold buffers (724, of which 561 are on
-the ingress register). The run record *Cell count by class* accounts for them by class.
+The layout adds about 6,700 cells to them, so release 1.2 places 69,998 cells (fill, decap, taps and SRAMs not
+counted), against 72,789 for release 1.1, 80,019 for release 1.0 and 83,031 for the frozen RTL. Most of them are
+repair buffers (5,720), the scan enable tree (527), clock tree buffers (1,093) and hold buffers (627, of which 451
+are on the ingress register). The run record *Release 1.2 sign-off* gives them by class.
 
 Changes from the architecture plan
 ----------------------------------

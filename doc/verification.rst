@@ -216,11 +216,9 @@ flow 1 goes first after reset, fail the first step.
 Results and known misses
 ------------------------
 
-Every run passes on the RTL as last run except ``workload_random``, which stays in as a listed miss. The
-sign-off command's bench (the runs that ``design.json`` lists) takes every run but that one, because its
-gate simulation and mutant checks need every run to pass on the unchanged design, and the random order is
-not the workload that the specification holds. ``make sim`` and ``make signoff`` run it as an own check, and
-it fails both until the miss is closed.
+Every run passes on the RTL at 8 and 4 lanes (``make sim`` and ``make sim-lanes4``). Since release 1.2 the
+sign-off command's bench takes ``workload_random`` too, so its gate simulation, coverage and mutant checks repeat
+it, and a sign-off goal holds its figure (``bench_cycles_per_allreduce_random``) to 64 cycles.
 
 Table: cycles per allreduce at 8 lanes (``make sim-workload`` and ``make sim-workload_random``, seed 1)
 
@@ -228,28 +226,27 @@ Table: cycles per allreduce at 8 lanes (``make sim-workload`` and ``make sim-wor
 Run                     Cycles per          Ingress, cycles     Completions, cycles  Window
                         allreduce           per allreduce       per allreduce
 ======================  ==================  ==================  ===================  =========================
-``workload``            64.00               64.00               64.00                edges 5764 to 11284, 690
+``workload``            64.00               64.00               64.00                edges 5762 to 11266, 688
                                                                                      results
-``workload_random``     64.80 (miss)        64.80               64.80                edges 21126 to 39968,
-                                                                                     2326 results
+``workload_random``     64.00               64.00               64.00                edges 20625 to 40921,
+                                                                                     2537 results
 ======================  ==================  ==================  ===================  =========================
 
-Seeds 2 to 4 give 64.70 to 64.77 in the random order. Measured over every 64th beat, as the bench did
-before, the first 176 allreduces of that order gave 64.00, while the completions followed at about 66.8 cycles
-per allreduce and the backlog grew. The miss comes from the random rank order. Pairs complete later and
-further apart, so fewer partial sums are forwarded and fewer result writes are cancelled, and each allreduce
-takes more bank reads and writes. The reference model counts 95.4 reads and 40.2 result writes per allreduce
-in that order, against 84.0 and 29.0 in the sustained order. Because writes go ahead of node reads, the nodes
-wait, and the completions cannot keep up with one beat a cycle. The model gives 64.52 cycles per allreduce
-for the same order. The specification holds the sustained order to the limit, and that order meets it.
+Release 1.1 measured 64.80 in the random order, with a backlog that kept growing. In that order pairs complete
+later and further apart, so fewer partial sums were forwarded and fewer result writes cancelled, and the queue
+writes that went ahead of node reads made the nodes wait. Release 1.2's bank port schedule lets a lone queue head
+wait for a node of another flow, and the backlog now settles at 52 contributions held (specification, section
+*Throughput*, and run record *Random-order throughput*). ``in_ready`` never fell in either run.
 
-The ``latency`` run measures 21 cycles. At 4 lanes ``workload`` measures 113.52 cycles per allreduce,
-``workload_random`` 115.67 and ``latency`` 27 cycles.
+The ``latency`` run measures 21 cycles. At 4 lanes ``workload`` measures 112.58 cycles per allreduce,
+``workload_random`` 114.55 and ``latency`` 27 cycles. The model finds 7 arrival orders with gaps, in 50,000, that
+take 23 cycles (design review row QW-1). The bench does not send them, and its limit is the requirements' 24.
 
-The sign-off command's mutant check leaves one mutant that the runs do not catch. It marks flow 8 busy while
-one entry of the west ingress write queue is valid, which delays that flow's clearing until the entry is
-free. No queue entry stayed valid for more than 17 cycles in any traffic that the runs make, so the clearing
-still ends well inside its limit of 32 cycles, and nothing else at the ports changes. The mutant and coverage
+The sign-off command's mutant check leaves one mutant that the runs do not catch (number 27 in release 1.2's
+draw, 28 in release 1.1's). It marks flow 8 busy while an entry of an ingress write queue is valid, which delays
+that flow's clearing until the entry is free. At release 1.1 no queue entry stayed valid for more than 17 cycles
+in any traffic that the runs make, so the clearing still ended well inside its limit of 32 cycles, and nothing
+else at the ports changes. That bound was not measured again for release 1.2, whose queue heads can wait. The mutant and coverage
 checks ran again with the new runs (``signoff run --only lock,design,bench,coverage,mutants``), and both
 passed with this one survivor.
 

@@ -31,6 +31,13 @@ hold_buffers_fix, run H2    GDS                +30.2 flow   0          +8.7 ps f
 signoff_release_1_1         whole sign-off     +39.9 ps     0          +8.2 ps        n/a                             0 (deck)     12,162 um2 cells, 11,236 SRAM
 release_1_1_final, run J    GDS                +28.5 flow   0          +11.7 ps flow  not recorded                    0 (router)   12,098 um2 cells, 11,236 SRAM
 release_1_1_final, sign-off whole sign-off     +38.5 ps     0          +11.8 ps       n/a                             0 (deck)     12,098 um2 cells, 11,236 SRAM
+throughput_random, model    cycle model        n/a          n/a        n/a            n/a                             n/a          n/a
+throughput_random, V1       Vt recovery        -5.2 ps flow unknown    not recorded   not recorded                    not recorded not recorded, 78,374 cells
+throughput_random, V2       GDS                +30.2 flow   0          +9.6 ps flow   not recorded                    not recorded 12,259 um2 cells, 11,236 SRAM
+throughput_random, V3       whole sign-off     +37.5 ps     0          +10.8 ps       n/a                             0 (deck)     11,160 um2 cells, 11,236 SRAM
+throughput_random, V4       GDS                +29.9 flow   0          +9.7 ps flow   not recorded                    not recorded 11,102 um2 cells, 11,236 SRAM
+throughput_random, V5       GDS                +21.6 flow   0          +7.6 ps flow   not recorded                    not recorded 11,180 um2 cells, 11,236 SRAM
+signoff_release_1_2         whole sign-off     +37.5 ps     0          +10.8 ps       n/a                             0 (deck)     11,160 um2 cells, 11,236 SRAM
 =========================== ================== ============ ========== ============== =============================== ============ ===========================
 
 ``signoff.csv`` holds the main figures of the latest whole sign-off. The sign-off command writes it when run

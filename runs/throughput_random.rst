@@ -139,4 +139,32 @@ hold SS, FF                          +33.8, +11.7 ps   not recorded      +29.8, 
 power at TT, workload                99.148 mW         not run           99.482 mW         98.164 mW
 ===================================  ================  ================  ================  ================
 
-What was not run: the queue depth of 12 through the layout, and schedule B in the testbench.
+The whole sign-off of V3 (``make signoff`` on its build) passed every check but the record, whose figures were
+still release 1.1's, and every own check but ``make cell-count``, which stopped on a repair inverter of master
+``CKINVDCx6p67`` that its pattern for repair buffers did not take. The pattern was widened. Its slacks against
+release 1.1's: setup at SS +37.5 ps (func, +38.5) and +125.9 ps (shift, +148.6), at TT +190.6 ps (+189.1), at FF
++278.0 ps (+273.6); hold at SS +31.4 ps (+34.0), TT +16.3 ps (+18.0), FF +10.8 ps (+11.8).
+
+Shift mode at SS
+   The shift-mode figure is 22.7 ps below release 1.1's. Its worst path is not a register path of the shift
+   clock but the crossing from the fabric's access register to the core's read data register
+   (``u_cdc.access_word[3]`` to ``u_regs.access_rdata[0]``), which both modes bound to one core period. Through
+   the register read multiplexer it arrives at 784.1 ps, where release 1.1's worst crossing (to
+   ``access_rdata[8]``) arrived at 759.4 ps, and it keeps 125.9 ps of margin. Two layouts closed the crossings tighter in the flow's
+   constraints (runs V4 and V5), without a change in the sign-off's bound:
+
+   ===============================  ==============  ==============  ==============
+   Flow timing, after the recovery  V3 (881 ps)     V4 (851 ps)     V5 (801 ps)
+   ===============================  ==============  ==============  ==============
+   setup SS, func                   +30.4 ps        +29.9 ps        +21.6 ps
+   setup SS, shift                  +124.1 ps       +132.9 ps       +245.9 ps
+   hold FF                          +10.1 ps        +9.7 ps         +7.6 ps
+   placed cells                     69,998          69,360          70,016
+   ===============================  ==============  ==============  ==============
+
+   V4 moved the crossing by 9 ps only, and V5 bought it back at a cost of 9 ps of functional setup, more than the
+   5 ps that the release allows. The release keeps V3's constraints (881 ps), and the shift-mode slack stays 22.7
+   ps below release 1.1's, listed in the README.
+
+What was not run: the queue depth of 12 through the layout, schedule B in the testbench, and the sign-off of V4
+and V5 (their figures are the flow's own timing).
