@@ -36,6 +36,17 @@ The own checks passed: scan shift through all 17 chains, four-state runs of the 
 in both modes and at TT and FF (largest difference 1.65 ps), the issue path (+97.9 ps) and ``make cell-count``
 (627 hold buffers).
 
+Release bars
+------------
+
+``signoff run signoff/are.toml --release -j 6`` on a clone of commit 5fe5863 (the records of this run added to
+8c30eb7), beside the locked copy and on the same build, took 38 minutes and ended with::
+
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS are: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+``.ci/run`` on a clean clone of 5fe5863 with an empty home folder passed in 10 minutes.
+
 Figures against release 1.1
 ---------------------------
 
