@@ -524,6 +524,64 @@ were 18 um from theirs. Halving the M8 and M9 pitch brought it to 2.6% (run reco
 drop*). Global routing then ended 67 tracks over its reserve on 60 edges, against 49 on 48 before, with no
 edge short of tracks.
 
+Spare cells
+~~~~~~~~~~~
+
+The layout carries clusters of spare cells, so that a logic fix found after the base layers are made can be
+built by a metal-only ECO. A stage of its own places them after the macros and before global placement, as
+fixed cells. No later stage moves, resizes, swaps, buffers or removes them: the combinational spares and the tie
+cells are dont_touch, and the spare flops are left without it, because the clock tree builder refuses a
+dont_touch flop. No repair reaches a spare flop, since it has no timed path. ``tests/spare_cells.py`` holds the
+placed and routed layouts to the stage's own placement of every spare.
+
+A cluster holds what an ECO of this block is likely to need. A change in the register file (a new read-only
+word, a decode fix, a changed reset value) takes decode gates and an OR into one bit of the read multiplexer.
+A changed control bit takes a flop. A fix in a datapath bit takes an XOR or an inverter, and a long ECO net takes
+a buffer. The library has no 2:1 multiplexer, so an ECO builds one from an AOI22 or OAI22 and an inverter.
+
+Table: the cells of one cluster (``SPARE_CELLS`` in the layout settings)
+
+==========  =====  =================================================
+Cell        Count  Use in an ECO
+==========  =====  =================================================
+TIELOx1     2      ties every spare input low, at most 24 inputs each
+INVx2       3      polarity, the select of a 2:1 multiplexer
+BUFx2       2      repeaters on ECO nets
+BUFx4       1      a long or heavily loaded ECO net
+NAND2x1     2      decode
+NOR2x1      2      decode
+AND2x2      1      decode, qualifying a term with an enable
+OR2x2       2      a new term into an existing bit
+AOI21x1     1      and-or terms
+OAI21x1     1      or-and terms
+AOI22x1     1      2:1 multiplexer, with an inverter
+OAI22x1     1      2:1 multiplexer, with an inverter
+XOR2x1      1      a comparator bit, an inversion under control
+SDFHx1      2      a new state bit, as the design's own flops
+==========  =====  =================================================
+
+A cluster is 22 cells with 44 inputs, about 10 um of row, laid in two neighbouring rows of about 5 um. Its two
+tie cells keep every tie net under the constraints' fanout limit of 32. A spare flop has its clock, data, scan
+data and scan enable tied low and its output open, and the stitching stage leaves it out of the chains because
+its clock is tied off. An ECO clocks one by moving its clock pin from the tie net to the nearest leaf net of the
+same clock, or to a clock gate's output for a gated register, and then checks hold on the new paths. The added
+0.48 fF on a leaf moves that leaf's latency by well under a picosecond.
+
+Every spare is RVT. A metal-only ECO cannot change a cell's Vt, so the choice is made here. Most spares never
+switch, so their leakage is pure overhead, and RVT leaks the least of the flavours that the flow places. The
+logic that a register or control ECO adds is seldom on a core path that needs LVT. A fix on a path that RVT cannot
+meet needs new base layers anyway.
+
+The clusters follow the floorplan's strips. A strip narrower than the 30 um pitch (the control strip, 19.0 um,
+and each bank channel, 14.1 um) gets one column of four clusters from the core's bottom row to its top row,
+29.3 um apart. Its end clusters also serve the rows above and below the neighbouring macros, where a point over
+the 2.2 um gap between two banks lies about 26 um from the nearest cluster. The center, 245.2 um wide, gets nine
+columns 27.2 um apart and three levels 29.5 um apart, so a point midway between four clusters lies 13.6 + 14.8 =
+28.4 um from a cluster's middle, and less from its nearest cell. That gives 4 + 4 x 4 + 27 = 47 clusters and
+1,034 cells, about 1.4% of the placed cells. The share is held between 1% and 3%. The largest
+distance from any point of the standard-cell rows to a cluster, measured by ``tests/spare_cells.py`` on the
+placed layout, is given in the run record *Spare cells in the base layout*.
+
 Clocks, resets and modes
 ------------------------
 

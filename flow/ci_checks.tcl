@@ -13,6 +13,50 @@ estimate_parasitics -placement
 set report $::env(REPORTS_DIR)/ci_check_setup_$mode.rpt
 check_setup -verbose > $report
 set text [string trim [read [set file [open $report]]]][close $file]
+
+# Pass over the spare flops' clock pins, which are tied off by design until an ECO clocks a spare
+# Only the unclocked-register warning may name them, and it must name nothing else.
+set tied {}
+foreach inst [$block getInsts] {
+    set clock [$inst findITerm CLK]
+    if {$clock eq "NULL" || [$clock getNet] eq "NULL"} {
+        continue
+    }
+    set driver [[$clock getNet] getFirstOutput]
+    if {$driver ne "NULL" && [string match TIE* [[[$driver getInst] getMaster] getName]]} {
+        lappend tied "[$inst getName]/CLK"
+    }
+}
+set kept {}
+set spare_pins 0
+set section ""
+foreach line [split $text \n] {
+    if {[regexp {^Warning: There are (\d+) unclocked register/latch pins\.$} $line -> count]} {
+        set section unclocked
+        set unclocked_count $count
+        set listed 0
+        continue
+    }
+    if {$section eq "unclocked" && [regexp {^\s+(\S+)$} $line -> pin]} {
+        incr listed
+        if {$pin in $tied} {
+            incr spare_pins
+        } else {
+            lappend kept "unclocked register pin $pin"
+        }
+        continue
+    }
+    set section ""
+    lappend kept $line
+}
+if {[info exists unclocked_count] && $listed != $unclocked_count} {
+    lappend kept "unclocked register pins: $unclocked_count counted, $listed listed"
+}
+if {$spare_pins != [llength $tied]} {
+    lappend kept "$spare_pins of [llength $tied] tied-off clock pins were reported unclocked"
+}
+puts "ci: $mode: [llength $tied] spare flops with their clock tied off, reported unclocked as expected"
+set text [string trim [join $kept \n]]
 if {$text ne ""} {
     puts "ci: $mode: check_setup finds gaps, see $report"
     puts $text

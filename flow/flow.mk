@@ -32,7 +32,7 @@ HANDOFF_LOG = $(LOGS_DIR)/9_handoff.log
 FLOW_STAMPS := $(FLOW_BUILD)/stamps
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
-.PHONY: synth synth-lanes4 floorplan power-sources scan place ci-flow ci-equiv ci-floorplan-check cts global-route route \
+.PHONY: synth synth-lanes4 floorplan power-sources scan spares place ci-flow ci-equiv ci-floorplan-check cts global-route route \
         eco vt-recovery final layout timing handoff flow-picture flow-force
 
 $(FLOW_BUILD)/results $(FLOW_BUILD)/reports $(FLOW_BUILD)/logs $(FLOW_BUILD)/floorplan $(FLOW_STAMPS):
@@ -60,7 +60,10 @@ $(eval $(call content_stamp,floorplan,$(SYNTH_NETLIST) $(FLOORPLAN_GEOMETRY) $(F
   $(LAYOUT_COMMON) $(FLOW_SDCS),MACRO_MASTER MACRO_HALO BANK_INSTANCE SIDE_CHANNELS CONTROL_INSTANCES \
   PDN_M8_PITCH PDN_M8_OFFSET PDN_M9_PITCH))
 $(eval $(call content_stamp,scan,$(RESULTS_DIR)/1_floorplan.odb flow/scan_swap.tcl $(LAYOUT_COMMON),SCAN_TWINS))
-$(eval $(call content_stamp,global_place,$(RESULTS_DIR)/2_scan.odb flow/global_place.tcl $(LAYOUT_COMMON) $(FLOW_SDCS),\
+$(eval $(call content_stamp,spares,$(RESULTS_DIR)/2_scan.odb flow/spares.tcl $(LAYOUT_COMMON),\
+  MACRO_HALO SPARE_CELLS SPARE_VT SPARE_TIE_CELL SPARE_TIE_PIN SPARE_TIE_FANOUT SPARE_PITCH SPARE_MIN_STRIP \
+  SPARE_NARROW_LEVELS SPARE_WIDE_LEVELS))
+$(eval $(call content_stamp,global_place,$(RESULTS_DIR)/2_1_spares.odb flow/global_place.tcl $(LAYOUT_COMMON) $(FLOW_SDCS),\
   PLACE_DENSITY DONT_USE_CELLS))
 $(eval $(call content_stamp,scan_stitch,$(RESULTS_DIR)/3_1_global_place.odb flow/scan_stitch.tcl \
   flow/scan_enable_tree.tcl $(LAYOUT_COMMON),SCAN_CORE_CHAINS SCAN_ENABLE_LEAF_BUFFER SCAN_ENABLE_LEAF_FANOUT \
@@ -122,6 +125,13 @@ $(RESULTS_DIR)/2_scan.odb: $(call stamp,scan)
 	@echo "scan: flops to scan twins"
 	$(call run_layout,flow/scan_swap.tcl,$(LOGS_DIR)/2_scan.log)
 	@grep '^scan:' $(LOGS_DIR)/2_scan.log
+
+# Spare cells after the macros, fixed before global placement
+spares: $(RESULTS_DIR)/2_1_spares.odb
+$(RESULTS_DIR)/2_1_spares.odb: $(call stamp,spares)
+	@echo "spares: clusters of spare cells"
+	$(call run_layout,flow/spares.tcl,$(LOGS_DIR)/2_1_spares.log)
+	@grep '^spares:' $(LOGS_DIR)/2_1_spares.log
 
 $(RESULTS_DIR)/3_1_global_place.odb: $(call stamp,global_place)
 	@echo "place: global placement"

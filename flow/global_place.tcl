@@ -1,7 +1,7 @@
 # ARE global placement
 
 source $::env(FLOW_DIR)/load.tcl
-read_db $::env(RESULTS_DIR)/2_scan.odb
+read_db $::env(RESULTS_DIR)/2_1_spares.odb
 read_sdc $::env(FLOW_SDC)
 source $platform/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)

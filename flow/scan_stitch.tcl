@@ -54,6 +54,12 @@ foreach inst [$block getInsts] {
     if {![string match SDFH* [[$inst getMaster] getName]] || $inst in $second_stages} {
         continue
     }
+
+    # Leave out spare flops, whose clock pin is tied off
+    set clock_driver [[[$inst findITerm CLK] getNet] getFirstOutput]
+    if {$clock_driver ne "NULL" && [string match TIE* [[[$clock_driver getInst] getMaster] getName]]} {
+        continue
+    }
     lassign [$inst getLocation] x y
     set entry [list [list $inst {*}[expr {[dict exists $partners $inst] ? [dict get $partners $inst] : ""}]] $x $y]
     switch [clock_port [[$inst findITerm CLK] getNet]] {

@@ -31,6 +31,22 @@ export SCAN_ENABLE_LEAF_FANOUT = 32
 export SCAN_ENABLE_BUFFER = BUFx12f_ASAP7_75t_R
 export SCAN_ENABLE_FANOUT = 16
 
+# Spare cells
+# A cluster holds what a metal-only ECO of the register block or a datapath bit would take: decode, a 2:1 multiplexer
+# built from AOI22 or OAI22 and an inverter (the library has none), a comparator bit, a new state bit, and buffers
+# and inverters to repair its paths. Every input ties low on a tie cell of the cluster, at most 24 a tie cell.
+# The plan's section on spare cells derives the set and the pitch.
+export SPARE_CELLS = INVx2:3 BUFx2:2 BUFx4:1 NAND2x1:2 NOR2x1:2 AND2x2:1 OR2x2:2 AOI21x1:1 OAI21x1:1 AOI22x1:1 \
+    OAI22x1:1 XOR2x1:1 SDFHx1:2
+export SPARE_VT = R
+export SPARE_TIE_CELL = TIELOx1
+export SPARE_TIE_PIN = L
+export SPARE_TIE_FANOUT = 24
+export SPARE_PITCH = 30
+export SPARE_MIN_STRIP = 6
+export SPARE_NARROW_LEVELS = 4
+export SPARE_WIDE_LEVELS = 3
+
 # Placement
 export PLACE_DENSITY = 0.62
 # Timed placement and every setup repair (placement, clock tree, routed ECO) give the slack beyond their target back

@@ -31,6 +31,7 @@ PORT_UNITS = [
 
 # Classes of placed cells by the names and masters that the flow's stages give them
 CLASSES = [
+    ("spare cells", r"spare_\d+_\w+_\d+", r"\w+_ASAP7_75t_(R|L|SL)"),
     ("fill", r"FILLER_\d+_\d+", r"FILLER(xp5)?_ASAP7_75t_(R|L|SL)"),
     ("decap", r"FILLER_\d+_\d+", r"DECAPx\d+_ASAP7_75t_(R|L|SL)"),
     ("taps", r"TAP_TAPCELL_ROW_\d+(_\d+)*", r"TAPCELL_ASAP7_75t_R"),

@@ -192,10 +192,16 @@ def main():
             chains.setdefault(int(chain), []).append(instance)
     core_chains = int(settings["SCAN_CORE_CHAINS"])
     check(sorted(chains) == list(range(core_chains + 1)), f"{len(chains)} chains, {core_chains} core and one fabric")
+    # Spare flops have their clock pin on a tie cell's net and stay out of the chains until an ECO uses them
+    tie_nets = {net for net, pins in design["nets"].items()
+                if any(inst != "PIN" and components.get(inst, {}).get("master", "").startswith("TIE")
+                       for inst, pin in pins)}
     flops = {name for name, part in components.items() if part["master"].startswith("SDFH")}
+    spares = {name for net in tie_nets for name, pin in design["nets"][net] if name in flops and pin == "CLK"}
+    flops -= spares
     listed = [name for chain in chains.values() for name in chain]
     check(len(listed) == len(set(listed)) and set(listed) == flops,
-          f"{len(flops)} scan flops, {len(listed)} in chains")
+          f"{len(flops)} scan flops, {len(listed)} in chains, {len(spares)} spare flops with their clock tied off")
     lengths = [len(chains[chain]) for chain in range(core_chains)]
     check(max(lengths) - min(lengths) <= 0.01 * max(lengths) + 2, f"core chains of {min(lengths)} to {max(lengths)} flops")
     net_of = {}
