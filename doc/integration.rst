@@ -343,8 +343,9 @@ in turn, measures 64.00 as before. The sign-off holds both to 64.
 
 The new schedule and the smaller queues cost throughput only in an order that no source sends, in which 16 flows
 offer their next beat in turn. Beat-major, the cycle model settles at 68.44 cycles per allreduce in that order,
-against 65.28 under release 1.1's schedule. In that order the queues fill at any depth, so ``in_ready`` falls
-(*Bitterroot ARE specification*, sections *Throughput* and *Queue depths*).
+against 65.28 under release 1.1's schedule. That order needs 15 entries a side to reach 64.00 in the model. At
+release 1.1's 14 entries it takes 67.50, so the cut to 10 entries costs one of its 4.5 cycles above 64, and the
+rest comes from the order itself (*Bitterroot ARE specification*, sections *Throughput* and *Queue depths*).
 
 You should also know these limits of what was checked:
 

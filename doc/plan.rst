@@ -373,7 +373,11 @@ The random rank order of the testbench's ``workload_random`` run sends runs of b
 the testbench's run, so the queues were 14 entries a side. With the head's wait that order drains sooner. Over
 the model's seeds 1 to 7 it peaks at 7 to 9 entries a side, and with 10 entries ``in_ready`` never falls in it,
 in the model or in the testbench's run. The queues are therefore 10 entries a side, which takes back
-2 x 4 x 266 = 2,128 flops (data, flow, rank and beat). "16 flows in turn" fills any depth. The even-flow run of
+2 x 4 x 266 = 2,128 flops (data, flow, rank and beat). The order of 16 flows in turn, beat-major, needs 15 entries
+a side. The model takes 68.50 cycles per allreduce in it at 10 and 12 entries, 67.50 at 14 and 64.00 from 15
+(run record *Queue depth in the beat-major order of 16 flows (model)*). While the flows run in step, each side
+receives runs of 16 and 32 beats, no result write is cancelled, that side's queue fills, and ``in_ready`` holds
+every flow at once, which keeps them in step. No source sends that order, so the depth stays at 10. The even-flow run of
 the model, which loads one bank of each side with ``out_ready`` low for 200 of every 400 cycles, fills a queue to
 10 without overflow.
 

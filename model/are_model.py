@@ -870,15 +870,36 @@ def report_throughput(rules):
     return results
 
 
-def report_diagnosis(rules):
+ORDERS = {
+    "jobs": (40, "two messages open, ranks at random"),
+    "ports": (11, "ports in turn"),
+    "beat-major": (8, "in turn, beat-major"),
+    "rank-major": (8, "in turn, rank-major"),
+}
+
+
+def report_diagnosis(rules, order=None, rounds=None):
     print("Diagnosis: edges without an issue, per allreduce in 16 flows of 8 ranks", flush=True)
-    for pattern, rounds, label in (("jobs", 40, "two messages open, ranks at random"), ("ports", 11, "ports in turn")):
+    runs = [(pattern, ORDERS[pattern][0]) for pattern in ("jobs", "ports")]
+    if order:
+        runs = [(order, rounds or ORDERS[order][0])]
+    for pattern, rounds in runs:
+        label = ORDERS[pattern][1]
         rate, engine = sustained(rules, list(range(16)), pattern, rounds)
+        if rate is None:
+            raise RuntimeError(f"{label}: no steady window, the contributions held never return to an earlier count")
         allreduces = 16 * rounds
         print(f"  {label}: {rate.cycles:.2f} cycles per allreduce, {sum(engine.reads) / allreduces:.1f} bank reads, "
               f"{sum(engine.result_writes_done) / allreduces:.1f} result writes, {engine.cancelled / allreduces:.1f} "
               f"cancelled, {engine.forwarded / allreduces:.1f} operands forwarded, "
               f"{engine.waited / allreduces:.1f} queue writes waited")
+
+        # Queue figures only for a chosen order, so the default output stays as it was
+        if order:
+            idle = (engine.edge - engine.ops_issued - engine.lost.get("edges without issue", 0)) / allreduces
+            print(f"    {allreduces} allreduces, ingress queue peak west {engine.queue_peak[0]} east "
+                  f"{engine.queue_peak[1]}, in_ready low {engine.in_ready_low} of {engine.edge} cycles, "
+                  f"{idle:.2f} edges per allreduce without a candidate")
         for key, count in sorted(engine.lost.items()):
             print(f"    {key}: {count / allreduces:.2f}")
 
@@ -923,12 +944,19 @@ def main():
                              "head always writes first, as in release 1.1")
     parser.add_argument("--queue-wait", type=int, default=Rules.queue_wait)
     parser.add_argument("--diagnose", action="store_true", help="print why edges pass without an issue, and exit")
+    parser.add_argument("--order", choices=tuple(ORDERS),
+                        help="with --diagnose, run only this order of 16 flows and add its queue figures")
+    parser.add_argument("--rounds", type=int, help="with --order, allreduces per flow (default: the order's own)")
     parser.add_argument("--direct-wait", action="store_true",
                         help="a beat arriving at an empty queue also waits for the issued node's read")
     args = parser.parse_args()
     if not args.report and not args.diagnose:
         parser.print_help()
         return 0
+    if (args.order or args.rounds is not None) and (not args.diagnose or not args.order):
+        parser.error("--order applies to --diagnose only, and --rounds to --order")
+    if args.rounds is not None and args.rounds < 1:
+        parser.error("--rounds must be at least 1")
 
     rules = Rules(lanes=args.lanes, queue_depth=args.queue_depth, scan=args.scan, queue_wait=args.queue_wait,
                   wait_for=args.wait_for, direct_wait=args.direct_wait)
@@ -939,7 +967,7 @@ def main():
           + (f"a queue head with at most {rules.queue_wait} entries waits for {rules.wait_for} reads of its bank"
              if rules.wait_for != "none" else "queue heads ahead of node reads"))
     if args.diagnose:
-        report_diagnosis(rules)
+        report_diagnosis(rules, args.order, args.rounds)
         return 0
     worst, worst_order = report_latency(rules, args.threads)
     results = report_throughput(rules)
