@@ -17,6 +17,7 @@ run_layout = mkdir -p $(dir $(2)); $(LAYOUT) -log $(2) $(1) > /dev/null 2>&1 || 
 check_constraint_log = ! grep -E 'STA-0(349|350|351|352|353|362|363|366|471)' $(1)
 
 # Equivalence of the stitched netlist with the RTL, scan outputs removed on both sides and scan_en held at 0.
+# Arguments: work folder, synthesis stages for hints, netlist, and the RTL when it is not the frozen one.
 # eqcheck refuses paths through a link and inputs in its own folder, so it runs in the build folder's real path.
 # An x of the reference must not take any value, so the job fails on any finding of an x, an undriven net or a
 # case pragma, and the proof holds the netlist to every value that an x could hold.
@@ -32,7 +33,8 @@ define run_equiv
 	@echo "equiv: reference from the RTL"
 	@rm -rf $(1)/in/stages $(1)/out && mkdir -p $(1)/in $(1)/out
 	gatesyn ref --top are -D ARE_LANES=8 $(addprefix --lib ,$(EQUIV_LIBS) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib) \
-	  --remove-port scan_out --findings $(1)/in/findings.txt -o $(1)/in/reference.v $(FLOW_RTL) > $(1)/reference.log 2>&1 \
+	  --remove-port scan_out --findings $(1)/in/findings.txt -o $(1)/in/reference.v $(or $(4),$(FLOW_RTL)) \
+	  > $(1)/reference.log 2>&1 \
 	  || { tail -20 $(1)/reference.log; exit 1; }
 	@! grep -E '^(x|z|undriven|full_case|parallel_case) ' $(1)/in/findings.txt \
 	  || { echo "equiv: FAIL the reference holds an unknown or a case pragma"; exit 1; }
