@@ -18,6 +18,7 @@ SCAN_FLOP = re.compile(r"^SDF[HL]x\d+_ASAP7_75t_(R|L|SL)$")
 BUFFER = re.compile(r"^(BUFx\d+\w*|HB\dxp67|CKBUFx\d+\w*)_ASAP7_75t_(R|L|SL)$")
 INVERTER = re.compile(r"^(INVx\d+\w*|CKINVDCx\d+\w*)_ASAP7_75t_(R|L|SL)$")
 CLOCK_GATE = re.compile(r"^ICGx\d+\w*_ASAP7_75t_(R|L|SL)$")
+TIE_CELL = re.compile(r"^TIE(HI|LO)x\d+_ASAP7_75t_(R|L|SL)$")
 OUTPUT_PINS = {"Y", "QN", "Q", "GCLK", "CON", "SN", "H", "L", "rd_out"}
 
 
@@ -253,6 +254,11 @@ def main():
     netlist = Netlist(*read_netlist(options.netlist))
     scan_flops = {name for name, (master, _) in netlist.instances.items() if SCAN_FLOP.match(master)}
     print(f"scan_shift: {len(netlist.instances)} instances, {len(scan_flops)} scan flops")
+
+    # Leave out the spare flops, whose clock pin is tied off until an ECO clocks one
+    spare_flops = {flop for flop in scan_flops if TIE_CELL.match(netlist.clock_port(flop)[0].split()[0])}
+    scan_flops -= spare_flops
+    print(f"scan_shift: {len(spare_flops)} spare flops with their clock tied off, left out of the chains")
 
     # Trace every chain and hold it to the stitching order and its clock
     lengths = []
