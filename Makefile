@@ -7,19 +7,29 @@ export FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 PYTHON ?= python3
 
+# The hand-off views are those of the metal-only ECO's layout, and make handoff-base writes the base's
+HANDOFF_SOURCE ?= build/eco/flow/final
+HANDOFF_NAME ?= handoff
+
 include tools/tools.mk
 include tools/sim.mk
 include tools/unit.mk
 include flow/flow.mk
 include tools/checks.mk
+include eco/eco.mk
+include flow/metal_eco.mk
 
-.PHONY: help test lint issue-path cell-count model-check fadd-check equiv-netlist-check signoff-ci signoff signoff-early
+.PHONY: help test lint issue-path cell-count cell-count-eco model-check fadd-check equiv-netlist-check signoff-ci \
+        signoff signoff-early spare-cells spare-cells-eco spare-cells-ci spare-cells-selftest floorplan-check \
+        handoff-base handoff-check-base eco-routed-equiv own-checks-base own-checks-eco
 
 help:
 	@echo "make test         what CI runs on every landing"
 	@echo "make sim          every bench run in the simulator at 8 lanes"
 	@echo "make sim-lanes4   every bench run at 4 lanes"
-	@echo "make signoff      the whole level from a clean checkout to GDS, then the sign-off and own checks"
+	@echo "make signoff      the base and its metal-only ECO from a clean checkout to GDS, then both sign-offs and"
+	@echo "                  the own checks on both layouts"
+	@echo "make metal-eco    the metal-only ECO on the routed base (build/eco/flow/final)"
 
 # Reference model self-test
 model-check:
@@ -40,16 +50,19 @@ fadd-check:
 	@echo "fadd: lane against the reference model"
 	$(RUN_FADD_CHECK)
 
-# Sign-off of the sources and the bench
+# Sign-off of the sources and the bench, of the base and of the ECO's patched copies
 SIGNOFF_CI_CHECKS ?= lock,design,bench,coverage,mutants
-signoff-ci:
+SIGNOFF_CI_ECO_CHECKS ?= lock,design,bench
+signoff-ci: eco-design
 	signoff run signoff/are.toml --only $(SIGNOFF_CI_CHECKS) --out build/signoff/ci
+	signoff run signoff/are_eco.toml --only $(SIGNOFF_CI_ECO_CHECKS) --out build/signoff/ci_eco
 
 # Early sign-off of the placed design
 signoff-early: ci-flow
 	signoff run signoff/are.toml --early build/flow/ci/are.def --out build/signoff/early
 
-test: tools-check lint model-check fadd-check equiv-netlist-check signoff-ci ci-flow ci-floorplan-check ci-equiv signoff-early
+test: tools-check lint model-check fadd-check equiv-netlist-check spare-cells-selftest signoff-ci ci-flow \
+  ci-floorplan-check spare-cells-ci ci-equiv signoff-early
 	@echo "test: all CI steps passed"
 
 # Worst path from the candidate flags to the issue register, on the sign-off run's layout, wires and constraints
@@ -74,16 +87,105 @@ cell-count: $(FINAL_DIR)/are.gds
 	  || { tail -n 5 build/checks/cell_count.log; exit 1; }
 	@grep '^cell_classes: PASS' build/checks/cell_count.log
 
-# Whole level: layout, views, sign-off and the own checks
+# Cells of the ECO's layout by class, with the base's stages before it
+cell-count-eco: $(METAL_ECO_FINAL)/are.gds
+	@mkdir -p build/checks
+	$(PYTHON) tests/cell_classes.py $(addprefix --lef ,$(CELL_COUNT_LEFS)) --synth $(SYNTH_NETLIST) \
+	  --def $(FINAL_DIR)/are.def --def $(METAL_ECO_FINAL)/are.def \
+	  --max-hold-buffers $(HOLD_BUFFERS_MAX) > build/checks/cell_count_eco.log 2>&1 \
+	  || { tail -n 5 build/checks/cell_count_eco.log; exit 1; }
+	@grep '^cell_classes: PASS' build/checks/cell_count_eco.log
+
+# Spare cells: the share of the placed cells, the largest distance to a cluster, the ties, and every spare as the
+# spare stage placed it; after the ECO, the used spares and the rest as in the base
+SPARE_CELLS_CHECK = $(PYTHON) tests/spare_cells.py $(addprefix --lef ,$(CELL_COUNT_LEFS)) --settings flow/settings.mk
+spare_cells_run = $(SPARE_CELLS_CHECK) $(1) > $(2) 2>&1; status=$$?; grep -E '^spare_cells: (PASS|FAIL)|largest|share|used' $(2); \
+  [ $$status -eq 0 ] && tail -n 1 $(2) | grep -q '^spare_cells: PASS'
+
+spare-cells: $(FINAL_DIR)/are.gds
+	@mkdir -p build/checks
+	@echo "spare-cells: placed layout"
+	@$(call spare_cells_run,$(RESULTS_DIR)/3_place.def --reference $(RESULTS_DIR)/2_1_spares.def --reference-nets,\
+	  build/checks/spare_cells_placed.log)
+	@echo "spare-cells: routed layout"
+	@$(call spare_cells_run,$(FINAL_DIR)/are.def --reference $(RESULTS_DIR)/2_1_spares.def --reference-nets,\
+	  build/checks/spare_cells_routed.log)
+
+spare-cells-eco: $(METAL_ECO_FINAL)/are.gds
+	@mkdir -p build/checks
+	@echo "spare-cells: ECO layout against the routed base"
+	@$(call spare_cells_run,$(METAL_ECO_FINAL)/are.def --state eco --reference $(FINAL_DIR)/are.def --reference-nets,\
+	  build/checks/spare_cells_eco.log)
+
+spare-cells-ci: $(FLOW_BUILD)/ci/are.def
+	@mkdir -p build/checks
+	@$(call spare_cells_run,$(FLOW_BUILD)/ci/are.def --reference $(RESULTS_DIR)/2_1_spares.def --reference-nets,\
+	  build/checks/spare_cells_ci.log)
+
+# The spare check on damaged layouts, each of which must fail
+spare-cells-selftest:
+	$(PYTHON) tests/spare_cells_selftest.py
+
+# Floorplan and scan targets on a routed layout, the chains as reordered along the clock tree
+FLOORPLAN_CHECK_DEF ?= $(FINAL_DIR)/are.def
+floorplan-check: $(FLOORPLAN_CHECK_DEF)
+	@mkdir -p $(CHECKS_DIR)
+	python3 tests/check_floorplan.py --def $(FLOORPLAN_CHECK_DEF) --floorplan $(FLOW_BUILD)/floorplan/floorplan.json \
+	  --settings flow/settings.mk --chains $(SCAN_CHAIN_FILE_CTS) --pdn flow/pdn.tcl --power-sources $(POWER_SOURCES) \
+	  > $(CHECKS_DIR)/floorplan_routed.log 2>&1; status=$$?; grep -v '^ok' $(CHECKS_DIR)/floorplan_routed.log; exit $$status
+
+# Hand-off views of the base layout, and their check
+HANDOFF_BASE = HANDOFF_SOURCE=$(FINAL_DIR) HANDOFF_DIR=build/handoff_base HANDOFF_NAME=handoff_base
+handoff-base:
+	$(MAKE) --no-print-directory handoff $(HANDOFF_BASE)
+
+handoff-check-base: handoff-base
+	$(MAKE) --no-print-directory handoff-check $(HANDOFF_BASE)
+
+# Equivalence of the ECO's routed netlist with the patched RTL
+eco-routed-equiv: $(METAL_ECO_BUILD)/equiv_routed/proved
+$(METAL_ECO_BUILD)/equiv_routed/proved: $(METAL_ECO_FINAL)/are.gds $(ECO_RTL) $(ECO_NETLIST)
+	@rm -f $@
+	@mkdir -p $(METAL_ECO_BUILD)/equiv_routed_netlist
+	python3 flow/equiv_netlist.py $(addprefix --liberty ,$(EQUIV_LIBS)) $(METAL_ECO_FINAL)/are.v \
+	  $(METAL_ECO_BUILD)/equiv_routed_netlist/are.v
+	$(call run_equiv,$(METAL_ECO_BUILD)/equiv_routed,$(ECO_BUILD)/synth/stages,$(METAL_ECO_BUILD)/equiv_routed_netlist/are.v,$(ECO_RTL))
+	@touch $@
+
+# Own checks of each layout
+# The base's: the four-state and scan shift runs, Vt mix, clock report, floorplan checks of the placed and routed
+# layout, hand-off check, issue path, cell count and spare cells. The ECO's: the same on its layout and its patched
+# RTL, with the hand-off views that make handoff writes.
+BASE_OWN_CHECKS = checks ci-floorplan-check floorplan-check handoff-check-base issue-path cell-count spare-cells
+ECO_OWN_CHECKS = checks floorplan-check handoff-check issue-path cell-count-eco spare-cells-eco
+ECO_CHECKS = CHECKS_DEF=$(METAL_ECO_FINAL)/are.def CHECKS_DIR=build/checks_eco CHECKS_RTL="$(ECO_RTL)" \
+  FLOORPLAN_CHECK_DEF=$(METAL_ECO_FINAL)/are.def ISSUE_PATH_RUN=build/signoff/are_eco
+own-checks-base:
+	$(MAKE) -k -j 3 $(BASE_OWN_CHECKS) VT_BEFORE_DEF=$(RESULTS_DIR)/6_eco.def
+
+own-checks-eco:
+	$(MAKE) -k -j 3 $(ECO_OWN_CHECKS) VT_BEFORE_DEF=$(RESULTS_DIR)/6_eco.def $(ECO_CHECKS)
+
+# Both configurations: the base with its spare cells, then the metal-only ECO on it, each with its own checks
+# The base's own checks run beside the ECO's sign-off. The target fails unless both verdicts are SIGNOFF PASS and
+# every own check passes, since SIGNOFF OPEN also exits 0.
 # The own checks run even when the sign-off fails. The target fails unless the verdict is SIGNOFF PASS and every
 # own check passes, since SIGNOFF OPEN also exits 0.
 SIGNOFF_CORES ?= 6
 SIGNOFF_FLAGS ?=
-signoff: layout handoff routed-equiv
-	signoff run signoff/are.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out build/signoff/are; status=$$?; \
-	  $(MAKE) -k -j 3 checks ci-floorplan-check four-state handoff-check issue-path cell-count \
-	    VT_BEFORE_DEF=$(RESULTS_DIR)/6_eco.def || status=1; \
-	  verdict=$$($(PYTHON) -c 'import json; print(json.load(open("build/signoff/are/report.json"))["verdict"])') \
-	    || verdict=unread; \
-	  echo "signoff: verdict SIGNOFF $$verdict, own checks $$([ $$status -eq 0 ] && echo passed || echo failed)"; \
-	  if [ $$status -ne 0 ] || [ "$$verdict" != PASS ]; then echo "signoff: not signed off"; exit 1; fi
+signoff: layout handoff-base routed-equiv metal-eco handoff eco-routed-equiv eco-design eco-synth
+	@mkdir -p build/signoff
+	status=0; \
+	  signoff run signoff/are.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out build/signoff/are || status=1; \
+	  $(MAKE) --no-print-directory own-checks-base > build/signoff/own_checks_are.log 2>&1 & base_checks=$$!; \
+	  signoff run signoff/are_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out build/signoff/are_eco || status=1; \
+	  wait $$base_checks || { status=1; echo "signoff: own checks of the base failed"; }; \
+	  cat build/signoff/own_checks_are.log; \
+	  $(MAKE) --no-print-directory own-checks-eco || { status=1; echo "signoff: own checks of the ECO failed"; }; \
+	  for name in are are_eco; do \
+	    verdict=$$($(PYTHON) -c "import json; print(json.load(open('build/signoff/$$name/report.json'))['verdict'])") \
+	      || verdict=unread; \
+	    echo "signoff: $$name verdict SIGNOFF $$verdict"; [ "$$verdict" = PASS ] || status=1; \
+	  done; \
+	  echo "signoff: own checks $$([ $$status -eq 0 ] && echo passed || echo failed or a verdict is not PASS)"; \
+	  if [ $$status -ne 0 ]; then echo "signoff: not signed off"; exit 1; fi

@@ -155,13 +155,17 @@ Offset  Name             Access   Reset       Bits
 0x18    DROP_DUPLICATE   WC       0           [15:0] beats dropped at check 3, saturating
 0x1C    OCCUPANCY        RO       0           [10:0] contributions held (0 to 1024),
                                               [20:16] ingress queue entries of both sides
-                                              (0 to 28), [26:24] result FIFO entries (0 to 4)
+                                              (0 to 20), [26:24] result FIFO entries (0 to 4)
 0x20    RESULTS          WC       0           [31:0] result beats sent on ``out_*``, wraps
+0x24    REVISION         RO       0x00000103  [15:8] major release (1), [7:0] minor release (3)
 ======  ===============  =======  ==========  ====================================================
 
 WC (write clears) means that a write sets the register to 0, whatever the data, and a read returns its value.
-The drop counters stop at 0xFFFF. RESULTS wraps from 0xFFFFFFFF to 0. Words 0x24 to 0xFC read 0 and ignore
+The drop counters stop at 0xFFFF. RESULTS wraps from 0xFFFFFFFF to 0. Words 0x28 to 0xFC read 0 and ignore
 writes with OKAY, and so do writes to the read-only registers.
+
+REVISION is added by the metal-only ECO of release 1.3 (configuration ``are_eco``). The base layout of release
+1.3 and the earlier releases have no REVISION, so word 0x24 reads 0 there like the words above it.
 
 FLOW_BUSY and OCCUPANCY[10:0] follow the contribution count of each flow, which takes an accepted beat one
 cycle after its tag check. A beat taken on ``in_*`` at ``clk`` edge c is counted in FLOW_BUSY from edge c+2

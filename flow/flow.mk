@@ -28,7 +28,8 @@ HANDOFF_VIEWS = func:slow func:typical func:fast shift:slow
 HANDOFF_SCRIPTS = flow/handoff.tcl flow/handoff_sdc.tcl flow/handoff_netlist.tcl flow/handoff_vt.py tests/vt_mix.py \
   tests/vt_leakage.tcl
 HANDOFF_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(FLOW_LEFS) $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
-HANDOFF_LOG = $(LOGS_DIR)/9_handoff.log
+HANDOFF_LOGS = $(LOGS_DIR)/$(HANDOFF_NAME)
+HANDOFF_LOG = $(HANDOFF_LOGS)/9_handoff.log
 FLOW_STAMPS := $(FLOW_BUILD)/stamps
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
@@ -83,7 +84,9 @@ $(eval $(call content_stamp,vt_recovery,$(RESULTS_DIR)/6_eco.odb flow/vt_recover
   VT_SLVT_MAX VT_RVT_MIN VT_SWAP_SLACK VT_SETUP_MARGIN VT_BATCH FILL_CELLS))
 $(eval $(call content_stamp,final,$(RESULTS_DIR)/7_vt.odb flow/final.tcl flow/gds.py flow/picture.tcl $(LAYOUT_COMMON),))
 $(eval $(call content_stamp,timing,$(FINAL_DIR)/are.odb flow/timing.tcl $(LAYOUT_COMMON) $(FLOW_SDCS),))
-$(eval $(call content_stamp,handoff,$(FINAL_DIR)/are.odb $(FINAL_DIR)/are.gds $(RESULTS_DIR)/6_eco.odb \
+HANDOFF_SOURCE ?= $(FINAL_DIR)
+HANDOFF_NAME ?= handoff
+$(eval $(call content_stamp,$(HANDOFF_NAME),$(HANDOFF_SOURCE)/are.odb $(HANDOFF_SOURCE)/are.gds $(RESULTS_DIR)/6_eco.odb \
   $(HANDOFF_SCRIPTS) $(LAYOUT_COMMON) $(FLOW_SDCS),HANDOFF_VIEWS))
 
 # Synthesis at SS, 8 lanes for the layout and 4 lanes for the count
@@ -240,43 +243,44 @@ $(REPORTS_DIR)/9_timing.done: $(call stamp,timing)
 	done
 	@touch $@
 
-# Hand-off views from the final database
+# Hand-off views from a final database, the one in HANDOFF_SOURCE
 # Each timing model is written in a session of its own corner and mode, because with several corners loaded a
 # model takes the slow corner's clock to output. The constraints of each mode are written once for each corner, in a
 # session of that corner alone, once the port budgets have found their reference registers there as the block's own
 # constraints do at that corner, so that they read without the sign-off installation. The slow corner's files keep
 # the names are_func.sdc and are_shift.sdc; the others are are_MODE_tt.sdc and are_MODE_ff.sdc.
 handoff: $(HANDOFF_DIR)/views.done
-$(HANDOFF_DIR)/views.done: $(call stamp,handoff)
+$(HANDOFF_DIR)/views.done: $(call stamp,$(HANDOFF_NAME))
 	@rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)/vt
 	@for view in $(HANDOFF_VIEWS); do \
 	  mode=$${view%%:*} corner=$${view#*:}; \
 	  echo "handoff: parasitics and timing model of $$mode at the $$corner corner"; \
-	  export FLOW_CORNERS=$$corner HANDOFF_CORNER=$$corner HANDOFF_MODE=$$mode; \
-	  $(call run_layout,flow/handoff.tcl,$(LOGS_DIR)/9_handoff_$${mode}_$$corner.log); \
+	  export FLOW_CORNERS=$$corner HANDOFF_CORNER=$$corner HANDOFF_MODE=$$mode FINAL_DIR=$(HANDOFF_SOURCE); \
+	  $(call run_layout,flow/handoff.tcl,$(HANDOFF_LOGS)/9_handoff_$${mode}_$$corner.log); \
 	done
 	@for mode in func shift; do for corner in slow typical fast; do \
 	  echo "handoff: constraints of $$mode at the $$corner corner, written and timed in sessions of that corner"; \
-	  export FLOW_CORNERS=$$corner HANDOFF_CORNER=$$corner HANDOFF_MODE=$$mode HANDOFF_SDC_STEP=write; \
-	  $(call run_layout,flow/handoff_sdc.tcl,$(LOGS_DIR)/9_handoff_write_sdc_$${mode}_$$corner.log); \
+	  export FLOW_CORNERS=$$corner HANDOFF_CORNER=$$corner HANDOFF_MODE=$$mode HANDOFF_SDC_STEP=write \
+	    FINAL_DIR=$(HANDOFF_SOURCE); \
+	  $(call run_layout,flow/handoff_sdc.tcl,$(HANDOFF_LOGS)/9_handoff_write_sdc_$${mode}_$$corner.log); \
 	  export HANDOFF_SDC_STEP=time; \
-	  $(call run_layout,flow/handoff_sdc.tcl,$(LOGS_DIR)/9_handoff_sdc_$${mode}_$$corner.log); \
+	  $(call run_layout,flow/handoff_sdc.tcl,$(HANDOFF_LOGS)/9_handoff_sdc_$${mode}_$$corner.log); \
 	done; done
 	@echo "handoff: netlist before the Vt recovery"
 	@export FLOW_CORNERS=slow HANDOFF_BEFORE_VT=$(HANDOFF_DIR)/vt/before_vt.v; \
-	  $(call run_layout,flow/handoff_netlist.tcl,$(LOGS_DIR)/9_handoff_before_vt.log)
-	@cp $(FINAL_DIR)/are.gds $(HANDOFF_DIR)/are.gds
-	@echo "handoff: wrote $(HANDOFF_DIR)/are.gds, merged with fill, copied from $(FINAL_DIR)/are.gds" > $(HANDOFF_LOG)
+	  $(call run_layout,flow/handoff_netlist.tcl,$(HANDOFF_LOGS)/9_handoff_before_vt.log)
+	@cp $(HANDOFF_SOURCE)/are.gds $(HANDOFF_DIR)/are.gds
+	@echo "handoff: wrote $(HANDOFF_DIR)/are.gds, merged with fill, copied from $(HANDOFF_SOURCE)/are.gds" > $(HANDOFF_LOG)
 	@echo "handoff: Vt mix of the routed netlist and leakage at TT and SS before and after the recovery"
 	@$(PYTHON) tests/vt_mix.py $(HANDOFF_DIR)/are.v --before $(HANDOFF_DIR)/vt/before_vt.v --macro $(MACRO_MASTER) \
 	  --liberty-tt $(call checks_liberty,TT) --liberty-ss $(call checks_liberty,SS) --timer '$(LEAKAGE_TIMER)' \
 	  --work $(HANDOFF_DIR)/vt > $(HANDOFF_DIR)/vt/vt_mix.log 2>&1 || { tail -20 $(HANDOFF_DIR)/vt/vt_mix.log; exit 1; }
 	@$(PYTHON) flow/handoff_vt.py --netlist $(HANDOFF_DIR)/are.v --vt-mix-log $(HANDOFF_DIR)/vt/vt_mix.log \
-	  $(foreach mode,func shift,$(foreach corner,slow typical fast,--timing-log $(LOGS_DIR)/9_handoff_sdc_$(mode)_$(corner).log)) $(addprefix --lef ,$(HANDOFF_LEFS)) \
+	  $(foreach mode,func shift,$(foreach corner,slow typical fast,--timing-log $(HANDOFF_LOGS)/9_handoff_sdc_$(mode)_$(corner).log)) $(addprefix --lef ,$(HANDOFF_LEFS)) \
 	  --macro $(MACRO_MASTER) --out $(HANDOFF_DIR)/are_vt_mix.rpt >> $(HANDOFF_LOG) 2>&1 || { tail -20 $(HANDOFF_LOG); exit 1; }
 	@grep -h '^handoff: wrote' $(foreach name,$(subst :,_,$(HANDOFF_VIEWS)) $(foreach mode,func shift,\
 	  $(foreach corner,slow typical fast,write_sdc_$(mode)_$(corner))) before_vt,\
-	  $(LOGS_DIR)/9_handoff_$(name).log) $(HANDOFF_LOG)
+	  $(HANDOFF_LOGS)/9_handoff_$(name).log) $(HANDOFF_LOG)
 	@touch $@
 
 # Check the views: the abstract's pins against the layout's pin shapes, and the timing model in a wrapper against
