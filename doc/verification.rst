@@ -269,3 +269,19 @@ constraints are now written for each corner, and the check credits each port's b
 clock path rather than with that of the worst port of its group. On the released layout it passes at every
 corner within 1.4 ps, and it fails on a TT model with 20 ps added to the egress clock-to-output and on the SS
 constraints timed at TT (run record *Release 1.1: cell area and hand-off check at every corner*).
+The metal-only ECO's bench
+--------------------------
+
+Release 1.3's metal-only ECO adds the read-only register REVISION at 0x24 (*Bitterroot ARE interface*, section
+*Registers*). Its bench is a patched copy of this one, which ``make eco-sources`` writes with the patched RTL. In
+it the ``ahb`` run reads REVISION after reset and after a write, and its unmapped words start at 0x28 instead of
+0x24. A new run, ``revision``, reads REVISION and RESULTS after reset, counts eight result beats, writes all ones
+and all zeros to REVISION and to the words 0x28, 0x2C, 0x64, 0xA4, 0xE4 and 0xFC, and reads them back together with
+RESULTS, FLOW_ENABLE and GROUP_SIZE. It then makes back-to-back accesses around REVISION, a byte read at 0x25
+among them, and clears RESULTS beside it.
+
+The sign-off command allows a bench twelve runs, which this bench already has, so the ECO's sign-off runs the
+twelve runs of the patched bench, and REVISION is read there by the ``ahb`` run, on the RTL and on both netlists.
+``make eco-sim`` runs all thirteen runs on the patched RTL, ``make eco-gate-revision`` runs ``revision`` on the
+synthesized netlist of the patched RTL, and ``make eco-sim-base-revision`` requires the ``revision`` run to fail
+on the base RTL, where 0x24 reads 0.

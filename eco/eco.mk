@@ -26,7 +26,7 @@ $(ECO_STAMPS)/$(1).sha: $(2) flow-force | $(ECO_STAMPS)
 endef
 
 $(eval $(call eco_stamp,sources,$(sort $(wildcard rtl/*.sv tb/*.sv)) $(ECO_PATCHES),))
-$(eval $(call eco_stamp,design,design.json eco/eco_design.py,))
+$(eval $(call eco_stamp,design,design.json eco/eco_design.py eco/eco.mk,))
 $(eval $(call eco_stamp,synth,$(ECO_RTL) $(FLOW_SDCS) tools/synth.tcl,FLOW_LANES))
 
 # Copy the frozen sources and patch the copies
@@ -48,10 +48,12 @@ $(ECO_RTL) $(ECO_BENCH) &: $(ECO_STAMPS)/sources.sha
 
 # Write the sign-off design description of the ECO
 # It is generated from design.json, so that the ECO follows the frozen design's sources, bench and settings.
+# The sign-off allows a bench twelve runs, which the frozen design already has, so the patched ahb run reads and
+# writes REVISION and the words above it there, and the revision run runs in make eco-sim alone.
 eco-design: $(ECO_BUILD)/design.json
 $(ECO_BUILD)/design.json: $(ECO_STAMPS)/design.sha $(ECO_RTL) $(ECO_BENCH)
 	$(PYTHON) eco/eco_design.py --design design.json --source $(ECO_SRC) --folder rtl --folder tb \
-	  --plusarg +test=revision --out $@
+	  --out $@
 
 # Run every bench run on the patched RTL
 eco-sim: $(ECO_RTL) $(ECO_BENCH)
