@@ -163,14 +163,19 @@ ECO_CHECKS = CHECKS_DEF=$(METAL_ECO_FINAL)/are.def CHECKS_DIR=build/checks_eco C
 own-checks-base:
 	$(MAKE) -k -j 3 $(BASE_OWN_CHECKS) VT_BEFORE_DEF=$(RESULTS_DIR)/6_eco.def
 
+# The ECO's bench: every run on the patched RTL, the revision run on the frozen RTL, where it must fail, and on the
+# synthesized netlist of the patched RTL
+ECO_BENCH_CHECKS = eco-sim eco-sim-base-revision eco-gate-revision
 own-checks-eco:
-	$(MAKE) -k -j 3 $(ECO_OWN_CHECKS) VT_BEFORE_DEF=$(RESULTS_DIR)/6_eco.def $(ECO_CHECKS)
+	status=0; \
+	  $(MAKE) -k -j 3 $(ECO_OWN_CHECKS) VT_BEFORE_DEF=$(RESULTS_DIR)/6_eco.def $(ECO_CHECKS) || status=1; \
+	  $(MAKE) -k $(ECO_BENCH_CHECKS) || status=1; \
+	  exit $$status
 
 # Both configurations: the base with its spare cells, then the metal-only ECO on it, each with its own checks
 # The base's own checks run beside the ECO's sign-off. The target fails unless both verdicts are SIGNOFF PASS and
 # every own check passes, since SIGNOFF OPEN also exits 0.
-# The own checks run even when the sign-off fails. The target fails unless the verdict is SIGNOFF PASS and every
-# own check passes, since SIGNOFF OPEN also exits 0.
+# The own checks run even when the sign-off fails.
 SIGNOFF_CORES ?= 6
 SIGNOFF_FLAGS ?=
 signoff: layout handoff-base routed-equiv metal-eco handoff eco-routed-equiv eco-design eco-synth

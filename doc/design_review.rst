@@ -339,3 +339,108 @@ of the plan's rules for one 8-rank, 1-beat flow written by the reviewer.
      - The text is brought up to the change, the diagnosis figures are marked as release 1.1's schedule, and
        the latency table gives the edges that every order shares.
      - *Bitterroot ARE specification*
+
+Review of release 1.3's spare cells and ECO
+-------------------------------------------
+
+The spare cells of release 1.3's base layout and its metal-only ECO, which adds the REVISION register, were reviewed
+against the requirements (deliverable, verification and sign-off, and the ECO paragraph among them). The review read
+*Bitterroot ARE specification*, sections *Spare cells*, *Queue depths* and the throughput figures that *Queue
+depths* repeats, and *Bitterroot ARE interface*, section *Registers*. It also read the ECO's RTL and testbench
+patches, its gate-level patch and stage, the spare stage and the sign-off configuration ``are_eco``, and the run
+records *Spare cells in the base layout*, *Metal-only ECO: the REVISION register* and *Queue depth in the beat-major
+order of 16 flows (model)*. Both patches were applied to a copy of the frozen sources and apply without offset or
+fuzz. The distances and loads in the rows below were measured on a routed base DEF of release 1.3, whose largest
+distance to a spare (25.974 um) is that of run S1, with short scripts that are not in the repository and that use
+the spare check's own distance code. The model's report was run once and gives 68.44 cycles per allreduce over 128
+allreduces for the beat-major order of 16 flows, as the specification does. No layout, simulation, equivalence check
+or sign-off was run for this review. The REVISION semantics, its decode of word 9 and the patched read data agree
+with the interface's rules (writes ignored with OKAY, bits 1:0 of the address ignored, words 0x28 to 0xFC read 0),
+and no case was found in which the gate-level patch differs from the patched RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - SE-1
+     - A state bit built on a spare flop by the specification's method, its clock pin moved from the tie net to
+       the nearest leaf net, fails the ECO's own checks. ``are_eco`` keeps ``clock_tree`` frozen, and that item
+       compares the tree's sinks. The floorplan check and the scan shift run pass over only flops clocked from a
+       tie cell, so the clocked flop is a scan flop on no chain. Stitching it needs a scan enable, and 473 of the
+       558 scan enable nets that reach flops in the base already carry 32 loads, the constraints' fanout limit.
+     - medium
+     - None in release 1.3: the REVISION ECO uses no flop, and the scripts and the configuration stay as they
+       are. The specification (*Spare cells*) now says that such an ECO stitches the flop into a chain of its
+       clock, takes its scan enable from a leaf with fewer than 32 loads or through a spare buffer, writes the
+       chain list again, and drops ``clock_tree`` from its frozen items with a reason.
+     - The ``clock_tree`` item of the frozen check, the floorplan check and the scan shift run, which reject
+       such an ECO as they stand (read, not run). No ECO with a flop has been run.
+   * - SE-2
+     - The specification said that a spare flop's 0.48 fF moves its leaf by well under a picosecond and that
+       hold is checked on the new paths. It left out the wire. The spare flops of clusters 08, 39 and 43 (the
+       bottom of the channels of banks 1, 3 and 2) lie 45 to 48 um from the nearest pin of any flop's clock
+       leaf, and 30 of the 94 lie more than 10 um from one. At the layout tool's 0.145 fF per um of clock wire,
+       48 um adds about 7 fF. By the kit's Liberty files that delays the nearest leaf of cluster 43 (a ``BUFx12f``) by
+       about 4 ps at SS, and a ``BUFx4`` leaf (399 of the 982) by about 12 ps at SS and 5 ps at FF. Every
+       register of the leaf moves, while the base's worst hold slack is +10.2 ps at FF.
+     - medium
+     - None in release 1.3: no flop is used. The specification now counts the wire, asks for a spare flop a
+       few um from its leaf where there is one, and has every path of the leaf timed again.
+     - The ECO's ``slack`` check at every corner, once an ECO uses a flop. The distances come from this
+       review's measurement of the base DEF.
+   * - SE-3
+     - The specification sized a cluster for a register ECO that puts "an OR into one bit" of the read data. A
+       new read-only word takes an OR into every bit that reads 1 and two AND2 for its decode. REVISION, with
+       three bits at 1, took two AND2 and three OR2 where a cluster holds one and two. They came from clusters
+       01, 02 and 03, three of the control strip's four, and bit 8's OR2 lies 26.7 um from the centre of its
+       pins. The strip keeps two AND2 and five OR2 for the next register ECO.
+     - low
+     - None in release 1.3: the spare set lies in the base layers. The specification now says an OR for every
+       bit at 1, what REVISION used and what is left, and that a NOR2 and an inverter stand in for an OR2 (six
+       NOR2 and twelve ``INVx2`` remain free in the strip).
+     - Run record *Metal-only ECO: the REVISION register* (spare assignment)
+   * - SE-4
+     - The spare check measures from the rows to the nearest spare cell of any type, tie cells included, so its
+       25.97 um does not bound the distance to a gate that an ECO can use. Measured per type on the base DEF,
+       ``AND2x2``, ``AOI21x1``, ``BUFx2``, ``BUFx4``, ``INVx2``, ``NAND2x1``, ``NOR2x1`` and ``OR2x2`` lie up to
+       30.56 um from the core's top row in the center, at up to 70 sampled points over 30 um. The point lies
+       between clusters 23 and 26, and the spare stage placed cluster 26's lower row about 4.5 um east of its
+       centre.
+     - low
+     - None in release 1.3: the excess is 0.6 um and the clusters lie in the base layers. The specification now
+       says what the check measures and that the nearest spare of one type can lie a cluster's width farther.
+     - ``make spare-cells`` (any type), this review's measurement per type
+   * - SE-5
+     - The ECO's own ``revision`` run is the only one that writes 0 to REVISION, reads a byte at 0x25 and reads
+       the aliases of word 9 in bits 4 and 5 (0x64, 0xA4, 0xE4). It runs in neither ``make signoff`` nor CI, and
+       neither do the check that it fails on the frozen RTL and its run on the patched netlist. The run record gives
+       no result for any of them. The sign-off's twelve runs read the aliases in bit 1 and in bits 1 and 2 only
+       (0x2C, 0x3C), so a decode that ignored bit 2, 4 or 5 would pass them.
+     - low
+     - The sign-off allows twelve bench runs, so ``revision`` stays out of the sign-off's bench. The ECO's own
+       checks in ``make signoff`` now run ``make eco-sim`` (all 13 runs on the patched RTL), ``make
+       eco-sim-base-revision`` and ``make eco-gate-revision``. A decode fault is also caught by the ECO's
+       ``equiv`` against the patched RTL and by the ECO stage's check of all 64 words.
+     - ``revision`` in the ECO's own checks, run record *Release 1.3 sign-off*
+   * - SE-6
+     - *Queue depths* gave 64.00 cycles per allreduce "from 15" entries in the beat-major order of 16 flows,
+       while the run record gives 64.06 at 17. The throughput text called 68.44 the settled figure at 10
+       entries, while 68.44 is the report's 128 allreduces and the order settles at 68.50 over 768 and 1,536.
+     - low
+     - The specification gives the exception at 17 and both figures at 10 entries.
+     - Run record *Queue depth in the beat-major order of 16 flows (model)*
+   * - SE-7
+     - The specification kept 10 entries because "no source sends" the beat-major order of 16 flows, but neither
+       the requirements nor *Bitterroot ARE interface* rule that order out. A sender that keeps every sender rule
+       of the interface and offers 16 flows in turn, beat-major, gets 68.50 cycles per allreduce in the model,
+       4.5 cycles over the stated 64.
+     - low
+     - None in release 1.3: the RTL is frozen. The specification now rests the depth on the requirements'
+       measure, the sustained workload, and gives 68.50 cycles for that order.
+     - ``workload`` and ``workload_random`` with the sign-off's goal of 64 cycles. The beat-major order of 16
+       flows is held to no limit.

@@ -335,14 +335,14 @@ queue write (2.8 in the sustained order). With the wait, a node of another flow 
 and the head writes a cycle later, so more partial sums are forwarded and more writes cancelled, and the backlog
 settles. The run record *Random-order throughput* has the diagnosis and each schedule that was tried.
 
-The cost falls on "16 flows in turn", which no source sends and which is not held to the limit. Every flow offers
-its next beat in turn, so 16 to 128 beats in a row go to one side. Beat-major it settles at 68.44 cycles per
-allreduce with the wait and 10-entry queues, and at 67.50 with the wait and 14 entries. Release 1.1's schedule
-gave 64.09 over 128 allreduces, but its backlog was still growing, and 65.28 over 768. In that order the issue
-goes round the 16 flows, so a consumer issues about 16 cycles after its producer and almost no operand is
-forwarded. One flow in rank-major order cannot reach 64 cycles in any design. A rank may not send the next round
-of a beat until it has received that beat's result, and rank 7's beat 0 is the 57th beat of a round, so the
-sender waits.
+The cost falls on "16 flows in turn", which is not the sustained workload and is not held to the limit. Every flow
+offers its next beat in turn, so 16 to 128 beats in a row go to one side. Beat-major it takes 68.44 cycles per
+allreduce over the report's 128 allreduces with the wait and 10-entry queues and settles at 68.50, and it settles at
+67.50 with the wait and 14 entries. Release 1.1's schedule gave 64.09 over 128 allreduces, but its backlog was still
+growing, and 65.28 over 768. In that order the issue goes round the 16 flows, so a consumer issues about 16 cycles
+after its producer and almost no operand is forwarded. One flow in rank-major order cannot reach 64 cycles in any
+design. A rank may not send the next round of a beat until it has received that beat's result, and rank 7's beat 0
+is the 57th beat of a round, so the sender waits.
 
 The testbench measures 64.00 cycles per allreduce in its ``workload`` run (the sustained order, ports in turn)
 and 64.00 in its ``workload_random`` run (``make sim``, seed 1), against 64.80 at release 1.1. At ``LANES = 4`` a
@@ -374,12 +374,13 @@ the testbench's run, so the queues were 14 entries a side. With the head's wait 
 the model's seeds 1 to 7 it peaks at 7 to 9 entries a side, and with 10 entries ``in_ready`` never falls in it,
 in the model or in the testbench's run. The queues are therefore 10 entries a side, which takes back
 2 x 4 x 266 = 2,128 flops (data, flow, rank and beat). The order of 16 flows in turn, beat-major, needs 15 entries
-a side. The model takes 68.50 cycles per allreduce in it at 10 and 12 entries, 67.50 at 14 and 64.00 from 15
-(run record *Queue depth in the beat-major order of 16 flows (model)*). While the flows run in step, each side
-receives runs of 16 and 32 beats, no result write is cancelled, that side's queue fills, and ``in_ready`` holds
-every flow at once, which keeps them in step. No source sends that order, so the depth stays at 10. The even-flow run of
-the model, which loads one bank of each side with ``out_ready`` low for 200 of every 400 cycles, fills a queue to
-10 without overflow.
+a side. The model takes 68.50 cycles per allreduce in it at 10 and 12 entries, 67.50 at 14, and 64.00 from 15
+on except for 64.06 at 17 (run record *Queue depth in the beat-major order of 16 flows (model)*). While the flows
+run in step, each side receives runs of 16 and 32 beats, no result write is cancelled, that side's queue fills,
+and ``in_ready`` holds every flow at once, which keeps them in step. The specification's throughput is measured
+by the sustained workload and not by this order, so the depth stays at 10, and a sender that offers this order
+gets 68.50 cycles per allreduce. The even-flow run of the model, which loads one bank of each side with
+``out_ready`` low for 200 of every 400 cycles, fills a queue to 10 without overflow.
 
 Timing budget at SS
 -------------------
@@ -539,9 +540,14 @@ dont_touch flop. No repair reaches a spare flop, since it has no timed path. ``t
 placed and routed layouts to the stage's own placement of every spare.
 
 A cluster holds what an ECO of this block is likely to need. A change in the register file (a new read-only
-word, a decode fix, a changed reset value) takes decode gates and an OR into one bit of the read multiplexer.
-A changed control bit takes a flop. A fix in a datapath bit takes an XOR or an inverter, and a long ECO net takes
-a buffer. The library has no 2:1 multiplexer, so an ECO builds one from an AOI22 or OAI22 and an inverter.
+word, a decode fix, a changed reset value) takes decode gates and an OR into every bit of the read data that
+reads 1. A changed control bit takes a flop. A fix in a datapath bit takes an XOR or an inverter, and a long ECO
+net takes a buffer. The library has no 2:1 multiplexer, so an ECO builds one from an AOI22 or OAI22 and an
+inverter.
+
+The REVISION word of release 1.3 took two AND2 and three OR2, more than one cluster holds, from three of the
+control strip's four clusters (run record *Metal-only ECO: the REVISION register*). The strip keeps two AND2 and
+five OR2 for the next register ECO. Beyond those, a NOR2 and an inverter make an OR.
 
 Table: the cells of one cluster (``SPARE_CELLS`` in the layout settings)
 
@@ -568,8 +574,18 @@ A cluster is 22 cells with 44 inputs, about 10 um of row, laid in two neighbouri
 tie cells keep every tie net under the constraints' fanout limit of 32. A spare flop has its clock, data, scan
 data and scan enable tied low and its output open, and the stitching stage leaves it out of the chains because
 its clock is tied off. An ECO clocks one by moving its clock pin from the tie net to the nearest leaf net of the
-same clock, or to a clock gate's output for a gated register, and then checks hold on the new paths. The added
-0.48 fF on a leaf moves that leaf's latency by well under a picosecond.
+same clock, or to a clock gate's output for a gated register. The leaf then carries the pin (0.45 fF at SS) and
+the wire to it, about 0.145 fF per um. A ``BUFx4`` leaf driver is about 1.7 ps slower per fF at SS, so 45 um of
+wire delays every register of its leaf by about 12 ps. The spare flops at the bottom of the channels of banks 1, 2
+and 3 lie that far from any leaf (*Bitterroot ARE design review*, row SE-2). Use a spare flop a few um from its
+leaf where you can, and time every path of that leaf again, not only the new ones.
+
+A clocked spare flop is a scan flop on no chain, and the floorplan check and the scan shift run fail on it. The
+ECO therefore stitches it into a chain of its clock by moving scan-in pins, and writes the chain list again. Its
+scan enable comes from a leaf of the scan enable tree with fewer than 32 loads, or through a spare buffer, because
+most leaves already carry the 32 that the constraints allow. The flop adds a sink to the clock tree, so the ECO's
+sign-off configuration drops ``clock_tree`` from its frozen items, with the reason. Its ``base_layers`` and
+``placement`` items still hold the tree's cells.
 
 Every spare is RVT. A metal-only ECO cannot change a cell's Vt, so the choice is made here. Most spares never
 switch, so their leakage is pure overhead, and RVT leaks the least of the flavours that the flow places. The
@@ -583,8 +599,9 @@ the 2.2 um gap between two banks lies about 26 um from the nearest cluster. The 
 columns 27.2 um apart and three levels 29.5 um apart, so a point midway between four clusters lies 13.6 + 14.8 =
 28.4 um from a cluster's middle, and less from its nearest cell. That gives 4 + 4 x 4 + 27 = 47 clusters and
 1,034 cells, about 1.4% of the placed cells. The share is held between 1% and 3%. The largest
-distance from any point of the standard-cell rows to a cluster, measured by ``tests/spare_cells.py`` on the
-placed layout, is given in the run record *Spare cells in the base layout*.
+distance from any point of the standard-cell rows to the nearest spare cell of any type, tie cells included,
+measured by ``tests/spare_cells.py`` on the placed layout, is given in the run record *Spare cells in the base
+layout*. The nearest spare of one given type can lie up to a cluster's width farther.
 
 Clocks, resets and modes
 ------------------------
