@@ -7,6 +7,18 @@ side, and the switch carries eight copies, one for each group of eight endpoint 
 ports and registers is specified in *Bitterroot ARE interface*, and its pipeline, floorplan and clocking in
 *Bitterroot ARE specification*.
 
+Release 1.3 keeps release 1.2's RTL. Its base layout carries 47 clusters of spare cells (*Bitterroot ARE
+specification*, section *Spare cells*) and was laid out again through the whole flow in the same outline, with
+the same pins, keep-outs, power grid and constraints. A metal-only ECO on that base adds the read-only register
+REVISION at 0x24 (*Bitterroot ARE interface*, section *Registers*). It rewires nine spare gates and changes
+signal wires on M1 to M7 alone, so the ECO's layout has the base's cells, fill and clock tree. ``make handoff``
+writes the views of the ECO's layout, and those are the views to integrate. Its netlist, parasitics and timing
+models differ from release 1.2's, so you must take every view from release 1.3. The REVISION decode lengthens the
+crossing from the fabric's access register into the read data register, which is bounded to one core period and
+keeps positive slack. Release 1.3's figures are in run record *Release 1.3 sign-off*. Unless a section says
+otherwise, the figures below are release 1.2's. In release 1.3's clean sign-off every slack of the base lies
+within 5 ps of release 1.2's or above it, and the ECO moves only the crossing path above.
+
 Release 1.2 is a revision of the RTL, laid out again through the whole flow in the same outline. A lone ingress
 queue head now lets a node of another flow read its bank first, and the ingress write queues hold 10 entries a
 side instead of 14 (*Bitterroot ARE specification*, sections *Issue and the bank port schedule* and *Queue
@@ -341,9 +353,10 @@ now lets a node of another flow read its bank first, so more partial sums are fo
 (*Bitterroot ARE specification*, section *Throughput*). The sustained order, in which the crossbar serves the ports
 in turn, measures 64.00 as before. The sign-off holds both to 64.
 
-The new schedule and the smaller queues cost throughput only in an order that no source sends, in which 16 flows
-offer their next beat in turn. Beat-major, the cycle model settles at 68.44 cycles per allreduce in that order,
-against 65.28 under release 1.1's schedule. That order needs 15 entries a side to reach 64.00 in the model. At
+The new schedule and the smaller queues cost throughput in one order that the sustained workload does not contain,
+in which 16 flows offer their next beat in turn. If your fabric can send that order, allow for it. Beat-major, the
+cycle model settles at 68.50 cycles per allreduce in that order (68.44 over 128 allreduces), against 65.28 under
+release 1.1's schedule. That order needs 15 entries a side to reach 64.00 in the model. At
 release 1.1's 14 entries it takes 67.50, so the cut to 10 entries costs one of its 4.5 cycles above 64, and the
 rest comes from the order itself (*Bitterroot ARE specification*, sections *Throughput* and *Queue depths*).
 

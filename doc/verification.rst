@@ -284,4 +284,4 @@ The sign-off command allows a bench twelve runs, which this bench already has, s
 twelve runs of the patched bench, and REVISION is read there by the ``ahb`` run, on the RTL and on both netlists.
 ``make eco-sim`` runs all thirteen runs on the patched RTL, ``make eco-gate-revision`` runs ``revision`` on the
 synthesized netlist of the patched RTL, and ``make eco-sim-base-revision`` requires the ``revision`` run to fail
-on the base RTL, where 0x24 reads 0.
+on the base RTL, where 0x24 reads 0. All three run among the ECO's own checks in ``make signoff``.

@@ -38,6 +38,12 @@ throughput_random, V3       whole sign-off     +37.5 ps     0          +10.8 ps 
 throughput_random, V4       GDS                +29.9 flow   0          +9.7 ps flow   not recorded                    not recorded 11,102 um2 cells, 11,236 SRAM
 throughput_random, V5       GDS                +21.6 flow   0          +7.6 ps flow   not recorded                    not recorded 11,180 um2 cells, 11,236 SRAM
 signoff_release_1_2         whole sign-off     +37.5 ps     0          +10.8 ps       n/a                             0 (deck)     11,160 um2 cells, 11,236 SRAM
+queue_depth_beat_major      cycle model        n/a          n/a        n/a            n/a                             n/a          n/a
+spare_cells_base, S1        whole sign-off     +37.5 ps     0          +10.2 ps       n/a                             0 (deck)     11,296 um2 cells, 11,236 SRAM
+metal_eco_revision, frozen  frozen check fails n/a          n/a        n/a            n/a                             n/a          11,296 um2 cells, 11,236 SRAM
+metal_eco_revision, E1      metal-only ECO     +37.5 ps     0          +10.2 ps       n/a                             0 (router)   11,296 um2 cells, 11,236 SRAM
+signoff_release_1_3, base   whole sign-off     +37.5 ps     0          +10.2 ps       n/a                             0 (deck)     11,296 um2 cells, 11,236 SRAM
+signoff_release_1_3, ECO    whole sign-off     +37.5 ps     0          +10.2 ps       n/a                             0 (deck)     11,296 um2 cells, 11,236 SRAM
 =========================== ================== ============ ========== ============== =============================== ============ ===========================
 
 ``signoff.csv`` holds the main figures of the latest whole sign-off. The sign-off command writes it when run

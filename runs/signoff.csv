@@ -2,16 +2,32 @@ name,figure,value
 are,bench_cycles_per_allreduce,64
 are,bench_cycles_per_allreduce_random,64
 are,bench_latency_cycles,21
-are,cell_area_um2,11159.5
+are,cell_area_um2,11295.6
 are,core_area_um2,41662.9
 are,die_area_um2,44096.5
 are,excepted_endpoints,792
 are,exceptions,12
-are,hold_slack_ns,0.010818
+are,hold_slack_ns,0.010241
 are,max_delays_ns,0.941
 are,period_ns,0.941
-are,power_mw,98.1639
-are,setup_slack_ns,0.037459
+are,power_mw,98.3234
+are,setup_slack_ns,0.037462
 are,synth_cells,63247
 are,timed_endpoints,66148
-are,wire_length_um,712871
+are,wire_length_um,702860
+are_eco,bench_cycles_per_allreduce,64
+are_eco,bench_cycles_per_allreduce_random,64
+are_eco,bench_latency_cycles,21
+are_eco,cell_area_um2,11295.6
+are_eco,core_area_um2,41662.9
+are_eco,die_area_um2,44096.5
+are_eco,excepted_endpoints,792
+are_eco,exceptions,12
+are_eco,hold_slack_ns,0.010202
+are_eco,max_delays_ns,0.941
+are_eco,period_ns,0.941
+are_eco,power_mw,98.3234
+are_eco,setup_slack_ns,0.037462
+are_eco,synth_cells,62876
+are_eco,timed_endpoints,66148
+are_eco,wire_length_um,703078
