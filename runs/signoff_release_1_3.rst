@@ -74,13 +74,27 @@ The ECO's bench runs (``make eco-sim``, ``make eco-sim-base-revision`` and ``mak
 own checks at commit f3a8f43, after this run. In the working build at that commit all 13 runs passed on the
 patched RTL, the ``revision`` run failed on the frozen RTL as it must (``REVISION after reset: register 24 reads
 00000000, expected 00000103``), and it passed on the synthesized netlist of the patched RTL.
-``make own-checks-eco`` with them had not yet run at the release commit when this record was written.
+``make own-checks-eco`` at the release commit 16f646a, on the same build, then passed in 12 minutes with them::
+
+    checks: four-state, scan shift, Vt mix and clock report passed
+    sim: all 13 runs passed at 8 lanes
+    eco: the revision run fails on the frozen RTL as it must
+    eco: revision run passed on build/eco/synth/are.v
 
 Release bars
 ------------
 
-``signoff run --release`` on both configurations had not yet run on the release commit when this record was
-written.
+``signoff run signoff/are.toml --release -j 12`` on a clone of the release commit 16f646a, beside the locked copy
+and on the same build, took 57 minutes and ended with::
+
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS are: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+``signoff run signoff/are_eco.toml --release -j 14`` on the same clone and build then took 63 minutes and ended
+with::
+
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS are_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
 ``.ci/run`` on a clean clone of dab1849 with an empty home folder passed in 25 minutes, the ECO's ``lock``,
 ``design`` and ``bench`` among its steps::

@@ -14,7 +14,7 @@ The block is one flat ASAP7 hard macro with eight `fakeram_256x128` SRAMs, close
 
 ## Status
 
-**Release 1.3** is the commit that adds its sign-off record (run record below). Its RTL is release 1.2's, and it is signed off as two layouts:
+**Release 1.3** is commit 16f646a. Its RTL is release 1.2's, and it is signed off as two layouts:
 
 - The base (configuration `signoff/are.toml`) is release 1.2's RTL laid out again through the whole flow, in the
   same outline and with the same pins, grid and constraints, with 47 clusters of 22 spare cells (1,034 cells, all
@@ -32,8 +32,10 @@ clone of that commit with `build/` empty, ended with **SIGNOFF PASS** on `are` (
 record not applicable, as `--record` writes it) and **SIGNOFF PASS** on `are_eco` (29 checks passed, the frozen check among them), and every own check of both
 layouts passed, `make handoff` and `make handoff-check` on the ECO's layout among them (run record
 [runs/signoff_release_1_3.rst](runs/signoff_release_1_3.rst)). Commit f3a8f43 then added the ECO's `revision` run
-to the ECO's own checks. `make own-checks-eco` with them and `signoff run --release` on both configurations had not
-yet run on the release commit when this was written.
+to the ECO's own checks, and `make own-checks-eco` with them passed at the release commit 16f646a on the same
+build. `signoff run signoff/are.toml --release` on a checkout of 16f646a, on the same build, ended SIGNOFF PASS
+with 29 checks passed, the lock and the record (18 of 18 figures) among them. `signoff run signoff/are_eco.toml --release`
+there ended SIGNOFF PASS with 30 checks passed, the frozen check, the lock and the record among them.
 `.ci/run` passed on a clean clone of dab1849 in 25 minutes. The later commits add documents, the run records, the
 layout picture and `runs/signoff.csv` written by that run, and the ECO's bench runs in its own checks; none
 changes a layout.
@@ -69,7 +71,7 @@ Open items of release 1.3:
 | 1.1 (first run) | 674c0ad, figures from bc4607b | SIGNOFF PASS, clean run of bc4607b and `--release`; `make signoff` failed on the random-order throughput and the hand-off check at TT; cell area target missed | scan chains reordered along the clock tree, SRAMs clocked three buffer delays early, delay cells for hold, a scan enable tree, setup kept with a 30 ps routed repair and closer crossing bounds; hand-off check at TT and FF; leakage at SS; power split in the integration notes |
 | 1.1 | 85a4f83, figures from 282b5d6 | SIGNOFF PASS, clean run of 282b5d6 and `--release`; `make signoff` failed only on the random-order throughput | as the first run, and spare slack given back for area in placement and setup repair; hand-off constraints for each corner; goal on the cell area |
 | 1.2 | 5fe5863, figures from 8c30eb7 | SIGNOFF PASS, clean run of 8c30eb7 and `--release`; `make signoff` passes | revision of the RTL: a lone queue head waits for a node of another flow, 10-entry ingress queues; the random order in the sign-off bench with a goal of 64 cycles |
-| 1.3 | figures from dab1849 | SIGNOFF PASS on the base and the ECO, clean run of dab1849; `make signoff` passes | release 1.2's RTL; spare cells in the base layout; a metal-only ECO on them adds `REVISION` (0x24 reads 0x00000103); the ECO signed off in its own configuration with a frozen check against the base |
+| 1.3 | 16f646a, figures from dab1849 | SIGNOFF PASS on the base and the ECO, clean run of dab1849 and `--release`; `make signoff` passes | release 1.2's RTL; spare cells in the base layout; a metal-only ECO on them adds `REVISION` (0x24 reads 0x00000103); the ECO signed off in its own configuration with a frozen check against the base |
 
 To build release 1.0, 1.1 or 1.2, check out commit 6cfb43f, 85a4f83 or 5fe5863 into an empty folder and run
 `make signoff` there with `build/` empty. Their layouts and figures are recorded in
