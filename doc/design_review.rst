@@ -234,8 +234,9 @@ without an RTL change.
    * - RR-2
      - The README named a tag that the repository does not hold.
      - low
-     - Releases are named by commit in a table of releases in the README.
-     - README
+     - Releases are named by commit in a table of releases, now in *Bitterroot ARE releases* (section
+       *Releases*), and the README names the current one.
+     - *Bitterroot ARE releases* (Releases), the README's status
    * - RR-3
      - The integration notes explained the gap between the command's 99.42 mW and the earlier own 61.72 mW by
        the SRAM model's internal power, while the command adds 5 mW to each SRAM on top of the model.

@@ -164,7 +164,7 @@ Shift mode at SS
 
    V4 moved the crossing by 9 ps only, and V5 bought it back at a cost of 9 ps of functional setup, more than the
    5 ps that the release allows. The release keeps V3's constraints (881 ps), and the shift-mode slack stays 22.7
-   ps below release 1.1's, listed in the README.
+   ps below release 1.1's, an exception that the run record *Release 1.2 sign-off* gives.
 
 What was not run: the queue depth of 12 through the layout, schedule B in the testbench, and the sign-off of V4
 and V5 (their figures are the flow's own timing).

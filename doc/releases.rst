@@ -1,0 +1,181 @@
+Bitterroot ARE releases
+=======================
+
+The ARE has had four releases, each named by its commit. Release 1.3 is the current one. It keeps release 1.2's
+RTL and is signed off as two layouts, a base with spare cells and a metal-only ECO on that base, whose views are
+the ones to integrate. The figures of each release come from the clean run that the table below names.
+
+Releases
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 14 30 48
+
+   * - Release
+     - Commit
+     - Verdict
+     - What changed
+   * - 1.0
+     - 6cfb43f
+     - SIGNOFF PASS, clean run of 58b09b1. ``make signoff`` failed only on the random-order throughput.
+     - First release: layout, hand-off views and checks, integration notes.
+   * - 1.1 (first run)
+     - 674c0ad, figures from bc4607b
+     - SIGNOFF PASS, clean run of bc4607b and ``--release``. ``make signoff`` failed on the random-order
+       throughput and the hand-off check at TT, and the cell area target was missed.
+     - Scan chains reordered along the clock tree, SRAMs clocked three buffer delays early, delay cells for hold,
+       a scan enable tree, setup kept with a 30 ps routed repair and closer crossing bounds. Hand-off check at TT
+       and FF, leakage at SS, and the power split in the integration notes.
+   * - 1.1
+     - 85a4f83, figures from 282b5d6
+     - SIGNOFF PASS, clean run of 282b5d6 and ``--release``. ``make signoff`` failed only on the random-order
+       throughput.
+     - As the first run, with spare slack given back for area in placement and setup repair, hand-off
+       constraints for each corner and a goal on the cell area.
+   * - 1.2
+     - 5fe5863, figures from 8c30eb7
+     - SIGNOFF PASS, clean run of 8c30eb7 and ``--release``. ``make signoff`` passes.
+     - Revision of the RTL: a lone queue head waits for a node of another flow, and the ingress queues hold 10
+       entries. The random order joins the sign-off bench with a goal of 64 cycles.
+   * - 1.3
+     - 16f646a, figures from dab1849
+     - SIGNOFF PASS on the base and the ECO, clean run of dab1849 and ``--release``. ``make signoff`` passes.
+     - Release 1.2's RTL with spare cells in the base layout. A metal-only ECO on them adds ``REVISION`` (0x24
+       reads 0x00000103), and the ECO is signed off in its own configuration with a frozen check against the
+       base.
+
+The RTL was frozen at commit 69f9ca3, and the outline is fixed at the freeze (474.768 x 92.88 um). One change was
+made after it for release 1.0, at commit 6e75eac, for review row LR-3 (indexes in range), with unchanged
+behaviour. Release 1.2 changes the RTL at commit e1cab8c, for the failing testbench run ``workload_random``, and
+the changed sections of the plan were reviewed again (*Bitterroot ARE design review*, section *Review of release
+1.2's bank port schedule*). Release 1.3 changes no RTL file. Its ``REVISION`` register is a patch in ``eco/``,
+applied to a copy, and the ECO was reviewed with the spare cells (*Bitterroot ARE design review*, section *Review
+of release 1.3's spare cells and ECO*).
+
+Release 1.3
+-----------
+
+Release 1.3 is commit 16f646a and is signed off as two layouts.
+
+The base (configuration ``signoff/are.toml``) is release 1.2's RTL laid out again through the whole flow, in the
+same outline and with the same pins, grid and constraints, with 47 clusters of 22 spare cells (1,034 cells, all
+RVT, fixed). A stage of the layout flow places them after the macros and before global placement (*Bitterroot ARE
+specification*, section *Spare cells*).
+
+The ECO (configuration ``signoff/are_eco.toml``) is a metal-only change of the routed base. It adds the read-only
+register ``REVISION`` at 0x24, which reads 0x00000103 (*Bitterroot ARE interface*, section *Registers*). Nine
+spare gates are connected and 22 nets routed again on the signal layers, and no cell is added, removed, moved or
+resized. The RTL and bench changes are patches in ``eco/``, which make applies to copies, so the base still builds
+from the frozen sources. ``make handoff`` writes the ECO's views, and those are the views to integrate.
+
+The layout and scripts are those of commit dab1849. ``make signoff SIGNOFF_FLAGS=--record``, run once from a
+clean clone of that commit with ``build/`` empty, ended with SIGNOFF PASS on ``are`` (28 checks passed, none
+open, and the record not applicable, as ``--record`` writes it) and SIGNOFF PASS on ``are_eco`` (29 checks
+passed, the frozen check among them). Every own check of both layouts passed, ``make handoff`` and ``make
+handoff-check`` on the ECO's layout among them (run record *Release 1.3 sign-off*). Commit f3a8f43 then added the
+ECO's ``revision`` run to the ECO's own checks, and ``make own-checks-eco`` with them passed at the release commit
+16f646a on the same build.
+
+``signoff run signoff/are.toml --release`` on a checkout of 16f646a, on the same build, ended SIGNOFF PASS with 29
+checks passed, the lock and the record (18 of 18 figures) among them. ``signoff run signoff/are_eco.toml
+--release`` there ended SIGNOFF PASS with 30 checks passed, the frozen check, the lock and the record among them.
+``.ci/run`` passed on a clean clone of dab1849 in 25 minutes. The later commits add documents, the run records,
+the layout picture and ``runs/signoff.csv`` written by that run, and the ECO's bench runs in its own checks. None
+of them changes a layout.
+
+Building an earlier release
+---------------------------
+
+To build release 1.0, 1.1 or 1.2, check out commit 6cfb43f, 85a4f83 or 5fe5863 into an empty folder and run
+``make signoff`` there with ``build/`` empty. Their layouts and figures are recorded in the run records *Release
+sign-off*, *Release 1.1: cell area and hand-off check at every corner* and *Release 1.2 sign-off*. Release 1.0's
+and 1.1's ``make signoff`` fail on the random-order throughput, which they did not meet. Release 1.3 is built by
+``make signoff`` on its own commit, which builds the base and then the ECO on it.
+
+Metal-only ECOs
+---------------
+
+A change found after tape-out is made on the base's spare cells, so that only the signal metals and their vias
+change. Release 1.3's ``REVISION`` register shows the steps, and a later ECO takes the same ones:
+
+#. Write the RTL change and the testbench change as patches against the frozen sources, in ``eco/``, and list
+   them in ``ECO_PATCHES`` (``eco/eco.mk``). ``make eco-sources`` applies them to copies and refuses a patch that
+   needs fuzz or an offset. Add a testbench run for the change to ``ECO_SIM_RUNS``, and check with ``make
+   eco-sim`` that the bench passes on the patched RTL and, with a target like ``make eco-sim-base-revision``, that
+   the new run fails on the base.
+#. Write the change as a gate-level patch in the form of ``eco/revision.tcl``: the nets that it reads, found by
+   query, the gates by role, spare type and inputs, and the pins that move to the new nets. Only the spare types
+   of the specification's table are available (*Bitterroot ARE specification*, section *Spare cells*). Point
+   ``METAL_ECO_PATCH`` (``flow/metal_eco.mk``) at it.
+#. ``make metal-eco`` patches a copy of the routed base. It gives each gate the nearest free spare of its type,
+   takes the spares' inputs off their ties, routes the changed nets again on the signal layers, and fails if an
+   instance was added, removed, moved or resized. It writes the spare assignment and the crossing path's timing
+   before and after to ``build/eco/flow/reports``. Its check of the patched function is written for a new
+   read-only register word, so another kind of change needs a check of its own there.
+#. ``make signoff`` signs off the base with ``signoff/are.toml`` and the ECO with ``signoff/are_eco.toml``, whose
+   ``[frozen]`` table compares the ECO's layout with the base's DEF, and runs the own checks of both layouts.
+
+Open items of release 1.3
+-------------------------
+
+Crossing path into the read data register
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ECO's decode lengthens the crossing from the fabric's access register into the read data register, which is
+bounded to one core period in both modes. It is the worst setup path of the shift mode at SS: +151.5 ps on the
+base and +107.3 ps on the ECO, against +125.9 ps at release 1.2. The gates sit on the spares of three clusters of
+the control strip, up to 26.7 um from the pins that they join, and the ECO's nets have 446.0 um of wire. The
+release meets its targets except on this path.
+
+Beat-major order of 16 flows
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The order in which 16 flows offer their next beat in turn, beat-major, takes 68.50 cycles per allreduce in the
+model at 10 and at 12 entries a side, 67.50 at 14, and 64.00 from 15 on (64.06 at 17). The cut from 14 to 10
+entries costs 1.0 of the 4.5 cycles above 64. The rest is the order itself. The flows run in step, each side
+receives runs of 16 and 32 beats, and a queue fills. ``in_ready`` then holds every flow at once, which keeps them
+in step (run record *Queue depth in the beat-major order of 16 flows (model)*). A later release needs 15 entries a
+side if that order is to reach 64. The sustained and random orders take 64.00.
+
+Latency of arrival orders with gaps
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The model finds 7 arrival orders with gaps, in 50,000 random ones, in which the latency is 23 cycles. That is one
+above the plan's margin of 22 and one below the requirements' 24, as at release 1.2 (*Bitterroot ARE design
+review*, row QW-1).
+
+Frozen layers of the ECO
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off command reads the ``[frozen]`` table's ``layers`` as the layers that must not change, so ``are_eco``
+lists the grid's M8 and M9 and the vias V7 and V8 there. With ``base_layers``, that holds the ECO to signal wires
+on M1 to M7 and their vias.
+
+The ECO's bench in sign-off
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off allows a bench twelve runs, which the base's bench has, so the ECO's sign-off reads ``REVISION`` in
+the patched ``ahb`` run. The ECO's own ``revision`` run runs in its own checks.
+
+Spare flops and router retry
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+No ECO has used a spare flop yet. Clocking one moves its leaf's latency by up to about 12 ps at SS and needs a
+scan chain and a ``clock_tree`` exception (*Bitterroot ARE design review*, rows SE-1 and SE-2). The ECO stage's
+retry on a router stop for a pin without access has not been exercised.
+
+Hold buffers
+~~~~~~~~~~~~
+
+The base has 818 hold buffers, against 627 at release 1.2 (limit 2,500). The ingress register keeps 577 of them,
+on 269 pins (451 of 627 at release 1.2), because its budget's minimum input delay of 0 and the 5% derate over its
+whole clock latency need them.
+
+Known weaknesses
+~~~~~~~~~~~~~~~~
+
+One mutant survives. It delays the clearing of flow 8 within its bound, which was measured at release 1.1 and not
+again (*Bitterroot ARE testbench*, section *Results and known misses*). SRAM power and timing rest on the SRAM
+model's placeholder power and typical-only timing, and the DRC deck ran on 96 of the die's 480 windows
+(*Bitterroot ARE integration notes*, section *What is not signed off*).
