@@ -426,7 +426,7 @@ and no case was found in which the gate-level patch differs from the patched RTL
      - The sign-off allows twelve bench runs, so ``revision`` stays out of the sign-off's bench. The ECO's own
        checks in ``make signoff`` now run ``make eco-sim`` (all 13 runs on the patched RTL), ``make
        eco-sim-base-revision`` and ``make eco-gate-revision``. A decode fault is also caught by the ECO's
-       ``equiv`` against the patched RTL and by the ECO stage's check of all 64 words.
+       ``equiv`` against the patched RTL. The ECO stage no longer checks the words itself.
      - ``revision`` in the ECO's own checks, run record *Release 1.3 sign-off*
    * - SE-6
      - *Queue depths* gave 64.00 cycles per allreduce "from 15" entries in the beat-major order of 16 flows,

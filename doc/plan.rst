@@ -549,6 +549,12 @@ The REVISION word of release 1.3 took two AND2 and three OR2, more than one clus
 control strip's four clusters (run record *Metal-only ECO: the REVISION register*). The strip keeps two AND2 and
 five OR2 for the next register ECO. Beyond those, a NOR2 and an inverter make an OR.
 
+The ECO stage finds the points of a register patch in the base's netlist by query. The register's load enable is
+the net that every bit's D input meets in one term with the bit's own output, through buffers and inverters. The
+stage takes the copy of it that is high to load and nearest to the register, and it fails when the bits do not
+agree on one enable. It checks no logic function. The equivalence check of the routed ECO against the patched RTL
+proves the patch, and the ECO's gate simulation runs the patched bench on it.
+
 Table: the cells of one cluster (``SPARE_CELLS`` in the layout settings)
 
 ==========  =====  =================================================

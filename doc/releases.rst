@@ -104,15 +104,16 @@ change. Release 1.3's ``REVISION`` register shows the steps, and a later ECO tak
    needs fuzz or an offset. Add a testbench run for the change to ``ECO_SIM_RUNS``, and check with ``make
    eco-sim`` that the bench passes on the patched RTL and, with a target like ``make eco-sim-base-revision``, that
    the new run fails on the base.
-#. Write the change as a gate-level patch in the form of ``eco/revision.tcl``: the nets that it reads, found by
-   query, the gates by role, spare type and inputs, and the pins that move to the new nets. Only the spare types
+#. Write the change as a gate-level patch in the form of ``eco/revision.tcl``: the register whose load enable it
+   reads, the nets that it reads, found by query, the gates by role, spare type and inputs, and the pins that move
+   to the new nets. Only the spare types
    of the specification's table are available (*Bitterroot ARE specification*, section *Spare cells*). Point
    ``METAL_ECO_PATCH`` (``flow/metal_eco.mk``) at it.
 #. ``make metal-eco`` patches a copy of the routed base. It gives each gate the nearest free spare of its type,
    takes the spares' inputs off their ties, routes the changed nets again on the signal layers, and fails if an
    instance was added, removed, moved or resized. It writes the spare assignment and the crossing path's timing
-   before and after to ``build/eco/flow/reports``. Its check of the patched function is written for a new
-   read-only register word, so another kind of change needs a check of its own there.
+   before and after to ``build/eco/flow/reports``. It finds a register's load enable from the netlist's
+   structure and checks no function. ``make eco-routed-equiv`` proves the routed ECO against the patched RTL.
 #. ``make signoff`` signs off the base with ``signoff/are.toml`` and the ECO with ``signoff/are_eco.toml``, whose
    ``[frozen]`` table compares the ECO's layout with the base's DEF, and runs the own checks of both layouts.
 

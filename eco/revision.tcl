@@ -1,18 +1,14 @@
 # REVISION register, gate-level patch
 
-# Word and value
+# Register and word
 # The read data register loads through a multiplexer at D that feeds its own output back, and its flops hold the
-# RTL's value, not its complement, so D carries the next value and an unused word already loads 0. The decode of the
-# new word is therefore ORed into the bits that read 1, and it is qualified by the load enable, since an OR into a
-# holding register would set it. The ECO stage checks both on the base before it patches.
-set eco_function {
-    register      {u_regs.access_rdata[%d]$_DFFE_PP_}
-    width         32
-    word_register {u_cdc.access_word[%d]$_DFFE_PP_}
-    word_bits     6
-    words_before  9
-    word          9
-    value         0x00000103
+# RTL's value, not its complement, so D carries the next value and an unused word already loads 0. The decode of
+# word 9 is therefore ORed into the bits of 0x00000103 that read 1, and it is qualified by the load enable, since an
+# OR into a holding register would set it. The ECO stage finds the load enable from the register's multiplexers,
+# and the equivalence check of the routed ECO against the patched RTL proves the patched function.
+set eco_register {
+    name  {u_regs.access_rdata[%d]$_DFFE_PP_}
+    width 32
 }
 
 # Existing signals by query

@@ -34,109 +34,6 @@ set base_instances [instance_states $block]
 set base_wires [wire_states $block]
 puts "eco: base holds [dict size $base_instances] instances and [dict size $base_wires] routed nets"
 
-# Simulate the netlist bit-parallel
-# Each of the 64 lanes of a value holds one value of the 6-bit word, so that one pass evaluates every word. Nets that
-# are forced, flop outputs, ports and nets beyond the depth limit take random values, which keeps every check that
-# must hold for all values conservative.
-set lanes 64
-set all_ones [expr {(1 << $lanes) - 1}]
-set cell_expressions {}
-set forced {}
-set memo {}
-set leaves {}
-
-proc cell_expression {master pin} {
-    global cell_expressions all_ones
-    set key $master/$pin
-    if {[dict exists $cell_expressions $key]} {
-        return [dict get $cell_expressions $key]
-    }
-    set lib_pin [lindex [get_lib_pins -quiet */$master/$pin] 0]
-    set function [expr {$lib_pin eq "" ? "" : [get_property $lib_pin function]}]
-    set tokens [regexp -all -inline {[A-Za-z_][A-Za-z0-9_]*|[01]|[!*+^&|()]} $function]
-    set expression ""
-    set pins {}
-    if {[join $tokens ""] eq [string map {" " ""} $function]} {
-        foreach token $tokens {
-            switch -- $token {
-                ! { append expression "~" }
-                * - & { append expression " & " }
-                + - | { append expression " | " }
-                ^ { append expression " ^ " }
-                ( - ) { append expression $token }
-                0 { append expression 0 }
-                1 { append expression $all_ones }
-                default {
-                    append expression "\$in($token)"
-                    lappend pins $token
-                }
-            }
-        }
-    }
-    set entry [list $expression [lsort -unique $pins]]
-    dict set cell_expressions $key $entry
-    return $entry
-}
-
-proc random_lanes {} {
-    set value 0
-    for {set part 0} {$part < 4} {incr part} {
-        set value [expr {($value << 16) | int(rand() * 65536)}]
-    }
-    return $value
-}
-
-proc net_value {net {depth 0}} {
-    global forced memo leaves all_ones
-    set name [$net getName]
-    if {[dict exists $forced $name]} {
-        return [dict get $forced $name]
-    }
-    if {[dict exists $memo $name]} {
-        return [dict get $memo $name]
-    }
-    set value ""
-    set driver [$net getFirstOutput]
-    if {$driver ne "NULL" && $depth < 40} {
-        set inst [$driver getInst]
-        lassign [cell_expression [[$inst getMaster] getName] [[$driver getMTerm] getName]] expression pins
-        set known [expr {$expression ne ""}]
-        foreach pin $pins {
-            set iterm [$inst findITerm $pin]
-            if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [$iterm getIoType] ne "INPUT"} {
-                set known 0
-            }
-        }
-        if {$known} {
-            foreach pin $pins {
-                set in($pin) [net_value [[$inst findITerm $pin] getNet] [expr {$depth + 1}]]
-            }
-            set value [expr "($expression) & $all_ones"]
-        }
-    }
-    if {$value eq ""} {
-        if {![dict exists $leaves $name]} {
-            dict set leaves $name [random_lanes]
-        }
-        set value [dict get $leaves $name]
-    }
-    dict set memo $name $value
-    return $value
-}
-
-# Evaluate nets under a forcing; the random leaves stay until the next round
-proc simulate {nets forcing} {
-    global forced memo
-    set forced $forcing
-    set memo {}
-    return [lmap net $nets {net_value $net}]
-}
-
-proc new_round {} {
-    global leaves
-    set leaves {}
-}
-
 # Find a cell or pin of the patch
 proc find_inst {block name} {
     set inst [$block findInst $name]
@@ -154,141 +51,92 @@ proc find_iterm {block name pin} {
     return $iterm
 }
 
-# Gather the register's next values and outputs and the word bits
-set width [dict get $eco_function width]
-set register_d {}
-set register_q {}
+# Follow buffers and inverters
+proc repeats {inst} {
+    return [regexp {^(BUF|HB|INV|CKINV)} [[$inst getMaster] getName]]
+}
+
+proc inverts {inst} {
+    return [regexp {^(INV|CKINV)} [[$inst getMaster] getName]]
+}
+
+proc net_root {net} {
+    set inversions 0
+    while {[set driver [$net getFirstOutput]] ne "NULL" && [repeats [$driver getInst]]} {
+        set inst [$driver getInst]
+        set inversions [expr {$inversions + [inverts $inst]}]
+        set net [[$inst findITerm A] getNet]
+    }
+    return [list $net [expr {$inversions % 2}]]
+}
+
+# Find the register's load enable
+# Each bit's D input comes, through buffers or inverters, from a cell whose term with the bit's own output also
+# holds the enable. The enable passes that output, and so holds the bit, at 1 in an AND term and at 0 in an OR term.
+# Every bit must agree on the enable's root net and its sense, or the register is clock gated or not a plain one.
+set register [dict get $eco_register name]
+set width [dict get $eco_register width]
+set enables {}
 for {set bit 0} {$bit < $width} {incr bit} {
-    set name [format [dict get $eco_function register] $bit]
-    lappend register_d [[find_iterm $block $name D] getNet]
-    lappend register_q [[find_iterm $block $name QN] getNet]
-}
-set word_forcing {}
-for {set bit 0} {$bit < [dict get $eco_function word_bits]} {incr bit} {
-    set pattern 0
-    for {set lane 0} {$lane < $lanes} {incr lane} {
-        if {($lane >> $bit) & 1} {
-            set pattern [expr {$pattern | (1 << $lane)}]
+    set flop [format $register $bit]
+    set output [[find_iterm $block $flop QN] getNet]
+    set mux_net [lindex [net_root [[find_iterm $block $flop D] getNet]] 0]
+    if {[$mux_net getFirstOutput] eq "NULL"} {
+        error "eco: $flop/D has no driver"
+    }
+    set mux [[$mux_net getFirstOutput] getInst]
+    set master [[$mux getMaster] getName]
+    if {[regexp {^(AO|N?AND)} $master]} {
+        set or_term 0
+    } elseif {[regexp {^(OA|N?OR)} $master]} {
+        set or_term 1
+    } else {
+        error "eco: $flop loads through [$mux getName] ($master), which has no AND or OR term"
+    }
+    set terms {}
+    foreach iterm [$mux getITerms] {
+        if {[$iterm getIoType] eq "INPUT" && [$iterm getSigType] eq "SIGNAL" && [$iterm getNet] ne "NULL"} {
+            set term [expr {[regexp {^N?(AND|OR)} $master] ? "all" : [string index [[$iterm getMTerm] getName] 0]}]
+            dict lappend terms $term [net_root [$iterm getNet]]
         }
     }
-    set net [[find_iterm $block [format [dict get $eco_function word_register] $bit] QN] getNet]
-    dict set word_forcing [$net getName] [expr {~$pattern & $all_ones}]
-}
-set rounds 32
-expr {srand(1)}
-
-# Find the load enable
-# Candidates are the nets in the cone of every bit's next value, buffers and inverters aside. The load enable holds
-# every bit at one value and loads every bit without regard to the register's outputs at the other.
-proc forcing_of {nets value} {
-    set forcing {}
-    foreach net $nets {
-        dict set forcing [$net getName] $value
-    }
-    return $forcing
-}
-
-new_round
-simulate [list [lindex $register_d 0]] {}
-set common [lreverse [dict keys $memo]]
-foreach net [lrange $register_d 1 end] {
-    simulate [list $net] {}
-    set common [lmap name $common {expr {[dict exists $memo $name] ? $name : [continue]}}]
-}
-set candidates {}
-foreach name $common {
-    set net [$block findNet $name]
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
-        continue
-    }
-    lassign [cell_expression [[[$driver getInst] getMaster] getName] [[$driver getMTerm] getName]] expression pins
-    if {[llength $pins] > 1} {
-        lappend candidates $net
-    }
-}
-set held_q [forcing_of $register_q 0]
-set set_q [forcing_of $register_q $all_ones]
-set load_net ""
-foreach net $candidates {
-    foreach hold {0 1} {
-        set hold_value [expr {$hold ? $all_ones : 0}]
-        set load_value [expr {$hold ? 0 : $all_ones}]
-        set passed 1
-        for {set round 0} {$round < 8 && $passed} {incr round} {
-            new_round
-            set held [simulate $register_d [dict create [$net getName] $hold_value]]
-            set outputs [lmap q $register_q {net_value $q}]
-            foreach d $held q $outputs {
-                if {$d != (~$q & $all_ones)} {
-                    set passed 0
-                }
-            }
-            set low [simulate $register_d [dict merge $held_q [dict create [$net getName] $load_value]]]
-            set high [simulate $register_d [dict merge $set_q [dict create [$net getName] $load_value]]]
-            if {$low ne $high} {
-                set passed 0
+    set found {}
+    dict for {term roots} $terms {
+        if {[lsearch -exact -index 0 $roots $output] >= 0} {
+            foreach root [lsort -unique [lsearch -all -inline -not -exact -index 0 $roots $output]] {
+                lassign $root net inverted
+                lappend found "[$net getName] [expr {($inverted + $or_term) % 2}]"
             }
         }
-        if {$passed} {
-            set load_net $net
-            set load_sense [expr {1 - $hold}]
-            break
-        }
     }
-    if {$load_net ne ""} {
-        break
+    if {[llength $found] != 1} {
+        error "eco: $flop holds through [llength $found] enables at [$mux getName] ($master); expected one"
     }
+    dict lappend enables [lindex $found 0] $bit
 }
-if {$load_net eq ""} {
-    error "eco: no load enable found among [llength $candidates] nets; the register may be clock gated"
+if {[dict size $enables] != 1} {
+    error "eco: the bits of [string map {%d *} $register] disagree on the load enable (root, high to load): $enables"
 }
-puts "eco: load enable [$load_net getName], high to load: $load_sense, from [llength $candidates] candidates"
+lassign [lindex [dict keys $enables] 0] root_name root_sense
+set load_root [$block findNet $root_name]
+puts "eco: load enable root $root_name, high to load: $root_sense, agreed by all $width bits"
 
 # Pick the load enable's net
-# The search walks up the enable's buffers and inverters to their root, and takes the net that is high to load
-# nearest to the register.
-proc follower_input {net} {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
-        return {}
-    }
-    set inst [$driver getInst]
-    lassign [cell_expression [[$inst getMaster] getName] [[$driver getMTerm] getName]] expression pins
-    if {[llength $pins] != 1} {
-        return {}
-    }
-    return [list [[$inst findITerm [lindex $pins 0]] getNet] [string match "*~*" $expression]]
-}
-
-set load_root $load_net
-set root_sense $load_sense
-while {[set step [follower_input $load_root]] ne ""} {
-    lassign $step load_root inverted
-    set root_sense [expr {$inverted ? 1 - $root_sense : $root_sense}]
-}
+# The net is taken from the root's tree of buffers and inverters, high to load and nearest to the register.
 set tree [list [list $load_root $root_sense]]
 for {set index 0} {$index < [llength $tree]} {incr index} {
     lassign [lindex $tree $index] net sense
     foreach iterm [$net getITerms] {
-        if {[$iterm getIoType] ne "INPUT"} {
-            continue
-        }
         set inst [$iterm getInst]
-        foreach output [$inst getITerms] {
-            if {[$output getIoType] eq "OUTPUT" && [$output getNet] ne "NULL"} {
-                set step [follower_input [$output getNet]]
-                if {$step ne "" && [[lindex $step 0] getName] eq [$net getName]} {
-                    lappend tree [list [$output getNet] [expr {[lindex $step 1] ? 1 - $sense : $sense}]]
-                }
-            }
+        if {[$iterm getIoType] eq "INPUT" && [repeats $inst] && [[$inst findITerm Y] getNet] ne "NULL"} {
+            lappend tree [list [[$inst findITerm Y] getNet] [expr {$sense ^ [inverts $inst]}]]
         }
     }
 }
 set register_x 0
 set register_y 0
-foreach q $register_q {
-    lassign [[$q getFirstOutput] getAvgXY] ok x y
+for {set bit 0} {$bit < $width} {incr bit} {
+    lassign [[find_iterm $block [format $register $bit] QN] getAvgXY] ok x y
     set register_x [expr {$register_x + $x / double($width)}]
     set register_y [expr {$register_y + $y / double($width)}]
 }
@@ -312,39 +160,9 @@ foreach entry $tree {
     }
 }
 if {$load_signal eq ""} {
-    error "eco: the load enable [$load_root getName] has no net that is high to load"
+    error "eco: the load enable $root_name has no net that is high to load"
 }
-set load_forcing [dict create [$load_root getName] [expr {$root_sense ? $all_ones : 0}]]
-set hold_forcing [dict create [$load_root getName] [expr {$root_sense ? 0 : $all_ones}]]
-puts "eco: load enable root [$load_root getName], [llength $tree] nets in its tree, [$load_signal getName] taken"
-
-# Check the base
-# On a load, words above the last one decode to 0 on every bit, so the D inputs carry the RTL's value and not its
-# complement, and the words below it, and no others, reach the data.
-set words_before [dict get $eco_function words_before]
-set known_words [expr {(1 << $words_before) - 1}]
-set reached 0
-for {set round 0} {$round < $rounds} {incr round} {
-    new_round
-    set values [simulate $register_d [dict merge $word_forcing $load_forcing]]
-    if {$round == 0} {
-        set first $values
-    }
-    set bit 0
-    foreach value $values start $first {
-        if {$value & ~$known_words} {
-            error [format "eco: bit %d of the register loads other than 0 at words 0x%x, which the RTL leaves at 0" \
-                $bit [expr {$value & ~$known_words & $all_ones}]]
-        }
-        set reached [expr {$reached | ($value ^ $start)}]
-        incr bit
-    }
-}
-if {$reached != $known_words} {
-    error [format "eco: the register's data is reached at words 0x%x and not 0x%x; the word polarity differs" \
-        $reached $known_words]
-}
-puts "eco: base checked, $rounds rounds of 64 words: words 0 to [expr {$words_before - 1}] read data, all others 0"
+puts "eco: load enable root $root_name, [llength $tree] nets in its tree, [$load_signal getName] taken"
 
 # Resolve the patch's signals
 set signals {}
@@ -559,39 +377,6 @@ foreach {name pin net_name} $eco_rewire {
     dict set changed [$old getName] rewired
 }
 puts "eco: [dict size $placed] gates connected, [dict size $changed] nets changed"
-
-# Check the patched next values
-# On a load the new word reads the value on every bit and every other word reads as before; while the register
-# holds, every bit keeps its value.
-set value [dict get $eco_function value]
-set word [dict get $eco_function word]
-set old_d $register_d
-set new_d {}
-for {set bit 0} {$bit < $width} {incr bit} {
-    lappend new_d [[find_iterm $block [format [dict get $eco_function register] $bit] D] getNet]
-}
-set word_lane [expr {1 << $word}]
-for {set round 0} {$round < $rounds} {incr round} {
-    new_round
-    set values [simulate [concat $old_d $new_d] [dict merge $word_forcing $load_forcing]]
-    for {set bit 0} {$bit < $width} {incr bit} {
-        set before [lindex $values $bit]
-        set after [lindex $values [expr {$width + $bit}]]
-        set expected [expr {(($value >> $bit) & 1) ? $word_lane : 0}]
-        set others [expr {~$word_lane & $all_ones}]
-        if {($after & $others) != ($before & $others) || ($after & $word_lane) != $expected} {
-            error "eco: bit $bit of the patched register loads a wrong value"
-        }
-    }
-    set values [simulate $new_d [dict merge $word_forcing $hold_forcing]]
-    foreach after $values q $register_q {
-        if {$after != (~[net_value $q] & $all_ones)} {
-            error "eco: the patched register does not hold at [$q getName]"
-        }
-    }
-}
-puts [format "eco: patch checked, %d rounds: word %d loads 0x%08x, other words as before, hold kept" $rounds $word \
-    $value]
 
 # Destroy the changed nets' wires
 set rerouted 0

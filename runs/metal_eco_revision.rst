@@ -72,3 +72,24 @@ patched bench, in which the ``ahb`` run reads and writes REVISION, and ``make ec
 Each check of the ECO stage failed once on a damaged patch: a decode not qualified by the load enable, swapped
 word bits, bit 8's OR2 fed from bit 1's old D net, a wrong count of words, and a spare moved by the stage. The
 stage's retry on DRT-1231 (a pin without an access point) did not occur and is not tested.
+
+Finding the load enable by structure
+------------------------------------
+
+The ECO stage no longer simulates the netlist. It follows each bit's D input to the cell whose term with the bit's
+own output holds the load enable, and requires all 32 bits to name the same root net with the same sense
+(``_030058_``, low to load). It then takes ``net9050`` from the root's 13 buffered copies by the same rule as
+before. The stage checks no function, so the damaged patches above that its simulation caught (the unqualified
+decode, the swapped word bits and bit 8's OR2 on bit 1's old D net) are left to the equivalence check of the
+routed ECO. They were not run against it. The count of words is no longer a parameter of the patch, and the check
+of moved or resized instances stays in the stage.
+
+The new stage was run on the base of release 1.3's clean build (run record *Release 1.3 sign-off*) at 4 threads.
+Its spare assignment report and the ECO's DEF and netlist are identical, byte for byte, to those of that build:
+22 nets rerouted with 446.0 um of wire, and all 184,436 instances as in the base. ``make eco-routed-equiv``
+proved the routed netlist against the patched RTL, and ``signoff run signoff/are_eco.toml --only frozen`` passed
+10 of 10 items. The sign-off's gate simulation was not run again. On a copy of the base in which bit 8's OAI21
+reads the inverted copy ``net9268`` of the enable, the stage stops before it patches (bit list shortened)::
+
+    eco: the bits of u_regs.access_rdata[*]$_DFFE_PP_ disagree on the load enable (root, high to load):
+    {_030058_ 0} {0 1 2 3 4 5 6 7 9 10 ... 31} {_030058_ 1} 8
