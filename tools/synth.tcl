@@ -4,9 +4,13 @@ lassign $argv out_dir lanes sdc
 set sources [lrange $argv 3 end]
 file mkdir $out_dir
 
-# Read the slow corner, RVT then LVT, with the SRAM last
+# Read the slow corner, RVT then LVT (and SLVT where the grade's settings name it), with the SRAM last
 set platform $::env(FLOW_HOME)/platforms/asap7
-foreach vt {RVT LVT} {
+set flavours {RVT LVT}
+if {[info exists ::env(SYNTH_VT)]} {
+    set flavours $::env(SYNTH_VT)
+}
+foreach vt $flavours {
     read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
     read_liberty $platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz
     read_liberty $platform/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz
@@ -17,15 +21,16 @@ read_liberty $platform/lib/NLDM/fakeram_256x128.lib
 
 # Read the wires of the process
 read_lef $platform/lef/asap7_tech_1x_201209.lef
-read_lef $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef
-read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
+foreach vt $flavours {
+    read_lef $platform/lef/asap7sc7p5t_28_[string range $vt 0 end-2]_1x_220121a.lef
+}
 read_lef $platform/lef/fakeram_256x128.lef
 
 # Bar cells
 # Flops are RVT DFFHQNx1 to x3 only, whose scan twins SDFHx1 to x3 the layout swaps in. DFFHQx4 has no scan twin.
 set_dont_use {
     *x1p*_ASAP7* *xp*_ASAP7*
-    SDF* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL* DFFHQN*_L
+    SDF* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL* DFFHQN*_L DFFHQN*_SL
 }
 
 # Keep every register of the text, with its own polarity
