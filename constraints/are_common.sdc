@@ -30,7 +30,7 @@ set fabric_clock [at_mean_arrival hclk]
 # rst_n reaches only the reset synchronizer and has no clock. Its delay keeps it a timed input, but the bound of
 # one core period on its wire replaces the setup check, and its hold check is dropped.
 set_input_delay {*}$core_clock 0 [get_ports rst_n]
-set_max_delay 941 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
 # Crossings between clk and hclk
@@ -41,11 +41,11 @@ set core_synchronizers [get_pins {u_cdc.u_request_sync.first_stage*/D}]
 set fabric_synchronizers [get_pins {u_cdc.u_acknowledge_sync.first_stage*/D u_cdc.u_ready_sync.first_stage*/D}]
 set fabric_payload [get_cells {u_cdc.access_word* u_cdc.access_write* u_cdc.access_wdata*}]
 set core_payload [get_cells {u_regs.access_rdata* u_cdc.error*}]
-set_max_delay 941 -ignore_clock_latency -from [get_clocks hclk] -to $core_synchronizers
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks hclk] -to $core_synchronizers
 set_false_path -hold -from [get_clocks hclk] -to $core_synchronizers
-set_max_delay 941 -ignore_clock_latency -from [get_clocks clk] -to $fabric_synchronizers
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to $fabric_synchronizers
 set_false_path -hold -from [get_clocks clk] -to $fabric_synchronizers
-set_max_delay 941 -ignore_clock_latency -from $fabric_payload -to [get_clocks clk]
+set_max_delay $core_period -ignore_clock_latency -from $fabric_payload -to [get_clocks clk]
 set_false_path -hold -from $fabric_payload -to [get_clocks clk]
-set_max_delay 941 -ignore_clock_latency -from $core_payload -to [get_clocks hclk]
+set_max_delay $core_period -ignore_clock_latency -from $core_payload -to [get_clocks hclk]
 set_false_path -hold -from $core_payload -to [get_clocks hclk]

@@ -13,7 +13,7 @@ set_false_path -hold -from [get_ports scan_en] -to [get_clocks hclk]
 # Close the clock crossings 60 ps inside their bound of one core period. Bounded paths carry no clock uncertainty,
 # and the routed crossing paths came out as the block's worst in the shift mode, so the layout keeps them as far
 # from their bound as the register paths are from the clock edge.
-set_max_delay 881 -ignore_clock_latency -from [get_clocks hclk] -to $core_synchronizers
-set_max_delay 881 -ignore_clock_latency -from [get_clocks clk] -to $fabric_synchronizers
-set_max_delay 881 -ignore_clock_latency -from $fabric_payload -to [get_clocks clk]
-set_max_delay 881 -ignore_clock_latency -from $core_payload -to [get_clocks hclk]
+set_max_delay [expr {$core_period - 60}] -ignore_clock_latency -from [get_clocks hclk] -to $core_synchronizers
+set_max_delay [expr {$core_period - 60}] -ignore_clock_latency -from [get_clocks clk] -to $fabric_synchronizers
+set_max_delay [expr {$core_period - 60}] -ignore_clock_latency -from $fabric_payload -to [get_clocks clk]
+set_max_delay [expr {$core_period - 60}] -ignore_clock_latency -from $core_payload -to [get_clocks hclk]

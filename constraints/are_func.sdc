@@ -1,8 +1,10 @@
 # ARE functional mode
 
-# Core clock, 1.0625 GHz
-create_clock -name clk -period 941 [get_ports clk]
-set_clock_uncertainty -setup 28 [get_clocks clk]
+source [file join [file dirname [info script]] are_grade.sdc]
+
+# Core clock of the speed grade
+create_clock -name clk -period $core_period [get_ports clk]
+set_clock_uncertainty -setup $core_setup_uncertainty [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
 # Fabric clock, 250 MHz, asynchronous to clk

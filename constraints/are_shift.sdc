@@ -1,5 +1,7 @@
 # ARE scan shift mode
 
+source [file join [file dirname [info script]] are_grade.sdc]
+
 # Core clock, shifting at 100 MHz
 create_clock -name clk -period 10000 [get_ports clk]
 set_clock_uncertainty -setup 300 [get_clocks clk]

@@ -3,7 +3,18 @@
 include tools/tools.mk
 include flow/settings.mk
 
+# Speed grade: the 1.0625 GHz grade builds in build/flow, and the 1.1875 GHz grade (GRADE=fast) in build/fast/flow
+# with its own settings on top of the common ones
+GRADE ?= standard
+export ARE_GRADE = $(GRADE)
+ifeq ($(GRADE),fast)
+include flow/settings_fast.mk
+FLOW_BUILD := build/fast/flow
+else ifeq ($(GRADE),standard)
 FLOW_BUILD := build/flow
+else
+$(error unknown speed grade $(GRADE))
+endif
 FLOW_RTL ?= rtl/are_pkg.sv $(filter-out rtl/are_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 FLOW_LEFS = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
             $(PLATFORM_DIR)/lef/fakeram_256x128.lef
@@ -23,7 +34,8 @@ export SCAN_CHAIN_FILE = $(FLOW_BUILD)/scan_chains.tsv
 export SCAN_CHAIN_FILE_CTS = $(FLOW_BUILD)/scan_chains_cts.tsv
 export FLOW_CORNERS = slow
 
-FLOW_SDCS = constraints/are_flow.sdc constraints/are_func.sdc constraints/are_common.sdc constraints/are_shift.sdc
+FLOW_SDCS = constraints/are_flow.sdc constraints/are_func.sdc constraints/are_common.sdc constraints/are_shift.sdc \
+  constraints/are_grade.sdc
 HANDOFF_VIEWS = func:slow func:typical func:fast shift:slow
 HANDOFF_SCRIPTS = flow/handoff.tcl flow/handoff_sdc.tcl flow/handoff_netlist.tcl flow/handoff_vt.py tests/vt_mix.py \
   tests/vt_leakage.tcl
@@ -53,7 +65,7 @@ endef
 stamp = $(FLOW_STAMPS)/$(1).sha
 LAYOUT_COMMON = flow/load.tcl tools/layout_hooks.tcl
 
-$(eval $(call content_stamp,synth,$(FLOW_RTL) $(FLOW_SDCS) tools/synth.tcl,FLOW_LANES))
+$(eval $(call content_stamp,synth,$(FLOW_RTL) $(FLOW_SDCS) tools/synth.tcl,FLOW_LANES ARE_GRADE SYNTH_VT))
 $(eval $(call content_stamp,synth_lanes4,$(FLOW_RTL) $(FLOW_SDCS) tools/synth.tcl,))
 $(eval $(call content_stamp,geometry,$(SYNTH_NETLIST) flow/floorplan.py flow/pins.py,\
   CORE_WIDTH CONTROL_WIDTH CORE_MARGIN BANK_CHANNEL BANK_GAP MACRO_MASTER SCAN_TWINS CONTROL_INSTANCES))
@@ -107,7 +119,8 @@ $(FLOW_BUILD)/synth_lanes4/are.v: $(call stamp,synth_lanes4) | $(FLOW_BUILD)/log
 
 # Floorplan: outline, macros and pins from the netlist, then rows, taps and grid
 $(FLOORPLAN_GEOMETRY) $(FLOORPLAN_PINS) &: $(call stamp,geometry) | $(FLOW_BUILD)/floorplan
-	python3 flow/floorplan.py --netlist $(SYNTH_NETLIST) $(addprefix --lef ,$(FLOW_LEFS)) \
+	python3 flow/floorplan.py --netlist $(SYNTH_NETLIST) $(addprefix --lef ,$(FLOW_LEFS) \
+	  $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef) \
 	  --json $(FLOW_BUILD)/floorplan/floorplan.json --tcl $(FLOORPLAN_GEOMETRY)
 	python3 flow/pins.py --netlist $(SYNTH_NETLIST) --floorplan $(FLOW_BUILD)/floorplan/floorplan.json --tcl $(FLOORPLAN_PINS)
 

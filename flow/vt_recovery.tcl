@@ -60,75 +60,89 @@ foreach corner $::env(FLOW_CORNERS) {
     puts "vt: before, $corner setup [worst_slack -max -corner $corner] hold [worst_slack -min -corner $corner]"
 }
 
-# List the LVT and SLVT cells that have an RVT twin and enough setup slack, from the most slack down
-set candidates {}
-foreach inst [$block getInsts] {
-    set name [[$inst getMaster] getName]
-    if {![regexp {^(.*_ASAP7_75t_)(L|SL)$} $name -> base flavour] || [regexp {^(TAPCELL|FILLER|DECAP)} $name]
-        || [$inst isDoNotTouch]} {
-        continue
+# List the cells of the given flavours that have a twin of the target flavour and enough setup slack, from the
+# most slack down
+proc swap_candidates {block flavours target} {
+    set db [ord::get_db]
+    set candidates {}
+    foreach inst [$block getInsts] {
+        set name [[$inst getMaster] getName]
+        if {![regexp "^(.*_ASAP7_75t_)([join $flavours |])\$" $name -> base flavour]
+            || [regexp {^(TAPCELL|FILLER|DECAP)} $name] || [$inst isDoNotTouch]} {
+            continue
+        }
+        set twin [$db findMaster ${base}$target]
+        if {$twin eq "NULL"} {
+            continue
+        }
+        set slack [cell_slack $inst]
+        if {$slack >= $::env(VT_SWAP_SLACK)} {
+            lappend candidates [list $slack [$inst getName] $name ${base}$target]
+        }
     }
-    set twin [$db findMaster ${base}R]
-    if {$twin eq "NULL"} {
-        continue
-    }
-    set slack [cell_slack $inst]
-    if {$slack >= $::env(VT_SWAP_SLACK)} {
-        lappend candidates [list $slack [$inst getName] $name ${base}R]
-    }
+    return [lsort -real -decreasing -index 0 $candidates]
 }
-set candidates [lsort -real -decreasing -index 0 $candidates]
-puts "vt: [llength $candidates] cells have $::env(VT_SWAP_SLACK) ps of setup slack or more and an RVT twin"
-
-# Take fill out, so that each gap gets the implant of its new neighbours afterwards
-remove_fillers
 
 # Swap a batch at a time. Put back each cell of the batch whose own paths end under the margin, since the flow's
 # slack on a routed path can read better than sign-off's: with only the worst slack guarded, the swaps pulled
 # thousands of paths down to it (runs/vt_recovery_margin.rst). Then put back more of the
 # batch while the worst setup slack is under its value before the swaps.
-set margin $::env(VT_SETUP_MARGIN)
-set floor [expr {min($margin, [setup_slack])}]
-set swapped 0
-set reverted 0
-for {set start 0} {$start < [llength $candidates]} {incr start $::env(VT_BATCH)} {
-    set batch {}
-    foreach entry [lrange $candidates $start [expr {$start + $::env(VT_BATCH) - 1}]] {
-        lassign $entry slack name original twin
-        [$block findInst $name] swapMaster [$db findMaster $twin]
-        dict set batch $name $original
-    }
-    set back {}
-    dict for {name original} $batch {
-        if {[cell_slack [$block findInst $name]] < $margin} {
-            lappend back $name
+proc swap_flavours {block candidates label} {
+    set db [ord::get_db]
+    set margin $::env(VT_SETUP_MARGIN)
+    set floor [expr {min($margin, [setup_slack])}]
+    set swapped 0
+    set reverted 0
+    for {set start 0} {$start < [llength $candidates]} {incr start $::env(VT_BATCH)} {
+        set batch {}
+        foreach entry [lrange $candidates $start [expr {$start + $::env(VT_BATCH) - 1}]] {
+            lassign $entry slack name original twin
+            [$block findInst $name] swapMaster [$db findMaster $twin]
+            dict set batch $name $original
         }
-    }
-    foreach name $back {
-        [$block findInst $name] swapMaster [$db findMaster [dict get $batch $name]]
-        dict unset batch $name
-    }
-    incr reverted [llength $back]
-    while {[dict size $batch] > 0 && [setup_slack] < $floor} {
         set back {}
         dict for {name original} $batch {
-            if {[cell_slack [$block findInst $name]] < $floor} {
+            if {[cell_slack [$block findInst $name]] < $margin} {
                 lappend back $name
             }
-        }
-        if {$back eq ""} {
-            set back [dict keys $batch]
         }
         foreach name $back {
             [$block findInst $name] swapMaster [$db findMaster [dict get $batch $name]]
             dict unset batch $name
         }
         incr reverted [llength $back]
+        while {[dict size $batch] > 0 && [setup_slack] < $floor} {
+            set back {}
+            dict for {name original} $batch {
+                if {[cell_slack [$block findInst $name]] < $floor} {
+                    lappend back $name
+                }
+            }
+            if {$back eq ""} {
+                set back [dict keys $batch]
+            }
+            foreach name $back {
+                [$block findInst $name] swapMaster [$db findMaster [dict get $batch $name]]
+                dict unset batch $name
+            }
+            incr reverted [llength $back]
+        }
+        incr swapped [dict size $batch]
+        puts [format "vt: batch from %d, %d kept, setup %.1f ps" $start [dict size $batch] [setup_slack]]
     }
-    incr swapped [dict size $batch]
-    puts [format "vt: batch from %d, %d kept, setup %.1f ps" $start [dict size $batch] [setup_slack]]
+    puts "vt: $swapped cells swapped to $label, $reverted put back"
 }
-puts "vt: $swapped cells swapped to RVT, $reverted put back"
+
+# Take fill out, so that each gap gets the implant of its new neighbours afterwards
+remove_fillers
+
+# Take SLVT to LVT, then LVT to RVT
+set candidates [swap_candidates $block SL L]
+puts "vt: [llength $candidates] SLVT cells have $::env(VT_SWAP_SLACK) ps of setup slack or more and an LVT twin"
+swap_flavours $block $candidates LVT
+set candidates [swap_candidates $block L R]
+puts "vt: [llength $candidates] cells have $::env(VT_SWAP_SLACK) ps of setup slack or more and an RVT twin"
+swap_flavours $block $candidates RVT
 
 # Refuse a result that breaks setup or hold at either corner
 foreach corner $::env(FLOW_CORNERS) {
