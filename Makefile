@@ -27,8 +27,9 @@ help:
 	@echo "make test         what CI runs on every landing"
 	@echo "make sim          every bench run in the simulator at 8 lanes"
 	@echo "make sim-lanes4   every bench run at 4 lanes"
-	@echo "make signoff      the base and its metal-only ECO from a clean checkout to GDS, then both sign-offs and"
-	@echo "                  the own checks on both layouts"
+	@echo "make signoff      every level from a clean checkout to GDS (the base, its metal-only ECO and the 1.1875 GHz"
+	@echo "                  grade), then their sign-offs and the own checks on each layout"
+	@echo "make layout-fast  the 1.1875 GHz grade's layout in build/fast/flow"
 	@echo "make metal-eco    the metal-only ECO on the routed base (build/eco/flow/final)"
 
 # Reference model self-test
@@ -53,16 +54,18 @@ fadd-check:
 # Sign-off of the sources and the bench, of the base and of the ECO's patched copies
 SIGNOFF_CI_CHECKS ?= lock,design,bench,coverage,mutants
 SIGNOFF_CI_ECO_CHECKS ?= lock,design,bench
+# The 1.1875 GHz grade has the base's sources and bench, so CI runs only its lock check here and its early sign-off
 signoff-ci: eco-design
 	signoff run signoff/are.toml --only $(SIGNOFF_CI_CHECKS) --out build/signoff/ci
 	signoff run signoff/are_eco.toml --only $(SIGNOFF_CI_ECO_CHECKS) --out build/signoff/ci_eco
+	signoff run signoff/are_fast.toml --only lock --out build/signoff/ci_fast
 
 # Early sign-off of the placed design
 signoff-early: ci-flow
 	signoff run signoff/are.toml --early build/flow/ci/are.def --out build/signoff/early
 
 test: tools-check lint model-check fadd-check equiv-netlist-check spare-cells-selftest signoff-ci ci-flow \
-  ci-floorplan-check spare-cells-ci ci-equiv signoff-early
+  ci-floorplan-check spare-cells-ci ci-equiv signoff-early signoff-early-fast
 	@echo "test: all CI steps passed"
 
 # Worst path from the candidate flags to the issue register, on the sign-off run's layout, wires and constraints
@@ -80,12 +83,12 @@ HOLD_BUFFERS_MAX ?= 2500
 CELL_COUNT_LEFS = $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(PLATFORM_DIR)/lef/fakeram_256x128.lef
 cell-count: $(FINAL_DIR)/are.gds
-	@mkdir -p build/checks
+	@mkdir -p $(CHECKS_DIR)
 	$(PYTHON) tests/cell_classes.py $(addprefix --lef ,$(CELL_COUNT_LEFS)) --synth $(SYNTH_NETLIST) \
 	  $(foreach stage,3_place 4_cts 5_2_route 6_eco,--def $(RESULTS_DIR)/$(stage).def) --def $(FINAL_DIR)/are.def \
-	  --max-hold-buffers $(HOLD_BUFFERS_MAX) > build/checks/cell_count.log 2>&1 \
-	  || { tail -n 5 build/checks/cell_count.log; exit 1; }
-	@grep '^cell_classes: PASS' build/checks/cell_count.log
+	  --max-hold-buffers $(HOLD_BUFFERS_MAX) > $(CHECKS_DIR)/cell_count.log 2>&1 \
+	  || { tail -n 5 $(CHECKS_DIR)/cell_count.log; exit 1; }
+	@grep '^cell_classes: PASS' $(CHECKS_DIR)/cell_count.log
 
 # Cells of the ECO's layout by class, with the base's stages before it
 cell-count-eco: $(METAL_ECO_FINAL)/are.gds
@@ -103,13 +106,13 @@ spare_cells_run = $(SPARE_CELLS_CHECK) $(1) > $(2) 2>&1; status=$$?; grep -E '^s
   [ $$status -eq 0 ] && tail -n 1 $(2) | grep -q '^spare_cells: PASS'
 
 spare-cells: $(FINAL_DIR)/are.gds
-	@mkdir -p build/checks
+	@mkdir -p $(CHECKS_DIR)
 	@echo "spare-cells: placed layout"
 	@$(call spare_cells_run,$(RESULTS_DIR)/3_place.def --reference $(RESULTS_DIR)/2_1_spares.def --reference-nets,\
-	  build/checks/spare_cells_placed.log)
+	  $(CHECKS_DIR)/spare_cells_placed.log)
 	@echo "spare-cells: routed layout"
 	@$(call spare_cells_run,$(FINAL_DIR)/are.def --reference $(RESULTS_DIR)/2_1_spares.def --reference-nets,\
-	  build/checks/spare_cells_routed.log)
+	  $(CHECKS_DIR)/spare_cells_routed.log)
 
 spare-cells-eco: $(METAL_ECO_FINAL)/are.gds
 	@mkdir -p build/checks
@@ -118,9 +121,9 @@ spare-cells-eco: $(METAL_ECO_FINAL)/are.gds
 	  build/checks/spare_cells_eco.log)
 
 spare-cells-ci: $(FLOW_BUILD)/ci/are.def
-	@mkdir -p build/checks
+	@mkdir -p $(CHECKS_DIR)
 	@$(call spare_cells_run,$(FLOW_BUILD)/ci/are.def --reference $(RESULTS_DIR)/2_1_spares.def --reference-nets,\
-	  build/checks/spare_cells_ci.log)
+	  $(CHECKS_DIR)/spare_cells_ci.log)
 
 # The spare check on damaged layouts, each of which must fail
 spare-cells-selftest:
@@ -172,22 +175,71 @@ own-checks-eco:
 	  $(MAKE) -k $(ECO_BENCH_CHECKS) || status=1; \
 	  exit $$status
 
-# Both configurations: the base with its spare cells, then the metal-only ECO on it, each with its own checks
-# The base's own checks run beside the ECO's sign-off. The target fails unless both verdicts are SIGNOFF PASS and
-# every own check passes, since SIGNOFF OPEN also exits 0.
-# The own checks run even when the sign-off fails.
+# The 1.1875 GHz speed grade
+# It builds in build/fast from the same scripts with GRADE=fast, and its checks and views have folders of their own.
+FAST = GRADE=fast
+FAST_BUILD = build/fast
+FAST_HANDOFF = HANDOFF_SOURCE=$(FAST_BUILD)/flow/final HANDOFF_DIR=$(FAST_BUILD)/handoff HANDOFF_NAME=handoff_fast
+FAST_CHECKS = CHECKS_DEF=$(FAST_BUILD)/flow/final/are.def CHECKS_DIR=$(FAST_BUILD)/checks \
+  CHECKS_CHAINS=$(FAST_BUILD)/flow/scan_chains_cts.tsv ISSUE_PATH_RUN=build/signoff/are_fast \
+  VT_BEFORE_DEF=$(FAST_BUILD)/flow/results/6_eco.def $(FAST_HANDOFF)
+FAST_OWN_CHECKS = checks ci-floorplan-check floorplan-check handoff-check issue-path cell-count spare-cells \
+  grade-floorplan-check
+.PHONY: layout-fast handoff-fast handoff-check-fast routed-equiv-fast ci-flow-fast signoff-early-fast own-checks-fast \
+  grade-floorplan-check
+
+layout-fast:
+	$(MAKE) --no-print-directory layout $(FAST)
+
+handoff-fast:
+	$(MAKE) --no-print-directory handoff $(FAST) $(FAST_HANDOFF)
+
+handoff-check-fast:
+	$(MAKE) --no-print-directory handoff-check $(FAST) $(FAST_HANDOFF)
+
+routed-equiv-fast:
+	$(MAKE) --no-print-directory routed-equiv $(FAST)
+
+ci-flow-fast:
+	$(MAKE) --no-print-directory ci-flow $(FAST)
+
+# Early sign-off of the grade's placed design
+signoff-early-fast: ci-flow-fast
+	signoff run signoff/are_fast.toml --early $(FAST_BUILD)/flow/ci/are.def --out build/signoff/early_fast
+
+# The grade's outline, macros, spare cells and pins against the base's, placed and routed
+grade-floorplan-check: $(FINAL_DIR)/are.gds
+	python3 tests/grade_floorplan/compare_floorplans.py --base build/flow/results/3_place.def \
+	  --grade $(FAST_BUILD)/flow/results/3_place.def
+	python3 tests/grade_floorplan/compare_floorplans.py --base build/flow/final/are.def \
+	  --grade $(FAST_BUILD)/flow/final/are.def
+
+own-checks-fast:
+	$(MAKE) -k -j 3 $(FAST_OWN_CHECKS) $(FAST) $(FAST_CHECKS)
+
+# Every level: the base with its spare cells and the 1.1875 GHz grade side by side, then the metal-only ECO on the
+# base beside the own checks of both, then the ECO's own checks. The target fails unless every verdict is SIGNOFF
+# PASS and every own check passes, since SIGNOFF OPEN also exits 0. The own checks run even when a sign-off fails.
 SIGNOFF_CORES ?= 6
 SIGNOFF_FLAGS ?=
-signoff: layout handoff-base routed-equiv metal-eco handoff eco-routed-equiv eco-design eco-synth
+SIGNOFF_LEVELS = are are_fast are_eco
+signoff: layout handoff-base routed-equiv metal-eco handoff eco-routed-equiv eco-design eco-synth layout-fast \
+  handoff-fast routed-equiv-fast
 	@mkdir -p build/signoff
 	status=0; \
+	  signoff run signoff/are_fast.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out build/signoff/are_fast \
+	    > build/signoff/are_fast.log 2>&1 & fast_signoff=$$!; \
 	  signoff run signoff/are.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out build/signoff/are || status=1; \
+	  wait $$fast_signoff || status=1; \
+	  cat build/signoff/are_fast.log; \
 	  $(MAKE) --no-print-directory own-checks-base > build/signoff/own_checks_are.log 2>&1 & base_checks=$$!; \
+	  $(MAKE) --no-print-directory own-checks-fast > build/signoff/own_checks_are_fast.log 2>&1 & fast_checks=$$!; \
 	  signoff run signoff/are_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out build/signoff/are_eco || status=1; \
 	  wait $$base_checks || { status=1; echo "signoff: own checks of the base failed"; }; \
-	  cat build/signoff/own_checks_are.log; \
+	  wait $$fast_checks || { status=1; echo "signoff: own checks of the 1.1875 GHz grade failed"; }; \
+	  cat build/signoff/own_checks_are.log build/signoff/own_checks_are_fast.log; \
 	  $(MAKE) --no-print-directory own-checks-eco || { status=1; echo "signoff: own checks of the ECO failed"; }; \
-	  for name in are are_eco; do \
+	  for name in $(SIGNOFF_LEVELS); do \
 	    verdict=$$($(PYTHON) -c "import json; print(json.load(open('build/signoff/$$name/report.json'))['verdict'])") \
 	      || verdict=unread; \
 	    echo "signoff: $$name verdict SIGNOFF $$verdict"; [ "$$verdict" = PASS ] || status=1; \

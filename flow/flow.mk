@@ -9,7 +9,8 @@ GRADE ?= standard
 export ARE_GRADE = $(GRADE)
 ifeq ($(GRADE),fast)
 include flow/settings_fast.mk
-FLOW_BUILD := build/fast/flow
+FAST_BUILD ?= build/fast
+FLOW_BUILD := $(FAST_BUILD)/flow
 else ifeq ($(GRADE),standard)
 FLOW_BUILD := build/flow
 else
@@ -335,6 +336,25 @@ hold-paths: $(FINAL_DIR)/are.gds
 	    HOLD_GROUPS='$(HOLD_GROUPS)'; \
 	  $(call run_layout,flow/hold_paths.tcl,$(LOGS_DIR)/hold_paths_$${mode}_$(HOLD_CORNER).log); \
 	  grep -h '^group:\|^mean:' $(LOGS_DIR)/hold_paths_$${mode}_$(HOLD_CORNER).log; \
+	done
+
+# Worst paths at SS by class, placed with ideal clocks, after the clock tree, and routed; PATHS_GRADE times a layout
+# against another grade's clock
+PATHS_GRADE ?= $(GRADE)
+PATHS_COUNT ?= 70000
+PATHS_STAGES ?= placed:$(RESULTS_DIR)/3_place.odb routed:$(FINAL_DIR)/are.odb
+PATHS_DIR = $(REPORTS_DIR)/paths_$(PATHS_GRADE)
+.PHONY: path-classes
+path-classes:
+	@mkdir -p $(PATHS_DIR)
+	@for entry in $(PATHS_STAGES); do \
+	  stage=$${entry%%:*}; \
+	  export ARE_GRADE=$(PATHS_GRADE) FLOW_CORNERS=slow PATHS_MODE=func PATHS_STAGE=$$stage PATHS_DB=$${entry#*:} \
+	    PATHS_COUNT=$(PATHS_COUNT) PATHS_REPORT=$(PATHS_DIR)/$$stage.rpt; \
+	  $(call run_layout,flow/path_classes.tcl,$(LOGS_DIR)/paths_$(PATHS_GRADE)_$$stage.log); \
+	  $(PYTHON) flow/path_classes.py $(PATHS_DIR)/$$stage.rpt --sram-read $(PATHS_DIR)/$$stage.rpt.sram_read \
+	    --label "$(FLOW_BUILD) $$stage at grade $(PATHS_GRADE)" \
+	    | tee $(PATHS_DIR)/$$stage.txt || exit 1; \
 	done
 
 # Picture of the placed layout, drawn by OpenROAD from the DEF, without the supply nets

@@ -97,6 +97,11 @@ def main():
         lines.append(f"{flavour:<8} {cells[flavour]:>8} {100.0 * cells[flavour] / total_cells:>7.2f}% "
                      f"{area[flavour]:>10.1f} {100.0 * area[flavour] / total_area:>7.2f}%")
     lines.append(f"{'total':<8} {total_cells:>8} {'':>8} {total_area:>10.1f}")
+    units = re.findall(r"^vt_mix:\s{5}(\S.*?)\s+(\d+)$", text, flags=re.M)
+    if not re.search(r"^vt_mix:\s+SLVT cells by unit: \d+$", text, flags=re.M):
+        fail(f"{options.vt_mix_log} lacks the SLVT cells by unit")
+    lines += ["", "SLVT cells by unit, each cell counted with the first register group that its fan-out reaches"]
+    lines += [f"{unit:<40} {count:>6}" for unit, count in units] or ["none"]
     lines += ["", "Targets by cell count"]
     for flavour, share, bound, limit, verdict in verdicts:
         lines.append(f"{flavour} {share}%, at {bound} {limit}%: {verdict}")

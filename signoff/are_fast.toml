@@ -84,9 +84,10 @@ reason = "read data and the error flag are held while the acknowledge is up, and
 
 # Power of the workload, with the grid fed at both ends of each M9 strap, where the switch's grid joins the block.
 # The feed points stand in signoff/are.power.toml, which make power-sources writes from the grid settings.
+# The workload runs the core clock at the grade's period, which the bench takes as a plusarg.
 [power]
 mode = "func"
-workload = "test=workload"
+workload = "test=workload +period_ns=0.842"
 
 # Throughput of the random rank order (two messages open, ranks at random), from the bench's workload_random run
 [[goal]]

@@ -11,6 +11,9 @@ import sys
 from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+from cell_classes import UNITS  # noqa: E402
+
 LEAKAGE_SCRIPT = Path(__file__).with_name("vt_leakage.tcl")
 CELL = re.compile(r"^(\w+?)_ASAP7_75t_(R|L|SL|SRAM)$")
 FLAVOURS = {"R": "RVT", "L": "LVT", "SL": "SLVT", "SRAM": "SRAM"}
@@ -55,7 +58,60 @@ def statements(path):
         fail(f"{path} ends inside the statement on line {start}")
 
 
-def count_masters(path, macros):
+def unit_of(name):
+    """Name the unit of a named instance by the plan's register groups, or None for a cell that the layout named."""
+    name = name.lstrip("\\")
+    for unit, pattern in UNITS:
+        if re.match(pattern, name):
+            return "bank registers and side multiplexers" if unit == "SRAM macros" else unit
+    return None
+
+
+OUTPUT_PINS = {"Y", "Q", "QN", "CON", "SN", "GCLK"}
+CONNECTION = re.compile(r"\.(\w+)\(\s*(\\\S+|[^()\s,]+)\s*\)")
+
+
+def units_by_fanout(instances, cells):
+    """Name the unit of each cell by the first named register that its fan-out reaches.
+
+    The layout renames the combinational cells, so a cell takes the unit of the nearest named instance among its
+    loads, searched breadth first through cells that the layout named, as the cell count labels logic."""
+    loads = {}
+    for name, (master, pins) in instances.items():
+        for pin, net in pins:
+            if pin not in OUTPUT_PINS:
+                loads.setdefault(net, []).append(name)
+    units = {}
+    for cell in cells:
+        unit = None
+        seen = {cell}
+        frontier = [cell]
+        while frontier and unit is None and len(seen) < 5000:
+            following = []
+            for name in frontier:
+                for pin, net in instances[name][1]:
+                    if pin not in OUTPUT_PINS:
+                        continue
+                    for load in loads.get(net, []):
+                        if load in seen:
+                            continue
+                        seen.add(load)
+                        if unit_of(load) is not None:
+                            unit = unit_of(load)
+                            break
+                        following.append(load)
+                    if unit is not None:
+                        break
+                if unit is not None:
+                    break
+            frontier = following
+        if unit is None:
+            unit = "output ports only" if not frontier else "not traced"
+        units[unit] = units.get(unit, 0) + 1
+    return units
+
+
+def count_masters(path, macros, slvt_units=None):
     """Count instances by master, refusing any statement that is not a declaration, assign or instance."""
     counts = {}
     modules = 0
@@ -73,6 +129,9 @@ def count_masters(path, macros):
         if not CELL.match(head) and head not in macros:
             fail(f"{path} line {line}: {head} is neither a kit cell nor a named macro")
         counts[head] = counts.get(head, 0) + 1
+        if slvt_units is not None:
+            slvt_units.setdefault("instances", {})[name.lstrip("\\")] = (
+                head, [(pin, net.lstrip("\\")) for pin, net in CONNECTION.findall(joined)])
     if modules != 1:
         fail(f"{path} holds {modules} modules, not one flat module")
     return counts
@@ -80,7 +139,11 @@ def count_masters(path, macros):
 
 def vt_mix(path, macros):
     """Print the cell shares by Vt and return (passed, shares)."""
-    counts = count_masters(path, macros)
+    netlist = {}
+    counts = count_masters(path, macros, netlist)
+    instances = netlist.get("instances", {})
+    slvt_units = units_by_fanout(instances, [name for name, (master, pins) in instances.items()
+                                             if master.endswith("_ASAP7_75t_SL") and not PHYSICAL.match(master)])
     flavours = dict.fromkeys(FLAVOURS.values(), 0)
     physical = {}
     macro_count = 0
@@ -107,6 +170,9 @@ def vt_mix(path, macros):
     for group in ("tapcell", "filler", "decap"):
         print(f"vt_mix:   {group} cells, not counted: {physical.get(group, 0)}")
     print(f"vt_mix:   macros, not counted: {macro_count}")
+    print(f"vt_mix:   SLVT cells by unit: {sum(slvt_units.values())}")
+    for unit, count in sorted(slvt_units.items(), key=lambda item: (-item[1], item[0])):
+        print(f"vt_mix:     {unit:<40} {count:>6}")
 
     slvt_ok = shares["SLVT"] <= SLVT_MAX_PCT
     rvt_ok = shares["RVT"] >= RVT_MIN_PCT
