@@ -445,3 +445,62 @@ and no case was found in which the gate-level patch differs from the patched RTL
        measure, the sustained workload, and gives 68.50 cycles for that order.
      - ``workload`` and ``workload_random`` with the sign-off's goal of 64 cycles. The beat-major order of 16
        flows is held to no limit.
+
+Review of the 1.1875 GHz speed grade
+------------------------------------
+
+The plan's section *The 1.1875 GHz speed grade* was reviewed against the requirements and the plan alone. The
+first rows below come from the review of its first draft, and the rows after them from a second review of the
+section as written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - SG-1
+     - The draft gave ``out_*`` 842 - 375 - 25 - 124 = 318 ps from a register and no SLVT. The binding ``out_*``
+       path runs from ``out_ready`` to the enables of the egress entries' clock gates, a gating check whose clock
+       arrives a tree level ahead of the registers, with the 5% derate on the whole latency. Timed at 842 ps, the
+       1.0625 GHz layout misses it by about 50 to 95 ps.
+     - high
+     - The plan budgets the gate enables at 196 ps from the pin. The gates were already clocked from the leaf
+       nets and copied for each slice of 64 registers; timing-driven repair at 842 ps puts the ``out_ready``
+       cone into SLVT (eight cells). The 375 ps outside delay stays. The 1.0625 GHz layout timed at 842 ps misses
+       the gate enables by 49.5 ps and ``fifo_count`` by 58.6 ps; the grade passes them with 21.8 and 12.9 ps
+       (flow timing, routed).
+     - ``make path-classes`` on both layouts (``out_ready`` paths listed), sign-off ``slack`` of ``are_fast``
+   * - SG-2
+     - The constraints wrote the crossing and ``rst_n`` bounds as 941 ps literals, so the grade's crossings
+       would be bounded to 941 ps and its shift-mode worst path would read about 99 ps too well.
+     - medium
+     - ``constraints/are_grade.sdc`` sets the core period once for each grade, and every bound is taken from
+       it. The grade's longest ``set_max_delay`` is 842 ps, the 1.0625 GHz grade's 941 ps.
+     - Sign-off ``sdc`` figure ``max_delays_ns`` of each level
+   * - SG-3
+     - The plan's figures were those of release 1.3 and an older draft (LVT 14.5%, the lanes 9,200 cells),
+       while release 1.3 has 13.55% LVT and the lanes are 5,778 cells.
+     - low
+     - The plan quotes 13.55% and 5,778 cells and gives the grade's SLVT cells by unit.
+     - ``make vt-mix`` of ``are_fast`` (SLVT cells by unit)
+   * - RR-1
+     - The README was 18 kB, while the requirements ask for a short README that opens with the design, one
+       small layout picture and a table of targets against results.
+     - low
+     - The README keeps the design, the picture, the status with one line per open item, the targets and the
+       build commands. The releases, building an earlier release, the metal-only ECO's steps and the open
+       items' detail moved to *Bitterroot ARE releases*.
+     - The README itself
+   * - RR-2
+     - The metal-only ECO stage was 743 lines and carried its own bit-parallel netlist simulator to find the load
+       enable and check the patch, while the equivalence check and the gate simulation prove the ECO.
+     - low
+     - The stage finds the load enable by the netlist's structure (every bit's D input traced to the term that
+       holds the enable, all bits agreeing on one net and sense) and checks no function (528 lines). The spare
+       assignment, the ECO's DEF and its netlist are byte-identical to release 1.3's, 22 nets are rerouted, and
+       the frozen and equivalence checks pass.
+     - ``make metal-eco``, ``make eco-routed-equiv``, sign-off ``frozen`` and ``equiv`` of ``are_eco``

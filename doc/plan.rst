@@ -423,6 +423,140 @@ The direct write, the result write and the queue head's bank are decided one edg
 eligibility paths. Synthesis of the frozen RTL (``make synth``) meets 941 ps by its
 layout estimate with 15 ps to spare, and its latest path runs from an operand register into the FP32 lane.
 
+The 1.1875 GHz speed grade
+--------------------------
+
+The switch is also binned in a faster grade, with the core clock at 1.1875 GHz. The grade is the same RTL,
+outline, macro places, pins and spare cells as the 1.0625 GHz grade, laid out again in its own build folder
+(``make layout-fast``) and signed off as the level ``are_fast``. The metal-only ECO of release 1.3 is not part of
+it.
+
+Clocks and constraints
+~~~~~~~~~~~~~~~~~~~~~~
+
+The core period is 842 ps (1/1.1875 GHz is 842.1 ps, taken down to a whole ps), and the setup uncertainty is
+3% of it, 25.3 ps. Hold uncertainty stays 8 ps, and the fabric clock (4.0 ns) and the shift clock (10 ns) do
+not change. Both grades read the same constraint files. The core period and its setup uncertainty are set once,
+in ``constraints/are_grade.sdc``, by the environment variable ``ARE_GRADE`` (``standard`` or ``fast``), and every
+bound of one core period is taken from that period. These are the ``rst_n`` bound and the four crossing groups,
+in both modes, so the grade's crossings are held to 842 ps. The layout's own constraints close the crossings 60 ps
+inside the bound (782 ps in the grade). The ``in_*``, ``out_*`` and AHB-Lite delays outside the block are the
+same in ns in both grades.
+
+Register to register
+~~~~~~~~~~~~~~~~~~~~
+
+With the flop overhead and the clock branch derate of *Timing budget at SS*, a stage has 640 ps of logic and
+wire, 96 ps less than at 941 ps.
+
+=======================================  ==========  ==========
+Item                                     941 ps      842 ps
+=======================================  ==========  ==========
+clock period                             941         842
+flop overhead with 5% OCV                -162        -162
+setup uncertainty                        -28         -25.3
+unshared clock branch derate             -15         -15
+logic and wire per stage                 736         640
+=======================================  ==========  ==========
+
+In the 1.0625 GHz layout the adder stages, the issue and tracker logic and the counters of the register file end
+about 31 ps from the clock edge, so timed at 842 ps they miss by 60 to 65 ps in RVT and LVT (flow timing of the
+routed 1.0625 GHz layout, ``make path-classes PATHS_GRADE=fast``). An SLVT cell is 15 to 20%
+faster than its LVT twin at SS, which covers that on the cones that need it.
+
+Ports
+~~~~~
+
+Port budgets count from the mean clock arrival at the registers, and with 5% OCV on the whole latency (about
+500 ps at SS) a port path also loses the difference between the late arrival at the reference register and
+the early one at its own register, about 50 ps more than a register path. The table gives what the period leaves
+inside the block.
+
+=================================================  ==============================================  ======
+Path                                               Budget                                          ps
+=================================================  ==============================================  ======
+``in_*`` to the ingress register                   842 - 425 - 25.3 - 38 (setup with OCV)          354
+egress register to ``out_*``                       842 - 375 - 25.3 - 124 (clock-to-Q with OCV)    318
+``out_ready`` to the egress registers              842 - 375 - 25.3 - 31 (setup)                   411
+``out_ready`` to the egress clock gates' enables   842 - 375 - 25.3 - 65 (gate setup) - 180        196
+=================================================  ==============================================  ======
+
+The first three also lose the OCV difference above. The binding ``out_*`` path is the last one. An egress entry's
+clock gate is clocked from a leaf buffer of the register tree, so its clock arrives about 180 ps ahead of the
+registers behind it, whose clock passes the gate and two more buffers, OCV included (routed layout of the grade).
+With the gate's 65 ps setup time, the enable has 196 ps from the ``out_ready`` pin. Each gate is already copied
+for each slice of 64 registers, and the copies are clocked from the leaf nets. In the 1.0625 GHz layout,
+timed at 842 ps, these paths miss by up to 50 ps and the ``out_ready`` to ``fifo_count`` paths by 59 ps, because
+that layout's ``out_ready`` cone is RVT and LVT with a hold buffer on it. In the grade, timing-driven repair at
+842 ps builds the cone from the ``out_ready`` port buffer, two gates and a chain of four inverters in SLVT and one
+LVT buffer (156 ps to the enable), and the gate enables pass with 64.4 ps and ``fifo_count`` with 68.8 ps (flow
+timing of the routed grade, ``make path-classes GRADE=fast``). The 375 ps outside delay is kept.
+
+Crossings and reset
+~~~~~~~~~~~~~~~~~~~
+
+Each crossing path is bounded to one core period, 842 ps, in both modes, as the payload must settle before the
+synchronized request can sample it. ``rst_n`` is bounded to one core period as well. The 1.0625 GHz layout aims
+its crossings at 881 ps, and its longest crossing path takes about 814 ps at SS, which would leave only 28 ps at
+842 ps. The grade's layout aims at 782 ps, and its longest crossing path takes about 744 ps (flow timing, routed).
+
+Vt policy
+~~~~~~~~~
+
+Synthesis maps the grade at SS with RVT, LVT and SLVT cells, and every timing repair of the layout may use all
+three, so SLVT goes only where a path needs it. Flops, clock gates, clock buffers, scan, spare cells and the
+trunk stay RVT. The Vt recovery on the routed database then swaps SLVT cells to LVT and, after that, LVT cells to
+RVT, where a cell's own paths keep 40 ps of slack and the worst slack does not fall, with a margin of 35 ps for
+each swapped cell (run record *Vt recovery margin*). Setup at SS and hold at SS and FF are timed after the swaps,
+and the stage refuses a result that misses either or the Vt mix. The 1.0625 GHz grade places no SLVT cell, and
+the recovery leaves it as before.
+
+The layout's stages load the slow and the fast corner together, and a port budget's reference register is then
+the one nearest the mean arrival at both corners, while sign-off loads one corner a session and takes the one
+nearest the SS mean. In the grade's first layout the ``in_data`` paths read 30.1 ps in the flow, 10.5 ps with the
+slow corner alone and 24.4 ps at sign-off. The routed setup repair of the grade therefore keeps 50 ps in hand,
+against 30 ps in the 1.0625 GHz grade, and the worst port path then reads 35.3 ps with the slow corner alone.
+
+In release 1.3 the 1.0625 GHz grade ends with 86.45% RVT, 13.55% LVT and no SLVT. The synthesis of the grade
+takes 8,797 SLVT cells of 63,013 (14.0%), and the routed grade keeps 5,148 of 71,586 (7.2%) after the
+recovery, far under the limit of 32%. The table gives the routed grade's SLVT cells by unit, each counted with the
+first register group that its fan-out reaches (``make vt-mix`` on the grade's layout, first layout of the grade).
+The eight adder lanes, 5,778 cells in *Size*, keep 774 of them.
+
+=======================================  ==========
+Unit                                     SLVT cells
+=======================================  ==========
+tracker state                            1,555
+issue and bank schedule                  864
+adder lanes                              774
+candidates                               774
+operand, result and history registers    315
+bank registers and side multiplexers     300
+write queues                             274
+control                                  94
+ingress register                         92
+egress                                   80
+output ports only                        26
+total                                    5,148
+=======================================  ==========
+
+Hold at FF
+~~~~~~~~~~
+
+SLVT cells are fastest at FF, so a short path built of them needs more delay there. Hold is repaired at FF
+after the clock tree and on the routed database with the margins of the 1.0625 GHz grade, and the hold buffers
+are limited to 2,500 as there.
+
+Power grid at 5.6 mW per SRAM
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+An SRAM's energy per access does not change, so at one access a cycle of 1.1875 GHz each macro draws 5.6 mW in
+the IR analysis. The core's switching power grows with the clock as well, so the drop grows by about 12% from the
+1.0625 GHz grade's 2.64% VDD and 2.56% VSS, to about 2.95% and 2.86%, under the 3% limit. The grade keeps the
+grid of *Power grid*. On the grade's first routed layout the sign-off's IR analysis measured 2.96% on VDD and
+2.86% on VSS, both worst at an SRAM of bank 2 (431 um, 46 um), so the drop map calls for no stronger M8 or M9
+straps. The margin to the limit is small, and a change that adds current near bank 2 must be measured again.
+
 Floorplan
 ---------
 
@@ -665,8 +799,9 @@ west edge, and once the clock tree is built the core chains are cut again along 
 that neighbours in a chain share their clock and need no hold delay. Each scan flop has only an inverted output, so
 every stage inverts. The scan enable gets a tree of its own at stitching, at most 32 flops a leaf buffer. Register groups that
 load on a valid (bank-side registers, operand registers, adder stages, result history, egress FIFO, ingress
-queues) are behind clock gates. Flops, clock buffers, scan and hold buffers are RVT. Synthesis and every
-timing repair use RVT and LVT only, and no stage may place an SLVT cell. The block closes timing without SLVT,
+queues) are behind clock gates. Flops, clock buffers, scan and hold buffers are RVT. In the 1.0625 GHz grade,
+synthesis and every timing repair use RVT and LVT only, and no stage may place an SLVT cell (the 1.1875 GHz grade
+has its own Vt policy, in *The 1.1875 GHz speed grade*). The block closes timing without SLVT,
 and an SLVT cell leaks far more than its LVT twin (an ``INVx1`` about 10 times as much at TT and 6 times as much
 at SS, by the kit's Liberty files), while the switch's hot-idle power envelope is sized for eight engines. The
 specification's limit of 32% SLVT is therefore met by construction. A recovery stage on the routed database
