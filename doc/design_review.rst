@@ -504,3 +504,77 @@ section as written.
        assignment, the ECO's DEF and its netlist are byte-identical to release 1.3's, 22 nets are rerouted, and
        the frozen and equivalence checks pass.
      - ``make metal-eco``, ``make eco-routed-equiv``, sign-off ``frozen`` and ``equiv`` of ``are_eco``
+   * - SR-1
+     - The section claimed SLVT covers the 60 to 65 ps that register paths miss at 842 ps, with no routed slack
+       by class. A path of 705 ps of logic that must end 50 ps inside the edge needs a 16.3% cut, about what an
+       all-SLVT path gains at the section's 15 to 20%, and no fallback was named.
+     - high
+     - The section gives the routed worst slack by class (adder stages +31.7 ps, write-queue gate enables +33.9
+       ps, issue +34.0 ps, flow timing at SS) and says that no stage can be added (3 cycles: 24 in the bench, 26
+       in the model's worst order). The 50 ps margin is that of the routed repair, which ends where it can.
+     - ``make path-classes GRADE=fast``, sign-off ``slack`` of ``are_fast``, run record *Layouts of the
+       1.1875 GHz grade*
+   * - SR-2
+     - The gate enable budget of 196.7 ps and an arrival of 156 ps leave at most 40.7 ps, while the section
+       reported 64.4 ps, and no hold slack of the cone was given.
+     - medium
+     - The 196 ps and 180 ps were the first layout's. The routed grade's gate clock arrives 158 ps ahead of the
+       reference register, OCV included, so the budget is 216 ps and the slack 60 ps (64.4 ps with the gate's 63
+       ps setup). Hold of the cone is in the sign-off's hold check.
+     - ``make path-classes GRADE=fast`` (``out_ready`` paths), sign-off ``slack``
+   * - SR-3
+     - The ``out_ready`` to register row took 31 ps of setup where the plan uses 38 ps with OCV, and the gate's
+       65 ps setup without OCV.
+     - low
+     - The table uses 38 ps (404 ps) and 68 ps.
+     - The section's table
+   * - SR-4
+     - The section gave neither the grade's leakage before and after the recovery nor its full Vt shares, while
+       its 5,148 SLVT cells leak several times the 1.0625 GHz grade's LVT cells.
+     - medium
+     - The section gives the shares (81.53% RVT, 11.28% LVT, 7.19% SLVT) and the leakage at TT and SS before and
+       after for both grades, and eight engines' figures for switch integration, since the requirements give no
+       figure for the hot-idle envelope.
+     - ``make vt-mix`` of ``are_fast``, hand-off Vt-mix report
+   * - SR-5
+     - The requirements ask for one block at 1.0625 GHz, and a miss of the added level ``are_fast`` would block
+       the sign-off of the required block.
+     - medium
+     - None. The grade is a release target of its own with locked limits. Each level has its own verdict, and
+       the 1.0625 GHz levels keep theirs whatever the grade's is. A setup miss of the grade stays listed under
+       ``are_fast`` alone.
+     - ``make signoff`` (a verdict a level)
+   * - SR-6
+     - The grade has no REVISION ECO, so two bins of one part read differently at 0x24.
+     - medium
+     - None in the layout: the grade is the RTL of release 1.2 by the release's scope. *Bitterroot ARE
+       interface* and the integration notes state that the grade reads 0 at 0x24.
+     - ``ahb`` run on the grade's netlists (sign-off ``gatesim``), which reads 0 there
+   * - SR-7
+     - The 2.96% IR figure came from the grade's first layout, before the repair margin rose to 50 ps, and
+       0.04 points remain to the limit.
+     - medium
+     - The IR drop and the Vt mix are measured again on the final layout by its sign-off, and the README gives
+       that run's figures. The SLVT table is from the final layout.
+     - Sign-off ``ir`` and ``make vt-mix`` of ``are_fast``
+   * - SR-8
+     - The grade's RVT list left hold buffers out, so hold repair could place SLVT buffers.
+     - low
+     - Hold repair takes RVT delay cells and buffers, and all 659 hold buffers of the routed grade are RVT. The
+       section says so.
+     - ``make cell-count`` of ``are_fast``
+   * - SR-9
+     - Synthesis places 8,797 SLVT cells and the routed grade keeps 5,148, so "SLVT only where a path needs it"
+       did not hold, and hold is repaired before the recovery.
+     - low
+     - The section no longer makes that claim. A synthesis with RVT and LVT alone (attempt 0) missed by 23.9 ps
+       after routing. Hold is timed again after the recovery, which refuses a miss.
+     - Run record *Layouts of the 1.1875 GHz grade*
+   * - SR-10
+     - The section did not say what an unset or misspelled ``ARE_GRADE`` does, named two make variables, and
+       left the shift mode's uncertainty unstated.
+     - low
+     - An unset grade is the 1.0625 GHz grade and any other value stops the constraints with an error.
+       ``GRADE`` chooses the build, and ``PATHS_GRADE`` only times a layout against another grade's clock. The
+       shift mode keeps 300 ps, and the hand-off constraints are written out resolved for each grade.
+     - ``make signoff-early-fast`` in CI, hand-off constraints

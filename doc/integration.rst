@@ -7,6 +7,20 @@ side, and the switch carries eight copies, one for each group of eight endpoint 
 ports and registers is specified in *Bitterroot ARE interface*, and its pipeline, floorplan and clocking in
 *Bitterroot ARE specification*.
 
+Release 1.4 adds a faster speed grade of the same block, with the core clock at 1.1875 GHz (842 ps), signed off
+as the level ``are_fast`` (*Bitterroot ARE specification*, section *The 1.1875 GHz speed grade*). It is release
+1.2's RTL laid out again in release 1.3's outline, with the same macro places, pins, pin order, spare cells and
+power grid, so its abstract has the same pins and keep-outs as the 1.0625 GHz grade's, and ``make
+grade-floorplan-check`` holds that. Its netlist, parasitics, timing models, stand-alone constraints and Vt-mix
+report are its own: ``make handoff-fast`` writes them to ``build/fast/handoff``, and you must not mix them with the
+1.0625 GHz grade's views. The grade has no metal-only ECO, so it reads 0 at ``REVISION`` (0x24). It places SLVT
+cells, and its cells leak about four times the 1.0625 GHz grade's (0.0646 mW at TT and 0.4845 mW at SS after the
+Vt recovery, against 0.0171 mW and 0.2081 mW), so eight engines of the grade must be held to the switch's hot-idle
+envelope. Its timing models leave out a full adder's arc from ``CON`` to ``SN`` (*Tools*, section *Notes*),
+which makes a model optimistic where a port path's worst case crosses that arc. The grade's hand-off check
+compares every port group of the models with the block's own timing within 5 ps at SS in both modes, TT and FF.
+Release 1.4 changes nothing in the 1.0625 GHz grade's layouts, whose views stay those of release 1.3.
+
 Release 1.3 keeps release 1.2's RTL. Its base layout carries 47 clusters of spare cells (*Bitterroot ARE
 specification*, section *Spare cells*) and was laid out again through the whole flow in the same outline, with
 the same pins, keep-outs, power grid and constraints. A metal-only ECO on that base adds the read-only register

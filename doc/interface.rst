@@ -165,7 +165,8 @@ The drop counters stop at 0xFFFF. RESULTS wraps from 0xFFFFFFFF to 0. Words 0x28
 writes with OKAY, and so do writes to the read-only registers.
 
 REVISION is added by the metal-only ECO of release 1.3 (configuration ``are_eco``). The base layout of release
-1.3 and the earlier releases have no REVISION, so word 0x24 reads 0 there like the words above it.
+1.3, the 1.1875 GHz speed grade (configuration ``are_fast``) and the earlier releases have no REVISION, so word
+0x24 reads 0 there like the words above it.
 
 FLOW_BUSY and OCCUPANCY[10:0] follow the contribution count of each flow, which takes an accepted beat one
 cycle after its tag check. A beat taken on ``in_*`` at ``clk`` edge c is counted in FLOW_BUSY from edge c+2

@@ -429,7 +429,8 @@ The 1.1875 GHz speed grade
 The switch is also binned in a faster grade, with the core clock at 1.1875 GHz. The grade is the same RTL,
 outline, macro places, pins and spare cells as the 1.0625 GHz grade, laid out again in its own build folder
 (``make layout-fast``) and signed off as the level ``are_fast``. The metal-only ECO of release 1.3 is not part of
-it.
+it, so the grade reads 0 at ``REVISION`` (0x24), as the 1.3 base does, while the 1.0625 GHz grade's ECO layout
+reads 0x00000103 there (*Bitterroot ARE interface*).
 
 Clocks and constraints
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -437,8 +438,12 @@ Clocks and constraints
 The core period is 842 ps (1/1.1875 GHz is 842.1 ps, taken down to a whole ps), and the setup uncertainty is
 3% of it, 25.3 ps. Hold uncertainty stays 8 ps, and the fabric clock (4.0 ns) and the shift clock (10 ns) do
 not change. Both grades read the same constraint files. The core period and its setup uncertainty are set once,
-in ``constraints/are_grade.sdc``, by the environment variable ``ARE_GRADE`` (``standard`` or ``fast``), and every
-bound of one core period is taken from that period. These are the ``rst_n`` bound and the four crossing groups,
+in ``constraints/are_grade.sdc``, by the environment variable ``ARE_GRADE`` (``standard`` or ``fast``; unset
+means ``standard``, and any other value stops the constraints with an error), and every bound of one core period
+is taken from that period. The make variable ``GRADE`` sets it for a build, and the sign-off configuration of
+``are_fast`` sets it for each mode. The shift mode keeps its own 10 ns clock and 300 ps setup uncertainty in both
+grades, and only its crossing and reset bounds follow the core period. The hand-off views of each grade hold its
+constraints written out with the values resolved. These are the ``rst_n`` bound and the four crossing groups,
 in both modes, so the grade's crossings are held to 842 ps. The layout's own constraints close the crossings 60 ps
 inside the bound (782 ps in the grade). The ``in_*``, ``out_*`` and AHB-Lite delays outside the block are the
 same in ns in both grades.
@@ -462,7 +467,12 @@ logic and wire per stage                 736         640
 In the 1.0625 GHz layout the adder stages, the issue and tracker logic and the counters of the register file end
 about 31 ps from the clock edge, so timed at 842 ps they miss by 60 to 65 ps in RVT and LVT (flow timing of the
 routed 1.0625 GHz layout, ``make path-classes PATHS_GRADE=fast``). An SLVT cell is 15 to 20%
-faster than its LVT twin at SS, which covers that on the cones that need it.
+faster than its LVT twin at SS, which covers that on the cones that need it. The routed grade ends at +31.7 ps
+(adder stages), +33.9 ps (clock gate enables of the write queues) and +34.0 ps (issue) in flow timing at SS, and
+the sign-off figures by mode and corner are in the README. No pipeline stage can be added instead: one more
+adder or read stage costs 3 cycles, which takes the bench's 21 cycles to 24 and the model's worst order from 23 to
+26 cycles, over the limit of 24. A grade that missed 842 ps would not be signed off, and the RTL would stay as it
+is.
 
 Ports
 ~~~~~
@@ -477,20 +487,23 @@ Path                                               Budget                       
 =================================================  ==============================================  ======
 ``in_*`` to the ingress register                   842 - 425 - 25.3 - 38 (setup with OCV)          354
 egress register to ``out_*``                       842 - 375 - 25.3 - 124 (clock-to-Q with OCV)    318
-``out_ready`` to the egress registers              842 - 375 - 25.3 - 31 (setup)                   411
-``out_ready`` to the egress clock gates' enables   842 - 375 - 25.3 - 65 (gate setup) - 180        196
+``out_ready`` to the egress registers              842 - 375 - 25.3 - 38 (setup with OCV)          404
+``out_ready`` to the egress clock gates' enables   842 - 375 - 25.3 - 68 (gate setup) - 158        216
 =================================================  ==============================================  ======
 
 The first three also lose the OCV difference above. The binding ``out_*`` path is the last one. An egress entry's
-clock gate is clocked from a leaf buffer of the register tree, so its clock arrives about 180 ps ahead of the
-registers behind it, whose clock passes the gate and two more buffers, OCV included (routed layout of the grade).
-With the gate's 65 ps setup time, the enable has 196 ps from the ``out_ready`` pin. Each gate is already copied
+clock gate is clocked from a leaf buffer of the register tree, so its clock arrives ahead of the reference
+register, whose clock passes a gate and two more buffers. In the routed grade the gate's clock arrives at 383 ps
+with the early derate and the reference register's at 542 ps with the late one, 158 ps apart, OCV included (180 ps
+in the grade's first layout). With the gate's 63 ps setup time, 68 ps with OCV, the enable has 216 ps from the
+``out_ready`` pin (194 ps in the first layout). Each gate is already copied
 for each slice of 64 registers, and the copies are clocked from the leaf nets. In the 1.0625 GHz layout,
 timed at 842 ps, these paths miss by up to 50 ps and the ``out_ready`` to ``fifo_count`` paths by 59 ps, because
 that layout's ``out_ready`` cone is RVT and LVT with a hold buffer on it. In the grade, timing-driven repair at
 842 ps builds the cone from the ``out_ready`` port buffer, two gates and a chain of four inverters in SLVT and one
 LVT buffer (156 ps to the enable), and the gate enables pass with 64.4 ps and ``fifo_count`` with 68.8 ps (flow
-timing of the routed grade, ``make path-classes GRADE=fast``). The 375 ps outside delay is kept.
+timing of the routed grade with the slow corner alone, ``make path-classes GRADE=fast``). Their hold at FF is
+part of the sign-off's hold check, with ``out_ready`` 0 ps after the clock outside. The 375 ps outside delay is kept.
 
 Crossings and reset
 ~~~~~~~~~~~~~~~~~~~
@@ -504,8 +517,11 @@ Vt policy
 ~~~~~~~~~
 
 Synthesis maps the grade at SS with RVT, LVT and SLVT cells, and every timing repair of the layout may use all
-three, so SLVT goes only where a path needs it. Flops, clock gates, clock buffers, scan, spare cells and the
-trunk stay RVT. The Vt recovery on the routed database then swaps SLVT cells to LVT and, after that, LVT cells to
+three. Flops, clock gates, clock buffers, scan, spare cells and the trunk stay RVT, and hold repair takes the
+RVT delay cells and buffers (all 659 hold buffers of the routed grade are RVT). Synthesis takes more SLVT than the
+routed grade keeps, because it times with estimated wires and clocks, and the recovery takes back what the routed
+slack allows. A synthesis with RVT and LVT alone, with SLVT barred in repair too, was the grade's attempt 0 and
+missed 842 ps by 23.9 ps after routing (run record *Layouts of the 1.1875 GHz grade*). The Vt recovery on the routed database then swaps SLVT cells to LVT and, after that, LVT cells to
 RVT, where a cell's own paths keep 40 ps of slack and the worst slack does not fall, with a margin of 35 ps for
 each swapped cell (run record *Vt recovery margin*). Setup at SS and hold at SS and FF are timed after the swaps,
 and the stage refuses a result that misses either or the Vt mix. The 1.0625 GHz grade places no SLVT cell, and
@@ -520,7 +536,8 @@ against 30 ps in the 1.0625 GHz grade, and the worst port path then reads 35.3 p
 In release 1.3 the 1.0625 GHz grade ends with 86.45% RVT, 13.55% LVT and no SLVT. The synthesis of the grade
 takes 8,797 SLVT cells of 63,013 (14.0%), and the routed grade keeps 5,148 of 71,586 (7.2%) after the
 recovery, far under the limit of 32%. The table gives the routed grade's SLVT cells by unit, each counted with the
-first register group that its fan-out reaches (``make vt-mix`` on the grade's layout, first layout of the grade).
+first register group that its fan-out reaches (``make vt-mix`` on the grade's layout with the 50 ps repair
+margin).
 The eight adder lanes, 5,778 cells in *Size*, keep 774 of them.
 
 =======================================  ==========
@@ -539,6 +556,21 @@ egress                                   80
 output ports only                        26
 total                                    5,148
 =======================================  ==========
+
+The routed grade is 81.53% RVT, 11.28% LVT and 7.19% SLVT by cell count. An SLVT cell leaks about 10 times its
+LVT twin at TT, so the grade's cells leak several times what the 1.0625 GHz grade's do:
+
+===========================  ====================  ====================
+Leakage of the cells, mW     TT, before and after  SS, before and after
+===========================  ====================  ====================
+1.0625 GHz grade (1.3 base)  0.0216, 0.0171        0.2506, 0.2081
+1.1875 GHz grade             0.0869, 0.0646        0.6286, 0.4845
+===========================  ====================  ====================
+
+Eight engines of the grade leak 0.52 mW at TT and 3.9 mW at SS after the recovery, against 0.14 mW and 1.7 mW for
+the 1.0625 GHz grade, with the SRAMs' estimated 1.03 mW an engine on top in both. The requirements give no figure
+for the switch's hot-idle envelope, so switch integration must hold these against it (*Bitterroot ARE integration
+notes*).
 
 Hold at FF
 ~~~~~~~~~~
