@@ -11,6 +11,13 @@ port-buffer row with a rank mask for multicast. The block is one flat ASAP7 hard
 
 ## Status
 
+**Release 1.4** is in progress. It adds a speed grade of the same RTL with the core clock at 1.1875 GHz, laid out
+in release 1.3's outline and signed off as a third level, `are_fast` (`signoff/are_fast.toml`, `make layout-fast`),
+while the 1.0625 GHz grade's layouts stay as released. The grade's layout closes in the working build (run record
+[runs/speed_grade_layouts.rst](runs/speed_grade_layouts.rst)), and its first clean `make signoff` of all three
+levels is not yet recorded, so the 1.1875 GHz grade is not signed off. Until then release 1.3 is the signed-off
+release, and the figures below are its own.
+
 **Release 1.3** is commit 16f646a, with release 1.2's RTL. It is signed off as two layouts, the base with spare
 cells (`signoff/are.toml`) and a metal-only ECO on it (`signoff/are_eco.toml`), which adds the read-only register
 `REVISION` at 0x24 and whose views are the ones to integrate. The layouts and figures are those of commit dab1849.
