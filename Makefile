@@ -54,11 +54,13 @@ fadd-check:
 # Sign-off of the sources and the bench, of the base and of the ECO's patched copies
 SIGNOFF_CI_CHECKS ?= lock,design,bench,coverage,mutants
 SIGNOFF_CI_ECO_CHECKS ?= lock,design,bench
-# The 1.1875 GHz grade has the base's sources and bench, so CI runs only its lock check here and its early sign-off
+# The 1.1875 GHz grade has the base's sources and bench, so CI runs its lock and design checks here, which take
+# seconds, and its early sign-off, and leaves its bench, coverage and mutants to the base's run
+SIGNOFF_CI_FAST_CHECKS ?= lock,design
 signoff-ci: eco-design
 	signoff run signoff/are.toml --only $(SIGNOFF_CI_CHECKS) --out build/signoff/ci
 	signoff run signoff/are_eco.toml --only $(SIGNOFF_CI_ECO_CHECKS) --out build/signoff/ci_eco
-	signoff run signoff/are_fast.toml --only lock --out build/signoff/ci_fast
+	signoff run signoff/are_fast.toml --only $(SIGNOFF_CI_FAST_CHECKS) --out build/signoff/ci_fast
 
 # Early sign-off of the placed design
 signoff-early: ci-flow
