@@ -585,7 +585,9 @@ Power grid at 5.6 mW per SRAM
 An SRAM's energy per access does not change, so at one access a cycle of 1.1875 GHz each macro draws 5.6 mW in
 the IR analysis. The core's switching power grows with the clock as well, so the drop grows by about 12% from the
 1.0625 GHz grade's 2.64% VDD and 2.56% VSS, to about 2.95% and 2.86%, under the 3% limit. The grade keeps the
-grid of *Power grid*. On the grade's first routed layout the sign-off's IR analysis measured 2.96% on VDD and
+grid of *Power grid*. The sign-off's IR analysis needs extracted wires and refuses a placed layout (``extraction
+found no routed net``), so the grid was judged on the first routed layout, four minutes of flow after placement.
+On the grade's first routed layout the sign-off's IR analysis measured 2.96% on VDD and
 2.86% on VSS, both worst at an SRAM of bank 2 (431 um, 46 um), and on the final layout 2.957% and 2.857% at the
 same point (``signoff run --only ir`` in the working build), so the drop map calls for no stronger M8 or M9
 straps. The SRAMs draw most of the current there, and the margin to the limit is 0.04 points, so a change that

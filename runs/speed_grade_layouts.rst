@@ -121,4 +121,8 @@ before the Vt recovery      0.0869        0.6286
 after the Vt recovery       0.0646        0.4845
 ==========================  ============  ============
 
+The sign-off's IR analysis of attempt 2 read 2.957% on VDD and 2.857% on VSS, at the same SRAM of bank 2. Run on
+the placed DEF of attempt 2, it stopped with ``extraction found no routed net``, so the grid cannot be judged by
+the sign-off before routing, and the grade's grid was judged on attempts 1 and 2 once routed.
+
 Not run on attempt 2 in the working build: the whole sign-off. It runs in the clean sign-off of the release.
