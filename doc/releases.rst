@@ -1,9 +1,10 @@
 Bitterroot ARE releases
 =======================
 
-The ARE has had four releases, each named by its commit. Release 1.3 is the current one. It keeps release 1.2's
-RTL and is signed off as two layouts, a base with spare cells and a metal-only ECO on that base, whose views are
-the ones to integrate. The figures of each release come from the clean run that the table below names.
+The ARE has had four releases, each named by its commit, and release 1.4 is being made. Release 1.3 keeps
+release 1.2's RTL and is signed off as two layouts at 1.0625 GHz, a base with spare cells and a metal-only ECO on
+that base, whose views are the ones to integrate at that clock. Release 1.4 adds a 1.1875 GHz speed grade of the
+same RTL as a third level. The figures of each release come from the clean run that the table below names.
 
 Releases
 --------
@@ -44,6 +45,14 @@ Releases
      - Release 1.2's RTL with spare cells in the base layout. A metal-only ECO on them adds ``REVISION`` (0x24
        reads 0x00000103), and the ECO is signed off in its own configuration with a frozen check against the
        base.
+   * - 1.4 (not yet released)
+     - figures from 959e20d
+     - SIGNOFF PASS on ``are``, ``are_fast`` and ``are_eco``, clean run of 959e20d. ``make signoff`` passes.
+       ``--release`` not yet run.
+     - A speed grade at 1.1875 GHz (``are_fast``): the same RTL, outline, macros, pins and spare cells, SLVT in
+       synthesis and repair, a Vt recovery from SLVT to LVT to RVT, and a 50 ps routed repair margin. The
+       constraints set the core period once for both grades. The README is shortened, and the ECO stage finds
+       the load enable by the netlist's structure.
 
 The RTL was frozen at commit 69f9ca3, and the outline is fixed at the freeze (474.768 x 92.88 um). One change was
 made after it for release 1.0, at commit 6e75eac, for review row LR-3 (indexes in range), with unchanged
@@ -117,8 +126,37 @@ change. Release 1.3's ``REVISION`` register shows the steps, and a later ECO tak
 #. ``make signoff`` signs off the base with ``signoff/are.toml`` and the ECO with ``signoff/are_eco.toml``, whose
    ``[frozen]`` table compares the ECO's layout with the base's DEF, and runs the own checks of both layouts.
 
-Open items of release 1.3
--------------------------
+Open items
+----------
+
+The first four items are release 1.4's, and the others stand since release 1.3.
+
+Release runs of 1.4
+~~~~~~~~~~~~~~~~~~~
+
+``signoff run --release`` has not been run on release 1.4's commit for any of the three levels, so release 1.4
+is not released, although its clean ``make signoff`` passed.
+
+Hand-off model of full adders
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The layout tool's timing models leave out a full adder's arc from ``CON`` to ``SN``. On the 1.1875 GHz grade's
+first layout the worst ``out_ready`` path crossed that arc, and the model was 8.95 ps optimistic at SS (run record
+*Layouts of the 1.1875 GHz grade*). The final layout keeps that path further from the edge, and its hand-off check
+passes with 3.63 ps at most, but a model stays optimistic wherever a port path's worst case crosses the arc.
+
+IR margin of the 1.1875 GHz grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grade's static drop is 2.957% on VDD and 2.857% on VSS against 3%, worst at the west SRAM of bank 2, so a
+change that adds current there must be measured again. The grid is the 1.0625 GHz grade's, with no added strap.
+
+Leakage of the 1.1875 GHz grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grade's 5,148 SLVT cells make its cells leak 0.0646 mW at TT and 0.4845 mW at SS after the Vt recovery,
+against 0.0171 and 0.2081 mW at 1.0625 GHz. The requirements give no figure for the switch's hot-idle envelope,
+so switch integration must hold eight engines against it.
 
 Crossing path into the read data register
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

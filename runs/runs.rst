@@ -47,6 +47,9 @@ signoff_release_1_3, ECO    whole sign-off     +37.5 ps     0          +10.2 ps 
 speed_grade_layouts, 0      routed, refused    -23.9 flow   not noted  +9.5 ps flow   27 tracks on 23 edges           not recorded not recorded
 speed_grade_layouts, 1      GDS, slack and IR  +24.4 ps     0          +10.4 ps       not recorded                    0 (router)   not recorded
 speed_grade_layouts, 2      GDS, own checks    +31.7 flow   0          +10.3 ps flow  34 tracks on 34 edges           0 (router)   11,288 um2 cells, 11,236 SRAM
+signoff_release_1_4, fast   whole sign-off     +30.9 ps     0          +4.3 ps        n/a                             0 (deck)     11,288 um2 cells, 11,236 SRAM
+signoff_release_1_4, base   whole sign-off     +37.5 ps     0          +10.2 ps       n/a                             0 (deck)     11,296 um2 cells, 11,236 SRAM
+signoff_release_1_4, ECO    whole sign-off     +37.5 ps     0          +10.2 ps       n/a                             0 (deck)     11,296 um2 cells, 11,236 SRAM
 =========================== ================== ============ ========== ============== =============================== ============ ===========================
 
 ``signoff.csv`` holds the main figures of the latest whole sign-off. The sign-off command writes it when run

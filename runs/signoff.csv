@@ -31,3 +31,19 @@ are_eco,setup_slack_ns,0.037462
 are_eco,synth_cells,62876
 are_eco,timed_endpoints,66148
 are_eco,wire_length_um,703078
+are_fast,bench_cycles_per_allreduce,64
+are_fast,bench_cycles_per_allreduce_random,64
+are_fast,bench_latency_cycles,21
+are_fast,cell_area_um2,11288.2
+are_fast,core_area_um2,41662.9
+are_fast,die_area_um2,44096.5
+are_fast,excepted_endpoints,792
+are_fast,exceptions,12
+are_fast,hold_slack_ns,0.004291
+are_fast,max_delays_ns,0.842
+are_fast,period_ns,0.842
+are_fast,power_mw,109.919
+are_fast,setup_slack_ns,0.030883
+are_fast,synth_cells,63013
+are_fast,timed_endpoints,66148
+are_fast,wire_length_um,698665
