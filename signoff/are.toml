@@ -3,6 +3,11 @@
 include = ["signoff/are.limits.toml", "signoff/are.power.toml"]
 design = "design.json"
 
+# The constraints audit at SS runs single-threaded for about an hour on this block (53 and 63 minutes in the clean
+# run of commit 959e20d, 63 minutes and unfinished in release 1.4's first release run of the 1.1875 GHz grade), at
+# the edge of the sign-off's one-hour time-out: every time-out is doubled.
+patience = 2
+
 # The layout's build folder, or a saved copy of it
 [vars]
 layout = "build/flow"
