@@ -1,7 +1,7 @@
 Bitterroot ARE releases
 =======================
 
-The ARE has had four releases, each named by its commit, and release 1.4 is being made. Release 1.3 keeps
+The ARE has had five releases, each named by its commit. Release 1.3 keeps
 release 1.2's RTL and is signed off as two layouts at 1.0625 GHz, a base with spare cells and a metal-only ECO on
 that base, whose views are the ones to integrate at that clock. Release 1.4 adds a 1.1875 GHz speed grade of the
 same RTL as a third level. The figures of each release come from the clean run that the table below names.
@@ -45,10 +45,10 @@ Releases
      - Release 1.2's RTL with spare cells in the base layout. A metal-only ECO on them adds ``REVISION`` (0x24
        reads 0x00000103), and the ECO is signed off in its own configuration with a frozen check against the
        base.
-   * - 1.4 (not yet released)
-     - figures from 959e20d
-     - SIGNOFF PASS on ``are``, ``are_fast`` and ``are_eco``, clean run of 959e20d. ``make signoff`` passes.
-       ``--release`` not yet run.
+   * - 1.4
+     - 792536a, figures from 959e20d
+     - SIGNOFF PASS on ``are``, ``are_fast`` and ``are_eco``, clean run of 959e20d and ``--release``.
+       ``make signoff`` passes.
      - A speed grade at 1.1875 GHz (``are_fast``): the same RTL, outline, macros, pins and spare cells, SLVT in
        synthesis and repair, a Vt recovery from SLVT to LVT to RVT, and a 50 ps routed repair margin. The
        constraints set the core period once for both grades. The README is shortened, and the ECO stage finds
@@ -61,6 +61,24 @@ the changed sections of the plan were reviewed again (*Bitterroot ARE design rev
 1.2's bank port schedule*). Release 1.3 changes no RTL file. Its ``REVISION`` register is a patch in ``eco/``,
 applied to a copy, and the ECO was reviewed with the spare cells (*Bitterroot ARE design review*, section *Review
 of release 1.3's spare cells and ECO*).
+
+Release 1.4
+-----------
+
+Release 1.4 is commit 792536a and is signed off as three levels: the 1.1875 GHz grade ``are_fast``
+(``signoff/are_fast.toml``, ``make layout-fast``) and release 1.3's two 1.0625 GHz layouts, ``are`` and
+``are_eco``, rebuilt unchanged from the same checkout. The grade is release 1.2's RTL in release 1.3's outline, with
+the same macros, pins, grid and spare cells, laid out with its own settings (*Bitterroot ARE plan*, section *The
+1.1875 GHz speed grade*; run record *Layouts of the 1.1875 GHz grade*).
+
+The layout and scripts are those of commit 959e20d. ``make signoff SIGNOFF_FLAGS=--record``, run once from a
+clean clone of that commit with ``build/`` empty, ended with SIGNOFF PASS on ``are_fast`` and ``are`` (28 checks
+passed each) and on ``are_eco`` (29, the frozen check among them), every own check of the three layouts passing
+(run record *Release 1.4 sign-off*). ``signoff run --release`` on a checkout of 792536a, on the same build, ended
+SIGNOFF PASS on all three levels, the lock and the record (18 of 18 figures) among the checks of each. Commit
+792536a doubles the sign-off's time-outs (``patience = 2``) after the grade's first release run failed on the
+time-out of its constraints audit. ``.ci/run`` passed on a clean clone of 460f6ac in 41 minutes. The later commits
+add the release runs' record and documents, and none changes a layout.
 
 Release 1.3
 -----------
@@ -129,13 +147,23 @@ change. Release 1.3's ``REVISION`` register shows the steps, and a later ECO tak
 Open items
 ----------
 
-The first four items are release 1.4's, and the others stand since release 1.3.
+The first five items are release 1.4's, and the others stand since release 1.3.
 
-Release runs of 1.4
-~~~~~~~~~~~~~~~~~~~
+Time of the constraints audit
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``signoff run --release`` has not been run on release 1.4's commit for any of the three levels, so release 1.4
-is not released, although its clean ``make signoff`` passed.
+The sign-off's audit of the constraints at SS runs on one thread and took 50 to 63 minutes a level in release
+1.4's runs, against the command's one-hour time-out, so the configurations set ``patience = 2``. A run at ``-j 14``
+with nothing else on the machine still took over an hour for the grade. What in the audit takes the time was not
+looked into.
+
+Hold of the 1.1875 GHz grade at FF
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grade's worst hold slack is +4.3 ps at FF, from the port ``in_rank[2]`` into the ingress register
+``u_ingress.beat_side``, with the constraints' minimum input delay of 0 ps; the next worst paths have 10.2 ps or
+more (release run of ``are_fast``). A top that drives ``in_rank`` faster than the constraints assume would miss
+there first.
 
 Hand-off model of full adders
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -138,7 +138,44 @@ the grade's lock and design checks, the flow through placement with its checks f
 equivalence check and the early sign-off of both (the grade's with ``max_delays_ns=0.842``). An earlier CI run on
 959e20d failed, because the grade's lock check alone judged nothing where no lock folder lies beside the clone.
 
-Not run
--------
+Release runs
+------------
 
-``signoff run --release`` has not yet been run on this release's commit.
+``signoff run --release`` ran on a clone of commit 792536a, beside the locked limits and on the clean run's build.
+The commits after the clean run's change the CI steps, the documents and the sign-off configurations'
+``patience``, so the layouts, constraints and bench are those of 959e20d.
+
+The first release run of the grade, ``signoff run signoff/are_fast.toml --release -j 14`` on commit 7c1d6a3, failed
+after 77 minutes. The constraints audit at SS, which runs single-threaded, had not finished when the sign-off's
+one-hour time-out stopped it (873 log lines written, against 1,002 in the clean run's complete log), so four checks
+failed on the time-out and the record check missed their four figures; the 24 other checks passed::
+
+    ERROR sdc          0 of 1 items passed, 4581 s
+            error run: openroad had not finished after 60 minutes (patience = 3 triples every time-out); ...
+    FAIL  record       13 of 14 items passed, 0 s
+            fail measured: 4 recorded figures were not measured: excepted_endpoints, exceptions, max_delays_ns, timed_endpoints
+    SIGNOFF FAIL are_fast (not signed off): 24 passed; failed: clocks, sdc, constrained, exceptions, record; ...
+
+The same audit had taken 53 minutes for ``are`` and 63 minutes for ``are_fast`` in the clean run. A release run of
+``are`` that had started behind it was stopped after a few minutes, and commit 792536a sets ``patience = 2`` in
+all three configurations, which doubles every time-out and changes no limit. The runs on 792536a:
+
+``signoff run signoff/are_fast.toml --release -j 7`` and ``signoff run signoff/are.toml --release -j 7``, side by
+side, took 88 and 76 minutes (the audits 55 and 50 minutes) and ended with::
+
+    PASS  record       18 of 18 items passed, 0 s
+    figures: ... power_mw=109.92 period_ns=0.842 setup_slack_ns=0.030883 hold_slack_ns=0.004291 timed_endpoints=66148 exceptions=12 excepted_endpoints=792 max_delays_ns=0.842
+    SIGNOFF PASS are_fast: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+    PASS  record       18 of 18 items passed, 0 s
+    figures: ... power_mw=98.323 period_ns=0.941 setup_slack_ns=0.037462 hold_slack_ns=0.010241 timed_endpoints=66148 exceptions=12 excepted_endpoints=792 max_delays_ns=0.941
+    SIGNOFF PASS are: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+``signoff run signoff/are_eco.toml --release -j 14`` then took 63 minutes (the audit 49 minutes), its frozen check
+passing 10 of 10 items, and ended with::
+
+    PASS  record       18 of 18 items passed, 0 s
+    figures: ... power_mw=98.323 period_ns=0.941 setup_slack_ns=0.037462 hold_slack_ns=0.010202 timed_endpoints=66148 exceptions=12 excepted_endpoints=792 max_delays_ns=0.941
+    SIGNOFF PASS are_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Each release run's figures equal the clean run's.

@@ -11,19 +11,21 @@ port-buffer row with a rank mask for multicast. The block is one flat ASAP7 hard
 
 ## Status
 
-**Release 1.4** adds a speed grade of the same RTL with the core clock at 1.1875 GHz (842 ps), laid out in release
-1.3's outline with the same macros, pins and spare cells and signed off as a third level, `are_fast`
-(`signoff/are_fast.toml`, `make layout-fast`). The 1.0625 GHz grade's two layouts, the base `are` and its
+**Release 1.4** is commit 792536a. It adds a speed grade of the same RTL with the core clock at 1.1875 GHz (842 ps),
+laid out in release 1.3's outline with the same macros, pins and spare cells and signed off as a third level,
+`are_fast` (`signoff/are_fast.toml`, `make layout-fast`). The 1.0625 GHz grade's two layouts, the base `are` and its
 metal-only ECO `are_eco`, stay as released in 1.3, and their views are still the ones to integrate at that clock.
 The clean `make signoff SIGNOFF_FLAGS=--record` of commit 959e20d ended **SIGNOFF PASS** on `are`, `are_fast` and
-`are_eco` with every own check passed ([runs/signoff_release_1_4.rst](runs/signoff_release_1_4.rst)), and CI passed
-on 460f6ac. `signoff run --release` has not yet been run on release 1.4, so release 1.4 is not yet released; the
-last released commit is release 1.3's, 16f646a. Later commits change no layout. The releases, the way to build an
-earlier one and the ECO's steps are in [doc/releases.rst](doc/releases.rst).
+`are_eco` with every own check passed, `signoff run --release` on 792536a ended **SIGNOFF PASS** on all three levels
+([runs/signoff_release_1_4.rst](runs/signoff_release_1_4.rst)), and CI passed on 460f6ac. Commit 792536a only
+doubles the sign-off's time-outs, and later commits change no layout. The releases, the way to build an earlier one
+and the ECO's steps are in [doc/releases.rst](doc/releases.rst).
 
 Open items, each described under its name in [doc/releases.rst](doc/releases.rst), *Open items*:
 
-- *Release runs of 1.4* have not been made on the release's commit.
+- *Time of the constraints audit*: the sign-off's audit takes 50 to 63 minutes a level on one thread, against a
+  one-hour time-out, so the configurations set `patience = 2`.
+- *Hold of the 1.1875 GHz grade at FF* is +4.3 ps, on `in_rank[2]` into the ingress register.
 - *Hand-off model of full adders*: the layout tool's timing models leave out a full adder's `CON` to `SN` arc, which
   made the grade's first layout's model 8.95 ps optimistic; the final layout's check passes (largest 3.63 ps).
 - *IR margin of the 1.1875 GHz grade* is 0.04 points (2.957% VDD against 3%), at an SRAM of bank 2.
@@ -41,7 +43,7 @@ Open items, each described under its name in [doc/releases.rst](doc/releases.rst
 
 ## Targets and results
 
-The figures come from the clean run of commit 959e20d
+The figures come from the clean run of commit 959e20d, and the release runs on 792536a gave the same
 ([runs/signoff_release_1_4.rst](runs/signoff_release_1_4.rst)). The 1.0625 GHz grade's figures equal release
 1.3's, whose layouts it rebuilt unchanged, and its crossing path into the read data register is the one exception
 to the aim of staying within 5 ps of release 1.2.
