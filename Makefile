@@ -19,9 +19,9 @@ include tools/checks.mk
 include eco/eco.mk
 include flow/metal_eco.mk
 
-.PHONY: help test lint issue-path cell-count cell-count-eco model-check fadd-check equiv-netlist-check signoff-ci \
-        signoff signoff-early spare-cells spare-cells-eco spare-cells-ci spare-cells-selftest floorplan-check \
-        handoff-base handoff-check-base eco-routed-equiv own-checks-base own-checks-eco
+.PHONY: help test ci-flows ci-dense lint issue-path cell-count cell-count-eco model-check fadd-check \
+        equiv-netlist-check signoff-ci signoff signoff-early spare-cells spare-cells-eco spare-cells-ci \
+        spare-cells-selftest floorplan-check handoff-base handoff-check-base eco-routed-equiv own-checks-base own-checks-eco
 
 help:
 	@echo "make test         what CI runs on every landing"
@@ -30,6 +30,7 @@ help:
 	@echo "make signoff      every level from a clean checkout to GDS (the base, its metal-only ECO and the 1.1875 GHz"
 	@echo "                  grade), then their sign-offs and the own checks on each layout"
 	@echo "make layout-fast  the 1.1875 GHz grade's layout in build/fast/flow"
+	@echo "make layout-dense the dense outline's layout in build/dense/flow"
 	@echo "make metal-eco    the metal-only ECO on the routed base (build/eco/flow/final)"
 
 # Reference model self-test
@@ -54,20 +55,41 @@ fadd-check:
 # Sign-off of the sources and the bench, of the base and of the ECO's patched copies
 SIGNOFF_CI_CHECKS ?= lock,design,bench,coverage,mutants
 SIGNOFF_CI_ECO_CHECKS ?= lock,design,bench
-# The 1.1875 GHz grade has the base's sources and bench, so CI runs its lock and design checks here, which take
-# seconds, and its early sign-off, and leaves its bench, coverage and mutants to the base's run
+# The 1.1875 GHz grade and the dense outline have the base's sources and bench, so CI runs their lock and design
+# checks here, which take seconds, and their early sign-offs, and leaves the bench, coverage and mutants to the
+# base's run
 SIGNOFF_CI_FAST_CHECKS ?= lock,design
+SIGNOFF_CI_DENSE_CHECKS ?= lock,design
 signoff-ci: eco-design
 	signoff run signoff/are.toml --only $(SIGNOFF_CI_CHECKS) --out build/signoff/ci
 	signoff run signoff/are_eco.toml --only $(SIGNOFF_CI_ECO_CHECKS) --out build/signoff/ci_eco
 	signoff run signoff/are_fast.toml --only $(SIGNOFF_CI_FAST_CHECKS) --out build/signoff/ci_fast
+	signoff run signoff/are_dense.toml --only $(SIGNOFF_CI_DENSE_CHECKS) --out build/signoff/ci_dense
 
 # Early sign-off of the placed design
 signoff-early: ci-flow
 	signoff run signoff/are.toml --early build/flow/ci/are.def --out build/signoff/early
 
-test: tools-check lint model-check fadd-check equiv-netlist-check spare-cells-selftest signoff-ci ci-flow \
-  ci-floorplan-check spare-cells-ci ci-equiv signoff-early signoff-early-fast
+# The three layouts through placement side by side, on a share of the cores each
+CI_FLOW_THREADS ?= 4
+ci-flows:
+	@mkdir -p build/ci_logs
+	status=0; \
+	  $(MAKE) --no-print-directory ci-flow FLOW_THREADS=$(CI_FLOW_THREADS) > build/ci_logs/base.log 2>&1 & base=$$!; \
+	  $(MAKE) --no-print-directory ci-flow GRADE=fast FLOW_THREADS=$(CI_FLOW_THREADS) > build/ci_logs/fast.log 2>&1 \
+	    & fast=$$!; \
+	  $(MAKE) --no-print-directory ci-flow OUTLINE=dense FLOW_THREADS=$(CI_FLOW_THREADS) > build/ci_logs/dense.log 2>&1 \
+	    & dense=$$!; \
+	  wait $$base || status=1; wait $$fast || status=1; wait $$dense || status=1; \
+	  cat build/ci_logs/base.log build/ci_logs/fast.log build/ci_logs/dense.log; exit $$status
+
+# Floorplan, spare cell and early checks of the dense outline's placed design
+ci-dense: ci-flows dense-floorplan-ci
+	$(MAKE) --no-print-directory ci-floorplan-check spare-cells-ci $(DENSE)
+	$(MAKE) --no-print-directory signoff-early-dense
+
+test: tools-check lint model-check fadd-check equiv-netlist-check spare-cells-selftest signoff-ci ci-flows \
+  ci-floorplan-check spare-cells-ci ci-equiv signoff-early signoff-early-fast ci-dense
 	@echo "test: all CI steps passed"
 
 # Worst path from the candidate flags to the issue register, on the sign-off run's layout, wires and constraints
@@ -103,7 +125,8 @@ cell-count-eco: $(METAL_ECO_FINAL)/are.gds
 
 # Spare cells: the share of the placed cells, the largest distance to a cluster, the ties, and every spare as the
 # spare stage placed it; after the ECO, the used spares and the rest as in the base
-SPARE_CELLS_CHECK = $(PYTHON) tests/spare_cells.py $(addprefix --lef ,$(CELL_COUNT_LEFS)) --settings flow/settings.mk
+SPARE_CELLS_CHECK = $(PYTHON) tests/spare_cells.py $(addprefix --lef ,$(CELL_COUNT_LEFS)) \
+  $(addprefix --settings ,$(FLOW_SETTINGS))
 spare_cells_run = $(SPARE_CELLS_CHECK) $(1) > $(2) 2>&1; status=$$?; grep -E '^spare_cells: (PASS|FAIL)|largest|share|used' $(2); \
   [ $$status -eq 0 ] && tail -n 1 $(2) | grep -q '^spare_cells: PASS'
 
@@ -136,7 +159,7 @@ FLOORPLAN_CHECK_DEF ?= $(FINAL_DIR)/are.def
 floorplan-check: $(FLOORPLAN_CHECK_DEF)
 	@mkdir -p $(CHECKS_DIR)
 	python3 tests/check_floorplan.py --def $(FLOORPLAN_CHECK_DEF) --floorplan $(FLOW_BUILD)/floorplan/floorplan.json \
-	  --settings flow/settings.mk --chains $(SCAN_CHAIN_FILE_CTS) --pdn flow/pdn.tcl --power-sources $(POWER_SOURCES) \
+	  $(addprefix --settings ,$(FLOW_SETTINGS)) --chains $(SCAN_CHAIN_FILE_CTS) --pdn flow/pdn.tcl --power-sources $(POWER_SOURCES) \
 	  > $(CHECKS_DIR)/floorplan_routed.log 2>&1; status=$$?; grep -v '^ok' $(CHECKS_DIR)/floorplan_routed.log; exit $$status
 
 # Hand-off views of the base layout, and their check
@@ -218,6 +241,56 @@ grade-floorplan-check: $(FINAL_DIR)/are.gds
 
 own-checks-fast:
 	$(MAKE) -k -j 3 $(FAST_OWN_CHECKS) $(FAST) $(FAST_CHECKS)
+
+# The dense outline
+# It builds in build/dense from the same scripts with OUTLINE=dense, at the 1.0625 GHz grade, and its checks and views
+# have folders of their own.
+DENSE = OUTLINE=dense
+DENSE_DIR = build/dense
+DENSE_HANDOFF = HANDOFF_SOURCE=$(DENSE_DIR)/flow/final HANDOFF_DIR=$(DENSE_DIR)/handoff HANDOFF_NAME=handoff_dense
+DENSE_CHECKS = CHECKS_DEF=$(DENSE_DIR)/flow/final/are.def CHECKS_DIR=$(DENSE_DIR)/checks \
+  CHECKS_CHAINS=$(DENSE_DIR)/flow/scan_chains_cts.tsv ISSUE_PATH_RUN=build/signoff/are_dense \
+  VT_BEFORE_DEF=$(DENSE_DIR)/flow/results/6_eco.def $(DENSE_HANDOFF)
+DENSE_OWN_CHECKS = checks ci-floorplan-check floorplan-check handoff-check issue-path cell-count spare-cells \
+  dense-floorplan-check
+.PHONY: layout-dense handoff-dense handoff-check-dense routed-equiv-dense ci-flow-dense signoff-early-dense \
+  own-checks-dense power-sources-dense dense-floorplan-check dense-floorplan-ci
+
+layout-dense:
+	$(MAKE) --no-print-directory layout $(DENSE)
+
+power-sources-dense:
+	$(MAKE) --no-print-directory power-sources $(DENSE)
+
+handoff-dense:
+	$(MAKE) --no-print-directory handoff $(DENSE) $(DENSE_HANDOFF)
+
+handoff-check-dense:
+	$(MAKE) --no-print-directory handoff-check $(DENSE) $(DENSE_HANDOFF)
+
+routed-equiv-dense:
+	$(MAKE) --no-print-directory routed-equiv $(DENSE)
+
+ci-flow-dense:
+	$(MAKE) --no-print-directory ci-flow $(DENSE)
+
+# Early sign-off of the dense outline's placed design
+signoff-early-dense: ci-flow-dense
+	signoff run signoff/are_dense.toml --early $(DENSE_DIR)/flow/ci/are.def --out build/signoff/early_dense
+
+# The dense outline's pin sides, pin order, macro orientations and bank order against the base's, placed and routed,
+# and on CI's placed designs with damaged copies that must fail
+dense-floorplan-check: $(FINAL_DIR)/are.gds
+	python3 tests/dense_floorplan/compare_order.py --base build/flow/results/3_place.def \
+	  --dense $(DENSE_DIR)/flow/results/3_place.def
+	python3 tests/dense_floorplan/compare_order.py --base build/flow/final/are.def --dense $(DENSE_DIR)/flow/final/are.def
+
+dense-floorplan-ci: ci-flows
+	python3 tests/dense_floorplan/compare_order.py --base build/flow/ci/are.def --dense $(DENSE_DIR)/flow/ci/are.def
+	python3 tests/dense_floorplan/selftest.py build/flow/ci/are.def $(DENSE_DIR)/flow/ci/are.def
+
+own-checks-dense:
+	$(MAKE) -k -j 3 $(DENSE_OWN_CHECKS) $(DENSE) $(DENSE_CHECKS)
 
 # Every level: the base with its spare cells and the 1.1875 GHz grade side by side, then the metal-only ECO on the
 # base beside the own checks of both, then the ECO's own checks. The target fails unless every verdict is SIGNOFF

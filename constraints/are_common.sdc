@@ -26,6 +26,29 @@ source /opt/signoff/sdc.tcl
 set core_clock [at_mean_arrival clk]
 set fabric_clock [at_mean_arrival hclk]
 
+# Take the reference at one corner where the layout flow has several loaded
+# The sign-off loads one corner a session. With both loaded, the register nearest both corners' means sits between
+# them, and a port path reads up to 20 ps better than in sign-off. FLOW_BUDGET_CORNER names the corner that the
+# layout of the dense outline takes it from instead.
+if {[info exists ::env(FLOW_BUDGET_CORNER)]} {
+    if {[info commands ::clock_arrival::sinks] eq ""} {
+        error "FLOW_BUDGET_CORNER is set, but this tool has no clock arrivals by corner"
+    }
+    foreach {name clock} {core_clock clk fabric_clock hclk} {
+        set found [::clock_arrival::sinks $clock]
+        if {[dict size $found] < 2} {
+            continue
+        }
+        if {![dict exists $found $::env(FLOW_BUDGET_CORNER)]} {
+            error "FLOW_BUDGET_CORNER names $::env(FLOW_BUDGET_CORNER), which is not loaded"
+        }
+        set pins [dict get $found $::env(FLOW_BUDGET_CORNER)]
+        set mean [::clock_arrival::mean $pins]
+        set ranked [lmap {pin time} $pins {list [expr {abs($time - $mean)}] [get_full_name $pin] $pin}]
+        set $name [list -clock $clock -reference_pin [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0 2]]
+    }
+}
+
 # Asynchronous core reset
 # rst_n reaches only the reset synchronizer and has no clock. Its delay keeps it a timed input, but the bound of
 # one core period on its wire replaces the setup check, and its hold check is dropped.

@@ -7,14 +7,31 @@ include flow/settings.mk
 # with its own settings on top of the common ones
 GRADE ?= standard
 export ARE_GRADE = $(GRADE)
+# The dense outline (OUTLINE=dense) is the 1.0625 GHz grade in a shorter outline. It builds in build/dense/flow,
+# or in DENSE_BUILD for a trial of the outline, with its own settings and feed points on top of the common ones.
+OUTLINE ?= base
+FLOW_SETTINGS = flow/settings.mk
 ifeq ($(GRADE),fast)
 include flow/settings_fast.mk
+FLOW_SETTINGS += flow/settings_fast.mk
 FAST_BUILD ?= build/fast
 FLOW_BUILD := $(FAST_BUILD)/flow
 else ifeq ($(GRADE),standard)
 FLOW_BUILD := build/flow
 else
 $(error unknown speed grade $(GRADE))
+endif
+ifeq ($(OUTLINE),dense)
+ifneq ($(GRADE),standard)
+$(error the dense outline is laid out at the 1.0625 GHz grade only)
+endif
+include flow/settings_dense.mk
+FLOW_SETTINGS += flow/settings_dense.mk
+DENSE_BUILD ?= build/dense
+FLOW_BUILD := $(DENSE_BUILD)/flow
+POWER_SOURCES ?= signoff/are_dense.power.toml
+else ifneq ($(OUTLINE),base)
+$(error unknown outline $(OUTLINE))
 endif
 FLOW_RTL ?= rtl/are_pkg.sv $(filter-out rtl/are_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 FLOW_LEFS = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
@@ -86,17 +103,18 @@ $(eval $(call content_stamp,place,$(RESULTS_DIR)/3_2_scan_stitch.odb flow/place.
   DONT_USE_CELLS PORT_BUFFER))
 $(eval $(call content_stamp,cts,$(RESULTS_DIR)/3_place.odb flow/cts.tcl flow/scan_reorder.tcl $(SCAN_CHAIN_FILE) \
   $(LAYOUT_COMMON),DONT_USE_CELLS SCAN_CORE_CHAINS HOLD_DELAY_CELLS CTS_TRUNK_BUFFER CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_MAX_SKEW CTS_GATE_SINKS \
-  SRAM_CLOCK_BUFFER SRAM_CLOCK_LEVELS CTS_SETUP_MARGIN HOLD_MARGIN))
+  SRAM_CLOCK_BUFFER SRAM_CLOCK_LEVELS CTS_SETUP_MARGIN HOLD_MARGIN FLOW_BUDGET_CORNER))
 $(eval $(call content_stamp,global_route,$(RESULTS_DIR)/4_cts.odb flow/global_route.tcl $(LAYOUT_COMMON),\
-  MIN_ROUTING_LAYER MAX_ROUTING_LAYER ROUTE_ADJUSTMENTS))
+  MIN_ROUTING_LAYER MAX_ROUTING_LAYER ROUTE_ADJUSTMENTS FLOW_BUDGET_CORNER))
 $(eval $(call content_stamp,route,$(RESULTS_DIR)/5_1_global_route.odb flow/route.tcl $(LAYOUT_COMMON),\
-  MIN_ROUTING_LAYER MAX_ROUTING_LAYER FILL_CELLS))
+  MIN_ROUTING_LAYER MAX_ROUTING_LAYER FILL_CELLS FLOW_BUDGET_CORNER))
 $(eval $(call content_stamp,eco,$(RESULTS_DIR)/5_2_route.odb flow/eco.tcl $(LAYOUT_COMMON),\
-  DONT_USE_CELLS HOLD_DELAY_CELLS ECO_SETUP_MARGIN ECO_HOLD_MARGIN MIN_ROUTING_LAYER MAX_ROUTING_LAYER FILL_CELLS))
+  DONT_USE_CELLS HOLD_DELAY_CELLS ECO_SETUP_MARGIN ECO_HOLD_MARGIN MIN_ROUTING_LAYER MAX_ROUTING_LAYER FILL_CELLS \
+  FLOW_BUDGET_CORNER))
 $(eval $(call content_stamp,vt_recovery,$(RESULTS_DIR)/6_eco.odb flow/vt_recovery.tcl $(LAYOUT_COMMON),\
-  VT_SLVT_MAX VT_RVT_MIN VT_SWAP_SLACK VT_SETUP_MARGIN VT_BATCH FILL_CELLS))
-$(eval $(call content_stamp,final,$(RESULTS_DIR)/7_vt.odb flow/final.tcl flow/gds.py flow/picture.tcl $(LAYOUT_COMMON),))
-$(eval $(call content_stamp,timing,$(FINAL_DIR)/are.odb flow/timing.tcl $(LAYOUT_COMMON) $(FLOW_SDCS),))
+  VT_SLVT_MAX VT_RVT_MIN VT_SWAP_SLACK VT_SETUP_MARGIN VT_BATCH FILL_CELLS FLOW_BUDGET_CORNER))
+$(eval $(call content_stamp,final,$(RESULTS_DIR)/7_vt.odb flow/final.tcl flow/gds.py flow/picture.tcl $(LAYOUT_COMMON),FLOW_BUDGET_CORNER))
+$(eval $(call content_stamp,timing,$(FINAL_DIR)/are.odb flow/timing.tcl $(LAYOUT_COMMON) $(FLOW_SDCS),FLOW_BUDGET_CORNER))
 HANDOFF_SOURCE ?= $(FINAL_DIR)
 HANDOFF_NAME ?= handoff
 $(eval $(call content_stamp,$(HANDOFF_NAME),$(HANDOFF_SOURCE)/are.odb $(HANDOFF_SOURCE)/are.gds $(RESULTS_DIR)/6_eco.odb \
@@ -131,9 +149,9 @@ $(RESULTS_DIR)/1_floorplan.odb: $(call stamp,floorplan) | $(FLOW_BUILD)/results 
 	$(call run_layout,flow/floorplan.tcl,$(LOGS_DIR)/1_floorplan.log)
 
 # Feed points of the power check at both ends of every M9 strap, from the grid settings and the outline
-POWER_SOURCES = signoff/are.power.toml
+POWER_SOURCES ?= signoff/are.power.toml
 power-sources: $(FLOORPLAN_GEOMETRY)
-	python3 flow/power_sources.py --settings flow/settings.mk --pdn flow/pdn.tcl \
+	python3 flow/power_sources.py $(addprefix --settings ,$(FLOW_SETTINGS)) --pdn flow/pdn.tcl \
 	  --floorplan $(FLOW_BUILD)/floorplan/floorplan.json --out $(POWER_SOURCES)
 
 # Scan swap after the floorplan, stitching after global placement
@@ -186,7 +204,7 @@ $(FLOW_BUILD)/equiv/proved: $(FLOW_BUILD)/ci/are.def
 
 ci-floorplan-check: $(FLOW_BUILD)/ci/are.def
 	python3 tests/check_floorplan.py --def $(FLOW_BUILD)/ci/are.def --floorplan $(FLOW_BUILD)/floorplan/floorplan.json \
-	  --settings flow/settings.mk --chains $(SCAN_CHAIN_FILE) --pdn flow/pdn.tcl --power-sources $(POWER_SOURCES)
+	  $(addprefix --settings ,$(FLOW_SETTINGS)) --chains $(SCAN_CHAIN_FILE) --pdn flow/pdn.tcl --power-sources $(POWER_SOURCES)
 
 # Clock trees and repair at both corners, then routing; outside CI
 cts: $(RESULTS_DIR)/4_cts.odb
@@ -356,6 +374,14 @@ path-classes:
 	    --label "$(FLOW_BUILD) $$stage at grade $(PATHS_GRADE)" \
 	    | tee $(PATHS_DIR)/$$stage.txt || exit 1; \
 	done
+
+# Routing demand of the global route by window, the fullest first, as route guides against the tracks that the
+# layer adjustment leaves and the macros do not block
+.PHONY: congestion-windows
+congestion-windows: $(RESULTS_DIR)/5_1_global_route.odb
+	@export CONGESTION_DB=$(RESULTS_DIR)/5_1_global_route.odb CONGESTION_REPORT=$(REPORTS_DIR)/5_1_congestion_windows.txt; \
+	  $(call run_layout,flow/congestion_windows.tcl,$(LOGS_DIR)/5_1_congestion_windows.log)
+	@grep '^congestion:' $(LOGS_DIR)/5_1_congestion_windows.log
 
 # Picture of the placed layout, drawn by OpenROAD from the DEF, without the supply nets
 flow-picture: $(RESULTS_DIR)/3_place.odb

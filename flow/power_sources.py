@@ -17,13 +17,17 @@ STRIPE_OPTIONS = {"-grid", "-layer", "-width", "-spacing", "-pitch", "-offset"}
 STRIPE_FLAGS = {"-extend_to_boundary"}
 
 
-def read_settings(path):
+def read_settings(paths):
+    """Exported variables of the settings files, a later file's over an earlier one's"""
+    if isinstance(paths, str):
+        paths = [paths]
     settings = {}
-    with open(path) as text:
-        for line in text:
-            match = re.match(r"\s*export\s+(\w+)\s*=\s*(.*?)\s*$", line)
-            if match:
-                settings[match.group(1)] = match.group(2)
+    for path in paths:
+        with open(path) as text:
+            for line in text:
+                match = re.match(r"\s*export\s+(\w+)\s*=\s*(.*?)\s*$", line)
+                if match:
+                    settings[match.group(1)] = match.group(2)
     return settings
 
 
@@ -173,7 +177,7 @@ def render(settings_path, pdn_path, floorplan_path):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--settings", required=True)
+    parser.add_argument("--settings", action="append", required=True)
     parser.add_argument("--pdn", required=True)
     parser.add_argument("--floorplan", required=True)
     parser.add_argument("--out", required=True)

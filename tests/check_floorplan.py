@@ -93,7 +93,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--floorplan", required=True)
-    parser.add_argument("--settings", required=True)
+    parser.add_argument("--settings", action="append", required=True)
     parser.add_argument("--chains", required=True)
     parser.add_argument("--pdn", required=True)
     parser.add_argument("--power-sources", required=True)

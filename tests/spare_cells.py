@@ -43,21 +43,22 @@ def listed(items, limit=5):
     return ", ".join(str(item) for item in items[:limit]) + more
 
 
-def read_settings(path):
-    """Exported variables of a make include, continuation lines joined"""
+def read_settings(paths):
+    """Exported variables of make includes, continuation lines joined, a later file's over an earlier one's"""
     settings = {}
-    statement = ""
-    with open(path) as text:
-        for line in text:
-            line = line.rstrip("\n")
-            if line.endswith("\\"):
-                statement += line[:-1] + " "
-                continue
-            statement += line
-            match = re.match(r"\s*export\s+(\w+)\s*=\s*(.*?)\s*$", statement)
-            if match:
-                settings[match.group(1)] = match.group(2)
-            statement = ""
+    for path in paths:
+        statement = ""
+        with open(path) as text:
+            for line in text:
+                line = line.rstrip("\n")
+                if line.endswith("\\"):
+                    statement += line[:-1] + " "
+                    continue
+                statement += line
+                match = re.match(r"\s*export\s+(\w+)\s*=\s*(.*?)\s*$", statement)
+                if match:
+                    settings[match.group(1)] = match.group(2)
+                statement = ""
     return settings
 
 
@@ -561,7 +562,8 @@ def main():
     parser = argparse.ArgumentParser(description="Check the spare cells of a layout DEF")
     parser.add_argument("def_file")
     parser.add_argument("--lef", action="append", required=True)
-    parser.add_argument("--settings", default=os.path.join(REPOSITORY, "flow", "settings.mk"))
+    parser.add_argument("--settings", action="append",
+                        help="settings file, repeated for files over the common one (default flow/settings.mk)")
     parser.add_argument("--spare-cells", help="spare list as in SPARE_CELLS, in place of the settings")
     parser.add_argument("--tie-master", help="tie cell master, in place of SPARE_TIE_CELL of the settings")
     parser.add_argument("--ties-per-cluster", type=int,
@@ -583,11 +585,12 @@ def main():
         source = "--spare-cells"
         text = args.spare_cells
     else:
-        source = args.settings
-        settings = read_settings(args.settings)
+        paths = args.settings or [os.path.join(REPOSITORY, "flow", "settings.mk")]
+        source = " and ".join(paths)
+        settings = read_settings(paths)
         text = settings.get("SPARE_CELLS")
         if text is None:
-            raise Unreadable(f"SPARE_CELLS is not set in {args.settings}")
+            raise Unreadable(f"SPARE_CELLS is not set in {source}")
     suffix = "_ASAP7_75t_" + settings.get("SPARE_VT", "R")
     text = " ".join(text.split())
     expected = spare_list(text, suffix)
