@@ -27,8 +27,8 @@ help:
 	@echo "make test         what CI runs on every landing"
 	@echo "make sim          every bench run in the simulator at 8 lanes"
 	@echo "make sim-lanes4   every bench run at 4 lanes"
-	@echo "make signoff      every level from a clean checkout to GDS (the base, its metal-only ECO and the 1.1875 GHz"
-	@echo "                  grade), then their sign-offs and the own checks on each layout"
+	@echo "make signoff      every level from a clean checkout to GDS (the base, its metal-only ECO, the 1.1875 GHz"
+	@echo "                  grade and the dense outline), then their sign-offs and the own checks on each layout"
 	@echo "make layout-fast  the 1.1875 GHz grade's layout in build/fast/flow"
 	@echo "make layout-dense the dense outline's layout in build/dense/flow"
 	@echo "make metal-eco    the metal-only ECO on the routed base (build/eco/flow/final)"
@@ -293,13 +293,14 @@ own-checks-dense:
 	$(MAKE) -k -j 3 $(DENSE_OWN_CHECKS) $(DENSE) $(DENSE_CHECKS)
 
 # Every level: the base with its spare cells and the 1.1875 GHz grade side by side, then the metal-only ECO on the
-# base beside the own checks of both, then the ECO's own checks. The target fails unless every verdict is SIGNOFF
-# PASS and every own check passes, since SIGNOFF OPEN also exits 0. The own checks run even when a sign-off fails.
+# base and the dense outline side by side with the own checks of the base, then the own checks of the other three.
+# The target fails unless every verdict is SIGNOFF PASS and every own check passes, since SIGNOFF OPEN also exits 0.
+# The own checks run even when a sign-off fails.
 SIGNOFF_CORES ?= 6
 SIGNOFF_FLAGS ?=
-SIGNOFF_LEVELS = are are_fast are_eco
+SIGNOFF_LEVELS = are are_fast are_eco are_dense
 signoff: layout handoff-base routed-equiv metal-eco handoff eco-routed-equiv eco-design eco-synth layout-fast \
-  handoff-fast routed-equiv-fast
+  handoff-fast routed-equiv-fast layout-dense handoff-dense routed-equiv-dense
 	@mkdir -p build/signoff
 	status=0; \
 	  signoff run signoff/are_fast.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out build/signoff/are_fast \
@@ -308,12 +309,19 @@ signoff: layout handoff-base routed-equiv metal-eco handoff eco-routed-equiv eco
 	  wait $$fast_signoff || status=1; \
 	  cat build/signoff/are_fast.log; \
 	  $(MAKE) --no-print-directory own-checks-base > build/signoff/own_checks_are.log 2>&1 & base_checks=$$!; \
-	  $(MAKE) --no-print-directory own-checks-fast > build/signoff/own_checks_are_fast.log 2>&1 & fast_checks=$$!; \
+	  signoff run signoff/are_dense.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out build/signoff/are_dense \
+	    > build/signoff/are_dense.log 2>&1 & dense_signoff=$$!; \
 	  signoff run signoff/are_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out build/signoff/are_eco || status=1; \
+	  wait $$dense_signoff || status=1; \
+	  cat build/signoff/are_dense.log; \
 	  wait $$base_checks || { status=1; echo "signoff: own checks of the base failed"; }; \
-	  wait $$fast_checks || { status=1; echo "signoff: own checks of the 1.1875 GHz grade failed"; }; \
-	  cat build/signoff/own_checks_are.log build/signoff/own_checks_are_fast.log; \
+	  cat build/signoff/own_checks_are.log; \
+	  $(MAKE) --no-print-directory own-checks-fast > build/signoff/own_checks_are_fast.log 2>&1 & fast_checks=$$!; \
+	  $(MAKE) --no-print-directory own-checks-dense > build/signoff/own_checks_are_dense.log 2>&1 & dense_checks=$$!; \
 	  $(MAKE) --no-print-directory own-checks-eco || { status=1; echo "signoff: own checks of the ECO failed"; }; \
+	  wait $$fast_checks || { status=1; echo "signoff: own checks of the 1.1875 GHz grade failed"; }; \
+	  wait $$dense_checks || { status=1; echo "signoff: own checks of the dense outline failed"; }; \
+	  cat build/signoff/own_checks_are_fast.log build/signoff/own_checks_are_dense.log; \
 	  for name in $(SIGNOFF_LEVELS); do \
 	    verdict=$$($(PYTHON) -c "import json; print(json.load(open('build/signoff/$$name/report.json'))['verdict'])") \
 	      || verdict=unread; \

@@ -375,6 +375,16 @@ path-classes:
 	    | tee $(PATHS_DIR)/$$stage.txt || exit 1; \
 	done
 
+# Worst port paths of the functional mode at SS in the layout tool's own session, with the corners of PORT_CORNERS
+# loaded, to hold the flow's port budgets against the sign-off's
+PORT_CORNERS ?= slow fast
+PORT_PATHS_NAME = port_paths_$(subst $(space),_,$(PORT_CORNERS))
+.PHONY: port-paths
+port-paths: $(FINAL_DIR)/are.gds
+	@export FLOW_CORNERS='$(PORT_CORNERS)' PORT_PATHS_REPORT=$(REPORTS_DIR)/$(PORT_PATHS_NAME).rpt; \
+	  $(call run_layout,flow/port_paths.tcl,$(LOGS_DIR)/$(PORT_PATHS_NAME).log)
+	@grep '^ports:' $(LOGS_DIR)/$(PORT_PATHS_NAME).log
+
 # Routing demand of the global route by window, the fullest first, as route guides against the tracks that the
 # layer adjustment leaves and the macros do not block
 .PHONY: congestion-windows
