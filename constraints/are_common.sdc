@@ -28,9 +28,9 @@ set fabric_clock [at_mean_arrival hclk]
 
 # Take the reference at one corner where the layout flow has several loaded
 # The sign-off loads one corner a session. With both loaded, the register nearest both corners' means sits between
-# them, and a port path reads up to 20 ps better than in sign-off. FLOW_BUDGET_CORNER names the corner that the
-# layout of the dense outline takes it from instead.
-if {[info exists ::env(FLOW_BUDGET_CORNER)]} {
+# them, and a port path reads better than in sign-off. FLOW_BUDGET_CORNER names the corner that the layout of the
+# dense outline takes it from instead. A session of one corner takes it as the sign-off does.
+if {[info exists ::env(FLOW_BUDGET_CORNER)] && [info commands ::sta::scenes] ne "" && [llength [sta::scenes]] > 1} {
     if {[info commands ::clock_arrival::sinks] eq ""} {
         error "FLOW_BUDGET_CORNER is set, but this tool has no clock arrivals by corner"
     }
