@@ -578,3 +578,135 @@ section as written.
        ``GRADE`` chooses the build, and ``PATHS_GRADE`` only times a layout against another grade's clock. The
        shift mode keeps 300 ps, and the hand-off constraints are written out resolved for each grade.
      - ``make signoff-early-fast`` in CI, hand-off constraints
+
+Review of the dense outline
+---------------------------
+
+The plan's section *The dense outline* was reviewed against the requirements and the plan alone, twice: its
+first draft (rows DD-1 to DD-4), and the section as written (rows DN-1 to DN-11). Row RR-3 comes from the review
+of release 1.4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DD-1
+     - The outline was fixed by arithmetic alone. At 65% the center's routed density would be about 73%, equal to
+       a placement density with no headroom, while the base at 54% already ends global routing over its reduced
+       capacity, with its tightest window inside the center.
+     - high
+     - The outline was chosen by a trial at 60%, 62.5% and 65%, placed, routed globally and routed, each with its
+       placement density 0.05 above the center's measured density, and fixed at 62.5%. The level's
+       configuration holds it by a goal of its own, under the ceiling of its limits.
+     - Run record *Trial of the dense outline*, sign-off ``goals`` of ``are_dense``
+   * - DD-2
+     - The IR estimate scaled the banks' drop, while each M9 strap carries mostly its own column's current, so
+       the drop that grows is the center's, and wider M8 straps could not reach it.
+     - medium
+     - Each candidate's drop was measured routed. The worst point stayed at an SRAM of bank 2 in every run, and
+       the center's drop on VDD rose from 1.59% in the base to 2.04% to 2.39%, so no stacks were added and the
+       grid is the base's.
+     - ``signoff run --only ir`` on each trial layout, sign-off ``ir`` of ``are_dense``
+   * - DD-3
+     - The utilization rule took the frozen netlist of 14-entry queues (22,498 um2), not release 1.2's netlist
+       that is laid out (21,331 um2 with scan twins), so a 65% outline would have been 62%.
+     - medium
+     - The rule uses release 1.2's synthesized netlist, and the plan and the settings name it.
+     - ``make floorplan-check`` of ``are_dense`` (outline and utilization against the settings)
+   * - DD-4
+     - "The same recipe" barred SLVT, while "SLVT only if needed" allowed it, and the 1.1875 GHz grade's
+       SLVT raised leakage at TT 3.8 times.
+     - low
+     - SLVT stays barred in synthesis, placement, the tree and the routed repair. No path needed a named swap, so
+       the routed netlist has no SLVT cell, and the leakage is given before and after the recovery.
+     - ``make vt-mix`` of ``are_dense``
+   * - RR-3
+     - The flow reads the port budgets with both corners loaded, so their reference register sits between the
+       corners' mean arrivals and a port path reads better in the flow than in sign-off. The 1.1875 GHz grade
+       covers it with a 50 ps repair margin.
+     - medium
+     - The dense outline's settings set ``FLOW_BUDGET_CORNER`` to ``slow``, and its stages take the reference at
+       the slow corner alone, as the sign-off does, with the base's 30 ps margin. The released levels keep their
+       settings, and the base's and the 1.1875 GHz grade's layouts rebuilt byte for byte with the changed
+       constraints. The flow's mean clock arrival at SS stands 1.3 ps from the sign-off's reference.
+     - One port path in the flow and in the sign-off, run record *Layout of the dense outline*
+   * - DN-1
+     - The dense outline departs from the requirements' outline (54% at RTL freeze, about 5:1) without saying
+       so, and the die ceiling of 37,710 um2 had no source in the plan.
+     - high
+     - The section states the departure: the level is a derivative requested after the freeze, with limits of
+       its own that cap the die at the 60% outline, and the base keeps the requirements' outline. The table
+       gives the base's utilization by the same rule (51.2%).
+     - Sign-off ``goals`` of ``are_dense`` and of ``are``
+   * - DN-2
+     - The table gave 37 spare clusters at 62.5%, while the base's rule needs six center columns there, 38
+       clusters, or a point lies 30.8 um from a cluster.
+     - medium
+     - The layout has 38 clusters (six columns of three in the center), and the section says so. The largest
+       distance from a row to a cluster is 25.65 um on the placed layout.
+     - ``make spare-cells`` of ``are_dense``
+   * - DN-3
+     - The trial's criteria leave out detailed routing and routed timing, the results may not be monotonic, and
+       no outline is left if 60% fails.
+     - medium
+     - Every candidate routed without a violation and met setup and hold in the flow, which the section now
+       says. The results were not monotonic (60% missed two criteria by 2 tracks and 0.46 ps, 62.5% met them),
+       and the rule was applied as written. A miss at 60% would have stood as the derivative's open item.
+     - Run record *Trial of the dense outline*
+   * - DN-4
+     - The overflow reference of 42 tracks contradicted the 67 tracks of the plan's *Power grid*.
+     - medium
+     - The section names the base run and the measure (release 1.3's base layout, tracks over the reduced
+       capacity at the end of global routing, 42 on 41 edges); the 67 tracks were an earlier layout's.
+     - Run record *Trial of the dense outline*
+   * - DN-5
+     - The 3% limit is shared with the switch's grid, and the dense engine puts the same current into 82% of the
+       length of the switch.
+     - medium
+     - The 3% is the block's share, as in the base limits. The section and the integration notes state the
+       dense engine's 22% more current per micrometre of crossbar for the switch's grid, and the README gives
+       the level's own drop.
+     - Sign-off ``ir`` of ``are_dense``, *Bitterroot ARE integration notes*
+   * - DN-6
+     - The section did not say what switch integration receives from ``are_dense``: its pins, supply pins and
+       ``REVISION`` differ from the released 1.0625 GHz views.
+     - medium
+     - The integration notes give the dense outline's views (``make handoff-dense``), its pin span, its 36 and
+       36 M9 supply pins and ``REVISION`` reading 0.
+     - ``make handoff-check-dense``, *Bitterroot ARE integration notes*
+   * - DN-7
+     - The floorplan log reads 0.7 points above U, not 1.1, and the rounding to sites was not stated.
+     - low
+     - The section says 0.6 to 0.7 points (1.1% of the area) and that the width is rounded down.
+     - ``make floorplan OUTLINE=dense`` log
+   * - DN-8
+     - The center density was given as 71% and as 72% at 62.5%, and 78% at 65% where the inputs give 79%.
+     - low
+     - The table gives the trial's measured routed densities (65%, 72%, 79%), and the placement density names
+       the round that it came from.
+     - Run record *Trial of the dense outline*
+   * - DN-9
+     - The base's SRAM read slack after placement was +216.8 ps here and +370 ps in *Timing budget at SS*, and
+       neither was marked as an estimate on a typical-only SRAM view.
+     - low
+     - The section names release 1.3's base layout for +216.8 ps (the +370 ps is an earlier layout's) and
+       marks both as estimates.
+     - ``make path-classes`` of both layouts
+   * - DN-10
+     - The claim that a port path reads up to 20 ps better with both corners disagreed with the plan's one
+       measured case, in which the slow corner alone read 13.9 ps worse than sign-off.
+     - low
+     - The claim was dropped from the section. The flow and the sign-off are compared on one port path of the
+       dense layout.
+     - Run record *Layout of the dense outline*
+   * - DN-11
+     - SLVT was "barred in every repair" and "allowed as named swaps", and the mix's counting was not stated.
+     - low
+     - The section says that no swap was needed and the routed netlist has no SLVT cell, and that the mix counts
+       the spare cells, as in the base.
+     - ``make vt-mix`` of ``are_dense``

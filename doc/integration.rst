@@ -21,6 +21,18 @@ which makes a model optimistic where a port path's worst case crosses that arc. 
 compares every port group of the models with the block's own timing within 5 ps at SS in both modes, TT and FF.
 Release 1.4 changes nothing in the 1.0625 GHz grade's layouts, whose views stay those of release 1.3.
 
+Release 1.5 adds the dense outline, the same 1.0625 GHz block in a shorter die of the same height, signed off as
+the level ``are_dense`` (*Bitterroot ARE specification*, section *The dense outline*). Its die is 389.664 x
+92.88 um (36,192 um2) against 474.768 x 92.88 um, so eight engines take 681 um less of the crossbar's length. It is
+release 1.2's RTL with the same constraints, macros standing upright, pin sides and pin order, and ``make
+dense-floorplan-check`` holds the order against the base. The pins move with the shorter center: the north and
+south pins run from x = 140.17 to 269.53 um, about 0.48 um apart, and the west pins keep their places. The block
+has 36 VDD and 36 VSS straps on M9, at the base's pitch of 10.8 um. The level has no metal-only ECO, so it reads
+0 at ``REVISION`` (0x24). ``make handoff-dense`` writes its views to ``build/dense/handoff``, and every one of them
+is its own, so you must not mix them with another level's. The block's static drop is held to 3% as in the base,
+and it draws the base's current over 82% of the length, so the switch's grid carries about 22% more current per
+micrometre of crossbar where it feeds dense engines. Release 1.5 changes nothing in the other levels' layouts.
+
 Release 1.3 keeps release 1.2's RTL. Its base layout carries 47 clusters of spare cells (*Bitterroot ARE
 specification*, section *Spare cells*) and was laid out again through the whole flow in the same outline, with
 the same pins, keep-outs, power grid and constraints. A metal-only ECO on that base adds the read-only register

@@ -593,6 +593,112 @@ same point (``signoff run --only ir`` in the working build), so the drop map cal
 straps. The SRAMs draw most of the current there, and the margin to the limit is 0.04 points, so a change that
 adds current near bank 2 must be measured again.
 
+The dense outline
+-----------------
+
+The switch carries eight engines side by side between the crossbar and the port-buffer row, so each micrometre of
+an engine's length is paid eight times along the crossbar. The dense outline is the same 1.0625 GHz design laid
+out in a shorter outline of the same height, built in its own build folder (``make layout-dense``) and signed off
+as the level ``are_dense``. It is release 1.2's RTL without change, the base of release 1.3, with the same
+constraints and clocks, the same eight ``fakeram_256x128`` standing upright, the same pin sides and pin order,
+and spare cells by the same rule. The metal-only ECO of release 1.3 and the 1.1875 GHz grade are not part of it,
+so it reads 0 at ``REVISION`` (0x24). The other three levels keep their outline, settings and layouts.
+
+The dense outline departs on purpose from the requirements' outline, which is fixed at RTL freeze at 54% starting
+utilization and about 5:1. It is a derivative requested after the freeze, with limits of its own that equal the
+base's except for the outline, whose die they cap at 37,710 um2, the 60% outline below. Its die is 4.2:1. The base
+level keeps the requirements' outline.
+
+Outline
+~~~~~~~
+
+The core height stays the macro height plus eight rows above and below it, 88.56 um, and the die 92.88 um. The
+banks, their 16.2 um channels, the 2.16 um gaps between the banks of a side and the 20.034 um control strip keep
+their widths, 223.07 um together, so all of the saved length comes out of the center.
+
+The width follows from a starting utilization of release 1.2's synthesized netlist, the one that is laid out,
+and not the frozen netlist of 14-entry queues that fixed the base's outline (on release 1.2's netlist the base's
+outline is at 51.2%). Synthesis reports 20,182 um2 of cells and SRAMs, and each of its 15,766 flops grows by
+0.0729 um2 as its scan twin, so the rule counts 21,331 um2. The core is 21,331 / (U x 88.56) um wide, rounded down
+to a whole number of 0.054 um sites, and the die adds 2.16 um on each side. The floorplan script counts the cells
+by their LEF outlines, which gives 21,560 um2 (1.1% more), so its log reads 0.6 to 0.7 points above U.
+
+====================================  ====================  ==================  ==================  ==================
+Figure                                Base                  60%                 62.5%               65%
+====================================  ====================  ==================  ==================  ==================
+utilization by the rule               51.2%                 60.0%               62.5%               65.0%
+core width                            470.448 um            401.436 um          385.344 um          370.548 um
+die                                   474.768 x 92.88 um    405.756 x 92.88 um  389.664 x 92.88 um  374.868 x 92.88 um
+die area                              44,096.5 um2          37,686.6 um2        36,192.0 um2        34,817.7 um2
+center width                          247.4 um              178.4 um            162.3 um            147.5 um
+center cells, routed, in the trial    48%                   65%                 72%                 79%
+pin spread (80% of the center)        197.9 um              142.7 um            129.8 um            118.0 um
+south pins' pitch (273 pins)          0.72 um               0.52 um             0.48 um             0.43 um
+M9 straps, VDD and VSS                43 and 44             37 and 37           36 and 36           34 and 34
+spare clusters                        47                    38                  38                  35
+====================================  ====================  ==================  ==================  ==================
+
+The center holds the same tracker, issue unit, adder array, ingress and egress, about 10,300 um2 of the routed
+cells in every outline (10,486 um2 in the base, whose center is 48% full). Each bank lies 34 to 50 um closer to the
+middle of the center than in the base, so the SRAM read path, the address fan-out and the result write-back get
+shorter, and so does the last leg of the ``clk`` trunk, from the channel of bank 1 to the middle of the center.
+
+The outline was chosen by a trial, not by arithmetic alone, because a center this full may not route (*Bitterroot
+ARE design review*, row DD-1). Release 1.2's netlist was placed, routed globally and routed at 60%, 62.5% and
+65%, each with its placement density about 0.05 above its center's routed cell density. The outline is fixed at
+the highest utilization that leaves no global-routing edge short of tracks, overflow over the reduced capacity no
+worse than the base's, setup at SS after placement no worse than the base's, and a static drop under 3% on both
+rails. The base's figures are those of release 1.3's base layout, rebuilt unchanged: 42 tracks over the reduced
+capacity on 41 edges at the end of global routing (the 67 tracks of *Power grid* were an earlier layout's), and
++7.04 ps after placement with ideal clocks. The trial fixed the outline at 62.5%, 389.664 x 92.88 um (36,192.0
+um2, 17.9% less than the base), which the level's sign-off configuration holds by a goal of its own (run record
+*Trial of the dense outline*). The outline does not move after the trial. 65% overflowed by 60 tracks, and 60%
+missed both the overflow and the placement criterion by 2 tracks and 0.46 ps, so the results were not monotonic.
+The criteria sit within the spread of these figures between runs, and the rule was applied as written. Every
+candidate also routed without a violation and met setup and hold in the flow. No outline above the ceiling was
+open to the trial, so a miss at 60% would have stood as the derivative's open item.
+
+Floorplan
+~~~~~~~~~
+
+The floorplan script derives every figure from the outline. The macros, regions, bank order and pin order are the
+base's, the north and south pins spread over the middle 80% of the shorter center, and the spare stage lays its
+clusters over the strips of the shorter die. The placement density is 0.76, 0.05 over the center's routed
+density of 71% in the first round of the trial. The bank order stays (bank 0, bank 1, center, bank 3, bank 2 from
+west to east), because no path class calls for another order. The SRAM read paths gain most, with +293.4 ps after
+placement against +216.8 ps in release 1.3's base layout (estimates, since the SRAM has a typical view only). The
+layout's worst paths by class and its congestion windows are in the run record *Layout of the dense outline*.
+
+Power grid
+~~~~~~~~~~
+
+The grid is the base's, with M8 and M9 pairs every 10.8 um. Each M9 strap is fed at both ends and carries mostly
+its own column's current, so a bank's drop stays near the base's, and the drop that grows is the center's, whose
+cell current per unit length rises with its density. M8 can widen by 20% at most in the kit and each M5 to M8
+stack keeps two rows of cuts, so the remedy, had the center needed one, would have been more stacks (a finer M5
+or M8 pitch) over it. The trial measured every candidate routed. The center's worst drop on VDD rose from 1.59% in
+the base to 2.04%, 2.11% and 2.39% at 60%, 62.5% and 65%, while the worst point on both rails stayed at an SRAM
+of bank 2 (2.53% to 2.78%), so no candidate needed a change of grid. The chosen outline dropped 2.53% on VDD and
+2.57% on VSS in the trial. The 3% limit is the block's own share, as in the base, and the switch's grid
+up to the M9 pins adds to it. The dense engine draws the base's current over 82% of its length, so the switch's
+grid carries about 22% more current per micrometre of crossbar where it feeds dense engines.
+
+Constraints and Vt
+~~~~~~~~~~~~~~~~~~
+
+The level reads the base's constraint files at the 1.0625 GHz grade. The layout's stages load the slow and the
+fast corner together, and with both loaded the port budgets' reference register is the one nearest both corners'
+means, while the sign-off loads one corner a session and takes the one nearest the SS mean. The dense outline's
+settings set ``FLOW_BUDGET_CORNER`` to ``slow``, and its stages then take the reference at the slow corner alone,
+as the sign-off does. The routed setup repair keeps the base's 30 ps margin. The trial and the layout ran with
+this setting, and the three released levels keep theirs.
+
+SLVT stays barred in synthesis, placement, the clock tree and the routed repair, as in the base, because the
+switch's hot-idle envelope is sized for eight engines and the base closes without it. A path that still missed
+after the tree could have been given SLVT only by named swaps in the routed repair, counted with the leakage
+before and after. None did, so the level's routed netlist has no SLVT cell. The Vt recovery runs as in the base,
+and the mix is counted on the routed netlist with the spare cells, as in the base.
+
 Floorplan
 ---------
 

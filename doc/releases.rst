@@ -4,7 +4,8 @@ Bitterroot ARE releases
 The ARE has had five releases, each named by its commit. Release 1.3 keeps
 release 1.2's RTL and is signed off as two layouts at 1.0625 GHz, a base with spare cells and a metal-only ECO on
 that base, whose views are the ones to integrate at that clock. Release 1.4 adds a 1.1875 GHz speed grade of the
-same RTL as a third level. The figures of each release come from the clean run that the table below names.
+same RTL as a third level, and release 1.5, in progress, adds a dense outline of the 1.0625 GHz design as a fourth.
+The figures of each release come from the clean run that the table below names.
 
 Releases
 --------
@@ -53,6 +54,13 @@ Releases
        synthesis and repair, a Vt recovery from SLVT to LVT to RVT, and a 50 ps routed repair margin. The
        constraints set the core period once for both grades. The README is shortened, and the ECO stage finds
        the load enable by the netlist's structure.
+   * - 1.5 (in progress)
+     - not yet released
+     - ``are_dense`` passed every check but ``record`` in a working run of 35f2edb. The clean run of four levels
+       and the release runs have not been run.
+     - A dense outline of the 1.0625 GHz design (``are_dense``), 389.664 x 92.88 um at 62.5% starting
+       utilization of release 1.2's netlist, fixed by a trial of three outlines. The port budgets' reference
+       of its flow is taken at the slow corner.
 
 The RTL was frozen at commit 69f9ca3, and the outline is fixed at the freeze (474.768 x 92.88 um). One change was
 made after it for release 1.0, at commit 6e75eac, for review row LR-3 (indexes in range), with unchanged
@@ -61,6 +69,22 @@ the changed sections of the plan were reviewed again (*Bitterroot ARE design rev
 1.2's bank port schedule*). Release 1.3 changes no RTL file. Its ``REVISION`` register is a patch in ``eco/``,
 applied to a copy, and the ECO was reviewed with the spare cells (*Bitterroot ARE design review*, section *Review
 of release 1.3's spare cells and ECO*).
+
+Release 1.5 (in progress)
+-------------------------
+
+Release 1.5 adds the level ``are_dense``, release 1.2's RTL laid out in a shorter outline of the same height
+(*Bitterroot ARE specification*, section *The dense outline*). A trial placed, routed and measured the netlist at
+60%, 62.5% and 65% starting utilization, and fixed the outline at 62.5%, 389.664 x 92.88 um (run record *Trial
+of the dense outline*). The level has its own settings (``flow/settings_dense.mk``), configuration, feed points
+and build folder, and the released levels' constraints, settings and layouts are unchanged: their layouts rebuilt
+byte for byte from this checkout.
+
+The level's first whole sign-off ran in the working build of commit 35f2edb (``signoff run
+signoff/are_dense.toml -j 8``, 54 minutes). It passed 28 checks and failed ``record`` alone, because
+``runs/signoff.csv`` has no row for the level until a run with ``--record`` writes one (run record *Layout of the
+dense outline*). The clean ``make signoff SIGNOFF_FLAGS=--record`` of all four levels, the release runs and the
+release commit are still to come.
 
 Release 1.4
 -----------
@@ -147,7 +171,22 @@ change. Release 1.3's ``REVISION`` register shows the steps, and a later ECO tak
 Open items
 ----------
 
-The first five items are release 1.4's, and the others stand since release 1.3.
+The first two items are the dense outline's, the next five release 1.4's, and the others stand since release 1.3.
+
+Setup margin of the dense outline
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The dense outline's worst setup slack at SS is +28.1 ps, against +37.5 ps in the base. Its worst paths start at
+``u_issue.result_write``, whose clock arrives about 68 ps after that of the issue registers that it feeds, and the
+flow's routed repair stopped at +18.5 ps, short of its 30 ps margin (run record *Layout of the dense outline*).
+
+Criteria of the outline trial
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The trial's criteria sit within the spread that its figures show between runs. A change of placement density
+alone moved the setup after placement by up to 6 ps and the overflow by up to 33 tracks, and the 60% outline missed
+two criteria by 2 tracks and 0.46 ps while 62.5% met them. The rule was applied as written, and the outline does
+not move after the trial (run record *Trial of the dense outline*).
 
 Time of the constraints audit
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -11,18 +11,29 @@ port-buffer row with a rank mask for multicast. The block is one flat ASAP7 hard
 
 ## Status
 
-**Release 1.4** is commit 792536a. It adds a speed grade of the same RTL with the core clock at 1.1875 GHz (842 ps),
-laid out in release 1.3's outline with the same macros, pins and spare cells and signed off as a third level,
-`are_fast` (`signoff/are_fast.toml`, `make layout-fast`). The 1.0625 GHz grade's two layouts, the base `are` and its
-metal-only ECO `are_eco`, stay as released in 1.3, and their views are still the ones to integrate at that clock.
-The clean `make signoff SIGNOFF_FLAGS=--record` of commit 959e20d ended **SIGNOFF PASS** on `are`, `are_fast` and
-`are_eco` with every own check passed, `signoff run --release` on 792536a ended **SIGNOFF PASS** on all three levels
-([runs/signoff_release_1_4.rst](runs/signoff_release_1_4.rst)), and CI passed on 460f6ac. Commit 792536a only
-doubles the sign-off's time-outs, and later commits change no layout. The releases, the way to build an earlier one
-and the ECO's steps are in [doc/releases.rst](doc/releases.rst).
+**Release 1.4** is commit 792536a, signed off on three levels: the 1.0625 GHz base `are`, its metal-only ECO
+`are_eco` (whose views are the ones to integrate at that clock) and the 1.1875 GHz speed grade `are_fast`
+(`make layout-fast`). The clean `make signoff SIGNOFF_FLAGS=--record` of commit 959e20d ended **SIGNOFF PASS** on
+all three with every own check passed, and `signoff run --release` on 792536a did too
+([runs/signoff_release_1_4.rst](runs/signoff_release_1_4.rst)).
+
+**Release 1.5 is in progress.** It adds the dense outline `are_dense` (`signoff/are_dense.toml`, `make
+layout-dense`): the 1.0625 GHz design in a die of 389.664 x 92.88 um, 17.9% shorter, at 62.5% starting
+utilization, which a trial of three outlines fixed ([runs/dense_outline_trial.rst](runs/dense_outline_trial.rst),
+[runs/dense_outline_layout.rst](runs/dense_outline_layout.rst), picture in
+[runs/layout_dense.png](runs/layout_dense.png)). Its first whole sign-off, in the working build of commit 35f2edb,
+passed 28 checks and failed only `record`, because `runs/signoff.csv` has no row for the level until a run with
+`--record` writes one. Its own checks passed, the clock report once commit fbb8de5 had mended the constraints for
+one-corner sessions. The clean `make signoff SIGNOFF_FLAGS=--record` of all four
+levels and the release runs have not been run, so the level is not signed off. The three released levels'
+layouts rebuild byte for byte from this checkout. The releases, the way to build an earlier one and the ECO's
+steps are in [doc/releases.rst](doc/releases.rst).
 
 Open items, each described under its name in [doc/releases.rst](doc/releases.rst), *Open items*:
 
+- *Setup margin of the dense outline* is +28.1 ps at SS, against +37.5 ps in the base, on paths from one issue
+  register with about 68 ps of clock skew.
+- *Criteria of the outline trial* sit within the spread of their figures between runs.
 - *Time of the constraints audit*: the sign-off's audit takes 50 to 63 minutes a level on one thread, against a
   one-hour time-out, so the configurations set `patience = 2`.
 - *Hold of the 1.1875 GHz grade at FF* is +4.3 ps, on `in_rank[2]` into the ingress register.
@@ -43,39 +54,40 @@ Open items, each described under its name in [doc/releases.rst](doc/releases.rst
 
 ## Targets and results
 
-The figures come from the clean run of commit 959e20d, and the release runs on 792536a gave the same
-([runs/signoff_release_1_4.rst](runs/signoff_release_1_4.rst)). The 1.0625 GHz grade's figures equal release
+The figures of the three released levels come from the clean run of commit 959e20d, and the release runs on
+792536a gave the same ([runs/signoff_release_1_4.rst](runs/signoff_release_1_4.rst)). The dense outline's come from
+its first whole sign-off and own checks in the working build of commit 35f2edb, not from a clean run. The 1.0625 GHz grade's figures equal release
 1.3's, whose layouts it rebuilt unchanged, and its crossing path into the read data register is the one exception
 to the aim of staying within 5 ps of release 1.2.
 
-| target | limit | run | 1.0625 GHz base | 1.0625 GHz ECO | 1.1875 GHz grade |
-|---|---|---|---|---|---|
-| setup at SS, 5% OCV, func and shift | 0 ps or more | sign-off `slack` | +37.5, +151.5 ps | +37.5, +107.3 ps (crossing path) | +30.9, +69.3 ps (`rst_n` bound) |
-| setup at TT, func and shift | reported | sign-off `slack` | +191.1, +411.3 ps | +191.1, +387.1 ps | +162.1, +295.1 ps |
-| setup at FF, func and shift | reported | sign-off `slack` | +273.5, +548.5 ps | +273.5, +537.8 ps | +224.1, +422.8 ps |
-| hold at SS, TT and FF | 0 ps or more | sign-off `slack` | +30.5, +16.3, +10.2 ps | +30.5, +16.1, +10.2 ps | +27.4, +13.5, +4.3 ps |
-| longest `set_max_delay` | one core period | sign-off `sdc` | 0.941 ns | 0.941 ns | 0.842 ns |
-| `REVISION` at 0x24 | 0x00000103 on the ECO, 0 elsewhere | sign-off `bench`, `gatesim`, `make eco-sim` | reads 0 | reads 0x00000103 | reads 0 |
-| frozen base | no cell added, removed, resized or moved | sign-off `frozen` | n/a | 0 changes, 22 nets rerouted | n/a |
-| throughput, sustained and random order | 64 cycles | sign-off `goals` | 64.00, 64.00 | 64.00, 64.00 | 64.00, 64.00 |
-| latency, 8 ranks, 8 lanes | 24 cycles | sign-off `goals`, bench `latency` | 21 | 21 | 21 |
-| issue among 16 flows | one cycle | bench `issueorder`, `make issue-path` | +97.3 ps | +97.3 ps | +81.2 ps at 842 ps |
-| hold buffers | 2,500 or fewer | `make cell-count` | 818 | 818 | 659 |
-| placed cells | 75,000 or fewer | sign-off `goals` | 71,375 | 71,375 | 71,586 |
-| spare cells | 1% to 3%, every point within 30 um | `make spare-cells` | 1.50% placed, 25.974 um | 9 used | as the base, 25.974 um |
-| cell area | reported | sign-off `size` | 11,295.6 um2 | 11,295.6 um2 | 11,288.2 um2 |
-| power at TT, workload | reported | sign-off `power` | 98.32 mW | 98.32 mW | 109.92 mW at 842 ps |
-| static IR drop, VDD and VSS | 3% per rail | sign-off `ir` | 2.64%, 2.56% | 2.64%, 2.56% | 2.957%, 2.857% (5.6 mW an SRAM) |
-| Vt mix by cell count (RVT, LVT, SLVT) | RVT 30% or more, SLVT 32% or less | `make vt-mix` | 86.45%, 13.55%, 0% | 86.45%, 13.55%, 0% | 81.53%, 11.28%, 7.19% |
-| leakage of the cells at TT, before and after the Vt recovery | reported | `make vt-mix` | 0.0216, 0.0171 mW | 0.0216, 0.0171 mW | 0.0869, 0.0646 mW |
-| leakage of the cells at SS, before and after | reported | `make vt-mix` | 0.2506, 0.2081 mW | 0.2506, 0.2080 mW | 0.6286, 0.4845 mW |
-| synthesized cells | reported | sign-off `size` | 63,247 | 62,876 (patched RTL) | 63,013 |
-| outline, macros and pins | as the base | sign-off `goals`, `make grade-floorplan-check` | 474.77 x 92.88 um | same | same, 0 differences |
-| coverage | 90% lines and branches | sign-off `coverage` | 99.7%, 99.6% | 99.7%, 99.7% | 99.7%, 99.6% |
-| mutants | 26 of 30, 14 of 20 | sign-off `mutants` | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 |
-| gate simulation | every run passes | sign-off `gatesim` | 24 of 24 | 24 of 24 | 24 of 24 |
-| equivalence | routed netlist equal to the RTL | sign-off `equiv`, `make routed-equiv` | proved | proved against the patched RTL | proved |
-| timing models against the block | within 5 ps | `make handoff-check` and its `-base`, `-fast` forms | largest 1.46 ps | largest 1.46 ps | largest 3.63 ps |
+| target | limit | run | 1.0625 GHz base | 1.0625 GHz ECO | 1.1875 GHz grade | dense outline |
+|---|---|---|---|---|---|---|
+| setup at SS, 5% OCV, func and shift | 0 ps or more | sign-off `slack` | +37.5, +151.5 ps | +37.5, +107.3 ps (crossing path) | +30.9, +69.3 ps (`rst_n` bound) | +28.1, +117.2 ps (crossing path) |
+| setup at TT, func and shift | reported | sign-off `slack` | +191.1, +411.3 ps | +191.1, +387.1 ps | +162.1, +295.1 ps | +196.2, +392.8 ps |
+| setup at FF, func and shift | reported | sign-off `slack` | +273.5, +548.5 ps | +273.5, +537.8 ps | +224.1, +422.8 ps | +280.6, +545.7 ps |
+| hold at SS, TT and FF | 0 ps or more | sign-off `slack` | +30.5, +16.3, +10.2 ps | +30.5, +16.1, +10.2 ps | +27.4, +13.5, +4.3 ps | +32.6, +17.0, +10.4 ps |
+| longest `set_max_delay` | one core period | sign-off `sdc` | 0.941 ns | 0.941 ns | 0.842 ns | 0.941 ns |
+| `REVISION` at 0x24 | 0x00000103 on the ECO, 0 elsewhere | sign-off `bench`, `gatesim`, `make eco-sim` | reads 0 | reads 0x00000103 | reads 0 | reads 0 |
+| frozen base | no cell added, removed, resized or moved | sign-off `frozen` | n/a | 0 changes, 22 nets rerouted | n/a | n/a |
+| throughput, sustained and random order | 64 cycles | sign-off `goals` | 64.00, 64.00 | 64.00, 64.00 | 64.00, 64.00 | 64.00, 64.00 |
+| latency, 8 ranks, 8 lanes | 24 cycles | sign-off `goals`, bench `latency` | 21 | 21 | 21 | 21 |
+| issue among 16 flows | one cycle | bench `issueorder`, `make issue-path` | +97.3 ps | +97.3 ps | +81.2 ps at 842 ps | +103.8 ps |
+| hold buffers | 2,500 or fewer | `make cell-count` | 818 | 818 | 659 | 602 |
+| placed cells | 75,000 or fewer | sign-off `goals` | 71,375 | 71,375 | 71,586 | 69,956 |
+| spare cells | 1% to 3%, every point within 30 um | `make spare-cells` | 1.50% placed, 25.974 um | 9 used | as the base, 25.974 um | 1.19% placed, 25.650 um |
+| cell area | reported | sign-off `size` | 11,295.6 um2 | 11,295.6 um2 | 11,288.2 um2 | 11,147.3 um2 |
+| power at TT, workload | reported | sign-off `power` | 98.32 mW | 98.32 mW | 109.92 mW at 842 ps | 97.15 mW |
+| static IR drop, VDD and VSS | 3% per rail | sign-off `ir` | 2.64%, 2.56% | 2.64%, 2.56% | 2.957%, 2.857% (5.6 mW an SRAM) | 2.53%, 2.57% |
+| Vt mix by cell count (RVT, LVT, SLVT) | RVT 30% or more, SLVT 32% or less | `make vt-mix` | 86.45%, 13.55%, 0% | 86.45%, 13.55%, 0% | 81.53%, 11.28%, 7.19% | 85.33%, 14.67%, 0% |
+| leakage of the cells at TT, before and after the Vt recovery | reported | `make vt-mix` | 0.0216, 0.0171 mW | 0.0216, 0.0171 mW | 0.0869, 0.0646 mW | 0.0198, 0.0172 mW |
+| leakage of the cells at SS, before and after | reported | `make vt-mix` | 0.2506, 0.2081 mW | 0.2506, 0.2080 mW | 0.6286, 0.4845 mW | 0.2318, 0.2073 mW |
+| synthesized cells | reported | sign-off `size` | 63,247 | 62,876 (patched RTL) | 63,013 | 63,247 |
+| outline, macros and pins | as the base; dense outline at most 36,192 um2 | sign-off `goals`, `make grade-floorplan-check`, `make dense-floorplan-check` | 474.77 x 92.88 um | same | same, 0 differences | 389.66 x 92.88 um (36,192 um2), pin and macro order as the base |
+| coverage | 90% lines and branches | sign-off `coverage` | 99.7%, 99.6% | 99.7%, 99.7% | 99.7%, 99.6% | 99.7%, 99.6% |
+| mutants | 26 of 30, 14 of 20 | sign-off `mutants` | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 |
+| gate simulation | every run passes | sign-off `gatesim` | 24 of 24 | 24 of 24 | 24 of 24 | 24 of 24 |
+| equivalence | routed netlist equal to the RTL | sign-off `equiv`, `make routed-equiv` and its `-dense` form | proved | proved against the patched RTL | proved | proved |
+| timing models against the block | within 5 ps | `make handoff-check` and its `-base`, `-fast`, `-dense` forms | largest 1.46 ps | largest 1.46 ps | largest 3.63 ps | largest 3.43 ps |
 
 The ten worst paths of the 1.1875 GHz grade by class, before closure (RVT and LVT only) and after, and its SLVT
 cells by unit are in run record [runs/speed_grade_layouts.rst](runs/speed_grade_layouts.rst).
@@ -88,14 +100,15 @@ simulation and equivalence tools that [tools/README.rst](tools/README.rst) names
 
 | command | what it does |
 |---|---|
-| `make test` | what CI runs (`.ci/run`): lint, model and lane checks, sign-off of the sources and bench of the base and the ECO, the flow through global placement with its checks and the spare check, the equivalence check, the early sign-off and the floorplan check |
+| `make test` | what CI runs (`.ci/run`): lint, model and lane checks, sign-off of the sources and bench of the base and the ECO, the three placed flows side by side with their checks and spare checks, the equivalence check, the early sign-offs, the floorplan checks and the dense outline's order check |
 | `make sim`, `make sim-lanes4` | every testbench run at 8 or 4 lanes |
 | `make layout`, `make metal-eco` | the routed base in `build/flow/final`, and the ECO on a copy of it in `build/eco/flow` |
 | `make handoff`, `make handoff-check` | the ECO's hand-off views in `build/handoff` and their timing models against the block; `make handoff-base` and `make handoff-check-base` for the base's |
 | `make layout-fast`, `make handoff-fast`, `make handoff-check-fast` | the 1.1875 GHz grade's layout in `build/fast/flow/final`, its hand-off views in `build/fast/handoff` and their check; `make own-checks-fast` for all its own checks |
-| `make path-classes GRADE=fast` | the worst paths at SS by class, placed and routed, and the `out_ready` paths |
-| `make signoff` | all three levels from a clean checkout, the sign-off command on each and the own checks of each layout |
+| `make layout-dense`, `make handoff-dense`, `make handoff-check-dense` | the dense outline's layout in `build/dense/flow/final`, its views in `build/dense/handoff` and their check; `make own-checks-dense` for all its own checks |
+| `make path-classes GRADE=fast` | the worst paths at SS by class, placed and routed, and the `out_ready` paths (`OUTLINE=dense` for the dense outline) |
+| `make signoff` | all four levels from a clean checkout, the sign-off command on each and the own checks of each layout |
 
-`make signoff` fails unless all three verdicts are SIGNOFF PASS and every own check passes. With
+`make signoff` fails unless all four verdicts are SIGNOFF PASS and every own check passes. With
 `SIGNOFF_FLAGS=--record` it rewrites `runs/signoff.csv`, which later runs must match within 2%. The targets of
 the table above are described in the Makefile and its includes, and the runs in [runs/runs.rst](runs/runs.rst).
