@@ -86,6 +86,11 @@ signoff/are_dense.toml -j 8``, 54 minutes). It passed 28 checks and failed ``rec
 dense outline*). The clean ``make signoff SIGNOFF_FLAGS=--record`` of all four levels, the release runs and the
 release commit are still to come.
 
+CI runs the three levels' flows through placement side by side at four threads each, and adds the dense
+outline's lock, design, early sign-off, floorplan, spare and order checks. ``.ci/run`` passed on a clean clone of
+35f2edb with an empty home folder in 41 minutes 35 seconds, while a whole sign-off ran beside it, against 39
+minutes at release 1.4.
+
 Release 1.4
 -----------
 

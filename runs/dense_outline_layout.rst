@@ -117,10 +117,17 @@ Vt mix RVT, LVT, SLVT                  86.45, 13.55, 0%        85.33, 14.67, 0%
 leakage of the cells TT, before/after  0.0216, 0.0171 mW       0.0198, 0.0172 mW
 leakage of the cells SS, before/after  0.2506, 0.2081 mW       0.2318, 0.2073 mW
 hand-off check, largest difference     1.46 ps                 3.43 ps
+global route overflow (flow)           42 tracks on 41 edges   42 tracks on 40 edges
+grid change                            none (the base's grid)  none
+clock insertion delay (clock report)   226.6 to 401.9 ps       206.2 to 370.6 ps
+flow runtime, synthesis to GDS         about 5 min, 8 threads  about 5 min, 8 threads
+ten worst routed paths at SS (flow)    8 adder, 2 issue        10 issue
+range of those ten paths               +30.9 to +33.9 ps       +18.5 to +23.1 ps
 =====================================  ======================  ======================
 
 The base's figures are those of its release run at release 1.4. The Vt mix, the leakage and the hold buffers come
-from ``make handoff-dense`` and ``make cell-count``, and the hand-off check from ``make handoff-check-dense``. The
+from ``make handoff-dense`` and ``make cell-count``, the hand-off check from ``make handoff-check-dense``, the
+insertion delay from the clock report, and the rows marked flow from the layout's own timing. The
 worst setup path of the shift mode is the crossing into the read data register (``u_cdc.access_word[2]`` to
 ``u_regs.access_rdata[7]``), bounded to one core period. The shorter die cut the wire length by 11.7% and the
 clock arrival by 51 ps, and power at TT fell by 1.2%. The SRAM figures in power and drop are estimates on the SRAM's
