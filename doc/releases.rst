@@ -88,8 +88,8 @@ release commit are still to come.
 
 CI runs the three levels' flows through placement side by side at four threads each, and adds the dense
 outline's lock, design, early sign-off, floorplan, spare and order checks. ``.ci/run`` passed on a clean clone of
-35f2edb with an empty home folder in 41 minutes 35 seconds, while a whole sign-off ran beside it, against 39
-minutes at release 1.4.
+35f2edb with an empty home folder in 41 minutes 35 seconds, while the first layouts of a four-level ``make
+signoff`` and the dense outline's own checks ran beside it, against 39 minutes at release 1.4.
 
 Release 1.4
 -----------
