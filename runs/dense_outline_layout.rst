@@ -120,7 +120,7 @@ hand-off check, largest difference     1.46 ps                 3.43 ps
 global route overflow (flow)           42 tracks on 41 edges   42 tracks on 40 edges
 grid change                            none (the base's grid)  none
 clock insertion delay (clock report)   226.6 to 401.9 ps       206.2 to 370.6 ps
-flow runtime, synthesis to GDS         about 5 min, 8 threads  about 5 min, 8 threads
+flow runtime, synthesis to GDS         4.2 min, 8 threads      6.0 min, 8 threads
 ten worst routed paths at SS (flow)    8 adder, 2 issue        10 issue
 range of those ten paths               +30.9 to +33.9 ps       +18.5 to +23.1 ps
 =====================================  ======================  ======================

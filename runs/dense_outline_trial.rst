@@ -8,7 +8,7 @@ and 65% starting utilization, each in a build folder of its own, with the flow o
 
     make layout OUTLINE=dense DENSE_BUILD=build/dense_trial/r2_u625 CORE_WIDTH=385.344 PLACE_DENSITY=0.76
 
-Each run went from synthesis to GDS in about 4 minutes at 4 or 7 threads (the figures did not change with the
+Each run went from synthesis to GDS in 4 to 6 minutes at 4 or 7 threads, beside other runs (the figures did not change with the
 thread count: the derivative's own layout at 8 threads repeated the 62.5% run of round 2 exactly). The static
 drop of each routed run was measured by the sign-off's IR analysis alone, with the candidate's own feed points::
 
@@ -61,10 +61,11 @@ setup at SS, hold at FF, flow, final        +30.9, +10.1 ps       +30.2, +11.4 p
 detailed routing violations                 0                     0                     0                     0
 static drop VDD                             2.644%                2.680%                2.534%                2.628%
 static drop VSS                             2.556%                2.781%                2.566%                2.735%
+worst point of both rails (SRAM of bank 2)  west, (431.3, 46.3)   east, (395.2, 46.3)   west and east         east, (364.3, 46.3)
 center's worst drop, VDD                    1.590%                2.042%                2.108%                2.391%
 cell area, final                            11,296 um2            11,132 um2            11,147 um2            11,102 um2
 placed cells, final                         71,375                69,612                69,956                69,444
-flow runtime, synthesis to GDS              about 4 min           about 4 min           about 4 min           about 4 min
+flow runtime, synthesis to GDS              4.2 min, 8 threads    4 to 6 min, 4 threads 5.6 min, 4 threads    4 to 6 min, 4 threads
 ==========================================  ====================  ====================  ====================  ====================
 
 Worst paths at SS after placement by class (ps of slack, ``make path-classes``, placed database):

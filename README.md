@@ -56,7 +56,8 @@ Open items, each described under its name in [doc/releases.rst](doc/releases.rst
 
 The figures of the three released levels come from the clean run of commit 959e20d, and the release runs on
 792536a gave the same ([runs/signoff_release_1_4.rst](runs/signoff_release_1_4.rst)). The dense outline's come from
-its first whole sign-off and own checks in the working build of commit 35f2edb, not from a clean run. The 1.0625 GHz grade's figures equal release
+its first whole sign-off and own checks in the working build of commit 35f2edb, not from a clean run. Its DEF
+is byte for byte the one that a clean build of fbb8de5 lays out. The 1.0625 GHz grade's figures equal release
 1.3's, whose layouts it rebuilt unchanged, and its crossing path into the read data register is the one exception
 to the aim of staying within 5 ps of release 1.2.
 
