@@ -8,7 +8,7 @@ and 65% starting utilization, each in a build folder of its own, with the flow o
 
     make layout OUTLINE=dense DENSE_BUILD=build/dense_trial/r2_u625 CORE_WIDTH=385.344 PLACE_DENSITY=0.76
 
-Each run went from synthesis to GDS in 4 to 6 minutes at 4 or 7 threads, beside other runs (the figures did not change with the
+Each run went from synthesis to GDS in 4 to 6 minutes at 4 or 7 threads, three at a time (the figures did not change with the
 thread count: the derivative's own layout at 8 threads repeated the 62.5% run of round 2 exactly). The static
 drop of each routed run was measured by the sign-off's IR analysis alone, with the candidate's own feed points::
 
@@ -65,7 +65,7 @@ worst point of both rails (SRAM of bank 2)  west, (431.3, 46.3)   east, (395.2, 
 center's worst drop, VDD                    1.590%                2.042%                2.108%                2.391%
 cell area, final                            11,296 um2            11,132 um2            11,147 um2            11,102 um2
 placed cells, final                         71,375                69,612                69,956                69,444
-flow runtime, synthesis to GDS              4.2 min, 8 threads    4 to 6 min, 4 threads 5.6 min, 4 threads    4 to 6 min, 4 threads
+flow runtime, synthesis to GDS              4.2 min, 8 threads    5.7 min, 4 threads    5.6 min, 4 threads    5.8 min, 4 threads
 ==========================================  ====================  ====================  ====================  ====================
 
 Worst paths at SS after placement by class (ps of slack, ``make path-classes``, placed database):
