@@ -56,8 +56,8 @@ Releases
        the load enable by the netlist's structure.
    * - 1.5 (in progress)
      - not yet released
-     - ``are_dense`` passed every check but ``record`` in a working run of 35f2edb. The clean run of four levels
-       and the release runs have not been run.
+     - SIGNOFF PASS on all four levels, clean run of fbb8de5. ``make signoff`` passes. The release runs have not
+       been run.
      - A dense outline of the 1.0625 GHz design (``are_dense``), 389.664 x 92.88 um at 62.5% starting
        utilization of release 1.2's netlist, fixed by a trial of three outlines. The port budgets' reference
        of its flow is taken at the slow corner.
@@ -83,8 +83,11 @@ byte for byte from this checkout.
 The level's first whole sign-off ran in the working build of commit 35f2edb (``signoff run
 signoff/are_dense.toml -j 8``, 54 minutes). It passed 28 checks and failed ``record`` alone, because
 ``runs/signoff.csv`` has no row for the level until a run with ``--record`` writes one (run record *Layout of the
-dense outline*). The clean ``make signoff SIGNOFF_FLAGS=--record`` of all four levels, the release runs and the
-release commit are still to come.
+dense outline*). ``make signoff SIGNOFF_FLAGS=--record`` on a clean clone of commit fbb8de5 with ``build/``
+empty then ended with SIGNOFF PASS on ``are``, ``are_fast``, ``are_dense`` (27 checks passed each) and ``are_eco``
+(28), every own check of the four layouts passing, in 197.5 minutes (run record *Release 1.5 clean sign-off*).
+The three released levels' layouts and figures equal release 1.4's. The lock check had nothing to compare in
+that clone. The release runs and the release commit are still to come.
 
 CI runs the three levels' flows through placement side by side at four threads each, and adds the dense
 outline's lock, design, early sign-off, floorplan, spare and order checks. ``.ci/run`` passed on a clean clone of

@@ -15,6 +15,22 @@ are,setup_slack_ns,0.037462
 are,synth_cells,63247
 are,timed_endpoints,66148
 are,wire_length_um,702860
+are_dense,bench_cycles_per_allreduce,64
+are_dense,bench_cycles_per_allreduce_random,64
+are_dense,bench_latency_cycles,21
+are_dense,cell_area_um2,11147.3
+are_dense,core_area_um2,34126.1
+are_dense,die_area_um2,36192
+are_dense,excepted_endpoints,792
+are_dense,exceptions,12
+are_dense,hold_slack_ns,0.010447
+are_dense,max_delays_ns,0.941
+are_dense,period_ns,0.941
+are_dense,power_mw,97.1546
+are_dense,setup_slack_ns,0.028079
+are_dense,synth_cells,63247
+are_dense,timed_endpoints,66148
+are_dense,wire_length_um,620635
 are_eco,bench_cycles_per_allreduce,64
 are_eco,bench_cycles_per_allreduce_random,64
 are_eco,bench_latency_cycles,21

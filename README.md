@@ -21,13 +21,13 @@ all three with every own check passed, and `signoff run --release` on 792536a di
 layout-dense`): the 1.0625 GHz design in a die of 389.664 x 92.88 um, 17.9% shorter, at 62.5% starting
 utilization, which a trial of three outlines fixed ([runs/dense_outline_trial.rst](runs/dense_outline_trial.rst),
 [runs/dense_outline_layout.rst](runs/dense_outline_layout.rst), picture in
-[runs/layout_dense.png](runs/layout_dense.png)). Its first whole sign-off, in the working build of commit 35f2edb,
-passed 28 checks and failed only `record`, because `runs/signoff.csv` has no row for the level until a run with
-`--record` writes one. Its own checks passed, the clock report once commit fbb8de5 had mended the constraints for
-one-corner sessions. CI passed on a clean clone of 35f2edb in 41.6 minutes. The clean `make signoff SIGNOFF_FLAGS=--record` of all four
-levels and the release runs have not been run, so the level is not signed off. The three released levels'
-layouts rebuild byte for byte from this checkout. The releases, the way to build an earlier one and the ECO's
-steps are in [doc/releases.rst](doc/releases.rst).
+[runs/layout_dense.png](runs/layout_dense.png)). The clean `make signoff SIGNOFF_FLAGS=--record` of commit
+fbb8de5 ended **SIGNOFF PASS** on all four levels, `are`, `are_fast`, `are_eco` and `are_dense`, with every own
+check passed ([runs/signoff_release_1_5.rst](runs/signoff_release_1_5.rst)); the three released levels' layouts
+and figures are release 1.4's, byte for byte. Still open for the release: `signoff run --release` on each level
+and the release commit. CI passed on a clean clone of 35f2edb in 41.6 minutes. Later commits add only records
+and documents. The releases, the way to build an earlier one and the ECO's steps are in
+[doc/releases.rst](doc/releases.rst).
 
 Open items, each described under its name in [doc/releases.rst](doc/releases.rst), *Open items*:
 
@@ -56,8 +56,8 @@ Open items, each described under its name in [doc/releases.rst](doc/releases.rst
 
 The figures of the three released levels come from the clean run of commit 959e20d, and the release runs on
 792536a gave the same ([runs/signoff_release_1_4.rst](runs/signoff_release_1_4.rst)). The dense outline's come from
-its first whole sign-off and own checks in the working build of commit 35f2edb, not from a clean run. Its DEF
-is byte for byte the one that a clean build of fbb8de5 lays out. The 1.0625 GHz grade's figures equal release
+the clean run of commit fbb8de5 ([runs/signoff_release_1_5.rst](runs/signoff_release_1_5.rst)), which also gave
+the released levels' figures again. The 1.0625 GHz grade's figures equal release
 1.3's, whose layouts it rebuilt unchanged, and its crossing path into the read data register is the one exception
 to the aim of staying within 5 ps of release 1.2.
 
