@@ -194,7 +194,7 @@ module are
   logic [15:0][3:0]      cand_final;
   logic [15:0][3:0][1:0] cand_read;
   logic [15:0]      flow_allowed;
-  logic [15:0]      flow_epoch;
+  logic [15:0]      flow_cleared;
   logic [1:0]       store_valid;
   logic [1:0][3:0]  store_flow;
   logic [1:0][2:0]  store_rank;
@@ -214,7 +214,7 @@ module are
   logic [15:0]      queue_busy;
   logic [3:0]       release_flow;
   logic [2:0]       release_beat;
-  logic             release_epoch;
+  logic             release_stale;
   logic [1:0]       release_group;
 
   are_tracker u_tracker (
@@ -245,7 +245,7 @@ module are
     .release_valid   (release_valid),
     .release_flow    (release_flow),
     .release_beat    (release_beat),
-    .release_epoch   (release_epoch),
+    .release_stale   (release_stale),
     .release_group   (release_group),
     .pipe_busy       (pipe_busy),
     .queue_busy      (queue_busy),
@@ -258,7 +258,7 @@ module are
     .flow_allowed    (flow_allowed),
     .flow_clearing   (flow_clearing),
     .flow_busy       (flow_busy),
-    .flow_epoch      (flow_epoch),
+    .flow_cleared    (flow_cleared),
     .occupancy_slots (occupancy_slots)
   );
 
@@ -279,7 +279,6 @@ module are
   logic [3:0]        final_flow;
   logic [2:0]        final_beat;
   logic [1:0]        final_group;
-  logic              final_epoch;
 
   are_issue u_issue (
     .clk           (clk),
@@ -291,7 +290,6 @@ module are
     .cand_final     (cand_final),
     .cand_read      (cand_read),
     .flow_allowed  (flow_allowed),
-    .flow_epoch    (flow_epoch),
     .group_size    (group_size),
     .beat_valid    (beat_valid),
     .beat_accept   (beat_accept),
@@ -335,7 +333,6 @@ module are
     .final_flow    (final_flow),
     .final_beat    (final_beat),
     .final_group   (final_group),
-    .final_epoch   (final_epoch),
     .credit_return (release_valid)
   );
 
@@ -464,7 +461,7 @@ module are
     .final_flow    (final_flow),
     .final_beat    (final_beat),
     .final_group   (final_group),
-    .final_epoch   (final_epoch),
+    .flow_cleared  (flow_cleared),
     .final_data    (result),
     .out_valid     (out_valid),
     .out_ready     (out_ready),
@@ -475,7 +472,7 @@ module are
     .release_valid (release_valid),
     .release_flow  (release_flow),
     .release_beat  (release_beat),
-    .release_epoch (release_epoch),
+    .release_stale (release_stale),
     .release_group (release_group),
     .fifo_count    (fifo_count)
   );

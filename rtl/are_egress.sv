@@ -11,8 +11,8 @@ module are_egress
   input  logic [3:0]   final_flow,
   input  logic [2:0]   final_beat,
   input  logic [1:0]   final_group,
-  input  logic         final_epoch,
   input  logic [255:0] final_data,
+  input  logic [15:0]  flow_cleared,
 
   output logic         out_valid,
   input  logic         out_ready,
@@ -24,7 +24,7 @@ module are_egress
   output logic         release_valid,
   output logic [3:0]   release_flow,
   output logic [2:0]   release_beat,
-  output logic         release_epoch,
+  output logic         release_stale,
   output logic [1:0]   release_group,
   output logic [2:0]   fifo_count
 );
@@ -35,11 +35,11 @@ module are_egress
   logic [FIFO_DEPTH-1:0][3:0]   entry_flow;
   logic [FIFO_DEPTH-1:0][2:0]   entry_beat;
   logic [FIFO_DEPTH-1:0][1:0]   entry_group;
-  logic [FIFO_DEPTH-1:0]        entry_epoch;
+  logic [FIFO_DEPTH-1:0]        entry_stale;
   logic [INDEX-1:0]             head;
   logic [INDEX-1:0]             tail;
   logic [1:0]                   out_group;
-  logic                         out_epoch;
+  logic                         out_stale;
   logic                         out_free;
   logic                         from_fifo;
   logic                         load;
@@ -80,7 +80,6 @@ module are_egress
     logic [3:0]   flow;
     logic [2:0]   beat;
     logic [1:0]   group;
-    logic         epoch;
 
     are_clock_gate u_entry_gate (
       .clk         (clk),
@@ -94,14 +93,38 @@ module are_egress
       flow <= final_flow;
       beat <= final_beat;
       group <= final_group;
-      epoch <= final_epoch;
     end
 
     assign entry_data[e] = data;
     assign entry_flow[e] = flow;
     assign entry_beat[e] = beat;
     assign entry_group[e] = group;
-    assign entry_epoch[e] = epoch;
+  end
+
+  // Stale marks
+  // A result whose flow was cleared after its node issued must not release the flow's next round, however many
+  // clearings it waits through. A result from the pipeline is never stale, because clearing waits until no op of
+  // its flow is left there.
+  for (genvar e = 0; e < FIFO_DEPTH; e++) begin : g_stale
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        entry_stale[e] <= 1'b0;
+      end else if (push && tail == INDEX'(e)) begin
+        entry_stale[e] <= 1'b0;
+      end else if (flow_cleared[entry_flow[e]]) begin
+        entry_stale[e] <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      out_stale <= 1'b0;
+    end else if (load) begin
+      out_stale <= from_fifo && (entry_stale[head] || flow_cleared[entry_flow[head]]);
+    end else if (flow_cleared[out_flow]) begin
+      out_stale <= 1'b1;
+    end
   end
 
   // Output registers
@@ -130,19 +153,16 @@ module are_egress
       out_beat <= '0;
       out_mask <= '0;
       out_group <= '0;
-      out_epoch <= 1'b0;
     end else if (from_fifo) begin
       out_flow <= entry_flow[head];
       out_beat <= entry_beat[head];
       out_mask <= rank_mask(entry_group[head]);
       out_group <= entry_group[head];
-      out_epoch <= entry_epoch[head];
     end else begin
       out_flow <= final_flow;
       out_beat <= final_beat;
       out_mask <= rank_mask(final_group);
       out_group <= final_group;
-      out_epoch <= final_epoch;
     end
   end
 
@@ -158,8 +178,8 @@ module are_egress
   always_ff @(posedge clk) begin
     release_flow <= out_flow;
     release_beat <= out_beat;
-    release_epoch <= out_epoch;
     release_group <= out_group;
+    release_stale <= out_stale || flow_cleared[out_flow];
   end
 
   // Checks

@@ -13,7 +13,6 @@ module are_issue
   input  logic [15:0][3:0]      cand_final,
   input  logic [15:0][3:0][1:0] cand_read,
   input  logic [15:0]           flow_allowed,
-  input  logic [15:0]           flow_epoch,
   input  logic [31:0]           group_size,
 
   input  logic                  beat_valid,
@@ -63,7 +62,6 @@ module are_issue
   output logic [3:0]            final_flow,
   output logic [2:0]            final_beat,
   output logic [1:0]            final_group,
-  output logic                  final_epoch,
   input  logic                  credit_return
 );
 
@@ -131,7 +129,6 @@ module are_issue
   logic [AGES-1:0][2:0]       pipe_node;
   logic [AGES-1:0]            pipe_final;
   logic [AGES-1:0][1:0]       pipe_group;
-  logic [AGES-1:0]            pipe_epoch;
   logic [AGES-1:0]            pipe_cancel;
   logic [1:0]                 issue_read;
 
@@ -150,7 +147,6 @@ module are_issue
   assign final_flow = pipe_flow[LAT];
   assign final_beat = pipe_beat[LAT];
   assign final_group = pipe_group[LAT];
-  assign final_epoch = pipe_epoch[LAT];
 
   always_comb begin
     pipe_busy = '0;
@@ -366,7 +362,6 @@ module are_issue
   logic [2:0] next_node;
   logic [1:0] next_read;
   logic [1:0] next_group;
-  logic       next_epoch;
 
   always_comb begin
     next_final = 1'b0;
@@ -374,14 +369,12 @@ module are_issue
     next_node = '0;
     next_read = '0;
     next_group = '0;
-    next_epoch = 1'b0;
     for (int f = 0; f < 16; f++) begin
       next_final = next_final | (grant[f] & pick_final[f]);
       next_beat = next_beat | ({3{grant[f]}} & pick_beat[f]);
       next_node = next_node | ({3{grant[f]}} & pick_node[f]);
       next_read = next_read | ({2{grant[f]}} & pick_read[f]);
       next_group = next_group | ({2{grant[f]}} & group_size[2*f +: 2]);
-      next_epoch = next_epoch | (grant[f] & flow_epoch[f]);
     end
   end
 
@@ -405,7 +398,6 @@ module are_issue
     pipe_node[0] <= next_node;
     pipe_final[0] <= next_final;
     pipe_group[0] <= next_group;
-    pipe_epoch[0] <= next_epoch;
     for (int q = 0; q < 4; q++) begin
       same_beat[q] <= next_beat;
       same_node[q] <= next_node;
@@ -418,7 +410,6 @@ module are_issue
       pipe_node[a] <= pipe_node[a-1];
       pipe_final[a] <= pipe_final[a-1];
       pipe_group[a] <= pipe_group[a-1];
-      pipe_epoch[a] <= pipe_epoch[a-1];
       pipe_cancel[a] <= pipe_cancel[a-1];
     end
     // A producer whose consumer issues at most LAT-1 cycles later is cancelled before its write command.

@@ -34,7 +34,7 @@ module are_tracker
   input  logic                  release_valid,
   input  logic [3:0]            release_flow,
   input  logic [2:0]            release_beat,
-  input  logic                  release_epoch,
+  input  logic                  release_stale,
   input  logic [1:0]            release_group,
 
   input  logic [15:0]           pipe_busy,
@@ -50,7 +50,7 @@ module are_tracker
   output logic [15:0]           flow_allowed,
   output logic [15:0]           flow_clearing,
   output logic [15:0]           flow_busy,
-  output logic [15:0]           flow_epoch,
+  output logic [15:0]           flow_cleared,
   output logic [10:0]           occupancy_slots
 );
 
@@ -101,7 +101,7 @@ module are_tracker
   always_comb begin
     for (int f = 0; f < 16; f++) begin
       clear_flow[f] = flow_clearing[f] && !pipe_busy[f] && !queue_busy[f];
-      release_hit[f] = release_valid && release_flow == 4'(f) && release_epoch == flow_epoch[f];
+      release_hit[f] = release_valid && release_flow == 4'(f) && !release_stale && !flow_cleared[f];
       flow_busy[f] = slot_count[f] != 7'd0;
     end
   end
@@ -110,13 +110,13 @@ module are_tracker
     if (reset) begin
       enable_q <= '0;
       flow_clearing <= '0;
-      flow_epoch <= '0;
+      flow_cleared <= '0;
     end else begin
       enable_q <= flow_enable;
+      flow_cleared <= clear_flow;
       for (int f = 0; f < 16; f++) begin
         if (clear_flow[f]) begin
           flow_clearing[f] <= 1'b0;
-          flow_epoch[f] <= !flow_epoch[f];
         end else if (enable_q[f] && !flow_enable[f]) begin
           flow_clearing[f] <= 1'b1;
         end
