@@ -46,6 +46,7 @@ module are_egress
   logic                         push;
   logic                         pop;
   logic                         out_clock;
+  logic                         valid_held;
 
   function automatic logic [7:0] rank_mask(input logic [1:0] code);
     case (code)
@@ -56,7 +57,7 @@ module are_egress
   endfunction
 
   // FIFO control
-  assign out_free = !out_valid || out_ready;
+  assign out_free = !valid_held || out_ready;
   assign from_fifo = fifo_count != 3'd0;
   assign load = out_free && (from_fifo || final_valid);
   assign pop = out_free && from_fifo;
@@ -130,11 +131,14 @@ module are_egress
   // Output registers
   always_ff @(posedge clk) begin
     if (reset) begin
-      out_valid <= 1'b0;
+      valid_held <= 1'b0;
     end else if (out_free) begin
-      out_valid <= from_fifo || final_valid;
+      valid_held <= from_fifo || final_valid;
     end
   end
+
+  // Close the port with the core reset, as in_ready
+  assign out_valid = valid_held && !reset;
 
   are_clock_gate u_out_gate (
     .clk         (clk),
@@ -171,7 +175,7 @@ module are_egress
     if (reset) begin
       release_valid <= 1'b0;
     end else begin
-      release_valid <= out_valid && out_ready;
+      release_valid <= valid_held && out_ready;
     end
   end
 

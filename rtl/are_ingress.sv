@@ -38,6 +38,7 @@ module are_ingress
   logic       outside;
   logic       room;
   logic       ready_held;
+  logic       ready_pin;
 
   // Capture at the pins
   always_ff @(posedge clk) begin
@@ -101,12 +102,18 @@ module are_ingress
   // The core reads a copy, so that the pin register carries no other load.
   always_ff @(posedge clk) begin
     if (reset) begin
-      in_ready <= 1'b0;
+      ready_pin <= 1'b0;
       ready_held <= 1'b0;
     end else begin
-      in_ready <= room;
+      ready_pin <= room;
       ready_held <= room;
     end
   end
+
+  // Close the port with the core reset
+  // The register takes the reset one edge after it rises, the edge at which the ingress register is already reset.
+  // Gating the pin with the synchronized reset closes the port at that edge, and a tap of the synchronizer's first
+  // stage, which would keep the pin on a register, is not a synchronizer structure.
+  assign in_ready = ready_pin && !reset;
 
 endmodule
