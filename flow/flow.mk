@@ -54,7 +54,7 @@ export FLOW_CORNERS = slow
 
 FLOW_SDCS = constraints/are_flow.sdc constraints/are_func.sdc constraints/are_common.sdc constraints/are_shift.sdc \
   constraints/are_grade.sdc
-HANDOFF_VIEWS = func:slow func:typical func:fast shift:slow
+HANDOFF_VIEWS = func:slow func:typical func:fast shift:slow shift:fast
 HANDOFF_SCRIPTS = flow/handoff.tcl flow/handoff_sdc.tcl flow/handoff_netlist.tcl flow/handoff_vt.py tests/vt_mix.py \
   tests/vt_leakage.tcl
 HANDOFF_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(FLOW_LEFS) $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
@@ -317,7 +317,7 @@ $(HANDOFF_DIR)/views.done: $(call stamp,$(HANDOFF_NAME))
 
 # Check the views: the abstract's pins against the layout's pin shapes, and the timing model in a wrapper against
 # the block's own timing (netlist and parasitics), port group by port group, in setup (max) and hold (min) within
-# 5 ps. Both modes are compared at SS, the functional mode also at TT and FF, each in a session that reads only that
+# 5 ps. Both modes are compared at SS and FF, the functional mode also at TT, each in a session that reads only that
 # corner's Liberty files. Each comparison also reads the stand-alone constraints of its corner, which must give no
 # warning.
 # The timing model keeps rst_n as a setup check against clk with the clock tree in it, so the reset's bound of one
@@ -338,6 +338,7 @@ handoff-check: $(HANDOFF_DIR)/views.done
 	  $(call handoff_check_timing,shift,ss,SS) || status=1; \
 	  $(call handoff_check_timing,func,tt,TT) || status=1; \
 	  $(call handoff_check_timing,func,ff,FF) || status=1; \
+	  $(call handoff_check_timing,shift,ff,FF) || status=1; \
 	  exit $$status
 
 # Hold paths of the final layout at one corner, split into their terms, for each group of pins that hold buffers

@@ -66,8 +66,8 @@ reason = "every access is a single word transfer, so the size, burst, protection
 scheme = "reset"
 from = ["rst_n"]
 to = ["u_reset_sync.u_sync.first_stage"]
-modes = ["func"]
-reason = "the asynchronous core reset enters only the reset synchronizer, whose output is the core's synchronous reset"
+modes = ["func", "shift"]
+reason = "the asynchronous core reset enters only the reset synchronizer, whose output is the core's synchronous reset; the mode shift leaves scan_en free, so the reset reaches the synchronizer there too"
 
 # Handshake between the fabric and the core
 [[crossing]]

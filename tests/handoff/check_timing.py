@@ -62,7 +62,8 @@ def port_groups(bits, clocks):
         ("ingress", lambda name: name.startswith("in_")),
         ("egress", lambda name: name.startswith("out_")),
         ("ahb", lambda name: name.startswith("h")),
-        ("scan_core", lambda name: name == "scan_en" or (scan_chain(name) is not None and scan_chain(name) < 16)),
+        ("scan_enable", lambda name: name == "scan_en"),
+        ("scan_core", lambda name: scan_chain(name) is not None and scan_chain(name) < 16),
         ("scan_fabric", lambda name: scan_chain(name) == 16),
         ("reset", lambda name: name == "rst_n"),
     ]
