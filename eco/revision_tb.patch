@@ -16,7 +16,7 @@
  
    localparam int OUT_HIGH = 0;
    localparam int OUT_RANDOM = 1;
-@@ -1870,7 +1872,7 @@
+@@ -2020,7 +2022,7 @@
        bit error;
        access_t accesses[$];
        logic [7:0] unmapped [6];
@@ -25,7 +25,7 @@
  
        // Reset values
        $display("ahb: reset values");
-@@ -1883,6 +1885,7 @@
+@@ -2033,6 +2035,7 @@
        expect_read(REG_DROP_DUPLICATE, 32'h0, "reset value");
        expect_read(REG_OCCUPANCY, 32'h0, "reset value");
        expect_read(REG_RESULTS, 32'h0, "reset value");
@@ -33,7 +33,7 @@
        foreach (unmapped[k])
          expect_read(unmapped[k], 32'h0, "unmapped address");
        check(ahb_wait_states > 0, "no AHB access had a wait state");
-@@ -1905,9 +1908,11 @@
+@@ -2055,9 +2058,11 @@
        reg_write(REG_FLOW_CLEARING, 32'hFFFF_FFFF);
        reg_write(REG_FLOW_BUSY, 32'hFFFF_FFFF);
        reg_write(REG_OCCUPANCY, 32'hFFFF_FFFF);
@@ -45,7 +45,7 @@
        foreach (unmapped[k]) begin
          reg_write(unmapped[k], 32'hFFFF_FFFF);
          expect_read(unmapped[k], 32'h0, "unmapped address after a write");
-@@ -2019,6 +2024,82 @@
+@@ -2169,6 +2174,82 @@
        check_counters("ahb, end");
      endtask
  
@@ -128,7 +128,7 @@
      // Run: resets
      task traffic_check(input string where, input int rounds);
        int groups [16];
-@@ -2851,6 +2932,7 @@
+@@ -3500,6 +3581,7 @@
          "mixed": test_mixed();
          "errors": test_errors();
          "ahb": test_ahb();

@@ -222,6 +222,7 @@ package are_tb_pkg;
 
     // Ingress beats
     beat_t  ingress_queue[$];
+    bit     offer_in_reset;
     int     gap_left;
     longint ingress_transfers;
     longint ingress_stall_cycles;
@@ -246,6 +247,9 @@ package are_tb_pkg;
     longint       sb_complete_edge [16][8];
     int           sb_latency [16][8];
     bit           sb_queued [16][8][8];
+    bit           sb_stale [16][8];
+    logic [255:0] sb_stale_expected [16][8];
+    logic [7:0]   sb_stale_mask [16][8];
     int           flow_result_count [16];
     int           flow_accepted_count [16];
     longint       allreduce_edges[$];
@@ -265,6 +269,7 @@ package are_tb_pkg;
     longint       count_results;
     int           either_flow;
     longint       count_either;
+    longint       either_edges[$];
     int           fairness_limit;
     int           fairness_worst;
     int           results_since [16];
@@ -319,6 +324,7 @@ package are_tb_pkg;
     // Start from an idle bench
     function new();
       ingress_queue.delete();
+      offer_in_reset = 1'b0;
       gap_left = 0;
       ingress_transfers = 0;
       ingress_stall_cycles = 0;
@@ -412,6 +418,9 @@ package are_tb_pkg;
           sb_expected_mask[f][b] = '0;
           sb_complete_edge[f][b] = 0;
           sb_latency[f][b] = -1;
+          sb_stale[f][b] = 1'b0;
+          sb_stale_expected[f][b] = '0;
+          sb_stale_mask[f][b] = '0;
           for (int r = 0; r < 8; r++) begin
             sb_data[f][b][r] = '0;
             sb_queued[f][b][r] = 1'b0;
@@ -433,8 +442,22 @@ package are_tb_pkg;
       total = 0;
       for (int f = 0; f < 16; f++)
         for (int b = 0; b < 8; b++)
-          total += sb_pending[f][b];
+          total += sb_pending[f][b] + sb_stale[f][b];
       return total;
+    endfunction
+
+    function bit result_due(input int flow, input int beat);
+      return sb_pending[flow][beat] || sb_stale[flow][beat];
+    endfunction
+
+    // A flow cleared while the result of (flow, beat) waited at egress loses the round's bits, but the result still
+    // leaves. Keep it apart, so that a new round of the same beat can start beside it.
+    function void retire_round(input int flow, input int beat);
+      sb_stale[flow][beat] = 1'b1;
+      sb_stale_expected[flow][beat] = sb_expected[flow][beat];
+      sb_stale_mask[flow][beat] = sb_expected_mask[flow][beat];
+      sb_pending[flow][beat] = 1'b0;
+      sb_accepted[flow][beat] = '0;
     endfunction
 
     function int held_slots();
@@ -471,6 +494,7 @@ package are_tb_pkg;
         ingress_mark_waits.push_back(generator_wait_cycles);
       end
       if (f == either_flow) begin
+        either_edges.push_back(at_edge);
         count_either++;
       end else if (!model_enable[f]) begin
         count_disabled++;
@@ -507,6 +531,20 @@ package are_tb_pkg;
       last_result_edge = at_edge;
       if ($isunknown({out_flow, out_beat})) begin
         fail($sformatf("result beat with unknown tags %h %h", out_flow, out_beat));
+        return;
+      end
+
+      // Take the result of a cleared round first, since it waited at egress ahead of any new round
+      if (sb_stale[f][b]) begin
+        for (int e = 0; e < 8; e++)
+          if (out_data[32*e +: 32] !== sb_stale_expected[f][b][32*e +: 32])
+            fail($sformatf("result of cleared round, flow %0d beat %0d element %0d: expected %h, got %h", f, b, e,
+                           sb_stale_expected[f][b][32*e +: 32], out_data[32*e +: 32]));
+        if (out_mask !== sb_stale_mask[f][b])
+          fail($sformatf("result of cleared round, flow %0d beat %0d: mask expected %h, got %h", f, b,
+                         sb_stale_mask[f][b], out_mask));
+        sb_stale[f][b] = 1'b0;
+        count_results++;
         return;
       end
       if (!sb_pending[f][b]) begin
@@ -986,7 +1024,7 @@ package are_tb_pkg;
             check(vif.out_data === held_data && vif.out_flow === held_flow && vif.out_beat === held_beat && vif.out_mask === held_mask,
                   "result beat changed while out_valid waited for out_ready");
           end
-          if (vif.out_valid === 1'b1 && !$isunknown({vif.out_flow, vif.out_beat}) && !model.sb_pending[vif.out_flow][vif.out_beat])
+          if (vif.out_valid === 1'b1 && !$isunknown({vif.out_flow, vif.out_beat}) && !model.result_due(vif.out_flow, vif.out_beat))
             fail($sformatf("out_valid for flow %0d beat %0d with no result due", vif.out_flow, vif.out_beat));
         end
 
@@ -1007,7 +1045,7 @@ package are_tb_pkg;
         // Present the next ingress beat
         taking_in = 1'b0;
         vif.in_valid = 1'b0;
-        if (vif.rst_n && model.ingress_queue.size() != 0) begin
+        if ((vif.rst_n || model.offer_in_reset) && model.ingress_queue.size() != 0) begin
           if (model.gap_left < model.ingress_queue[0].gap) begin
             model.gap_left++;
           end else begin
@@ -1055,6 +1093,118 @@ package are_tb_pkg;
           fail($sformatf("watchdog: run %s passed %0d clk cycles", test_name, watchdog_limit));
           finish_run();
         end
+      end
+    endtask
+
+    // Changes of rst_n for the reset monitor
+    int      reset_changes;
+    realtime reset_change_time;
+    logic    reset_level;
+    int      resets_checked;
+
+    task reset_watch();
+      forever begin
+        @(vif.rst_n);
+        reset_changes++;
+        reset_change_time = $realtime;
+        reset_level = vif.rst_n;
+      end
+    endtask
+
+    // Core ports across a core reset. Edges are counted from the change of rst_n. After a fall in_ready and out_valid
+    // must be sampled 0 from edge 3 until the reset ends, and after the rise in_ready is sampled 0 at edges 1 to 3
+    // and 1 at edge 4, with out_valid 0 until then. A change within 50 ps of an edge may be resolved one edge
+    // earlier or later, so such a reset gets one edge of slack each way. The reset held from time zero is judged
+    // from its edge 3 too, since the synchronizer has taken rst_n by then whatever its start state.
+    task reset_monitor();
+      int      seen_changes;
+      realtime change_time;
+      realtime last_edge_time;
+      realtime edge_time;
+      bit      low;
+      bit      slack;
+      bit      acted;
+      bit      rising;
+      bit      reported;
+      int      number;
+      int      first_zero;
+      logic    ready;
+      logic    valid;
+      seen_changes = 0;
+      change_time = 0.0;
+      last_edge_time = 0.0;
+      low = 1'b1;
+      slack = 1'b0;
+      acted = 1'b0;
+      rising = 1'b0;
+      reported = 1'b0;
+      number = 0;
+      ready = 1'bx;
+      valid = 1'bx;
+      forever begin
+        @(posedge vif.clk);
+        edge_time = $realtime;
+
+        // Start counting at a change of rst_n since the last edge
+        if (reset_changes != seen_changes) begin
+          seen_changes = reset_changes;
+          change_time = reset_change_time;
+          slack = (edge_time - change_time < 0.05) || (change_time - last_edge_time < 0.05);
+          reported = 1'b0;
+          number = 0;
+          if (reset_level !== 1'b1) begin
+            low = 1'b1;
+            acted = 1'b0;
+            rising = 1'b0;
+          end else begin
+            low = 1'b0;
+            rising = acted;
+          end
+        end
+        last_edge_time = edge_time;
+        number++;
+
+        // Check the ports from edge 3 of the reset
+        if (low) begin
+          first_zero = slack ? 4 : 3;
+          if (number >= first_zero) begin
+            acted = 1'b1;
+            assert (ready === 1'b0 && valid === 1'b0)
+            else if (!reported) begin
+              reported = 1'b1;
+              fail($sformatf("core reset: in_ready %b and out_valid %b sampled at edge %0d after rst_n fell, %s %0d",
+                             ready, valid, number, "expected 0 from edge", first_zero));
+            end
+          end
+        end
+
+        // Check that in_ready rises at edge 4 after the reset
+        if (!low && rising) begin
+          if (ready === 1'b1) begin
+            rising = 1'b0;
+            resets_checked++;
+            assert (number == 4 || (slack && (number == 3 || number == 5)))
+            else fail($sformatf("core reset: in_ready first sampled 1 at edge %0d after rst_n rose, expected edge 4%s",
+                                number, slack ? " with one edge of slack" : ""));
+          end else begin
+            assert (ready === 1'b0 && valid === 1'b0)
+            else if (!reported) begin
+              reported = 1'b1;
+              fail($sformatf("core reset: in_ready %b and out_valid %b sampled at edge %0d after rst_n rose, %s",
+                             ready, valid, number, "before in_ready rose"));
+            end
+            if (number >= (slack ? 5 : 4)) begin
+              rising = 1'b0;
+              resets_checked++;
+              fail($sformatf("core reset: in_ready still 0 at edge %0d after rst_n rose, expected 1 from edge 4", number));
+            end
+          end
+        end
+
+        // Sample the ports for the next edge
+        @(negedge vif.clk);
+        ready = vif.in_ready;
+        valid = vif.out_valid;
       end
     endtask
 
@@ -2104,6 +2254,93 @@ package are_tb_pkg;
       set_codes(GROUP_SIZE_RESET);
     endtask
 
+    // Core reset in mid-traffic with in_valid high in every cycle, also through the reset, and results waiting at
+    // egress. From edge 3 after rst_n falls no beat may be taken and no result may leave. The beats still queued are
+    // offered from the first cycle after rst_n rises and the first is taken at edge 4, to be dropped because the
+    // reset disabled every flow. Trial 0 holds out_ready high across the reset, trial 1 random and trial 2 low up to
+    // edge 2 and high from then on.
+    task reset_with_beats_offered(input int trial);
+      int flows[$];
+      int waited;
+      int queued;
+      longint fall_edge;
+      longint rise_edge;
+      longint beats_before;
+      for (int f = 0; f < 16; f++)
+        flows.push_back(f);
+      $display("resets: core reset with a beat offered in every cycle and results waiting, trial %0d", trial);
+
+      // Traffic without gaps, then results held at egress
+      start_background(0);
+      model.start_random(flows, 100000, 12, 8, 0, 1, 0);
+      wait_cycles(200 + 23 * trial);
+      model.out_policy = OUT_MANUAL;
+      model.out_ready_manual = 1'b0;
+      waited = 0;
+      while (model.pending_count() < EGRESS_CREDITS + 2 && waited < 400) begin
+        @(vif.cycle_mark);
+        waited++;
+      end
+      wait_cycles(20);
+      check(vif.out_valid === 1'b1, "resets: no result waits at egress before the core reset");
+
+      // Queue whole rounds of free beats to keep in_valid high through the reset
+      model.stop_generator();
+      queued = 0;
+      for (int f = 0; f < 16 && queued < 24; f++)
+        for (int b = 0; b < 8 && queued < 24; b++)
+          if (model.model_enable[f] && model.sb_accepted[f][b] == 0 && !model.sb_pending[f][b] &&
+              model.eligible(f, 0, b))
+            for (int r = 0; r < model.model_group[f]; r++) begin
+              model.push_random(f, r, b, 0);
+              queued++;
+            end
+      model.offer_in_reset = 1'b1;
+      case (trial)
+        0: model.out_policy = OUT_HIGH;
+        1: model.out_policy = OUT_RANDOM;
+        default: model.out_ready_manual = 1'b0;
+      endcase
+      wait_cycles(1);
+
+      // Drop rst_n half a cycle from the edges
+      fall_edge = edge_count;
+      vif.rst_n = 1'b0;
+      if (trial == 2) begin
+        wait_cycles(1);
+        model.out_ready_manual = 1'b1;
+      end
+      repeat (CORE_RESET_CYCLES) @(posedge vif.clk);
+      @(vif.cycle_mark);
+      check(model.last_ingress_edge <= fall_edge + 2,
+            $sformatf("resets: a beat was taken at edge %0d after rst_n fell", model.last_ingress_edge - fall_edge));
+      check(model.last_result_edge <= fall_edge + 2,
+            $sformatf("resets: a result left at edge %0d after rst_n fell", model.last_result_edge - fall_edge));
+      check(model.ingress_queue.size() != 0, "resets: no beat was left to offer after the core reset");
+
+      // Release the reset, and expect the queued beats from edge 4
+      rise_edge = edge_count;
+      beats_before = model.ingress_transfers;
+      vif.rst_n = 1'b1;
+      model.model_reset();
+      model.out_policy = OUT_HIGH;
+      waited = 0;
+      while (model.ingress_transfers == beats_before && waited < 20) begin
+        @(vif.cycle_mark);
+        waited++;
+      end
+      check(model.ingress_transfers == beats_before + 1 && model.last_ingress_edge - rise_edge == 4,
+            $sformatf("resets: the first beat after rst_n rose was taken at edge %0d, expected 4",
+                      model.last_ingress_edge - rise_edge));
+      wait_quiet(400);
+      model.offer_in_reset = 1'b0;
+      wait_core_ready();
+      check(model.count_disabled == model.ingress_transfers - beats_before,
+            "resets: a beat offered after the core reset was not dropped as disabled");
+      check_counters("resets, after a reset with beats offered");
+      check_occupancy("resets, after a reset with beats offered");
+    endtask
+
     task reset_sweeps();
       access_t accesses[$];
       int length;
@@ -2204,6 +2441,10 @@ package are_tb_pkg;
         check_occupancy("resets, after a reset with the egress full");
         check_counters("resets, after a reset with the egress full");
       end
+
+      // Core reset with a beat offered in every cycle
+      for (int k = 0; k < 3; k++)
+        reset_with_beats_offered(k);
 
       // Resets in each cycle of a register access
       reset_sweeps();
@@ -2407,6 +2648,8 @@ package are_tb_pkg;
       check_occupancy("disable");
       disable_beside_traffic();
       disable_during_repeats();
+      held_result_clearings();
+      clearing_edge_sweeps();
     endtask
 
     // Disable each flow with a partial round while the flow beside it runs at full rate
@@ -2497,6 +2740,404 @@ package are_tb_pkg;
       set_enables(16'hFFFF);
       check_counters("disable, repeats");
       check_occupancy("disable, repeats");
+    endtask
+
+    // Disable flow 2, poll FLOW_CLEARING until it falls, and enable the flow again
+    task clear_flow_two();
+      model.model_enables = 16'h0000;
+      model.model_enable[2] = 1'b0;
+      reg_write(REG_FLOW_ENABLE, 32'h0000_0000);
+      wait_cleared(16'h0004);
+      reg_write(REG_FLOW_ENABLE, 32'h0000_0004);
+      model.model_enables = 16'h0004;
+      model.model_enable[2] = 1'b1;
+    endtask
+
+    // Write the enables 0, 1, 0, 1 of flow 2 in one burst of back-to-back transfers, each about 21 clk cycles after
+    // the one before. With polls, two FLOW_CLEARING reads follow each 0 write in the burst, so the 1 write lands
+    // over 60 cycles after it, and the second read, over 41 cycles after it, must read 0.
+    task clear_flow_two_burst(input bit polls);
+      access_t accesses[$];
+      for (int k = 0; k < 2; k++) begin
+        accesses.push_back('{write: 1'b1, address: REG_FLOW_ENABLE, wdata: 32'h0, size: 3'b010, rdata: '0, error: 1'b0});
+        if (polls)
+          repeat (2)
+            accesses.push_back('{write: 1'b0, address: REG_FLOW_CLEARING, wdata: 32'h0, size: 3'b010, rdata: '0,
+                                 error: 1'b0});
+        accesses.push_back('{write: 1'b1, address: REG_FLOW_ENABLE, wdata: 32'h4, size: 3'b010, rdata: '0, error: 1'b0});
+      end
+      model.model_enable[2] = 1'b0;
+      ahb_run(accesses);
+      foreach (accesses[k])
+        check(!accesses[k].error && !ahb_aborted, $sformatf("enable burst, access %0d: no OKAY", k));
+      if (polls) begin
+        check(accesses[2].rdata[2] == 1'b0, $sformatf("FLOW_CLEARING reads %h in the burst after the first disable",
+                                                      accesses[2].rdata));
+        check(accesses[6].rdata[2] == 1'b0, $sformatf("FLOW_CLEARING reads %h in the burst after the second disable",
+                                                      accesses[6].rdata));
+      end
+
+      // The last 1 write may still meet the second clearing without polls, and then takes effect when it ends
+      wait_cleared(16'h0004);
+      model.model_enables = 16'h0004;
+      model.model_enable[2] = 1'b1;
+    endtask
+
+    // A round's result waits at egress while its flow is cleared one or more times. A first contribution of the next
+    // round of the same beat is then taken, and the old result leaves. Its release must be ignored, so the new
+    // contribution stays counted and the new round completes. Burst 1 writes the enables back to back, and burst 2
+    // does so with FLOW_CLEARING reads between them.
+    task held_result_trial(input int group, input int clearings, input int burst);
+      logic [31:0] value;
+      logic [31:0] codes;
+      int waited;
+      int errors_before;
+      string where;
+      errors_before = model.errors;
+      case (burst)
+        0: where = $sformatf("disable: G=%0d, result held while flow 2 is cleared %s", group,
+                             (clearings == 1) ? "once" : (clearings == 2) ? "twice" : $sformatf("%0d times", clearings));
+        1: where = $sformatf("disable: G=%0d, result held over enables 0 1 0 1 back to back", group);
+        default: where = $sformatf("disable: G=%0d, result held over enables 0 1 0 1 with FLOW_CLEARING reads between",
+                                   group);
+      endcase
+      $display("%s", where);
+
+      // Flow 2 alone, out_ready low
+      model.out_policy = OUT_MANUAL;
+      model.out_ready_manual = 1'b0;
+      codes = GROUP_SIZE_RESET;
+      codes[5:4] = (group == 2) ? 2'd0 : (group == 4) ? 2'd1 : 2'd2;
+      configure(codes, 16'h0004);
+
+      // Complete beat 1 and hold its result at egress
+      for (int r = 0; r < group; r++)
+        model.push_random(2, r, 1, 0);
+      waited = 0;
+      while (vif.out_valid !== 1'b1 && waited < 200) begin
+        @(vif.cycle_mark);
+        waited++;
+      end
+      check(vif.out_valid === 1'b1 && vif.out_flow === 4'd2 && vif.out_beat === 3'd1,
+            {where, ": the old result does not wait on out_*"});
+
+      // Clear the flow under the waiting result
+      if (burst == 0)
+        repeat (clearings)
+          clear_flow_two();
+      else
+        clear_flow_two_burst(burst == 2);
+      model.retire_round(2, 1);
+      check(vif.out_valid === 1'b1 && vif.out_flow === 4'd2 && vif.out_beat === 3'd1,
+            {where, ": the old result left out_* during the clearings"});
+
+      // First contribution of the new round
+      model.push_random(2, 0, 1, 0);
+      waited = 0;
+      while (model.ingress_queue.size() != 0 && waited < 50) begin
+        @(vif.cycle_mark);
+        waited++;
+      end
+      wait_cycles(4);
+      expect_read(REG_FLOW_BUSY, 32'h0000_0004, {where, ", new contribution, old result waiting"});
+      reg_read(REG_OCCUPANCY, value);
+      check(value[10:0] == 11'd1, $sformatf("%s: OCCUPANCY holds %0d contributions with the old result waiting, expected 1",
+                                            where, value[10:0]));
+
+      // Let the old result leave
+      model.out_ready_manual = 1'b1;
+      waited = 0;
+      while (model.sb_stale[2][1] && waited < 50) begin
+        @(vif.cycle_mark);
+        waited++;
+      end
+      check(!model.sb_stale[2][1], {where, ": the old result did not leave with out_ready high"});
+      wait_cycles(4);
+      expect_read(REG_FLOW_BUSY, 32'h0000_0004, {where, ", after the old result left"});
+      reg_read(REG_OCCUPANCY, value);
+      check(value[10:0] == 11'd1, $sformatf("%s: OCCUPANCY holds %0d contributions after the old result left, expected 1",
+                                            where, value[10:0]));
+      expect_read(REG_RESULTS, 32'(model.count_results), {where, ", RESULTS after the old result left"});
+
+      // Complete the new round
+      for (int r = 1; r < group; r++)
+        model.push_random(2, r, 1, 0);
+      wait_results(300, {where, ", new round"});
+      check_counters(where);
+      check_occupancy(where);
+
+      // Clear the flow and forget it after a failure, so that the next trial starts clean
+      if (model.errors != errors_before) begin
+        set_enables(16'h0000);
+        wait_cycles(50);
+        for (int b = 0; b < 8; b++) begin
+          model.sb_pending[2][b] = 1'b0;
+          model.sb_stale[2][b] = 1'b0;
+        end
+      end
+    endtask
+
+    task held_result_clearings();
+      int groups [3];
+      groups = '{2, 4, 8};
+      foreach (groups[k]) begin
+        for (int clearings = 1; clearings <= 3; clearings++)
+          held_result_trial(groups[k], clearings, 0);
+        held_result_trial(groups[k], 2, 1);
+        held_result_trial(groups[k], 2, 2);
+      end
+      model.out_policy = OUT_HIGH;
+    endtask
+
+    // Reference edge R of the clearing-edge sweep: the first clk edge after the hclk edge that takes the address
+    // phase of the FLOW_ENABLE write, at which the write's data phase starts
+    longint sweep_reference;
+
+    task find_write_reference();
+      do begin
+        @(negedge vif.hclk);
+        #0.1;
+      end while (!(vif.hsel === 1'b1 && vif.htrans[1] === 1'b1 && vif.hwrite === 1'b1 &&
+                   vif.haddr[7:2] == REG_FLOW_ENABLE[7:2] && vif.hreadyout === 1'b1));
+      @(posedge vif.hclk);
+      sweep_reference = edge_count + 1;
+    endtask
+
+    // Let out_ready be sampled high first at edge R + offset
+    task raise_out_ready_at(input int offset);
+      longint upcoming;
+      find_write_reference();
+      upcoming = (vif.clk === 1'b1) ? sweep_reference : sweep_reference + 1;
+      check(upcoming <= sweep_reference + offset, $sformatf("clearing edge: offset %0d is too early to reach", offset));
+      while (upcoming < sweep_reference + offset) begin
+        @(vif.cycle_mark);
+        upcoming++;
+      end
+      model.out_ready_manual = 1'b1;
+    endtask
+
+    // Disable one flow with hclk at a fixed phase to clk, and read FLOW_CLEARING right behind the write
+    task disable_aligned(input int flow, input int offset, output logic [31:0] clearing);
+      access_t accesses[$];
+      accesses.push_back('{write: 1'b1, address: REG_FLOW_ENABLE, wdata: {16'd0, model.model_enables & ~16'(1 << flow)},
+                           size: 3'b010, rdata: '0, error: 1'b0});
+      accesses.push_back('{write: 1'b0, address: REG_FLOW_CLEARING, wdata: 32'h0, size: 3'b010, rdata: '0, error: 1'b0});
+      model.model_enable[flow] = 1'b0;
+      model.model_enables[flow] = 1'b0;
+      align_hclk();
+      fork
+        if (offset > 0)
+          raise_out_ready_at(offset);
+        else
+          find_write_reference();
+        ahb_run(accesses);
+      join
+      foreach (accesses[k])
+        check(!accesses[k].error && !ahb_aborted, $sformatf("disabling flow %0d, access %0d: no OKAY", flow, k));
+      clearing = accesses[1].rdata;
+    endtask
+
+    // Poll FLOW_CLEARING until the flow's bit reads 0, then enable the flow again
+    task enable_after_clearing(input int flow, input logic [31:0] clearing, input string where);
+      int reads;
+      reads = 1;
+      while (clearing[flow] && reads < 8) begin
+        reg_read(REG_FLOW_CLEARING, clearing);
+        reads++;
+      end
+      check(!clearing[flow], $sformatf("%s: FLOW_CLEARING still %h after %0d reads", where, clearing, reads));
+      forget_flows(16'(1 << flow));
+      reg_write(REG_FLOW_ENABLE, {16'd0, model.model_enables | 16'(1 << flow)});
+      model.model_enables[flow] = 1'b1;
+      model.model_enable[flow] = 1'b1;
+    endtask
+
+    // Find the edge that ends the access cycle of the disabling write, counted from R. Beats of flow 5 with a rank
+    // outside its group stream across the write, so that those taken before that edge count in DROP_RANK and the
+    // rest in DROP_DISABLED.
+    task clearing_edge_access(output int access);
+      logic [31:0] clearing;
+      logic [31:0] rank_drops;
+      logic [31:0] disabled_drops;
+      int          sent;
+      int          waited;
+      sent = 40;
+      model.either_flow = 5;
+      model.count_either = 0;
+      model.either_edges.delete();
+      for (int k = 0; k < sent; k++)
+        model.push_random(5, 7, k % 8, 0);
+      disable_aligned(5, 0, clearing);
+      waited = 0;
+      while (model.ingress_queue.size() != 0 && waited < 100) begin
+        @(vif.cycle_mark);
+        waited++;
+      end
+      wait_cycles(4);
+      model.either_flow = -1;
+      enable_after_clearing(5, clearing, "disable: clearing edge, access");
+
+      // Split the beats between the two counters
+      reg_read(REG_DROP_RANK, rank_drops);
+      reg_read(REG_DROP_DISABLED, disabled_drops);
+      rank_drops -= 32'(model.count_rank);
+      disabled_drops -= 32'(model.count_disabled);
+      model.count_rank += rank_drops;
+      model.count_disabled += disabled_drops;
+      access = 0;
+      if (rank_drops + disabled_drops != sent || rank_drops == 0 || rank_drops >= sent || model.count_either != sent) begin
+        fail($sformatf("disable: clearing edge, %0d beats across the write counted %0d in DROP_RANK and %0d in %s", sent,
+                       rank_drops, disabled_drops, "DROP_DISABLED, expected both"));
+        return;
+      end
+      check(model.either_edges[rank_drops] == model.either_edges[rank_drops - 1] + 1,
+            "disable: clearing edge, the beats around the write's access were not taken back to back");
+      access = int'(model.either_edges[rank_drops] - sweep_reference);
+    endtask
+
+    // A result of flow 5 waits at egress while the flow is disabled, and out_ready rises at the offset. With behind
+    // set, a result of flow 12 holds the out_* register and flow 5's result is the FIFO head, so that flow 12's
+    // result leaves at the offset and flow 5's moves into the out_* register at the same edge and leaves at the next.
+    // The flow is enabled again once FLOW_CLEARING reads 0, and the new round's first contribution follows at once.
+    task clearing_edge_trial(input int group, input bit behind, input int offset, input string sweep, output bit failed);
+      localparam int FLOW = 5;
+      localparam int BEAT = 3;
+      localparam int OTHER = 12;
+      localparam int OTHER_BEAT = 7;
+      logic [31:0] clearing;
+      access_t     accesses[$];
+      int          waited;
+      int          errors_before;
+      string       where;
+      errors_before = model.errors;
+      where = $sformatf("%s, offset %0d", sweep, offset);
+      model.out_ready_manual = 1'b0;
+
+      // Hold the results at egress. Flow 12's pair uses the banks of the other h, so that flow 5's writes never hold
+      // its node and its result is the first.
+      if (behind)
+        for (int r = 0; r < 2; r++)
+          model.push_random(OTHER, r, OTHER_BEAT, 0);
+      for (int r = 0; r < group; r++)
+        model.push_random(FLOW, r, BEAT, 0);
+      waited = 0;
+      if (behind) begin
+        while (model.ingress_queue.size() != 0 && waited < 50) begin
+          @(vif.cycle_mark);
+          waited++;
+        end
+        wait_cycles((group == 8) ? 24 : 16);
+      end else begin
+        while (vif.out_valid !== 1'b1 && waited < 200) begin
+          @(vif.cycle_mark);
+          waited++;
+        end
+      end
+      check(vif.out_valid === 1'b1 && vif.out_flow === 4'(behind ? OTHER : FLOW),
+            $sformatf("%s: out_* holds no result of flow %0d", where, behind ? OTHER : FLOW));
+
+      // Disable the flow with out_ready rising at the offset, and enable it again
+      disable_aligned(FLOW, offset, clearing);
+      if (model.sb_pending[FLOW][BEAT])
+        model.retire_round(FLOW, BEAT);
+      enable_after_clearing(FLOW, clearing, where);
+
+      // First contribution of the new round
+      model.push_random(FLOW, 0, BEAT, 0);
+      waited = 0;
+      while (model.ingress_queue.size() != 0 && waited < 50) begin
+        @(vif.cycle_mark);
+        waited++;
+      end
+      check(!model.result_due(FLOW, BEAT) && !model.result_due(OTHER, OTHER_BEAT),
+            {where, ": an old result had not left when the new round started"});
+      check(model.last_result_edge == sweep_reference + offset + behind,
+            $sformatf("%s: flow 5's old result left at edge R+%0d, expected R+%0d", where,
+                      model.last_result_edge - sweep_reference, offset + behind));
+
+      // Count the new contribution
+      accesses.push_back('{write: 1'b0, address: REG_FLOW_BUSY, wdata: 32'h0, size: 3'b010, rdata: '0, error: 1'b0});
+      accesses.push_back('{write: 1'b0, address: REG_OCCUPANCY, wdata: 32'h0, size: 3'b010, rdata: '0, error: 1'b0});
+      accesses.push_back('{write: 1'b0, address: REG_RESULTS, wdata: 32'h0, size: 3'b010, rdata: '0, error: 1'b0});
+      ahb_run(accesses);
+      foreach (accesses[k])
+        check(!accesses[k].error && !ahb_aborted, $sformatf("%s: counter reads, access %0d: no OKAY", where, k));
+      check(accesses[0].rdata == {16'd0, model.busy_flows()},
+            $sformatf("%s: FLOW_BUSY reads %h with the new round's first contribution, expected %h", where,
+                      accesses[0].rdata, model.busy_flows()));
+      check(accesses[1].rdata[10:0] == 11'(model.held_slots()),
+            $sformatf("%s: OCCUPANCY holds %0d contributions with the new round's first, expected %0d", where,
+                      accesses[1].rdata[10:0], model.held_slots()));
+      check(accesses[2].rdata == 32'(model.count_results),
+            $sformatf("%s: RESULTS reads %0d, expected %0d", where, accesses[2].rdata, model.count_results));
+
+      // Complete the new round
+      for (int r = 1; r < group; r++)
+        model.push_random(FLOW, r, BEAT, 0);
+      wait_results(300, {where, ", new round"});
+
+      // Clear the flow and forget it after a failure, so that the next trial starts clean
+      failed = model.errors != errors_before;
+      if (failed) begin
+        set_enables(model.model_enables & ~16'(1 << FLOW));
+        wait_cycles(50);
+        for (int b = 0; b < 8; b++) begin
+          model.sb_pending[FLOW][b] = 1'b0;
+          model.sb_stale[FLOW][b] = 1'b0;
+        end
+        set_enables(model.model_enables | 16'(1 << FLOW));
+      end
+    endtask
+
+    // Flow 5 holds its group size, and flow 12 is a 2-rank flow
+    task configure_sweep(input int group, input logic [15:0] enables);
+      logic [31:0] codes;
+      codes = GROUP_SIZE_RESET;
+      codes[11:10] = (group == 2) ? 2'd0 : (group == 4) ? 2'd1 : 2'd2;
+      codes[25:24] = 2'd0;
+      configure(codes, enables);
+    endtask
+
+    // The offsets must run from before the edge at which the enable falls to one edge past the latest end of
+    // clearing, 32 edges after it.
+    task clearing_edge_sweep(input int group, input bit behind, input int access);
+      localparam int FIRST = 1;
+      localparam int LAST = 40;
+      string sweep;
+      string failures;
+      bit    failed;
+      if (behind)
+        sweep = $sformatf("disable: clearing edge, G=%0d, result in the FIFO behind one of flow 12", group);
+      else
+        sweep = $sformatf("disable: clearing edge, G=%0d, result in the out_* register", group);
+      $display("%s, out_ready first high at edges R+%0d to R+%0d", sweep, FIRST, LAST);
+      check(FIRST < access && LAST > access + 32,
+            $sformatf("%s: the offsets do not reach from before the enable falls to the latest end of clearing", sweep));
+      configure_sweep(group, behind ? 16'h1020 : 16'h0020);
+      model.out_policy = OUT_MANUAL;
+      failures = "";
+      for (int offset = FIRST; offset <= LAST; offset++) begin
+        clearing_edge_trial(group, behind, offset, sweep, failed);
+        if (failed)
+          failures = {failures, $sformatf(" %0d", offset)};
+      end
+      model.out_policy = OUT_HIGH;
+      if (failures != "")
+        $display("%s: failing offsets%s", sweep, failures);
+      check_counters(sweep);
+      check_occupancy(sweep);
+    endtask
+
+    // Sweep out_ready across the end of clearing under a result held at egress
+    task clearing_edge_sweeps();
+      int access;
+      configure_sweep(2, 16'h0020);
+      clearing_edge_access(access);
+      $display("disable: clearing edge, the disabling write's access cycle ends at edge R+%0d", access);
+      clearing_edge_sweep(2, 1'b0, access);
+      clearing_edge_sweep(8, 1'b0, access);
+      clearing_edge_sweep(2, 1'b1, access);
+      clearing_edge_sweep(8, 1'b1, access);
     endtask
 
     // Run: duplicate while the result waits at egress
@@ -2774,6 +3415,10 @@ package are_tb_pkg;
       held_mask = '0;
       core_checked = 1'b0;
       core_reset_edges = 0;
+      reset_changes = 0;
+      reset_change_time = 0.0;
+      reset_level = 1'b0;
+      resets_checked = 0;
       ahb_checked = 1'b0;
       ahb_aborted = 1'b0;
       ahb_wait_states = 0;
@@ -2796,6 +3441,8 @@ package are_tb_pkg;
     endfunction
 
     task finish_run();
+      $display("core reset monitor: %0d resets checked at the ports", resets_checked);
+      check(resets_checked > 0, "the core reset monitor checked no reset");
       if (model.errors == 0) begin
         $display("run %s ends at edge %0d, %0d beats in, %0d results out", test_name, edge_count, model.ingress_transfers,
                  model.result_transfers);
@@ -2822,6 +3469,8 @@ package are_tb_pkg;
       fork
         core_cycles();
         core_edges();
+        reset_watch();
+        reset_monitor();
         ahb_monitor();
         ahb_master();
       join_none
