@@ -24,8 +24,27 @@ buffer_ports -buffer_cell $::env(PORT_BUFFER)
 estimate_parasitics -placement
 repair_design
 
-# Repair setup under ideal clocks, then legalize
+# Repair setup under ideal clocks
 repair_timing -setup
+
+# Move the reset synchronizer beside the in_ready register, then legalize
+# The in_ready pin is that register gated by the synchronized reset, so the two launch the pin's arcs. Sharing a
+# clock leaf, they share their clock path, and the pin's timing model, which carries no common-path credit, then
+# matches the block whichever of them launches its worst path.
+set ready_register [lmap inst [$block getInsts] {
+    if {[string match {u_ingress.ready_pin*} [$inst getName]]} { set inst } else { continue }
+}]
+set synchronizer [lmap inst [$block getInsts] {
+    if {[string match {u_reset_sync.*} [$inst getName]]} { set inst } else { continue }
+}]
+if {[llength $ready_register] != 1 || [llength $synchronizer] != 2} {
+    error "place: no single in_ready register and two reset synchronizer stages"
+}
+set anchor [[lindex $ready_register 0] getLocation]
+foreach inst $synchronizer {
+    $inst setLocation {*}$anchor
+}
+puts "place: reset synchronizer moved to the in_ready register at $anchor"
 detailed_placement
 check_placement -verbose
 
