@@ -710,3 +710,92 @@ of release 1.4.
      - The section says that no swap was needed and the routed netlist has no SLVT cell, and that the mix counts
        the spare cells, as in the base.
      - ``make vt-mix`` of ``are_dense``
+
+Review of the repairs of release 1.5
+------------------------------------
+
+The changed text of the plan and the interface (release and clearing with stale results, the ports in a core
+reset, the timing of ``scan_en`` in mode ``shift``, and the register transfers) was reviewed against the
+requirements, the plan and the interface alone. The first row is the repair's draft, which tapped the reset
+synchronizer's first stage for the port registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - RP-1
+     - A result that leaves one edge after clearing ends, or a FIFO head that moves into the ``out_*`` register
+       at that edge, was not said to be marked stale, so its release could clear the new round's first
+       contribution and wrap the flow's count.
+     - high
+     - The section says that the mark covers every result of the flow in the FIFO, in the ``out_*`` register,
+       moving into it or leaving at that edge, and that the tracker ignores the flow's releases at the edge
+       after clearing ends.
+     - ``disable`` holds results across one, two and three clearings, and sweeps the transfer over 40 edges
+       around the end of clearing, from the ``out_*`` register and from the FIFO. The sweep failed with either
+       half of the mark taken out of a copy of the RTL.
+   * - RP-2
+     - A release at the edge at which clearing ends wanted the count at -G and the scan start at b+1, and
+       clearing wanted both at 0. The winner was not stated.
+     - low
+     - The section says that the clearing overrides the release.
+     - ``disable``
+   * - RP-3
+     - The interface said that every result releases its bits, so a verifier would expect a stale result to
+       release too.
+     - low
+     - *Rules for the sender* and *Requests that meet* say that a result of a cleared flow releases nothing and
+       still counts in RESULTS.
+     - ``disable``
+   * - RP-4
+     - A clearing flow's lone queue head waits for ops of other flows that read its bank. With 15 flows in
+       backlog on that bank, FLOW_CLEARING stays high for more than 100 cycles, against the interface's 32.
+     - medium
+     - None in this release, which repairs only the faults that it names. The case stands as an open item.
+     - Not covered: no run holds a lone head of a clearing flow against such a backlog.
+   * - RP-5
+     - The draft fed the first stage of the reset synchronizer to the ``in_ready`` and ``out_valid`` registers.
+       When ``rst_n`` falls within an edge's aperture, a late-resolving first stage reaches the second stage but
+       not the farther port register, which then falls one edge late, and the pins could go metastable.
+     - medium
+     - The sign-off's crossing check refused the tap too. The pins are their registers gated by the
+       synchronized reset, which the second stage drives, so they fall with it in every case.
+     - ``resets``, sign-off ``crossings``
+   * - RP-6
+     - ``hresetn`` asserted asynchronously, as AHB-Lite allows, could leave a request flop set while the state
+       flops reset, and a write would then be performed, against *Fabric reset alone*.
+     - medium
+     - The interface states that ``hresetn`` is asserted and deasserted synchronously to ``hclk``, as its
+       constraints time it.
+     - Sign-off ``slack`` (``hresetn`` is timed as an AHB-Lite input)
+   * - RP-7
+     - *Both resets* said that address phases before the ready flag has crossed get ERROR, but while ``hresetn``
+       is low none is taken.
+     - low
+     - The sentence speaks of address phases after ``hresetn`` has risen.
+     - ``resets``
+   * - RP-8
+     - ``scan_en`` had one figure, 3.0 ns, for setup and hold, so a change 0.1 ns after the last shift edge was
+       allowed but not timed.
+     - medium
+     - The interface gives the window from the edge to 3.0 ns after it, counted as every port budget, and
+       hold is timed with ``scan_en`` changing at the edge.
+     - Sign-off ``slack`` in mode ``shift``, ``make handoff-check``
+   * - RP-9
+     - The phase between ``clk`` and ``hclk`` in mode ``shift`` was not stated, and ``scan_en`` is timed
+       against both.
+     - medium
+     - The interface states that both run at 10 ns in phase, and that ``scan_en`` stays 0 in functional
+       operation. Each budget is applied to its own clock's registers alone.
+     - Sign-off ``slack`` in mode ``shift``
+   * - RP-10
+     - The wait states assume short request and acknowledge paths. At their bound of one core period a
+       transfer alone could take 5 wait states without a late synchronizer.
+     - low
+     - None. The counts are those of the testbench, whose netlist runs have no wire delay.
+     - Not covered with routed delays.

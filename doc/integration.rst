@@ -24,14 +24,30 @@ Release 1.4 changes nothing in the 1.0625 GHz grade's layouts, whose views stay 
 Release 1.5 adds the dense outline, the same 1.0625 GHz block in a shorter die of the same height, signed off as
 the level ``are_dense`` (*Bitterroot ARE specification*, section *The dense outline*). Its die is 389.664 x
 92.88 um (36,192 um2) against 474.768 x 92.88 um, so eight engines take 681 um less of the crossbar's length. It is
-release 1.2's RTL with the same constraints, macros standing upright, pin sides and pin order, and ``make
+the same RTL with the same constraints, macros standing upright, pin sides and pin order, and ``make
 dense-floorplan-check`` holds the order against the base. The pins move with the shorter center: the north and
 south pins run from x = 140.17 to 269.53 um, about 0.48 um apart, and the west pins keep their places. The block
 has 36 VDD and 36 VSS straps on M9, at the base's pitch of 10.8 um. The level has no metal-only ECO, so it reads
 0 at ``REVISION`` (0x24). ``make handoff-dense`` writes its views to ``build/dense/handoff``, and every one of them
 is its own, so you must not mix them with another level's. The block's static drop is held to 3% as in the base,
 and it draws the base's current over 82% of the length, so the switch's grid carries about 22% more current per
-micrometre of crossbar where it feeds dense engines. Release 1.5 changes nothing in the other levels' layouts.
+micrometre of crossbar where it feeds dense engines.
+
+Release 1.5 also repairs two faults of the RTL and one of the constraints, and every level is laid out again
+from the repaired RTL, the ECO on the new base. A result that waits at egress while its flow is cleared no
+longer releases the flow's next round, and ``in_ready`` and ``out_valid`` are now their registers gated by the
+synchronized core reset, so no transfer happens at the first edge that resets the logic behind them
+(*Bitterroot ARE interface*, sections *Requests that meet* and *Core reset alone*). The sign-off mode ``shift``
+now times ``scan_en`` against both clocks. The outlines, pins, keep-outs, supply pins and power grids are
+unchanged, but every netlist, parasitics file, timing model, stand-alone constraint file and scan chain order is
+new, so you must take every view of every level from release 1.5.
+
+``scan_en`` reaches every flop and clock gate of both domains through a buffer tree along the block. Its
+budget in mode ``shift`` is 3.0 ns (30% of the 10 ns shift period) outside the block against each clock, with
+both clocks in phase, counted from the mean clock arrival at the registers as every port budget is, and hold is
+timed with ``scan_en`` changing at the edge. The timing models of mode ``shift`` at SS and FF and its
+stand-alone constraints carry these arcs, so the switch's distribution of ``scan_en`` to the eight engines is
+timed against them. In functional operation ``scan_en`` must be held at 0.
 
 Release 1.3 keeps release 1.2's RTL. Its base layout carries 47 clusters of spare cells (*Bitterroot ARE
 specification*, section *Spare cells*) and was laid out again through the whole flow in the same outline, with
@@ -84,7 +100,8 @@ File                                        Contents
 ``are_ff.spef``
 ``are_ss.lib``, ``are_tt.lib``,             timing models of the functional mode at SS (0.63 V, 100 C), TT
 ``are_ff.lib``                              (0.70 V, 25 C) and FF (0.77 V, 0 C)
-``are_ss_shift.lib``                        timing model of the scan shift mode at SS
+``are_ss_shift.lib``, ``are_ff_shift.lib``  timing models of the scan shift mode at SS and FF, with the
+                                            ``scan_en`` arcs into both clocks
 ``are_func.sdc``, ``are_shift.sdc``         stand-alone constraints of the functional and the shift mode at SS,
                                             which read no other file
 ``are_func_tt.sdc``, ``are_shift_tt.sdc``,  the same at TT and FF. The port budgets count from the register
@@ -100,8 +117,8 @@ as the clock stage reorders it.
 
 ``make handoff-check`` checks the views on their own. It compares the abstract's pins with the pin shapes of the
 GDS, and it times a wrapper of the block made from the abstract and a timing model against the block's own timing
-with its parasitics, port group by port group, in setup and in hold. Both modes are compared at SS, and the
-functional mode also at TT and FF, each in a session that reads only that corner's Liberty files, parasitics and
+with its parasitics, port group by port group, in setup and in hold. Both modes are compared at SS and FF, and the
+functional mode also at TT, each in a session that reads only that corner's Liberty files, parasitics and
 stand-alone constraints. Each port's budget in the wrapper carries the common clock path that the block credits to
 that port's own worst path.
 On release 1.2 every signal pin matched in layer and shape (669 of 669), and the 293 supply pin shapes on M8 and M9

@@ -16,14 +16,14 @@ Port             Dir   Width  Clock   Meaning
 ``clk``          in    1              core clock, 941 ps
 ``rst_n``        in    1      async   core reset, active low
 ``hclk``         in    1              fabric clock, 4.0 ns, asynchronous to ``clk``
-``hresetn``      in    1      hclk    fabric reset, active low, deasserted synchronously to ``hclk``
+``hresetn``      in    1      hclk    fabric reset, active low, asserted and deasserted synchronously to ``hclk``
 ``in_valid``     in    1      clk     a contribution beat is offered
-``in_ready``     out   1      clk     the block takes a beat, driven by a register
+``in_ready``     out   1      clk     the block takes a beat, driven by a register gated by the core reset
 ``in_data``      in    256    clk     eight FP32 elements, element e in bits 32e+31 to 32e
 ``in_flow``      in    4      clk     flow
 ``in_rank``      in    3      clk     rank within the flow's group
 ``in_beat``      in    3      clk     beat index within the message
-``out_valid``    out   1      clk     a result beat is offered, driven by a register
+``out_valid``    out   1      clk     a result beat is offered, driven by a register gated by the core reset
 ``out_ready``    in    1      clk     the receiver takes the beat
 ``out_data``     out   256    clk     eight FP32 sums, element e in bits 32e+31 to 32e
 ``out_flow``     out   4      clk     flow of the result
@@ -46,7 +46,8 @@ Port             Dir   Width  Clock   Meaning
 ``scan_out``     out   17             chain outputs
 ===============  ====  =====  ======  ==============================================================
 
-A transfer happens at a ``clk`` edge at which valid and ready are both high. ``out_data``, ``out_flow``,
+A transfer happens at a ``clk`` edge at which valid and ready are both high. A sender may change or withdraw a
+beat that has not been taken. ``out_data``, ``out_flow``,
 ``out_beat`` and ``out_mask`` come from registers and hold while ``out_valid`` is high and ``out_ready`` is low.
 
 Allreduce operation
@@ -81,7 +82,8 @@ Rules for the sender
 ~~~~~~~~~~~~~~~~~~~~
 
 A rank must not send its next contribution for a (flow, beat) until it has received that beat's result. The
-accepted bits of (flow, beat) are released by the ``out_*`` transfer of its result at edge T. A contribution
+accepted bits of (flow, beat) are released by the ``out_*`` transfer of its result at edge T, unless the flow has
+been cleared since the result's last contribution was accepted (*Requests that meet*). A contribution
 for that (flow, beat) captured at T or earlier is checked against the old bits, and one captured at T+1 or
 later against cleared bits.
 
@@ -172,7 +174,8 @@ FLOW_BUSY and OCCUPANCY[10:0] follow the contribution count of each flow, which 
 cycle after its tag check. A beat taken on ``in_*`` at ``clk`` edge c is counted in FLOW_BUSY from edge c+2
 and in OCCUPANCY[10:0] from edge c+3. A result taken on ``out_*`` at edge T removes the G contributions of its
 (flow, beat) from FLOW_BUSY at T+1 and from OCCUPANCY[10:0] at T+2. OCCUPANCY[20:16] and [26:24] show the
-queue and FIFO levels in the cycle of the access.
+queue and FIFO levels in the cycle of the access. A beat taken at edge c and dropped is counted in its drop
+counter from edge c+2, and a result taken on ``out_*`` at edge T is counted in RESULTS from edge T+1.
 
 Transfers
 ~~~~~~~~~
@@ -188,11 +191,13 @@ Clocks                                            Wait states of one transfer
 ================================================  ==============================
 ``clk`` 941 ps, ``hclk`` 4.0 ns                   4, or 5 when the acknowledge
                                                   synchronizer resolves late
+right behind another transfer                     5, or 6 when a synchronizer
+                                                  resolves late
 ================================================  ==============================
 
-A transfer right behind another has its address phase taken in the last data-phase cycle of the first, and
-its request waits until the old acknowledge has fallen, which at these clocks has already happened. An ERROR
-response takes the two cycles of AHB-Lite.
+A transfer right behind another has its address phase taken in the last data-phase cycle of the first. Its
+request rises one ``hclk`` cycle later than alone, once the old acknowledge has fallen. An ERROR response takes
+the two cycles of AHB-Lite.
 
 Requests that meet
 ------------------
@@ -210,11 +215,16 @@ GROUP_SIZE write                                       only the fields of flows 
 duplicate beat, also while the first copy waits        dropped and counted in DROP_DUPLICATE
 contribution captured at the edge of its beat's        duplicate if its rank's bit was set, because
 result transfer                                        the bits clear one edge later
-beat for a flow whose enable falls                     dropped and counted in DROP_DISABLED from the
-                                                       cycle after the enable write
+beat for a flow whose enable falls                     dropped and counted in DROP_DISABLED when
+                                                       captured at the ``clk`` edge that ends the
+                                                       write's access cycle, or later
 write of 1 to the enable of a clearing flow            remembered, FLOW_ENABLE reads 1, and the flow
                                                        takes beats from the cycle after clearing ends
 result beats of different (flow, beat)                 leave in any order
+result of a flow that has been cleared since its       leaves with its own round's data and
+contributions were accepted                            ``out_mask``, counts in RESULTS, and releases
+                                                       nothing, so FLOW_BUSY and OCCUPANCY keep the
+                                                       new round's contributions
 =====================================================  ===============================================
 
 Because a flow's group size can change only while the flow is disabled and not clearing, you write
@@ -261,20 +271,25 @@ Core reset alone
 A core reset clears every flow, contribution, partial sum, queued beat, result and counter, and the
 registers return to their reset values.
 
-===================================================  ==============================================
-Edge, counted from the change of ``rst_n``           Core ports
-===================================================  ==============================================
-1st and 2nd ``clk`` edge after ``rst_n`` falls       ``in_ready`` and ``out_valid`` as before. A
-                                                     beat taken on ``in_*`` is lost. A result taken
-                                                     on ``out_*`` is a complete, correct result.
-3rd edge after ``rst_n`` falls, until the reset      ``in_ready`` and ``out_valid`` are 0, and
-ends                                                 ``out_flow``, ``out_beat`` and ``out_mask`` are 0
-3rd edge after ``rst_n`` rises                       ``in_ready`` rises
-===================================================  ==============================================
+======================================  ====================================================
+Edge at which the port is sampled,      Core ports
+counted from the change of ``rst_n``
+======================================  ====================================================
+1st and 2nd ``clk`` edge after          ``in_ready`` and ``out_valid`` as before. A beat
+``rst_n`` falls                         taken on ``in_*`` is lost. A result taken on
+                                        ``out_*`` is a complete, correct result.
+3rd edge after ``rst_n`` falls, until   ``in_ready`` and ``out_valid`` are 0, so no beat is
+``in_ready`` rises                      taken and no result leaves
+4th edge after ``rst_n`` falls, until   ``out_flow``, ``out_beat`` and ``out_mask`` are 0
+the reset ends
+1st to 3rd edge after ``rst_n`` rises   ``in_ready`` is 0
+4th edge after ``rst_n`` rises          ``in_ready`` is 1
+======================================  ====================================================
 
-Because ``rst_n`` is asynchronous, each of these edges can be one later when the synchronizer resolves late. A
-beat offered in the first cycle after ``rst_n`` rises waits for ``in_ready`` and is then taken normally.
-Results that had not left by the reset are lost.
+Because ``rst_n`` is asynchronous, each of these edges can be one later when the synchronizer resolves late.
+``in_ready`` and ``out_valid`` are gated by the synchronized reset, so they fall as it rises and are sampled 0
+at the first edge that resets the logic behind them. A beat offered in the first cycle after ``rst_n`` rises waits
+for ``in_ready`` and is then taken normally. Results that had not left by the reset are lost.
 
 An AHB-Lite transfer whose address phase comes while the fabric sees the core in reset gets an ERROR
 response at once and does not cross. The fabric sees the core through a ready flag (a register of the
@@ -303,24 +318,30 @@ A fabric reset clears the AHB-Lite slave. While ``hresetn`` is low ``hreadyout``
 ``hrdata`` is 0. The core and its traffic go on. The address phase in the first ``hclk`` cycle after
 ``hresetn`` rises is taken, and its request waits until any old acknowledge has fallen.
 
-==============================================================  ============================================
-Step of the transfer at the first edge with ``hresetn`` low     Outcome
-==============================================================  ============================================
-address phase or first data-phase edge                          abandoned, not performed
-request up, waiting for the acknowledge                         performed once by the core, response dropped
-request already low                                             none
-==============================================================  ============================================
+================================================================  ============================================
+Step of the transfer at the first edge with ``hresetn`` low       Outcome
+================================================================  ============================================
+address phase, or a data-phase edge before the request has risen  abandoned, not performed
+request up, waiting for the acknowledge                           performed once by the core, response dropped
+request already low                                               none
+================================================================  ============================================
 
 Both resets
 ~~~~~~~~~~~
 
 With both resets together, a write in flight is never seen afterwards, since the core registers return to
-their reset values, and the first transfers after the resets work. The outcome of a transfer is that of the
-two tables combined.
+their reset values. Transfers whose address phase comes after ``hresetn`` has risen and the core's ready flag
+has crossed (at most 4 ``hclk`` cycles after ``rst_n`` rises) work, and earlier ones after ``hresetn`` has risen
+get ERROR as after a core reset alone. The outcome of a transfer is that of the two tables combined.
 
 Scan
 ----
 
-In mode ``shift`` both clocks run at 10 ns and ``scan_en`` is 1. Chains 0 to 15 hold the core flops and
+In mode ``shift`` both clocks run at 10 ns, in phase. ``scan_en`` is 1 while the chains shift and 0 at each
+capture edge, which also runs at 10 ns. It may change from the edge of each clock up to 3.0 ns (30% of the shift
+period) after it, counted from the mean clock arrival at the registers as every port budget is. The timing
+models and stand-alone constraints of mode ``shift`` state this against both clocks, and hold is timed with
+``scan_en`` changing at the edge. In functional operation ``scan_en`` must stay 0, because it is also the test
+enable of every clock gate. Chains 0 to 15 hold the core flops and
 chain 16 the fabric flops. Each scan flop drives the next from its inverted output, so every stage of a chain
 inverts.

@@ -212,7 +212,8 @@ while the count is 2 or more. Its result enters the ``out_*`` register at I+7 wh
 register is free, and otherwise the FIFO. It can leave at I+8, and the credit returns to the count one edge after
 the transfer, at I+9, so a node issued at I+10 can take it again. One credit therefore carries one result every
 10 cycles. A 2-rank flow at full ingress makes a final node every 2 cycles, which needs 10 / 2 = 5 credits. The
-egress holds 4 FIFO entries and the ``out_*`` register, so there are 5 credits.
+egress holds 4 FIFO entries and the ``out_*`` register, so there are 5 credits. At ``LANES = 4`` the loop is 11
+cycles, so 2-rank flows at full ingress get one result every 2.2 cycles.
 
 Release and clearing
 --------------------
@@ -220,13 +221,18 @@ Release and clearing
 The edge T at which a result transfers on ``out_*`` is latched. At T+1 the tracker clears the accepted bits,
 stored bits and node state of that (flow, beat), subtracts G from the flow's contribution count, and moves the
 flow's scan start to the next beat. A beat captured at T or earlier is checked against the old bits. A
-release is ignored when its flow has been cleared since the node issued, which an epoch bit carried with the
-node shows.
+release is ignored when its flow has been cleared since the node issued. One edge after clearing ends, every
+result of the flow in the egress FIFO, in the ``out_*`` register or leaving at that edge is marked stale, also
+one that moves from the FIFO into the ``out_*`` register at that edge. A stale result releases nothing when it
+leaves, however many clearings it has waited through. A result that leaves at the edge at which clearing ends is
+not marked, and the tracker ignores its release because it ignores every release of the flow one edge after
+clearing ends. A release that comes at the edge at which clearing ends is overridden by the clearing. RESULTS
+counts stale results too, and their egress credits return as usual.
 
 When a flow's enable falls, the tracker sees it one edge later and the flow enters clearing. Its beats are
 dropped, no new node of it issues, nodes already issued complete, and queued beats of the flow are written but
 not marked stored. Once no node of the flow is between ages 0 and 9 and no entry of the flow is in a queue,
-all its state clears in one edge, its epoch changes, and clearing ends.
+all its state clears in one edge, and clearing ends.
 
 Latency
 -------
@@ -273,7 +279,9 @@ all 40,320 orders back to back (model)                            21 in every or
 order 3 7 5 2 6 4 1 0, gaps 0 4 0 0 0 0 3 0 (model)               23
 ranks 0 to 6 stored 30 cycles before rank 7 (model)               19
 testbench run ``latency``, back to back and with gaps             21 at most
-testbench run ``latency`` at ``LANES = 4``                        27 at most
+testbench run ``latency`` at ``LANES = 4``                        27 at most back to back;
+                                                                  orders with gaps are not
+                                                                  bounded at 4 lanes
 ================================================================  ==============================
 
 The requirements' limit of 24 is met in every case, with one cycle to spare in the worst. The margin of 22 holds
@@ -291,8 +299,9 @@ operand forwarded both buses of a side would be 56 / 64 = 87.5% busy. Forwarding
 this down to between 64% and 74% in the sustained order.
 
 The sustained order is that of the crossbar, which serves the eight ports in turn: cycle t carries the next
-beat of rank t mod 8, and each rank sends its messages flow after flow, beats 0 to 7 within a message. With
-one flow this is beat-major order.
+beat of rank t mod 8, and each rank sends its messages flow after flow, beats 0 to 7 within a message. When the
+sender's rule holds the rank whose turn it is, the crossbar waits for that rank. With one flow this is
+beat-major order.
 
 Cycles per allreduce are measured in steady state, where the ingress and the completions keep the same rate.
 Queued and arriving beats write ahead of node reads, except a lone queue head against another flow's node, so
@@ -322,7 +331,10 @@ random
 
 Reads, writes and operands are counted per allreduce. The first two rows are the sustained order and are held
 to 64 cycles, and in both the ingress and the completions run at exactly 64.00. The third is the order of the
-testbench's ``workload_random`` run, which also reaches 64.00.
+testbench's ``workload_random`` run, which also reaches 64.00. Two messages of consecutive flows are open. The
+64 beats of each are put in an order when it opens, each beat from a rank drawn uniformly among those with
+beats left, and each rank's beats in order 0 to 7. Each cycle offers the older message's next beat if the
+sender's rule allows it, else the newer message's. The 64.00 holds for that order.
 
 The random order needs the queue head's wait of the bank port schedule. Under release 1.1's schedule
 (``--wait-for none --queue-depth 14``) that order takes 64.52 cycles per allreduce over 640 allreduces and 64.81
@@ -748,6 +760,12 @@ read multiplexer into the adder's operand select, and 512 read nets a side then 
 of 256. The regions are dropped after global placement, because repair buffers join no region and
 legalizing pushed them out of the channels.
 
+The reset synchronizer is moved beside the ``in_ready`` register before legalizing. ``in_ready`` is that
+register gated by the synchronized reset, so both launch the pin's arcs, and on one clock leaf they share their
+clock path. The pin's timing model carries no common-path credit and then matches the block whichever of the two
+launches the worst path. Apart, in the first layout of the gated pin, the model's ``in_ready`` hold at TT was
+8.4 ps below the block's.
+
 Routing over the macros
 ~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -902,13 +920,19 @@ the skew is 15.6 ps. ``hclk`` has a tree of two levels in the control strip.
 
 ``rst_n`` is asynchronous. It passes a two-flop synchronizer and becomes the synchronous reset of every core
 register, because no ASAP7 scan flop has an asynchronous reset. The synchronized reset is ORed into every
-clock-gate enable, so gated registers are reset too. ``hresetn`` is deasserted synchronously to ``hclk`` by
+clock-gate enable, so gated registers are reset too. ``in_ready`` and ``out_valid`` are their registers
+gated by the synchronized reset, so that they fall as it rises and no transfer happens at the first edge that
+resets the logic behind them. A register alone would take the reset one edge later, and a tap of the
+synchronizer's first stage would leave the synchronizer's structure. ``hresetn`` is deasserted synchronously to ``hclk`` by
 the system, is timed as an AHB-Lite input, and resets the fabric domain directly, so the first transfer after
 reset is captured.
 
-In mode ``shift`` both clocks run at 10 ns and ``scan_en`` is 1. The core flops form 16 chains and the fabric
-flops one, so no chain crosses a clock domain and no lockup latch is needed. ``scan_en`` is also the test
-enable of every clock gate.
+In mode ``shift`` both clocks run at 10 ns. ``scan_en`` is 1 while the chains shift and 0 at each capture edge.
+The core flops form 16 chains and the fabric flops one, so no chain crosses a clock domain and no lockup latch is
+needed. ``scan_en`` is also the test enable of every clock gate. It reaches every flop and clock gate of both
+domains through a buffer tree along the block, so the sign-off mode ``shift`` leaves it free and times it
+against each clock with 3.0 ns (30% of the shift period) outside the block, setup at SS and hold at every
+corner.
 
 The SRAM clock
 ~~~~~~~~~~~~~~

@@ -37,9 +37,13 @@ cause, and it releases a (flow, beat) at the edge that takes its result, after i
 at the same edge. Each result beat must be due, and its data, flow, beat and mask must match. A result that
 waits keeps ``out_valid`` and its data until it is taken, and ``out_valid`` never rises without a result due.
 At quiet points the runs read the counters, FLOW_BUSY and OCCUPANCY and compare them with the scoreboard.
-Every register transfer that ends with OKAY, with no reset during it, must have 4 or 5 wait states. From the
-third ``clk`` edge of a core reset until it ends, ``in_ready``, ``out_valid``, ``out_flow``, ``out_beat`` and
-``out_mask`` must all be 0.
+Every register transfer that ends with OKAY, with no reset during it, must have 4 or 5 wait states. That
+covers a transfer alone (4) and one right behind another (5), because no synchronizer resolves late in
+simulation, and the check does not tell the two apart. A monitor of every core reset requires ``in_ready`` and
+``out_valid`` to be sampled 0 from the third ``clk`` edge after ``rst_n`` falls until the reset ends, and after
+``rst_n`` rises ``in_ready`` to be sampled 0 at the first three edges and 1 at the fourth, with ``out_valid`` 0
+until then. A change of ``rst_n`` within 50 ps of an edge gets one edge of slack. ``out_flow``, ``out_beat`` and
+``out_mask`` must be 0 from the fourth edge after ``rst_n`` falls until the reset ends.
 
 Every write that disables a flow is followed right behind by two reads of FLOW_CLEARING. Each transfer takes
 at least 5 ``hclk`` cycles, so the core performs the second read more than 41 ``clk`` cycles after the write,
@@ -109,7 +113,10 @@ Run                  What it covers                                             
 ``resets``           each reset alone and both together in mid-traffic at their minimum          DR-6, DR-7, DR-8
                      lengths, the core reset with the egress full and writes queued, a beat
                      offered in the first cycle after ``rst_n`` rises, and each reset started
-                     in every cycle of a register read and of a register write.
+                     in every cycle of a register read and of a register write. Three core
+                     resets with a beat offered in every cycle, also through the reset, and
+                     results waiting, in which no beat may be taken and no result leave from
+                     the third edge after ``rst_n`` falls.
 ``fpspecial``        the 4096 vector pairs through 2-rank flows, random special values through
                      4- and 8-rank flows, directed cancellation, signed zeros, overflow,
                      opposite infinities, ties, tiny values and NaN, and cancellation that
@@ -119,7 +126,12 @@ Run                  What it covers                                             
                      behind a burst of its own beats, all beside traffic on six other flows.
                      Then every flow disabled with half a round while the flow beside it runs
                      at full rate, and again as that flow's nodes issue back to back, and
-                     repeats of accepted beats streamed across the disabling write.
+                     repeats of accepted beats streamed across the disabling write. Then a
+                     result held at egress while its flow of 2, 4 or 8 ranks is cleared once,
+                     twice and three times, and with the enable written 0, 1, 0, 1 back to
+                     back, after which the new round must count and complete. Last, the held
+                     result's transfer swept over 40 edges around the end of clearing, from
+                     the ``out_*`` register and from the FIFO behind another flow's result.
 ``issueorder``       2-rank flows only. The final pairs of all 16 flows held by a burst of
                      writes as the first traffic after reset, a lone pair on every flow after a
                      grant to every flow, two pairs of one flow back to back on every flow and

@@ -70,7 +70,7 @@ to the aim of staying within 5 ps of release 1.2.
 | longest `set_max_delay` | one core period | sign-off `sdc` | 0.941 ns | 0.941 ns | 0.842 ns | 0.941 ns |
 | `REVISION` at 0x24 | 0x00000103 on the ECO, 0 elsewhere | sign-off `bench`, `gatesim`, `make eco-sim` | reads 0 | reads 0x00000103 | reads 0 | reads 0 |
 | frozen base | no cell added, removed, resized or moved | sign-off `frozen` | n/a | 0 changes, 22 nets rerouted | n/a | n/a |
-| throughput, sustained and random order | 64 cycles | sign-off `goals` | 64.00, 64.00 | 64.00, 64.00 | 64.00, 64.00 | 64.00, 64.00 |
+| throughput, sustained order and the random order that the specification's *Throughput* defines (the 64.00 holds for that order) | 64 cycles | sign-off `goals` | 64.00, 64.00 | 64.00, 64.00 | 64.00, 64.00 | 64.00, 64.00 |
 | latency, 8 ranks, 8 lanes | 24 cycles | sign-off `goals`, bench `latency` | 21 | 21 | 21 | 21 |
 | issue among 16 flows | one cycle | bench `issueorder`, `make issue-path` | +97.3 ps | +97.3 ps | +81.2 ps at 842 ps | +103.8 ps |
 | hold buffers | 2,500 or fewer | `make cell-count` | 818 | 818 | 659 | 602 |
