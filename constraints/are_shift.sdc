@@ -36,13 +36,6 @@ set_input_delay {*}$fabric_clock -min 0 $fabric_inputs
 set_output_delay {*}$fabric_clock -max 3000 $fabric_outputs
 set_output_delay {*}$fabric_clock -min 0 $fabric_outputs
 
-# Time scan enable into both clocks
-# scan_en is left free, because it switches between shift and capture in every pattern. It reaches the flops and
-# clock gates of both domains, so it gets the same 30% against hclk as against clk.
-set_input_delay {*}$fabric_clock -max 3000 -add_delay [get_ports scan_en]
-set_input_delay {*}$fabric_clock -min 0 -add_delay [get_ports scan_en]
-
-# Hold each budget to its own domain
-# The budget against one clock's registers says nothing about the other clock's, whose tree differs by about 450 ps.
-set_false_path -from [get_clocks hclk] -through [get_ports scan_en] -to [get_clocks clk]
-set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks hclk]
+# Leave scan enable free
+# scan_en switches between shift and capture in every pattern. Its budget against clk, among the core inputs above,
+# also times its paths into the hclk registers, since both clocks run in phase in this mode.
