@@ -791,7 +791,7 @@ synchronizer's first stage for the port registers.
        against both.
      - medium
      - The interface states that both run at 10 ns in phase, and that ``scan_en`` stays 0 in functional
-       operation. Each budget is applied to its own clock's registers alone.
+       operation. The budget is given against ``clk`` and times the paths into both clocks' registers.
      - Sign-off ``slack`` in mode ``shift``
    * - RP-10
      - The wait states assume short request and acknowledge paths. At their bound of one core period a

@@ -38,13 +38,13 @@ from the repaired RTL, the ECO on the new base. A result that waits at egress wh
 longer releases the flow's next round, and ``in_ready`` and ``out_valid`` are now their registers gated by the
 synchronized core reset, so no transfer happens at the first edge that resets the logic behind them
 (*Bitterroot ARE interface*, sections *Requests that meet* and *Core reset alone*). The sign-off mode ``shift``
-now times ``scan_en`` against both clocks. The outlines, pins, keep-outs, supply pins and power grids are
+now times ``scan_en`` into the registers of both clocks. The outlines, pins, keep-outs, supply pins and power grids are
 unchanged, but every netlist, parasitics file, timing model, stand-alone constraint file and scan chain order is
 new, so you must take every view of every level from release 1.5.
 
 ``scan_en`` reaches every flop and clock gate of both domains through a buffer tree along the block. Its
-budget in mode ``shift`` is 3.0 ns (30% of the 10 ns shift period) outside the block against each clock, with
-both clocks in phase, counted from the mean clock arrival at the registers as every port budget is, and hold is
+budget in mode ``shift`` is 3.0 ns (30% of the 10 ns shift period) outside the block against ``clk``, with
+both clocks in phase, counted from the mean ``clk`` arrival at the registers as every port budget is, and hold is
 timed with ``scan_en`` changing at the edge. The timing models of mode ``shift`` at SS and FF and its
 stand-alone constraints carry these arcs, so the switch's distribution of ``scan_en`` to the eight engines is
 timed against them. In functional operation ``scan_en`` must be held at 0.

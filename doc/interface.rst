@@ -338,10 +338,10 @@ Scan
 ----
 
 In mode ``shift`` both clocks run at 10 ns, in phase. ``scan_en`` is 1 while the chains shift and 0 at each
-capture edge, which also runs at 10 ns. It may change from the edge of each clock up to 3.0 ns (30% of the shift
-period) after it, counted from the mean clock arrival at the registers as every port budget is. The timing
-models and stand-alone constraints of mode ``shift`` state this against both clocks, and hold is timed with
-``scan_en`` changing at the edge. In functional operation ``scan_en`` must stay 0, because it is also the test
+capture edge, which also runs at 10 ns. It may change from the ``clk`` edge up to 3.0 ns (30% of the shift
+period) after it, counted from the mean ``clk`` arrival at the registers as every port budget is. The timing
+models and stand-alone constraints of mode ``shift`` state this, with setup and hold into the registers of both
+clocks, and hold is timed with ``scan_en`` changing at the edge. In functional operation ``scan_en`` must stay 0, because it is also the test
 enable of every clock gate. Chains 0 to 15 hold the core flops and
 chain 16 the fabric flops. Each scan flop drives the next from its inverted output, so every stage of a chain
 inverts.

@@ -931,8 +931,8 @@ In mode ``shift`` both clocks run at 10 ns. ``scan_en`` is 1 while the chains sh
 The core flops form 16 chains and the fabric flops one, so no chain crosses a clock domain and no lockup latch is
 needed. ``scan_en`` is also the test enable of every clock gate. It reaches every flop and clock gate of both
 domains through a buffer tree along the block, so the sign-off mode ``shift`` leaves it free and times it
-against each clock with 3.0 ns (30% of the shift period) outside the block, setup at SS and hold at every
-corner.
+with 3.0 ns (30% of the shift period) outside the block against ``clk``, into the registers of both clocks,
+which run in phase, with setup at SS and hold at every corner.
 
 The SRAM clock
 ~~~~~~~~~~~~~~
