@@ -14,11 +14,11 @@ power grid, so its abstract has the same pins and keep-outs as the 1.0625 GHz gr
 grade-floorplan-check`` holds that. Its netlist, parasitics, timing models, stand-alone constraints and Vt-mix
 report are its own: ``make handoff-fast`` writes them to ``build/fast/handoff``, and you must not mix them with the
 1.0625 GHz grade's views. The grade has no metal-only ECO, so it reads 0 at ``REVISION`` (0x24). It places SLVT
-cells, and its cells leak about four times the 1.0625 GHz grade's (0.0646 mW at TT and 0.4845 mW at SS after the
-Vt recovery, against 0.0171 mW and 0.2081 mW), so eight engines of the grade must be held to the switch's hot-idle
-envelope. Its timing models leave out a full adder's arc from ``CON`` to ``SN`` (*Tools*, section *Notes*),
+cells, and in release 1.5 its cells leak about 2.7 times the 1.0625 GHz grade's at TT (0.0538 mW at TT and
+0.4302 mW at SS after the Vt recovery, against 0.0196 mW and 0.2305 mW), so eight engines of the grade must be
+held to the switch's hot-idle envelope. Its timing models leave out a full adder's arc from ``CON`` to ``SN`` (*Tools*, section *Notes*),
 which makes a model optimistic where a port path's worst case crosses that arc. The grade's hand-off check
-compares every port group of the models with the block's own timing within 5 ps at SS in both modes, TT and FF.
+compares every port group of the models with the block's own timing within 5 ps at SS and FF in both modes and at TT.
 Release 1.4 changes nothing in the 1.0625 GHz grade's layouts, whose views stay those of release 1.3.
 
 Release 1.5 adds the dense outline, the same 1.0625 GHz block in a shorter die of the same height, signed off as

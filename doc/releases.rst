@@ -56,11 +56,12 @@ Releases
        the load enable by the netlist's structure.
    * - 1.5 (in progress)
      - not yet released
-     - SIGNOFF PASS on all four levels, clean run of fbb8de5. ``make signoff`` passes. The release runs have not
+     - SIGNOFF PASS on all four levels, clean run of 3ee890a. ``make signoff`` passes. The release runs have not
        been run.
      - A dense outline of the 1.0625 GHz design (``are_dense``), 389.664 x 92.88 um at 62.5% starting
-       utilization of release 1.2's netlist, fixed by a trial of three outlines. The port budgets' reference
-       of its flow is taken at the slow corner.
+       utilization, fixed by a trial of three outlines. The port budgets' reference of its flow is taken at the
+       slow corner. Repairs of the RTL (a result held across clearings, the port pins in a core reset) and of
+       the constraints (``scan_en`` timed in mode ``shift``), with every level laid out again.
 
 The RTL was frozen at commit 69f9ca3, and the outline is fixed at the freeze (474.768 x 92.88 um). One change was
 made after it for release 1.0, at commit 6e75eac, for review row LR-3 (indexes in range), with unchanged
@@ -68,31 +69,35 @@ behaviour. Release 1.2 changes the RTL at commit e1cab8c, for the failing testbe
 the changed sections of the plan were reviewed again (*Bitterroot ARE design review*, section *Review of release
 1.2's bank port schedule*). Release 1.3 changes no RTL file. Its ``REVISION`` register is a patch in ``eco/``,
 applied to a copy, and the ECO was reviewed with the spare cells (*Bitterroot ARE design review*, section *Review
-of release 1.3's spare cells and ECO*).
+of release 1.3's spare cells and ECO*). Release 1.5 changes the RTL at commits bc2a8ab and e3a386c, for the
+failing tests of the ``disable`` and ``resets`` runs that commit 85d1d64 adds, and the changed text was reviewed
+again (section *Review of the repairs of release 1.5*).
 
 Release 1.5 (in progress)
 -------------------------
 
-Release 1.5 adds the level ``are_dense``, release 1.2's RTL laid out in a shorter outline of the same height
+Release 1.5 adds the level ``are_dense``, the 1.0625 GHz design laid out in a shorter outline of the same height
 (*Bitterroot ARE specification*, section *The dense outline*). A trial placed, routed and measured the netlist at
 60%, 62.5% and 65% starting utilization, and fixed the outline at 62.5%, 389.664 x 92.88 um (run record *Trial
 of the dense outline*). The level has its own settings (``flow/settings_dense.mk``), configuration, feed points
-and build folder, and the released levels' constraints, settings and layouts are unchanged: their layouts rebuilt
-byte for byte from this checkout.
+and build folder.
 
-The level's first whole sign-off ran in the working build of commit 35f2edb (``signoff run
-signoff/are_dense.toml -j 8``, 54 minutes). It passed 28 checks and failed ``record`` alone, because
-``runs/signoff.csv`` has no row for the level until a run with ``--record`` writes one (run record *Layout of the
-dense outline*). ``make signoff SIGNOFF_FLAGS=--record`` on a clean clone of commit fbb8de5 with ``build/``
-empty then ended with SIGNOFF PASS on ``are``, ``are_fast``, ``are_dense`` (27 checks passed each) and ``are_eco``
-(28), every own check of the four layouts passing, in 197.5 minutes (run record *Release 1.5 clean sign-off*).
-The three released levels' layouts and figures equal release 1.4's. The lock check had nothing to compare in
-that clone. The release runs and the release commit are still to come.
+Release 1.5 also repairs two faults of the RTL and one of the constraints (run record *Repairs of release 1.5*).
+A result held at egress across clearings of its flow is marked stale and no longer releases the flow's next
+round, ``in_ready`` and ``out_valid`` are their registers gated by the synchronized core reset, and the mode
+``shift`` times ``scan_en``. Every level is laid out again from the repaired RTL in its own outline, with its pins,
+keep-outs and power grid unchanged, and the ECO is applied again on the new base. No ECO script or patch became
+unneeded.
+
+``make signoff SIGNOFF_FLAGS=--record`` on a clean clone of commit 3ee890a, beside the locked limits and with
+``build/`` empty, ended with SIGNOFF PASS on ``are``, ``are_fast`` and ``are_dense`` (28 checks passed each) and
+``are_eco`` (29), the lock among them, and every own check of the four layouts passing, in 117 minutes (run record
+*Release 1.5 clean sign-off*). The release runs and the release commit are still to come.
 
 CI runs the three levels' flows through placement side by side at four threads each, and adds the dense
 outline's lock, design, early sign-off, floorplan, spare and order checks. ``.ci/run`` passed on a clean clone of
-35f2edb with an empty home folder in 41 minutes 35 seconds, while the first layouts of a four-level ``make
-signoff`` and the dense outline's own checks ran beside it, against 39 minutes at release 1.4.
+3ee890a with an empty home folder in 20 minutes, at the lowest scheduling priority beside the layouts of that
+clean sign-off.
 
 Release 1.4
 -----------
@@ -179,14 +184,23 @@ change. Release 1.3's ``REVISION`` register shows the steps, and a later ECO tak
 Open items
 ----------
 
-The first two items are the dense outline's, the next five release 1.4's, and the others stand since release 1.3.
+The first two items come from the review of release 1.5's repairs, the next one from the dense outline's trial, the
+next four from release 1.4, and the others stand since release 1.3. Figures are those of release 1.5's clean
+run (run record *Release 1.5 clean sign-off*) unless an item says otherwise.
 
-Setup margin of the dense outline
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Clearing time under load
+~~~~~~~~~~~~~~~~~~~~~~~~
 
-The dense outline's worst setup slack at SS is +28.1 ps, against +37.5 ps in the base. Its worst paths start at
-``u_issue.result_write``, whose clock arrives about 68 ps after that of the issue registers that it feeds, and the
-flow's routed repair stopped at +18.5 ps, short of its 30 ps margin (run record *Layout of the dense outline*).
+A clearing flow's lone queue head may wait for ops of other flows that read its bank, and clearing waits for the
+queue. With 15 other flows in backlog on that bank the review of release 1.5's repairs worked a case in which
+FLOW_CLEARING stays high for more than 100 cycles, against the interface's 32 (*Bitterroot ARE design review*,
+row RP-4). No run exercises that case, and release 1.5 does not change it.
+
+Wait states with wire delays
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The interface's wait states of register transfers are the testbench's, whose RTL and netlist runs have no wire
+delay. A request and acknowledge path near its bound of one core period could add one (row RP-10).
 
 Criteria of the outline trial
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -200,47 +214,32 @@ Time of the constraints audit
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The sign-off's audit of the constraints at SS runs on one thread and took 50 to 63 minutes a level in release
-1.4's runs, against the command's one-hour time-out, so the configurations set ``patience = 2``. A run at ``-j 14``
+1.4's runs and 36 to 44 minutes in release 1.5's clean run, against the command's one-hour time-out, so the
+configurations set ``patience = 2``. A run at ``-j 14``
 with nothing else on the machine still took over an hour for the grade. What in the audit takes the time was not
 looked into.
-
-Hold of the 1.1875 GHz grade at FF
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-The grade's worst hold slack is +4.3 ps at FF, from the port ``in_rank[2]`` into the ingress register
-``u_ingress.beat_side``, with the constraints' minimum input delay of 0 ps; the next worst paths have 10.2 ps or
-more (release run of ``are_fast``). A top that drives ``in_rank`` faster than the constraints assume would miss
-there first.
 
 Hand-off model of full adders
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The layout tool's timing models leave out a full adder's arc from ``CON`` to ``SN``. On the 1.1875 GHz grade's
 first layout the worst ``out_ready`` path crossed that arc, and the model was 8.95 ps optimistic at SS (run record
-*Layouts of the 1.1875 GHz grade*). The final layout keeps that path further from the edge, and its hand-off check
-passes with 3.63 ps at most, but a model stays optimistic wherever a port path's worst case crosses the arc.
+*Layouts of the 1.1875 GHz grade*). Later layouts keep that path further from the edge, and the hand-off check
+of release 1.5 passes with 3.66 ps at most, but a model stays optimistic wherever a port path's worst case crosses
+the arc.
 
 IR margin of the 1.1875 GHz grade
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The grade's static drop is 2.957% on VDD and 2.857% on VSS against 3%, worst at the west SRAM of bank 2, so a
+The grade's static drop is 2.955% on VDD and 2.856% on VSS against 3%, worst at the west SRAM of bank 2, so a
 change that adds current there must be measured again. The grid is the 1.0625 GHz grade's, with no added strap.
 
 Leakage of the 1.1875 GHz grade
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The grade's 5,148 SLVT cells make its cells leak 0.0646 mW at TT and 0.4845 mW at SS after the Vt recovery,
-against 0.0171 and 0.2081 mW at 1.0625 GHz. The requirements give no figure for the switch's hot-idle envelope,
+The grade's 3,903 SLVT cells make its cells leak 0.0538 mW at TT and 0.4302 mW at SS after the Vt recovery,
+against 0.0196 and 0.2305 mW at 1.0625 GHz. The requirements give no figure for the switch's hot-idle envelope,
 so switch integration must hold eight engines against it.
-
-Crossing path into the read data register
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-The ECO's decode lengthens the crossing from the fabric's access register into the read data register, which is
-bounded to one core period in both modes. It is the worst setup path of the shift mode at SS: +151.5 ps on the
-base and +107.3 ps on the ECO, against +125.9 ps at release 1.2. The gates sit on the spares of three clusters of
-the control strip, up to 26.7 um from the pins that they join, and the ECO's nets have 446.0 um of wire. The
-release meets its targets except on this path.
 
 Beat-major order of 16 flows
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -282,9 +281,9 @@ retry on a router stop for a pin without access has not been exercised.
 Hold buffers
 ~~~~~~~~~~~~
 
-The base has 818 hold buffers, against 627 at release 1.2 (limit 2,500). The ingress register keeps 577 of them,
-on 269 pins (451 of 627 at release 1.2), because its budget's minimum input delay of 0 and the 5% derate over its
-whole clock latency need them.
+The base has 686 hold buffers, against 627 at release 1.2 (limit 2,500). At release 1.4 the ingress register kept
+577 of its 818, because its budget's minimum input delay of 0 and the 5% derate over its whole clock latency need
+them. Their split was not counted again for release 1.5.
 
 Known weaknesses
 ~~~~~~~~~~~~~~~~

@@ -61,10 +61,16 @@ dense_outline_trial, r2 60%     GDS, IR            +30.2 flow   0          +11.4
 dense_outline_trial, r2 62.5%   GDS, IR, chosen    +18.5 flow   0          +10.0 ps flow  42 tracks on 40 edges           0 (router)   11,147 um2 cells, 11,236 SRAM
 dense_outline_trial, r2 65%     GDS, IR            +25.1 flow   0          +9.6 ps flow   60 tracks on 58 edges           0 (router)   11,102 um2 cells, 11,236 SRAM
 dense_outline_layout, A1        sign-off, record   +28.1 ps     0          +10.4 ps       42 tracks on 40 edges           0 (deck)     11,147 um2 cells, 11,236 SRAM
-signoff_release_1_5, dense      whole sign-off     +28.1 ps     0          +10.4 ps       n/a                             0 (deck)     11,147 um2 cells, 11,236 SRAM
-signoff_release_1_5, base       whole sign-off     +37.5 ps     0          +10.2 ps       n/a                             0 (deck)     11,296 um2 cells, 11,236 SRAM
-signoff_release_1_5, fast       whole sign-off     +30.9 ps     0          +4.3 ps        n/a                             0 (deck)     11,288 um2 cells, 11,236 SRAM
-signoff_release_1_5, ECO        whole sign-off     +37.5 ps     0          +10.2 ps       n/a                             0 (deck)     11,296 um2 cells, 11,236 SRAM
+signoff_first_four, dense       whole sign-off     +28.1 ps     0          +10.4 ps       n/a                             0 (deck)     11,147 um2 cells, 11,236 SRAM
+signoff_first_four, base        whole sign-off     +37.5 ps     0          +10.2 ps       n/a                             0 (deck)     11,296 um2 cells, 11,236 SRAM
+signoff_first_four, fast        whole sign-off     +30.9 ps     0          +4.3 ps        n/a                             0 (deck)     11,288 um2 cells, 11,236 SRAM
+signoff_first_four, ECO         whole sign-off     +37.5 ps     0          +10.2 ps       n/a                             0 (deck)     11,296 um2 cells, 11,236 SRAM
+repairs_release_1_5, base v1    GDS, hand-off      +30.7 flow   0          +10.3 ps flow  not recorded                    0 (router)   not recorded
+repairs_release_1_5, base       GDS                +30.2 flow   0          +10.1 ps flow  not recorded                    0 (router)   not recorded
+signoff_release_1_5, base       whole sign-off     +26.4 ps     0          +9.7 ps        n/a                             0 (deck)     11,306 um2 cells, 11,236 SRAM
+signoff_release_1_5, ECO        whole sign-off     +26.4 ps     0          +9.7 ps        n/a                             0 (deck)     11,306 um2 cells, 11,236 SRAM
+signoff_release_1_5, fast       whole sign-off     +21.1 ps     0          +9.3 ps        n/a                             0 (deck)     11,313 um2 cells, 11,236 SRAM
+signoff_release_1_5, dense      whole sign-off     +37.3 ps     0          +10.1 ps       n/a                             0 (deck)     11,172 um2 cells, 11,236 SRAM
 =============================== ================== ============ ========== ============== =============================== ============ ===========================
 
 ``signoff.csv`` holds the main figures of the latest whole sign-off. The sign-off command writes it when run
